@@ -1,0 +1,118 @@
+=======================================================
+Design review
+=======================================================
+
+The plan was reviewed before design work by working concrete cases through it.
+A second review of the plan added R11 to R14. The findings, their fixes and
+the test or run that covers each are listed below.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Four stubs from the second seed group of one slice, every queue empty,
+       reach the output register at edge 16, 17 cycles port to port.
+     - Serious
+     - Edge selection in one stage, empty bypass in the slice queue and the
+       merger FIFO. The worst case ends at edge 14, 15 cycles port to port.
+     - Bench run ``latency`` (figure ``latency_cycles``)
+   * - R2
+     - A register port access to the offset table uses port 0 in the same
+       cycle as a lane 1 read.
+     - Serious
+     - The access travels as a marker in a cycle with no stub and uses port 0
+       at each table's read stage.
+     - Bench run ``tables``
+   * - R3
+     - With variable latency a stub word cannot be matched to its crossing.
+     - Serious
+     - A 4-bit crossing tag in every tagged stub, and an age limit of 10
+       crossings at the merger.
+     - Bench runs ``workload`` and ``overload``
+   * - R4
+     - The top registers ``bx_valid`` but feeds the cluster port through, so
+       ``bx_first`` arrives with beat 1. A slice built to the top port's
+       meaning swaps the layers.
+     - Minor
+     - ``bx_first`` is defined to accompany the seed beat at the slice pins.
+     - Assertion in ``spc_slice_input``, every bench run
+   * - R5
+     - Stale hit buffer words after reset, or after a missing transfer, are
+       taken as valid hits.
+     - Serious
+     - Freshness rule from the first and last accepted crossings, missing
+       crossings counted.
+     - Bench runs ``hits`` and ``resets``
+   * - R6
+     - An asynchronous reset near an SRAM clock edge clears part of an address
+       and writes a wrong entry.
+     - Minor
+     - Registers that reach an SRAM pin take a synchronous reset.
+     - Floorplan check script (no asynchronous reset in the SRAM fan-in),
+       bench run ``resets``
+   * - R7
+     - A stub read 412 crossings after its own meets the write of the next
+       lap.
+     - Minor
+     - The age limit of 10 crossings keeps every read within 411.
+     - Bench run ``overload``
+   * - R8
+     - About 600 wires along a 60 um channel below the slices.
+     - Serious
+     - A band of standard-cell rows between the slice row and the SRAM row,
+       sized from its wire count.
+     - Top global route and its congestion map
+   * - R9
+     - Hit buffer data cannot cross 2 mm and the nearest-hit logic in one
+       cycle.
+     - Serious
+     - Tables and tagger at the centre, hit data captured beside the tagger on
+       the half cycle.
+     - Placed timing of the top at ss, worst paths of that stage in the run
+       record
+   * - R10
+     - Turned hit buffers at the slice pitch leave 43 um gaps and no tapped
+       row outside ``u_hit_buf0``.
+     - Serious
+     - The SRAM row is laid out for itself, with 60 um gaps and 20 um strips.
+     - Floorplan check script, top global route
+   * - R11
+     - A bend table write through port 0 in the empty lane 1 slot meets a lane
+       0 read of the same word on port 1, and the stub leaves with undefined
+       data.
+     - Serious
+     - A table access takes a cycle with no stub in either lane.
+     - Bench run ``collide``
+   * - R12
+     - Crossings alternating between 3 and 5 stubs leave an odd stub alone
+       when stubs are paired only within a crossing, so the output reaches
+       80% of the input.
+     - Serious
+     - All four hit buffers are written in one cycle. In the other cycles
+       lane 1 reads through port 0 at its own crossing, and in a write cycle
+       the merger may send two stubs of the next crossing first.
+     - Bench run ``pairing``
+   * - R13
+     - ``rst_n`` falling near a clock edge clears the registers that feed an
+       SRAM while the write is sampled, so a table word is written at a wrong
+       address.
+     - Serious
+     - Assertion of the ``clk`` reset is synchronised too, so the domain
+       enters reset just after an edge, and the registers in the SRAM fan-in
+       take a synchronous reset.
+     - Bench run ``resets`` (table read-back), floorplan check script
+   * - R14
+     - ``sc_rst_n`` alone clears the held address and data while the ``clk``
+       side is still carrying out a write, which then lands on another
+       register.
+     - Serious
+     - The held address, data and write enable have no reset and load only
+       for a new request. The minimum ``sc_rst_n`` length covers completion
+       of a running access.
+     - Bench run ``resets`` (reset in every cycle of a transfer)

@@ -1,0 +1,643 @@
+=======================================================
+Stub-pair correlator with timing-layer tagging
+=======================================================
+
+1 Design
+========
+
+The stub-pair correlator (``spc_top``) reads the clusters of one tracker
+module, pairs every seed-layer cluster with the nearest correlation-layer
+cluster inside a programmable bend window, and tags each resulting stub with
+the corrected time of the nearest timing-layer hit. It is built in sky130hd as
+four identical hardened slices (``spc_slice``, instances ``u_slice0`` to
+``u_slice3`` from left to right) under a top level that holds the merger, the
+tagger, the hit writer, the register port and six SRAM macros.
+
+The main clock ``clk`` runs at 80.16 MHz (period 12.475 ns), twice the
+40.08 MHz bunch-crossing rate. Every crossing therefore spans two cycles,
+called beat 0 and beat 1. The slow-control clock ``sc_clk`` runs at 10 MHz and
+is asynchronous to ``clk``.
+
+1.1 Data flow
+-------------
+
+#. Each slice receives the clusters of its quarter of the module on its own
+   144-bit cluster port. Beat 0 carries up to 12 correlation-layer clusters and
+   beat 1 up to 12 seed-layer clusters.
+#. Each slice selects the four lowest and the four highest of its correlation
+   positions in one cycle and sends them to its left and right neighbours.
+#. Each slice compares its seeds, ``LANES`` per cycle, against its own 12
+   correlation clusters plus the 4 + 4 edge clusters of its neighbours, and
+   keeps the candidate with the smallest bend inside the window of the seed's
+   region.
+#. Each slice queues its stubs. The merger takes up to two stubs per cycle
+   from the four slice queues, oldest crossing first.
+#. The tagger converts the raw bend into an 8-bit bend code, finds the nearest
+   timing hit in the stub's zone or the adjacent zone, corrects its time and
+   sends up to two 32-bit tagged stubs per cycle.
+
+1.2 Sizing parameter
+--------------------
+
+``LANES`` is the number of pair-search lanes in a slice. A slice pairs
+``2 * LANES`` seeds per crossing, ``LANES`` in each of two seed groups. The
+legal range is 5 to 7, and the value is set from the first synthesis
+(section 10). Seeds with an index of ``2 * LANES`` or more are not paired and
+are counted.
+
+.. list-table:: Fixed sizes
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Clusters per beat and slice
+     - 12
+   * - Edge clusters exchanged per side
+     - 4
+   * - Candidates per seed
+     - 20
+   * - Regions per slice
+     - 8 (64 half-strips each)
+   * - Slice stub queue depth
+     - 16 stubs
+   * - Merger input FIFO depth (credits per slice)
+     - 8 stubs
+   * - Merger age limit
+     - 10 crossings
+   * - Hit buffer depth
+     - 512 crossings
+
+2 Data formats
+==============
+
+2.1 Cluster word
+----------------
+
+A cluster word has 12 bits. Word ``i`` of a beat occupies bits
+``12*i+11`` to ``12*i`` of ``cluN_data``.
+
+.. list-table:: Cluster word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 8:0
+     - position
+     - Half-strip within the slice, 0 to 511
+   * - 11:9
+     - width
+     - Width in strips, 0 marks an empty word
+
+A beat with ``cluN_valid`` low is taken as 12 empty words. The region of a
+cluster is ``position[8:6]``.
+
+2.2 Candidate positions and bend
+--------------------------------
+
+A slice works in its own frame. Its own correlation clusters keep their
+position. The edge clusters of the left neighbour are its highest positions,
+shifted by -512, and those of the right neighbour are its lowest positions,
+shifted by +512, so candidate positions are 11-bit signed numbers from -512 to
+1023. The bend of a candidate is its position minus the seed position.
+
+2.3 Edge exchange word
+----------------------
+
+``left_out``, ``right_out``, ``left_in`` and ``right_in`` each hold four
+cluster words in the format of section 2.1. ``left_out`` holds the four lowest
+valid correlation positions of the crossing in ascending order (word 0 is the
+lowest), and ``right_out`` the four highest in descending order (word 0 is the
+highest). Unused words are empty. Equal positions are ranked by word index,
+lower index first.
+
+2.4 Window registers
+--------------------
+
+Each of the eight regions has a window of two signed 5-bit bounds, ``low`` and
+``high``. A candidate is in the window of a seed when
+``low <= bend <= high`` for the seed's region. A window with ``low`` above
+``high`` accepts nothing. The width cut is a 3-bit value. A seed wider than the
+width cut is not paired. Candidates are not subject to the width cut.
+
+2.5 Slice stub
+--------------
+
+A slice stub has 26 bits. Lane ``j`` of ``stub_data`` occupies bits
+``26*j+25`` to ``26*j``.
+
+.. list-table:: Slice stub
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 4:0
+     - Raw bend, signed
+   * - 7:5
+     - Seed width
+   * - 16:8
+     - Seed position
+   * - 25:17
+     - Crossing number
+
+2.6 Timing-hit slot
+-------------------
+
+A timing-hit transfer is two beats per crossing, each beat carrying four
+32-bit slots. Slot ``s`` occupies bits ``32*s+31`` to ``32*s`` of
+``thit_data``. Beat 0 carries zone 0 in slots 0 and 1 and zone 1 in slots 2
+and 3, and beat 1 carries zones 2 and 3 in the same way. Zone ``k`` covers
+slice ``k``, with 64 channels of eight half-strips each. Every crossing is
+sent, empty slots included, and every slot carries the crossing number and
+zone even when it is empty.
+
+.. list-table:: Timing-hit slot
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 8:0
+     - Raw time
+   * - 13:9
+     - Reserved, ignored
+   * - 19:14
+     - Channel
+   * - 21:20
+     - Zone
+   * - 30:22
+     - Crossing number
+   * - 31
+     - Valid
+
+The beat is identified by bit 21 of slot 0 (zone 0 or 1 in beat 0, zone 2 or
+3 in beat 1). The transfer's crossing number is taken from slot 0 of beat 0.
+
+2.7 Hit buffer word
+-------------------
+
+Hit buffer ``k`` (``u_hit_buf0`` to ``u_hit_buf3``) holds zone ``k``. Its word
+at address ``c`` holds the two hits of crossing ``c mod 512`` as two 16-bit
+halves, slot 0 in bits 15:0 and slot 1 in bits 31:16.
+
+.. list-table:: Hit buffer half-word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 8:0
+     - Raw time
+   * - 14:9
+     - Channel
+   * - 15
+     - Valid
+
+2.8 Tables
+----------
+
+The bend table (``u_bend_lut``, 1024 words of 8 bits) is addressed by
+``{slice[1:0], region[2:0], raw_bend[4:0]}`` and returns the bend code. The
+offset table (``u_time_ofs``, 256 words of 32 bits) is addressed by
+``{zone[1:0], channel[5:0]}`` of the chosen hit. Bits 9:0 of an offset word
+are a signed time offset, and bits 31:10 are stored but not used. The tables
+are not initialised by reset and must be written before use.
+
+2.9 Tagged stub
+---------------
+
+A tagged stub has 32 bits. Lane 0 occupies bits 31:0 of ``stub_data`` and
+lane 1 bits 63:32.
+
+.. list-table:: Tagged stub
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 7:0
+     - time
+     - Corrected time, zero when time valid is low
+   * - 8
+     - time valid
+     - A hit was found and its corrected time is 0 to 255
+   * - 16:9
+     - bend code
+     - Bend table word
+   * - 27:17
+     - module position
+     - ``{slice[1:0], seed_position[8:0]}``
+   * - 31:28
+     - crossing tag
+     - Crossing number modulo 16
+
+3 Function
+==========
+
+3.1 Crossing alignment
+----------------------
+
+The top samples ``bx_valid`` and ``bx_id`` once and forwards them to every
+slice as ``bx_first`` and ``bx_id``. At the slice pins ``bx_first`` is
+therefore high together with beat 1 (the seed beat), one cycle after beat 0 of
+the same crossing, while ``clu_valid`` and ``clu_data`` arrive unregistered
+from the top pins. The slice registers every beat, and a beat sampled with
+``bx_first`` high is the seed beat of the crossing whose correlation beat was
+sampled one cycle earlier.
+
+3.2 Edge selection
+------------------
+
+In the cycle after the correlation beat is sampled, each slice ranks its valid
+correlation clusters by parallel comparison and loads ``left_out`` and
+``right_out`` (section 2.3). The neighbour registers the words one cycle
+later. ``u_slice0.left_in`` and ``u_slice3.right_in`` are tied to empty words.
+
+3.3 Pair search
+---------------
+
+Seed ``i`` of the seed beat belongs to group A for ``i < LANES`` and to group B
+for ``LANES <= i < 2 * LANES``. Lane ``j`` searches seed ``j`` one cycle and
+seed ``LANES + j`` the next. For a non-empty seed whose width is at most the
+width cut, every non-empty candidate whose bend lies inside the window of the
+seed's region is a match. The lane keeps the match with the smallest absolute
+bend. Of two matches with equal absolute bend and opposite sign, the negative
+bend wins. Matches with equal bend give the same stub, so no further tie-break
+is needed. A seed with no match gives no stub.
+
+3.4 Stub queue
+--------------
+
+The stubs of a crossing enter the slice queue in seed order, group A one cycle
+before group B. The queue sends up to two stubs per cycle, oldest first, and
+only against credits from the merger. A stub finds the output register in the
+cycle after its lane's last stage when the queue ahead of it is empty. When
+more stubs arrive in a cycle than the queue has free places, the stubs of the
+highest seed indices are dropped and counted in the slice's drop counter.
+
+The slice starts from reset with 8 credits. Each stub sent costs one credit,
+and each set bit of ``stub_credit`` returns one. Lane 1 of ``stub_valid`` is
+high only when lane 0 is high.
+
+3.5 Merger
+----------
+
+The merger keeps one FIFO of 8 stubs per slice. It returns a credit for every
+stub that leaves a FIFO, by issue or by drop. In each cycle it looks at the
+first two entries of each FIFO. The age of an entry is the crossing number most
+recently received on ``bx_id`` minus the entry's crossing number, modulo 512.
+
+#. An entry at the head of its FIFO whose age exceeds 10 is dropped and counted
+   in the age drop counter. Such a FIFO offers no entry in that cycle.
+#. The oldest crossing among the offered entries gives lane 0, taking the
+   lowest slice index and the FIFO head first.
+#. Lane 1 takes the next entry of the same crossing in that order.
+#. If the oldest crossing offers only one entry and the hit buffers are free
+   for lane 1 in that cycle (section 3.7), lane 1 takes the oldest entry of the
+   remaining crossings.
+#. If the oldest crossing offers only one entry, the hit buffers are written in
+   that cycle, and the next oldest crossing offers two entries, those two are
+   sent instead and the single entry waits for the next cycle.
+#. A pending register port table access takes the cycle instead, with no stub
+   in either lane (section 5.3).
+
+Stubs of one crossing may therefore leave in a different order than they were
+found, and stubs of two crossings may share a cycle. Lane 1 is used only when
+lane 0 is.
+
+3.6 Nearest hit
+---------------
+
+A stub from slice ``k`` reads the hit buffer words of its crossing in zone
+``k`` and in the adjacent zone. The adjacent zone is ``k - 1`` when bit 8 of
+the seed position is 0 and ``k + 1`` when it is 1, and there is none beyond
+zone 0 or zone 3. The module channel of the stub is ``module_position[10:3]``
+and that of a hit is ``{zone, channel}``. Of the valid hits in the up to four
+half-words, the one with the smallest absolute difference of module channels
+is chosen. Ties go to the stub's own zone, then to slot 0.
+
+The chosen hit's raw time plus the signed offset from the offset table gives
+the corrected time. Time valid is high when a hit was chosen, its word is
+fresh (section 3.7), and the corrected time lies between 0 and 255.
+
+3.7 Hit buffers
+---------------
+
+The hit writer accepts a transfer when beat 1 immediately follows beat 0, and
+writes the four zone words of the transfer into the four hit buffers in one
+cycle, at the address of the transfer's crossing number. Let ``last`` be the
+crossing number of the last accepted transfer and ``d = (c - last) mod 512``
+for a new transfer of crossing ``c``.
+
+.. list-table:: Hit transfer classes
+   :header-rows: 1
+
+   * - Case
+     - Action
+   * - First transfer after reset
+     - Written, ``first = last = c``
+   * - ``d = 1``
+     - Written, ``last = c``
+   * - ``2 <= d <= 255``
+     - Written, ``last = c``, missing counter increased by ``d - 1``
+   * - ``d = 0``
+     - Written again, repeat counter increased by one
+   * - ``d >= 256``
+     - Not written, repeat counter increased by one
+
+A hit buffer word of crossing ``c`` is fresh when a transfer has been accepted
+since reset, ``(last - c) mod 512 <= 411``, and, until the writes since reset
+have covered all 512 addresses, ``(c - first) mod 512 <= (last - first) mod
+512``. A word that is not fresh gives no hit. A word read in the same cycle as
+it is written gives no hit either, and the collision counter counts the stub.
+A crossing whose transfer is missing keeps the word of the previous lap, or
+the power-up contents in the first lap after reset.
+
+Port 0 of the hit buffers is written in one cycle of each accepted transfer.
+In the other cycles lane 1 reads through port 0 at its own crossing address,
+while lane 0 always reads through port 1. In a cycle with a write, both lanes
+read through port 1 and must share the crossing.
+
+3.8 Counters
+------------
+
+Every counter is 16 bits wide, saturates at 65535, is cleared by its domain's
+reset and is cleared by a register port write of any value.
+
+.. list-table:: Counters
+   :header-rows: 1
+
+   * - Counter
+     - Counts
+   * - Unpaired seeds (slice)
+     - Non-empty seeds with an index of ``2 * LANES`` or more
+   * - Queue drops (slice)
+     - Stubs dropped at the slice queue
+   * - Age drops
+     - Stubs dropped by the merger's age limit
+   * - Missing hit crossings
+     - Crossing numbers skipped by accepted transfers
+   * - Repeated hit transfers
+     - Transfers with ``d = 0`` or ``d >= 256``
+   * - Hit collisions
+     - Stubs whose hit word was written in the cycle of their read
+
+4 Latency
+=========
+
+Latency is counted in rising edges of ``clk``. Edge 0 samples beat 0 of a
+crossing at the slice input registers. A stub loaded into the output register
+at edge N is on the stub port from edge N until edge N + 1, where the
+serializer samples it, so its latency port to port is N + 1 cycles. The
+requirement is at most 16.
+
+.. list-table:: Pipeline without contention
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - 0
+     - Correlation beat in the slice input registers
+   * - 1
+     - Seed beat registered, edge words into ``left_out`` and ``right_out``
+   * - 2
+     - Neighbour edge words, candidates and seeds held for pair search
+   * - 3 to 5
+     - Pair search, group A, stages 1 to 3
+   * - 4 to 6
+     - Pair search, group B, stages 1 to 3
+   * - 6 to 8
+     - Slice output register through the empty queue, two stubs a cycle
+   * - 7 to 9
+     - Merger FIFO register
+   * - 8 to 10
+     - Merger selection, bend table and hit buffer addresses sampled by the SRAMs
+   * - 9 to 11
+     - Bend code captured beside the tables, hit words captured beside the tagger
+   * - 10 to 12
+     - Nearest-hit selection, offset table address sampled
+   * - 11 to 13
+     - Offset word captured
+   * - 12 to 14
+     - Time correction into the output register
+
+The worst case without contention is a crossing whose four stubs all come
+from group B of one slice. Its first two stubs reach the output register at
+edge 13 and the last two at edge 14, a latency of 15 cycles. A crossing whose
+stubs come only from group A ends at edge 13. Two stubs of one slice and two
+of another leave together, so spreading the same four stubs over slices never
+ends later.
+
+5 Register port
+===============
+
+5.1 Handshake
+-------------
+
+The register port is a four-phase handshake on ``sc_clk``. The master holds
+``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` stable and raises ``cfg_req``. The
+block carries out the access in the ``clk`` domain and raises ``cfg_ack``, with
+``cfg_rdata`` valid while ``cfg_ack`` is high. The master then lowers
+``cfg_req``, and the block lowers ``cfg_ack``. A new request is accepted only
+after ``cfg_ack`` has fallen and the ``clk`` side has finished the previous
+access.
+
+The ``sc_clk`` side holds address, data and write enable in registers without
+reset, loaded only when a new request is accepted. A two-flop synchroniser
+carries the request into the ``clk`` domain, which carries out the access from
+those registers and returns its acknowledge through a two-flop synchroniser.
+
+5.2 Register map
+----------------
+
+The address map is given in the interface description. Slice registers are
+reached over a 5-bit slice register bus. A write of a window or of the width
+cut is applied at the edge that loads the candidates of the next crossing, so
+every crossing is paired with one consistent set of windows.
+
+5.3 Table access
+----------------
+
+An access to the bend table or the offset table asks the merger for a cycle
+with no stub in either lane. The access travels down the tagger pipeline as a
+marker in that empty cycle and uses port 0 of its table at the stage where the
+stubs' reads of that table take place. It can therefore never meet a stub's
+read of the same table on either port. Read data returns to the register port
+with the marker.
+
+6 Clocks and resets
+===================
+
+6.1 Clocks
+----------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Period (``func``)
+     - Period (``shift``)
+     - Drives
+   * - ``clk``
+     - 12.475 ns
+     - 50 ns
+     - Slices, merger, tagger, hit writer, ``clk`` side of ``spc_cfg``
+   * - ``sc_clk``
+     - 100 ns
+     - 50 ns
+     - Register port side of ``spc_cfg``
+
+Registers with an enable are clock-gated through ``spc_clock_gate``
+(``sky130_fd_sc_hd__sdlclkp``), whose test enable is ``scan_en``. The two
+clocks are related only through the handshake synchronisers.
+
+6.2 Modes
+---------
+
+In ``func`` both clocks run at their own rates, and ``scan_en`` and
+``test_mode`` are low. In ``shift`` both clocks run at 20 MHz, ``scan_en`` and
+``test_mode`` are high, and every scan chain stays within one clock domain.
+The slice has four chains (``scan_in[3:0]``, ``scan_out[3:0]``). The top has
+eight. Chains 0 to 3 pass through the four slices in series, and chains 4 to 7
+hold the top's own registers, with the ``sc_clk`` registers in chain 7 alone.
+
+6.3 Resets
+----------
+
+``rst_n`` resets the ``clk`` domain and ``sc_rst_n`` the ``sc_clk`` domain.
+Both are active low and asynchronous at the pins. Each passes through its own
+``spc_reset_sync``. For ``rst_n`` both assertion and release are synchronised
+to ``clk``, so the ``clk`` domain enters and leaves reset on a clock edge and
+no register that feeds an SRAM pin changes near a macro clock edge. Those
+registers take a synchronous reset. The slices receive the synchronised reset
+from the top.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+     - Keeps
+   * - ``rst_n`` alone
+     - 8 cycles of ``clk``
+     - Slice pipelines, queues, windows, counters, credits, merger, tagger,
+       hit writer state, ``clk`` side of the register port
+     - SRAM contents, ``sc_clk`` side
+   * - ``sc_rst_n`` alone
+     - 8 cycles of ``sc_clk``
+     - ``cfg_ack``, ``cfg_rdata``, the handshake state of the ``sc_clk`` side
+     - Everything in the ``clk`` domain, the held address and data
+   * - Both
+     - The longer of the two
+     - Both of the above
+     - SRAM contents
+
+No port accepts a transfer while the logic behind it is in reset. The ``clk``
+ports ignore every transfer until the third rising edge of ``clk`` after
+``rst_n`` rises, and a crossing is processed when its beat 0 is sampled at that
+edge or later. A timing-hit transfer is accepted on the same terms.
+``stub_valid`` is low during the reset and for the pipeline's length after it.
+
+The register port accepts no request while ``sc_rst_n`` is low. A request that
+is high when ``sc_rst_n`` rises is accepted once the synchronised reset
+releases. During ``rst_n`` alone a request is accepted on the ``sc_clk`` side
+but not acknowledged until the ``clk`` side has left reset and carried it out.
+A request that the ``clk`` side was carrying out when ``rst_n`` fell is carried
+out again after the reset, from the same held address and data, so a write is
+applied once or twice with the same value and a read returns data from after
+the reset. During ``sc_rst_n`` alone an access that the ``clk`` side has begun
+is completed and its acknowledge is discarded, and the minimum length of
+``sc_rst_n`` covers that completion (at most 40 cycles of ``clk`` plus two
+cycles of ``sc_clk``), so the held registers are never reloaded under a running
+access.
+
+7 Floorplan
+===========
+
+7.1 Slice
+---------
+
+The slice is a rectangle twice as tall as it is wide, sized for 54% cell
+utilisation, routed on met1 to met4 with met4 power straps as its supply pins.
+The cluster pins are on the top edge, the exchange pins on the left and right
+edges at matching heights, and the stub, credit, configuration, crossing,
+clock, reset and scan pins on the bottom edge. The pair lanes stand as
+columns under the cluster pins with the candidate registers in a central
+band. The outline is derived in section 10 from the synthesised cell area.
+
+7.2 Top
+-------
+
+The four slices stand in one row with 40 um channels, centred above the SRAM
+row. A 30 um band of rows above them holds the cluster port buffers, and a
+band of standard-cell rows between the slice row and the SRAM row holds the
+merger and the tagger at its centre above the two tables, with the hit writer
+beside them. The SRAM row lies along the bottom of the die in the order
+``u_hit_buf0``, ``u_hit_buf1``, ``u_bend_lut``, ``u_time_ofs``,
+``u_hit_buf2``, ``u_hit_buf3``, with at least 60 um between macros, 20 um
+strips at the die edges and a 25 um routing strip below. The hit buffers are
+turned by 90 degrees. The timing-hit, stub and register port pins are on the
+right die edge, the cluster and crossing pins on the top edge, and clocks,
+resets and scan pins on the bottom edge. Top signals cross the slices and the
+SRAMs only on met5.
+
+8 Memories
+==========
+
+All six memories are dual-port ``sky130_sram_macros`` (port 0 read and write,
+port 1 read) behind ``spc_sram_*`` wrappers. Every macro input is sampled on
+the rising edge, and read data leaves about 0.6 ns after the falling edge.
+
+.. list-table:: SRAM use
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Port 0
+     - Port 1
+   * - ``u_hit_buf0`` to ``u_hit_buf3``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - Hit writes, lane 1 reads in cycles without a write
+     - Lane 0 reads, lane 1 reads in write cycles
+   * - ``u_bend_lut``
+     - ``sky130_sram_1kbyte_1rw1r_8x1024_8``
+     - Lane 1 reads, register port access
+     - Lane 0 reads
+   * - ``u_time_ofs``
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - Lane 1 reads, register port access
+     - Lane 0 reads
+
+A read and a write of one address in the same cycle return undefined data
+from the macro. For the tables this cannot happen (section 5.3). For the hit
+buffers the tagger compares addresses and discards the read (section 3.7).
+
+9 Budgets
+=========
+
+.. list-table:: Budgets
+   :header-rows: 1
+
+   * - Item
+     - Slice
+     - Top
+   * - Cells (estimate)
+     - 16,000
+     - 11,000 own, 75,000 with slices
+   * - Utilisation
+     - 54%
+     - Set by the floorplan
+   * - Routing layers
+     - met1 to met4
+     - met1 to met5
+   * - Static IR drop per rail
+     - 1.0%
+     - 2.0%
+   * - SRAM power for the analysis
+     -
+     - 8 mW per macro
+
+10 Sizing
+=========
+
+The first synthesis sets ``LANES`` and the slice outline. The cell counts of
+each value tried stand in the run records.

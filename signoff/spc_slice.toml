@@ -1,0 +1,150 @@
+# ----------------------------------------------------------------
+# spc_slice.toml  Sign-off configuration of the slice
+# ----------------------------------------------------------------
+include = "signoff/spc_slice.limits.toml"
+design  = "designs/spc_slice.json"
+
+[files]
+synth = "build/spc_slice/synth.v"
+def   = "build/spc_slice/final.def"
+gds   = "build/spc_slice/final.gds"
+
+# ================================================================
+# Modes
+# ================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/spc_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/spc_slice.shift.sdc"]
+
+# ================================================================
+# Port budgets of the slice (specification section 9.1)
+# ================================================================
+
+# Cluster port, top budget plus port buffer and band wire
+[[timing.port]]
+name     = "clu_*"
+modes    = ["func"]
+input_ns = [0.1, 5.6]
+
+# Edge exchange from the neighbours
+[[timing.port]]
+name     = "left_in*"
+modes    = ["func"]
+input_ns = [0.1, 6.0]
+
+[[timing.port]]
+name     = "right_in*"
+modes    = ["func"]
+input_ns = [0.1, 6.0]
+
+# Edge exchange to the neighbours
+[[timing.port]]
+name      = "left_out*"
+modes     = ["func"]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name      = "right_out*"
+modes     = ["func"]
+output_ns = [0.0, 6.0]
+
+# Crossing, credit and register bus from the top registers
+[[timing.port]]
+name     = "bx_*"
+modes    = ["func"]
+input_ns = [0.1, 6.0]
+
+[[timing.port]]
+name     = "stub_credit*"
+modes    = ["func"]
+input_ns = [0.1, 6.0]
+
+[[timing.port]]
+name     = "cfg_wr"
+modes    = ["func"]
+input_ns = [0.1, 6.0]
+
+[[timing.port]]
+name     = "cfg_rd"
+modes    = ["func"]
+input_ns = [0.1, 6.0]
+
+[[timing.port]]
+name     = "cfg_addr*"
+modes    = ["func"]
+input_ns = [0.1, 6.0]
+
+[[timing.port]]
+name     = "cfg_wdata*"
+modes    = ["func"]
+input_ns = [0.1, 6.0]
+
+# Synchronised reset from the top
+[[timing.port]]
+name     = "rst_n"
+modes    = ["func"]
+input_ns = [0.1, 6.0]
+
+# Stub queue and register read data to the top registers
+[[timing.port]]
+name      = "stub_valid*"
+modes     = ["func"]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name      = "stub_data*"
+modes     = ["func"]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name      = "cfg_rdata*"
+modes     = ["func"]
+output_ns = [0.0, 6.0]
+
+# Scan ports in functional mode, 40% of the clock
+[[timing.port]]
+name       = "*"
+modes      = ["func"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# Scan shift, 40% of the shift period
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+# Drive and load on every port
+[[timing.port]]
+name    = "*"
+driver  = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+# ================================================================
+# Scan
+# ================================================================
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched after placement"
+
+# ================================================================
+# Memories seen by the top-level bench
+# ================================================================
+[[macro]]
+name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
+
+[[macro]]
+name  = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.sv"]
+
+[[macro]]
+name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
