@@ -636,6 +636,58 @@ buffers the tagger compares addresses and discards the read (section 3.7).
      -
      - 8 mW per macro
 
+9.1 Slice port budgets
+----------------------
+
+The slice is closed against one set of port budgets that holds in all four
+placed contexts. Every budget counts from the mean clock arrival at the slice
+registers. Every slice port other than the cluster port is registered inside
+the slice and again on the far side, in the top or in the neighbouring slice,
+so a budget only has to share one cycle between two short register-to-pin
+paths and the wire between them.
+
+.. list-table:: Slice port budgets
+   :header-rows: 1
+
+   * - Ports
+     - Input max
+     - Output max
+     - Min
+   * - ``clu_valid``, ``clu_data``
+     - 5.6 ns
+     -
+     - 0.1 ns
+   * - ``left_in``, ``right_in``, ``bx_first``, ``bx_id``, ``stub_credit``,
+       ``cfg_wr``, ``cfg_rd``, ``cfg_addr``, ``cfg_wdata``, ``rst_n``
+     - 6.0 ns
+     -
+     - 0.1 ns
+   * - ``left_out``, ``right_out``, ``stub_valid``, ``stub_data``,
+       ``cfg_rdata``
+     -
+     - 6.5 ns
+     - 0.0 ns
+   * - Scan ports in ``func``
+     - 40% of the period
+     - 40% of the period
+     - 0
+   * - Every port in ``shift``
+     - 20 ns
+     - 20 ns
+     - 0
+
+The cluster budget is the top's 5.0 ns plus about 0.3 ns for the port buffer
+and 0.3 ns for the wire from the band above the slice to its pin. An output
+budget of 6.5 ns leaves the sending side 12.475 - 0.37 - 6.5 = 5.6 ns, and an
+input budget of 6.0 ns leaves the receiving side 6.1 ns. Between two slices
+the sum is 11.7 ns, which leaves 0.4 ns for the 40 um channel within the
+12.105 ns of the period less the setup uncertainty, so the two budgets can
+never both be used up on one path. Toward the top, 6.5 ns covers the longest
+stub route, from ``u_slice0`` and ``u_slice3`` to the merger at the centre of
+the band. The minimum of 0.1 ns is the fastest clock-to-output of a
+neighbouring register at the fast corner, about 0.25 ns, less a skew of at
+most 150 ps between slice clock pins, which the top clock tree must keep.
+
 10 Sizing
 =========
 

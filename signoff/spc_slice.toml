@@ -45,12 +45,12 @@ input_ns = [0.1, 6.0]
 [[timing.port]]
 name      = "left_out*"
 modes     = ["func"]
-output_ns = [0.0, 6.0]
+output_ns = [0.0, 6.5]
 
 [[timing.port]]
 name      = "right_out*"
 modes     = ["func"]
-output_ns = [0.0, 6.0]
+output_ns = [0.0, 6.5]
 
 # Crossing, credit and register bus from the top registers
 [[timing.port]]
@@ -93,17 +93,17 @@ input_ns = [0.1, 6.0]
 [[timing.port]]
 name      = "stub_valid*"
 modes     = ["func"]
-output_ns = [0.0, 6.0]
+output_ns = [0.0, 6.5]
 
 [[timing.port]]
 name      = "stub_data*"
 modes     = ["func"]
-output_ns = [0.0, 6.0]
+output_ns = [0.0, 6.5]
 
 [[timing.port]]
 name      = "cfg_rdata*"
 modes     = ["func"]
-output_ns = [0.0, 6.0]
+output_ns = [0.0, 6.5]
 
 # Scan ports in functional mode, 40% of the clock
 [[timing.port]]
