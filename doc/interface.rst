@@ -291,8 +291,10 @@ resource is listed below.
    * - Table access by the register port and a stub's table read
      - Cannot meet. The access takes a cycle with no stub in either lane
    * - Window write during traffic
-     - Applied between crossings. Each crossing uses either all old or all
-       new windows
+     - Applied between crossings. A write strobe at the slice pin in the cycle
+       before edge k applies to every crossing whose candidates load at edge
+       k + 2 or later, and each crossing uses either all old or all new
+       windows
    * - Register port access during ``rst_n``
      - Accepted on the ``sc_clk`` side, acknowledged after the reset
    * - Register port access during ``sc_rst_n``

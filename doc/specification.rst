@@ -360,7 +360,9 @@ read through port 1 and must share the crossing.
 ------------
 
 Every counter is 16 bits wide, saturates at 65535, is cleared by its domain's
-reset and is cleared by a register port write of any value.
+reset and is cleared by a register port write of any value. Events in the
+cycle of the clearing write are still counted, so a counter read right after a
+clear may already be above zero.
 
 .. list-table:: Counters
    :header-rows: 1
