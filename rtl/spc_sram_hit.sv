@@ -1,0 +1,33 @@
+// ----------------------------------------------------------------
+// spc_sram_hit.sv  Hit buffer, 512 words of 32 bits
+// ----------------------------------------------------------------
+
+module spc_sram_hit (
+  input  logic        clk,
+
+  input  logic        sel0,
+  input  logic        write0,
+  input  logic [8:0]  addr0,
+  input  logic [31:0] wdata0,
+  output logic [31:0] rdata0,
+
+  input  logic        sel1,
+  input  logic [8:0]  addr1,
+  output logic [31:0] rdata1
+);
+
+  sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
+    .clk0   (clk),
+    .csb0   (!sel0),
+    .web0   (!write0),
+    .wmask0 (4'hF),
+    .addr0  (addr0),
+    .din0   (wdata0),
+    .dout0  (rdata0),
+    .clk1   (clk),
+    .csb1   (!sel1),
+    .addr1  (addr1),
+    .dout1  (rdata1)
+  );
+
+endmodule

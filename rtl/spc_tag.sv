@@ -1,0 +1,364 @@
+// ----------------------------------------------------------------
+// spc_tag.sv  Bend code, nearest timing hit and time correction
+// ----------------------------------------------------------------
+
+module spc_tag (
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  input  logic [1:0]            lane_valid,
+  input  logic [1:0][1:0]       lane_slice,
+  input  logic [1:0][22:0]      lane_stub,
+
+  input  logic                  hit_write,
+  input  logic [8:0]            hit_write_addr,
+  input  logic                  hit_written,
+  input  logic                  hit_started,
+  input  logic                  hit_covered,
+  input  logic [8:0]            hit_first,
+  input  logic [8:0]            hit_last,
+  input  logic [8:0]            hit_span,
+
+  input  logic                  table_access,
+  input  logic                  table_offset,
+  input  logic                  table_write,
+  input  logic [9:0]            table_addr,
+  input  logic [31:0]           table_wdata,
+  output logic                  bend_done,
+  output logic                  offset_done,
+
+  output logic                  hit_sel0,
+  output logic                  hit_write0,
+  output logic [8:0]            hit_addr0,
+  input  logic [3:0][31:0]      hit_rdata0,
+  output logic                  hit_sel1,
+  output logic [8:0]            hit_addr1,
+  input  logic [3:0][31:0]      hit_rdata1,
+
+  output logic                  bend_sel0,
+  output logic                  bend_write0,
+  output logic [9:0]            bend_addr0,
+  output logic [7:0]            bend_wdata0,
+  input  logic [7:0]            bend_rdata0,
+  output logic                  bend_sel1,
+  output logic [9:0]            bend_addr1,
+  input  logic [7:0]            bend_rdata1,
+
+  output logic                  offset_sel0,
+  output logic                  offset_write0,
+  output logic [7:0]            offset_addr0,
+  output logic [31:0]           offset_wdata0,
+  input  logic [31:0]           offset_rdata0,
+  output logic                  offset_sel1,
+  output logic [7:0]            offset_addr1,
+  input  logic [31:0]           offset_rdata1,
+
+  output logic [1:0]            stub_valid,
+  output logic [63:0]           stub_data,
+
+  input  logic                  clear_collisions,
+  output logic [15:0]           collision_count
+);
+
+  localparam int HIT_AGE_LIMIT = 411;
+
+  // ----------------------------------------------------------------
+  // Bend table and hit buffer addresses
+  // ----------------------------------------------------------------
+
+  logic [1:0][9:0] bend_addr;
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      bend_addr[lane] = {lane_slice[lane], lane_stub[lane][13:11], lane_stub[lane][4:0]};
+    end
+  end
+
+  // Lane 1 reads through port 0 unless the hit writer owns it this cycle
+  assign hit_sel1   = lane_valid[0];
+  assign hit_addr1  = lane_stub[0][22:14];
+  assign hit_sel0   = hit_write || lane_valid[1];
+  assign hit_write0 = hit_write;
+  assign hit_addr0  = hit_write ? hit_write_addr : lane_stub[1][22:14];
+
+  logic bend_access;
+
+  assign bend_access = table_access && !table_offset;
+
+  assign bend_sel1   = lane_valid[0];
+  assign bend_addr1  = bend_addr[0];
+  assign bend_sel0   = lane_valid[1] || bend_access;
+  assign bend_write0 = bend_access && table_write;
+  assign bend_addr0  = bend_access ? table_addr : bend_addr[1];
+  assign bend_wdata0 = table_wdata[7:0];
+
+  // ----------------------------------------------------------------
+  // Read stage
+  // ----------------------------------------------------------------
+
+  logic [1:0]      s1_valid;
+  logic            s1_port0;
+  logic [1:0][1:0] s1_slice;
+  logic [1:0][8:0] s1_position;
+  logic [1:0][8:0] s1_crossing;
+  logic            mark_bend1;
+  logic            mark_offset1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_valid     <= 2'b00;
+      mark_bend1   <= 1'b0;
+      mark_offset1 <= 1'b0;
+    end else begin
+      s1_valid     <= lane_valid;
+      mark_bend1   <= bend_access;
+      mark_offset1 <= table_access && table_offset;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s1_port0 <= !hit_write;
+    for (int lane = 0; lane < 2; lane++) begin
+      s1_slice[lane]    <= lane_slice[lane];
+      s1_position[lane] <= lane_stub[lane][13:5];
+      s1_crossing[lane] <= lane_stub[lane][22:14];
+    end
+  end
+
+  assign bend_done = mark_bend1;
+
+  // Freshness of the word read, and a write of the same word in the cycle
+  // of the read
+  logic [1:0] hit_ok;
+  logic [1:0] collision;
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      logic [8:0] behind;
+      logic [8:0] since;
+      logic       fresh;
+      behind          = hit_last - s1_crossing[lane];
+      since           = s1_crossing[lane] - hit_first;
+      fresh           = hit_started && behind <= 9'(HIT_AGE_LIMIT) && (hit_covered || since <= hit_span);
+      collision[lane] = hit_written && s1_crossing[lane] == hit_last;
+      hit_ok[lane]    = fresh && !collision[lane];
+    end
+  end
+
+  // Words of the own zone and of the adjacent zone, valid bits masked
+  logic [1:0][31:0] own_word;
+  logic [1:0][31:0] adjacent_word;
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      logic [3:0][31:0] words;
+      logic             upper;
+      logic             exists;
+      logic [1:0]       adjacent;
+      words    = (lane == 1 && s1_port0) ? hit_rdata0 : hit_rdata1;
+      upper    = s1_position[lane][8];
+      exists   = upper ? s1_slice[lane] != 2'd3 : s1_slice[lane] != 2'd0;
+      adjacent = upper ? s1_slice[lane] + 2'd1 : s1_slice[lane] - 2'd1;
+      own_word[lane]          = words[s1_slice[lane]];
+      adjacent_word[lane]     = words[adjacent];
+      own_word[lane][15]      = own_word[lane][15] && hit_ok[lane];
+      own_word[lane][31]      = own_word[lane][31] && hit_ok[lane];
+      adjacent_word[lane][15] = adjacent_word[lane][15] && hit_ok[lane] && exists;
+      adjacent_word[lane][31] = adjacent_word[lane][31] && hit_ok[lane] && exists;
+    end
+  end
+
+  logic [1:0]       s2_valid;
+  logic [1:0][10:0] s2_module;
+  logic [1:0][3:0]  s2_tag;
+  logic [1:0][7:0]  s2_bend;
+  logic [1:0][31:0] s2_own;
+  logic [1:0][31:0] s2_adjacent;
+  logic             mark_offset2;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s2_valid     <= 2'b00;
+      mark_offset2 <= 1'b0;
+    end else begin
+      s2_valid     <= s1_valid;
+      mark_offset2 <= mark_offset1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s2_bend[0] <= bend_rdata1;
+    s2_bend[1] <= bend_rdata0;
+    for (int lane = 0; lane < 2; lane++) begin
+      s2_module[lane]   <= {s1_slice[lane], s1_position[lane]};
+      s2_tag[lane]      <= s1_crossing[lane][3:0];
+      s2_own[lane]      <= own_word[lane];
+      s2_adjacent[lane] <= adjacent_word[lane];
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Nearest hit
+  // ----------------------------------------------------------------
+
+  // Candidates in tie order: own zone slot 0 and 1, then adjacent zone
+  logic [1:0]      found;
+  logic [1:0][7:0] chosen_channel;
+  logic [1:0][8:0] chosen_time;
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      logic [3:0][15:0] half;
+      logic [3:0][6:0]  distance;
+      logic [3:0]       best;
+      logic [5:0]       channel;
+      logic [1:0]       zone;
+      logic [1:0]       adjacent_zone;
+      logic             upper;
+
+      half     = {s2_adjacent[lane], s2_own[lane]};
+      channel  = s2_module[lane][8:3];
+      zone     = s2_module[lane][10:9];
+      upper    = s2_module[lane][8];
+      adjacent_zone = upper ? zone + 2'd1 : zone - 2'd1;
+
+      for (int h = 0; h < 2; h++) begin
+        logic [6:0] difference;
+        difference  = {1'b0, channel} - {1'b0, half[h][14:9]};
+        distance[h] = difference[6] ? -difference : difference;
+      end
+      for (int h = 2; h < 4; h++) begin
+        distance[h] = upper ? 7'd64 + {1'b0, half[h][14:9]} - {1'b0, channel}
+                            : 7'd64 + {1'b0, channel} - {1'b0, half[h][14:9]};
+      end
+
+      for (int h = 0; h < 4; h++) begin
+        best[h] = half[h][15];
+        for (int m = 0; m < 4; m++) begin
+          if (m < h && half[m][15] && distance[m] <= distance[h]) begin
+            best[h] = 1'b0;
+          end
+          if (m > h && half[m][15] && distance[m] < distance[h]) begin
+            best[h] = 1'b0;
+          end
+        end
+      end
+
+      found[lane]          = best != 4'b0000;
+      chosen_channel[lane] = '0;
+      chosen_time[lane]    = '0;
+      for (int h = 0; h < 4; h++) begin
+        if (best[h]) begin
+          chosen_channel[lane] |= {h < 2 ? zone : adjacent_zone, half[h][14:9]};
+          chosen_time[lane]    |= half[h][8:0];
+        end
+      end
+    end
+  end
+
+  assign offset_sel1   = s2_valid[0] && found[0];
+  assign offset_addr1  = chosen_channel[0];
+  assign offset_sel0   = (s2_valid[1] && found[1]) || mark_offset2;
+  assign offset_write0 = mark_offset2 && table_write;
+  assign offset_addr0  = mark_offset2 ? table_addr[7:0] : chosen_channel[1];
+  assign offset_wdata0 = table_wdata;
+
+  // ----------------------------------------------------------------
+  // Offset read and time correction
+  // ----------------------------------------------------------------
+
+  logic [1:0]       s3_valid;
+  logic [1:0]       s3_found;
+  logic [1:0][8:0]  s3_time;
+  logic [1:0][22:0] s3_stub;
+  logic             mark_offset3;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s3_valid     <= 2'b00;
+      mark_offset3 <= 1'b0;
+    end else begin
+      s3_valid     <= s2_valid;
+      mark_offset3 <= mark_offset2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      s3_found[lane] <= found[lane];
+      s3_time[lane]  <= chosen_time[lane];
+      s3_stub[lane]  <= {s2_tag[lane], s2_module[lane], s2_bend[lane]};
+    end
+  end
+
+  assign offset_done = mark_offset3;
+
+  logic [1:0]       s4_valid;
+  logic [1:0]       s4_found;
+  logic [1:0][8:0]  s4_time;
+  logic [1:0][9:0]  s4_offset;
+  logic [1:0][22:0] s4_stub;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s4_valid <= 2'b00;
+    end else begin
+      s4_valid <= s3_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s4_offset[0] <= offset_rdata1[9:0];
+    s4_offset[1] <= offset_rdata0[9:0];
+    for (int lane = 0; lane < 2; lane++) begin
+      s4_found[lane] <= s3_found[lane];
+      s4_time[lane]  <= s3_time[lane];
+      s4_stub[lane]  <= s3_stub[lane];
+    end
+  end
+
+  logic [1:0][31:0] tagged_stub;
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      logic [10:0] corrected;
+      logic        time_valid;
+      corrected    = {2'b00, s4_time[lane]} + {{1{s4_offset[lane][9]}}, s4_offset[lane]};
+      time_valid   = s4_found[lane] && corrected[10:8] == 3'b000;
+      tagged_stub[lane] = {s4_stub[lane], time_valid, time_valid ? corrected[7:0] : 8'd0};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stub_valid <= 2'b00;
+    end else begin
+      stub_valid <= s4_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stub_data <= tagged_stub;
+  end
+
+  // ----------------------------------------------------------------
+  // Collision counter
+  // ----------------------------------------------------------------
+
+  logic [1:0]  collided;
+  logic [16:0] collision_sum;
+
+  assign collided      = s1_valid & collision;
+  assign collision_sum = {1'b0, collision_count} + {15'd0, collided[0]} + {15'd0, collided[1]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      collision_count <= 16'd0;
+    end else if (clear_collisions) begin
+      collision_count <= 16'd0;
+    end else begin
+      collision_count <= collision_sum[16] ? 16'hFFFF : collision_sum[15:0];
+    end
+  end
+
+endmodule

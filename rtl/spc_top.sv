@@ -1,0 +1,481 @@
+// ----------------------------------------------------------------
+// spc_top.sv  Stub-pair correlator top level
+// ----------------------------------------------------------------
+
+module spc_top #(
+  parameter int LANES = 6
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         sc_clk,
+  input  logic         sc_rst_n,
+
+  input  logic         clu0_valid,
+  input  logic [143:0] clu0_data,
+  input  logic         clu1_valid,
+  input  logic [143:0] clu1_data,
+  input  logic         clu2_valid,
+  input  logic [143:0] clu2_data,
+  input  logic         clu3_valid,
+  input  logic [143:0] clu3_data,
+  input  logic         bx_valid,
+  input  logic [8:0]   bx_id,
+
+  input  logic         thit_valid,
+  input  logic [127:0] thit_data,
+
+  output logic [1:0]   stub_valid,
+  output logic [63:0]  stub_data,
+
+  input  logic         cfg_req,
+  input  logic         cfg_we,
+  input  logic [15:0]  cfg_addr,
+  input  logic [31:0]  cfg_wdata,
+  output logic         cfg_ack,
+  output logic [31:0]  cfg_rdata,
+
+  input  logic         scan_en,
+  input  logic         test_mode,
+  input  logic [7:0]   scan_in,
+  output logic [7:0]   scan_out
+);
+
+  // ----------------------------------------------------------------
+  // Resets
+  // ----------------------------------------------------------------
+
+  logic rst_sync_n;
+  logic sc_rst_sync_n;
+
+  spc_reset_sync u_reset_sync (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .rst_n_out (rst_sync_n)
+  );
+
+  spc_reset_sync u_sc_reset_sync (
+    .clk       (sc_clk),
+    .rst_n_in  (sc_rst_n),
+    .rst_n_out (sc_rst_sync_n)
+  );
+
+  // ----------------------------------------------------------------
+  // Crossing marker
+  // ----------------------------------------------------------------
+
+  logic       bx_first;
+  logic [8:0] bx_number;
+  logic       clk_bx;
+
+  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      bx_first <= 1'b0;
+    end else begin
+      bx_first <= bx_valid;
+    end
+  end
+
+  spc_clock_gate u_gate_bx (
+    .clk         (clk),
+    .enable      (bx_valid),
+    .test_enable (scan_en),
+    .gated_clk   (clk_bx)
+  );
+
+  // Held until the next crossing, as the merger's reference for stub age
+  always_ff @(posedge clk_bx) begin
+    bx_number <= bx_id;
+  end
+
+  // ----------------------------------------------------------------
+  // Slices
+  // ----------------------------------------------------------------
+
+  logic [3:1][47:0]  exchange_left;
+  logic [2:0][47:0]  exchange_right;
+  logic [3:0][1:0]   slice_stub_valid;
+  logic [3:0][51:0]  slice_stub_data;
+  logic [3:0][1:0]   slice_credit;
+  logic [3:0]        slice_wr;
+  logic [3:0]        slice_rd;
+  logic [4:0]        slice_addr;
+  logic [15:0]       slice_wdata;
+  logic [3:0][15:0]  slice_rdata;
+  logic [2:0][3:0]   scan_chain;
+  logic [3:0]        scan_out_slices;
+
+  // The exchange is registered inside the slices on both sides, so the
+  // neighbours are joined by wires to keep it to one cycle.
+  spc_slice u_slice0 (
+    .clk         (clk),
+    .rst_n       (rst_sync_n),
+    .clu_valid   (clu0_valid),
+    .clu_data    (clu0_data),
+    .left_in     (48'd0),
+    .left_out    (),
+    .right_in    (exchange_left[1]),
+    .right_out   (exchange_right[0]),
+    .bx_first    (bx_first),
+    .bx_id       (bx_number),
+    .stub_valid  (slice_stub_valid[0]),
+    .stub_data   (slice_stub_data[0]),
+    .stub_credit (slice_credit[0]),
+    .cfg_wr      (slice_wr[0]),
+    .cfg_rd      (slice_rd[0]),
+    .cfg_addr    (slice_addr),
+    .cfg_wdata   (slice_wdata),
+    .cfg_rdata   (slice_rdata[0]),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in[3:0]),
+    .scan_out    (scan_chain[0])
+  );
+
+  spc_slice u_slice1 (
+    .clk         (clk),
+    .rst_n       (rst_sync_n),
+    .clu_valid   (clu1_valid),
+    .clu_data    (clu1_data),
+    .left_in     (exchange_right[0]),
+    .left_out    (exchange_left[1]),
+    .right_in    (exchange_left[2]),
+    .right_out   (exchange_right[1]),
+    .bx_first    (bx_first),
+    .bx_id       (bx_number),
+    .stub_valid  (slice_stub_valid[1]),
+    .stub_data   (slice_stub_data[1]),
+    .stub_credit (slice_credit[1]),
+    .cfg_wr      (slice_wr[1]),
+    .cfg_rd      (slice_rd[1]),
+    .cfg_addr    (slice_addr),
+    .cfg_wdata   (slice_wdata),
+    .cfg_rdata   (slice_rdata[1]),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_chain[0]),
+    .scan_out    (scan_chain[1])
+  );
+
+  spc_slice u_slice2 (
+    .clk         (clk),
+    .rst_n       (rst_sync_n),
+    .clu_valid   (clu2_valid),
+    .clu_data    (clu2_data),
+    .left_in     (exchange_right[1]),
+    .left_out    (exchange_left[2]),
+    .right_in    (exchange_left[3]),
+    .right_out   (exchange_right[2]),
+    .bx_first    (bx_first),
+    .bx_id       (bx_number),
+    .stub_valid  (slice_stub_valid[2]),
+    .stub_data   (slice_stub_data[2]),
+    .stub_credit (slice_credit[2]),
+    .cfg_wr      (slice_wr[2]),
+    .cfg_rd      (slice_rd[2]),
+    .cfg_addr    (slice_addr),
+    .cfg_wdata   (slice_wdata),
+    .cfg_rdata   (slice_rdata[2]),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_chain[1]),
+    .scan_out    (scan_chain[2])
+  );
+
+  spc_slice u_slice3 (
+    .clk         (clk),
+    .rst_n       (rst_sync_n),
+    .clu_valid   (clu3_valid),
+    .clu_data    (clu3_data),
+    .left_in     (exchange_right[2]),
+    .left_out    (exchange_left[3]),
+    .right_in    (48'd0),
+    .right_out   (),
+    .bx_first    (bx_first),
+    .bx_id       (bx_number),
+    .stub_valid  (slice_stub_valid[3]),
+    .stub_data   (slice_stub_data[3]),
+    .stub_credit (slice_credit[3]),
+    .cfg_wr      (slice_wr[3]),
+    .cfg_rd      (slice_rd[3]),
+    .cfg_addr    (slice_addr),
+    .cfg_wdata   (slice_wdata),
+    .cfg_rdata   (slice_rdata[3]),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_chain[2]),
+    .scan_out    (scan_out_slices)
+  );
+
+  assign scan_out = {4'b0000, scan_out_slices};
+
+  // ----------------------------------------------------------------
+  // Merger
+  // ----------------------------------------------------------------
+
+  logic             hit_write;
+  logic             table_access;
+  logic [1:0]       lane_valid;
+  logic [1:0][1:0]  lane_slice;
+  logic [1:0][22:0] lane_stub;
+  logic             clear_drops;
+  logic [15:0]      drop_count;
+
+  spc_merge u_merge (
+    .clk          (clk),
+    .rst_n        (rst_sync_n),
+    .scan_en      (scan_en),
+    .crossing_now (bx_number),
+    .write_cycle  (hit_write),
+    .table_access (table_access),
+    .stub_valid   (slice_stub_valid),
+    .stub_data    (slice_stub_data),
+    .stub_credit  (slice_credit),
+    .lane_valid   (lane_valid),
+    .lane_slice   (lane_slice),
+    .lane_stub    (lane_stub),
+    .clear_drops  (clear_drops),
+    .drop_count   (drop_count)
+  );
+
+  // ----------------------------------------------------------------
+  // Hit writer
+  // ----------------------------------------------------------------
+
+  logic [8:0]       hit_write_addr;
+  logic [3:0][31:0] hit_write_data;
+  logic             hit_written;
+  logic             hit_started;
+  logic             hit_covered;
+  logic [8:0]       hit_first;
+  logic [8:0]       hit_last;
+  logic [8:0]       hit_span;
+  logic             clear_missing;
+  logic             clear_repeat;
+  logic [15:0]      missing_count;
+  logic [15:0]      repeat_count;
+
+  spc_hit_write u_hit_write (
+    .clk           (clk),
+    .rst_n         (rst_sync_n),
+    .scan_en       (scan_en),
+    .thit_valid    (thit_valid),
+    .thit_data     (thit_data),
+    .write_en      (hit_write),
+    .write_addr    (hit_write_addr),
+    .write_data    (hit_write_data),
+    .written       (hit_written),
+    .started       (hit_started),
+    .covered       (hit_covered),
+    .first         (hit_first),
+    .last          (hit_last),
+    .span          (hit_span),
+    .clear_missing (clear_missing),
+    .clear_repeat  (clear_repeat),
+    .missing_count (missing_count),
+    .repeat_count  (repeat_count)
+  );
+
+  // ----------------------------------------------------------------
+  // Tagger and memories
+  // ----------------------------------------------------------------
+
+  logic             table_offset;
+  logic             table_write;
+  logic [9:0]       table_addr;
+  logic [31:0]      table_wdata;
+  logic             bend_done;
+  logic             offset_done;
+  logic             clear_collisions;
+  logic [15:0]      collision_count;
+
+  logic             hit_sel0;
+  logic             hit_write0;
+  logic [8:0]       hit_addr0;
+  logic [3:0][31:0] hit_rdata0;
+  logic             hit_sel1;
+  logic [8:0]       hit_addr1;
+  logic [3:0][31:0] hit_rdata1;
+
+  logic             bend_sel0;
+  logic             bend_write0;
+  logic [9:0]       bend_addr0;
+  logic [7:0]       bend_wdata0;
+  logic [7:0]       bend_rdata0;
+  logic             bend_sel1;
+  logic [9:0]       bend_addr1;
+  logic [7:0]       bend_rdata1;
+
+  logic             offset_sel0;
+  logic             offset_write0;
+  logic [7:0]       offset_addr0;
+  logic [31:0]      offset_wdata0;
+  logic [31:0]      offset_rdata0;
+  logic             offset_sel1;
+  logic [7:0]       offset_addr1;
+  logic [31:0]      offset_rdata1;
+
+  spc_tag u_tag (
+    .clk              (clk),
+    .rst_n            (rst_sync_n),
+    .lane_valid       (lane_valid),
+    .lane_slice       (lane_slice),
+    .lane_stub        (lane_stub),
+    .hit_write        (hit_write),
+    .hit_write_addr   (hit_write_addr),
+    .hit_written      (hit_written),
+    .hit_started      (hit_started),
+    .hit_covered      (hit_covered),
+    .hit_first        (hit_first),
+    .hit_last         (hit_last),
+    .hit_span         (hit_span),
+    .table_access     (table_access),
+    .table_offset     (table_offset),
+    .table_write      (table_write),
+    .table_addr       (table_addr),
+    .table_wdata      (table_wdata),
+    .bend_done        (bend_done),
+    .offset_done      (offset_done),
+    .hit_sel0         (hit_sel0),
+    .hit_write0       (hit_write0),
+    .hit_addr0        (hit_addr0),
+    .hit_rdata0       (hit_rdata0),
+    .hit_sel1         (hit_sel1),
+    .hit_addr1        (hit_addr1),
+    .hit_rdata1       (hit_rdata1),
+    .bend_sel0        (bend_sel0),
+    .bend_write0      (bend_write0),
+    .bend_addr0       (bend_addr0),
+    .bend_wdata0      (bend_wdata0),
+    .bend_rdata0      (bend_rdata0),
+    .bend_sel1        (bend_sel1),
+    .bend_addr1       (bend_addr1),
+    .bend_rdata1      (bend_rdata1),
+    .offset_sel0      (offset_sel0),
+    .offset_write0    (offset_write0),
+    .offset_addr0     (offset_addr0),
+    .offset_wdata0    (offset_wdata0),
+    .offset_rdata0    (offset_rdata0),
+    .offset_sel1      (offset_sel1),
+    .offset_addr1     (offset_addr1),
+    .offset_rdata1    (offset_rdata1),
+    .stub_valid       (stub_valid),
+    .stub_data        (stub_data),
+    .clear_collisions (clear_collisions),
+    .collision_count  (collision_count)
+  );
+
+  spc_sram_hit u_hit_buf0 (
+    .clk    (clk),
+    .sel0   (hit_sel0),
+    .write0 (hit_write0),
+    .addr0  (hit_addr0),
+    .wdata0 (hit_write_data[0]),
+    .rdata0 (hit_rdata0[0]),
+    .sel1   (hit_sel1),
+    .addr1  (hit_addr1),
+    .rdata1 (hit_rdata1[0])
+  );
+
+  spc_sram_hit u_hit_buf1 (
+    .clk    (clk),
+    .sel0   (hit_sel0),
+    .write0 (hit_write0),
+    .addr0  (hit_addr0),
+    .wdata0 (hit_write_data[1]),
+    .rdata0 (hit_rdata0[1]),
+    .sel1   (hit_sel1),
+    .addr1  (hit_addr1),
+    .rdata1 (hit_rdata1[1])
+  );
+
+  spc_sram_hit u_hit_buf2 (
+    .clk    (clk),
+    .sel0   (hit_sel0),
+    .write0 (hit_write0),
+    .addr0  (hit_addr0),
+    .wdata0 (hit_write_data[2]),
+    .rdata0 (hit_rdata0[2]),
+    .sel1   (hit_sel1),
+    .addr1  (hit_addr1),
+    .rdata1 (hit_rdata1[2])
+  );
+
+  spc_sram_hit u_hit_buf3 (
+    .clk    (clk),
+    .sel0   (hit_sel0),
+    .write0 (hit_write0),
+    .addr0  (hit_addr0),
+    .wdata0 (hit_write_data[3]),
+    .rdata0 (hit_rdata0[3]),
+    .sel1   (hit_sel1),
+    .addr1  (hit_addr1),
+    .rdata1 (hit_rdata1[3])
+  );
+
+  spc_sram_bend u_bend_lut (
+    .clk    (clk),
+    .sel0   (bend_sel0),
+    .write0 (bend_write0),
+    .addr0  (bend_addr0),
+    .wdata0 (bend_wdata0),
+    .rdata0 (bend_rdata0),
+    .sel1   (bend_sel1),
+    .addr1  (bend_addr1),
+    .rdata1 (bend_rdata1)
+  );
+
+  spc_sram_ofs u_time_ofs (
+    .clk    (clk),
+    .sel0   (offset_sel0),
+    .write0 (offset_write0),
+    .addr0  (offset_addr0),
+    .wdata0 (offset_wdata0),
+    .rdata0 (offset_rdata0),
+    .sel1   (offset_sel1),
+    .addr1  (offset_addr1),
+    .rdata1 (offset_rdata1)
+  );
+
+  // ----------------------------------------------------------------
+  // Register port
+  // ----------------------------------------------------------------
+
+  spc_cfg #(
+    .LANES (LANES)
+  ) u_cfg (
+    .clk              (clk),
+    .rst_n            (rst_sync_n),
+    .sc_clk           (sc_clk),
+    .sc_rst_n         (sc_rst_sync_n),
+    .scan_en          (scan_en),
+    .cfg_req          (cfg_req),
+    .cfg_we           (cfg_we),
+    .cfg_addr         (cfg_addr),
+    .cfg_wdata        (cfg_wdata),
+    .cfg_ack          (cfg_ack),
+    .cfg_rdata        (cfg_rdata),
+    .slice_wr         (slice_wr),
+    .slice_rd         (slice_rd),
+    .slice_addr       (slice_addr),
+    .slice_wdata      (slice_wdata),
+    .slice_rdata      (slice_rdata),
+    .table_access     (table_access),
+    .table_offset     (table_offset),
+    .table_write      (table_write),
+    .table_addr       (table_addr),
+    .table_wdata      (table_wdata),
+    .bend_done        (bend_done),
+    .offset_done      (offset_done),
+    .bend_rdata       (bend_rdata0),
+    .offset_rdata     (offset_rdata0),
+    .drop_count       (drop_count),
+    .missing_count    (missing_count),
+    .repeat_count     (repeat_count),
+    .collision_count  (collision_count),
+    .clear_drops      (clear_drops),
+    .clear_missing    (clear_missing),
+    .clear_repeat     (clear_repeat),
+    .clear_collisions (clear_collisions)
+  );
+
+endmodule

@@ -1,0 +1,90 @@
+// ----------------------------------------------------------------
+// sky130_sram_1kbyte_1rw1r_32x256_8.sv  Simulation model, 256 words of 32 bits
+// ----------------------------------------------------------------
+
+module sky130_sram_1kbyte_1rw1r_32x256_8 (
+`ifdef USE_POWER_PINS
+  inout  wire        vccd1,
+  inout  wire        vssd1,
+`endif
+  input  logic        clk0,
+  input  logic        csb0,
+  input  logic        web0,
+  input  logic [3:0]  wmask0,
+  input  logic [7:0]  addr0,
+  input  logic [31:0] din0,
+  output logic [31:0] dout0,
+  input  logic        clk1,
+  input  logic        csb1,
+  input  logic [7:0]  addr1,
+  output logic [31:0] dout1
+);
+
+  localparam int WORDS = 256;
+  localparam int BITS  = 32;
+  localparam int MASKS = 4;
+  localparam int LANE  = BITS / MASKS;
+
+  logic [BITS-1:0]  mem [WORDS];
+
+  // Port 0 inputs
+  logic             select0;
+  logic             write0;
+  logic [MASKS-1:0] mask0;
+  logic [7:0]       address0;
+  logic [BITS-1:0]  data0;
+
+  always_ff @(posedge clk0) begin
+    select0  <= !csb0;
+    write0   <= !web0;
+    mask0    <= wmask0;
+    address0 <= addr0;
+    data0    <= din0;
+  end
+
+  // Port 1 inputs
+  logic             select1;
+  logic [7:0]       address1;
+
+  always_ff @(posedge clk1) begin
+    select1  <= !csb1;
+    address1 <= addr1;
+  end
+
+  // Word after a masked write of port 0
+  logic [BITS-1:0]  merged;
+
+  always_comb begin
+    merged = mem[address0];
+    for (int lane = 0; lane < MASKS; lane++) begin
+      if (mask0[lane]) begin
+        merged[lane*LANE +: LANE] = data0[lane*LANE +: LANE];
+      end
+    end
+  end
+
+  // Port 0 write or read
+  always_ff @(negedge clk0) begin
+    if (select0 && write0) begin
+      mem[address0] <= merged;
+    end
+    if (select0 && !write0) begin
+      dout0 <= mem[address0];
+    end
+  end
+
+  // Port 1 read
+  // A read of the word that port 0 writes in the same cycle returns the
+  // inverted word, because the macro gives undefined data there and a
+  // design must never use it.
+  always_ff @(negedge clk1) begin
+    if (select1) begin
+      if (select0 && write0 && address0 == address1) begin
+        dout1 <= ~merged;
+      end else begin
+        dout1 <= mem[address1];
+      end
+    end
+  end
+
+endmodule
