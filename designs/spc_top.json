@@ -69,6 +69,7 @@
   "spec": "doc/specification.rst",
   "model": "model/spc_model.py",
   "macros": [
+    "spc_slice",
     "sky130_sram_2kbyte_1rw1r_32x512_8",
     "sky130_sram_1kbyte_1rw1r_8x1024_8",
     "sky130_sram_1kbyte_1rw1r_32x256_8"
