@@ -1,0 +1,268 @@
+# ================================================================
+# Makefile  Flow of the slice and the top
+# ================================================================
+
+include tools/tools.mk
+
+THREADS   ?= 4
+PDK_ROOT  ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export THREADS PDK_ROOT FLOW_HOME
+
+B ?= build
+export BUILD_ROOT := $(B)
+
+.DELETE_ON_ERROR:
+.PHONY: all FORCE
+
+all: place-slice abstract-slice place-top
+
+FORCE:
+
+# ================================================================
+# Content hashes
+# ================================================================
+# A stage runs again when the hash of its inputs changes. The hash
+# file is only rewritten then, so its date follows the content alone.
+# $(1) hash file, $(2) input files, $(3) settings text
+define write_hash
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(sort $(2)) | sed 's/ .*//'; echo '$(3)'; } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); fi
+endef
+
+# ================================================================
+# Kit views made at run time
+# ================================================================
+SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAMS    := sky130_sram_2kbyte_1rw1r_32x512_8 \
+            sky130_sram_1kbyte_1rw1r_8x1024_8 \
+            sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_LIBS := $(SRAMS:%=$(B)/kit/%.lib)
+SRAM_LEFS := $(SRAMS:%=$(B)/kit/%.lef)
+
+# The 0.04 ns slew limit on address and mask pins stops repair, since
+# no cell meets it. The SDC sets a max transition there instead.
+$(B)/kit/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
+	@mkdir -p $(dir $@)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+# The macros' inputs carry no antenna gate area, so the router would
+# not protect them. A gate area of 0.06 um2 a pin stands in for it.
+$(B)/kit/%.lef: $(SRAM_DIR)/lef/%.lef
+	@mkdir -p $(dir $@)
+	sed '/DIRECTION INPUT *;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+
+# ================================================================
+# Levels
+# ================================================================
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json 2>/dev/null)
+rtl_files    = $(or $(call design_files,$(1)),$(wildcard rtl/*.sv))
+
+CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+SLICE_VIEW_LEF := $(B)/spc_slice/abstract/spc_slice.lef
+SLICE_VIEW_LIB  = $(B)/spc_slice/abstract/spc_slice_$(1).lib
+
+# Slice
+RTL_spc_slice         := $(call rtl_files,spc_slice)
+SYNTH_LIBS_spc_slice  :=
+SYNTH_LEFS_spc_slice  :=
+SYNTH_BOXES_spc_slice :=
+SYNTH_RESETS_spc_slice := rst_n
+VIEWS_spc_slice       :=
+SYNTH_PARAMS_spc_slice = $(if $(LANES),LANES=$(LANES))
+
+# Top, against the slice abstract and the run-time SRAM views
+RTL_spc_top           := $(call rtl_files,spc_top)
+SYNTH_LIBS_spc_top    := $(call SLICE_VIEW_LIB,ss_100C_1v60) $(SRAM_LIBS)
+SYNTH_LEFS_spc_top    := $(SLICE_VIEW_LEF) $(SRAM_LEFS)
+SYNTH_BOXES_spc_top   := spc_slice
+SYNTH_RESETS_spc_top  := rst_n sc_rst_n
+VIEWS_spc_top         := $(SLICE_VIEW_LEF) $(foreach corner,$(CORNERS),$(call SLICE_VIEW_LIB,$(corner))) \
+                         $(SRAM_LIBS) $(SRAM_LEFS)
+SYNTH_PARAMS_spc_top  :=
+
+# ================================================================
+# Synthesis
+# ================================================================
+define synth_rule
+$(B)/$(1)/synth.hash: $$(RTL_$(1)) constraints/$(1).sdc tools/synth.tcl $$(SYNTH_LIBS_$(1)) $$(SYNTH_LEFS_$(1)) FORCE
+	$$(call write_hash,$$@,$$(RTL_$(1)) constraints/$(1).sdc tools/synth.tcl $$(SYNTH_LIBS_$(1)) $$(SYNTH_LEFS_$(1)),$$(TOOL_VERSIONS) $(THREADS) $$(SYNTH_PARAMS_$(1)) $$(SYNTH_RESETS_$(1)))
+
+$(B)/$(1)/synth.v: $(B)/$(1)/synth.hash
+	@echo "== $(1) synth"
+	@SYNTH_TOP=$(1) SYNTH_DIR=$(B)/$(1)/synth SYNTH_OUT=$$@ SYNTH_SDC=constraints/$(1).sdc \
+	 SYNTH_FILES="$$(RTL_$(1))" SYNTH_PARAMS="$$(SYNTH_PARAMS_$(1))" SYNTH_BLACKBOXES="$$(SYNTH_BOXES_$(1))" SYNTH_RESETS="$$(SYNTH_RESETS_$(1))" \
+	 SYNTH_MACRO_LIBS="$$(SYNTH_LIBS_$(1))" SYNTH_MACRO_LEFS="$$(SYNTH_LEFS_$(1))" \
+	 $$(call SYNTH_RUN,$(B)/$(1)/synth.log) || { tail -40 $(B)/$(1)/synth.log; exit 1; }
+	@cat $(B)/$(1)/synth/counts.txt
+endef
+
+$(foreach level,spc_slice spc_top,$(eval $(call synth_rule,$(level))))
+
+.PHONY: synth-slice synth-top
+synth-slice: $(B)/spc_slice/synth.v
+synth-top: $(B)/spc_top/synth.v
+
+# Trial synthesis of the slice at each LANES value, beside the flow
+LANES_TRIALS ?= 5 6 7
+.PHONY: lanes-slice
+lanes-slice: $(LANES_TRIALS:%=$(B)/spc_slice/lanes/%/counts.txt)
+	@for lanes in $(LANES_TRIALS); do echo "LANES=$$lanes"; cat $(B)/spc_slice/lanes/$$lanes/counts.txt; done
+
+$(B)/spc_slice/lanes/%/counts.txt: $(RTL_spc_slice) constraints/spc_slice.sdc tools/synth.tcl
+	@mkdir -p $(dir $@)
+	@SYNTH_TOP=spc_slice SYNTH_DIR=$(dir $@) SYNTH_OUT=$(dir $@)synth.v SYNTH_SDC=constraints/spc_slice.sdc \
+	 SYNTH_FILES="$(RTL_spc_slice)" SYNTH_PARAMS="LANES=$*" SYNTH_BLACKBOXES= SYNTH_RESETS=rst_n SYNTH_MACRO_LIBS= SYNTH_MACRO_LEFS= \
+	 $(call SYNTH_RUN,$(dir $@)synth.log) || { tail -40 $(dir $@)synth.log; exit 1; }
+
+# ================================================================
+# Stages
+# ================================================================
+STAGES := floorplan scan_swap pins pdn taps place
+
+previous_floorplan := synth.v
+previous_scan_swap := floorplan.odb
+previous_pins      := scan_swap.odb
+previous_pdn       := pins.odb
+previous_taps      := pdn.odb
+previous_place     := taps.odb
+
+stage_sources = flow/setup.tcl flow/$(2).tcl flow/$(1)/settings.tcl $(wildcard flow/$(1)/$(2).tcl) \
+                $(if $(filter place,$(2)),constraints/$(1).sdc) $(VIEWS_$(1))
+
+# $(1) level, $(2) stage
+define stage_rule
+$(B)/$(1)/$(2).hash: $(B)/$(1)/$(previous_$(2)) $(call stage_sources,$(1),$(2)) FORCE
+	$$(call write_hash,$$@,$(B)/$(1)/$(previous_$(2)) $(call stage_sources,$(1),$(2)),$$(TOOL_VERSIONS) $(THREADS))
+
+$(B)/$(1)/$(2).odb: $(B)/$(1)/$(2).hash
+	@echo "== $(1) $(2)"
+	@LEVEL=$(1) STAGE=$(2) $$(call PNR_RUN,flow/$(2).tcl,$(B)/$(1)/$(2).log) \
+	 || { tail -40 $(B)/$(1)/$(2).log; exit 1; }
+endef
+
+$(foreach level,spc_slice spc_top,$(foreach stage,$(STAGES),$(eval $(call stage_rule,$(level),$(stage)))))
+
+.PHONY: $(foreach stage,$(STAGES),$(stage)-slice $(stage)-top)
+$(foreach stage,$(STAGES),$(eval $(stage)-slice: $(B)/spc_slice/$(stage).odb))
+$(foreach stage,$(STAGES),$(eval $(stage)-top: $(B)/spc_top/$(stage).odb))
+
+# ================================================================
+# Slice abstract
+# ================================================================
+# The abstract's timing views are written from an SDC without the
+# driving cell, which would count into every arc of the views.
+$(B)/spc_slice/abstract/spc_slice.sdc: constraints/spc_slice.sdc
+	@mkdir -p $(dir $@)
+	grep -v '^ *set_driving_cell' $< > $@
+
+ABSTRACT_SOURCES := $(B)/spc_slice/place.odb $(B)/spc_slice/abstract/spc_slice.sdc \
+                    flow/setup.tcl flow/abstract.tcl flow/spc_slice/settings.tcl
+
+$(B)/spc_slice/abstract.hash: $(ABSTRACT_SOURCES) FORCE
+	$(call write_hash,$@,$(ABSTRACT_SOURCES),$(TOOL_VERSIONS) $(THREADS))
+
+# One session for the LEF and one for each corner
+$(B)/spc_slice/abstract/spc_slice%: $(B)/spc_slice/abstract.hash
+	@echo "== spc_slice abstract spc_slice$*"
+	@VIEW=$(patsubst _%.lib,%,$(filter-out .lef,$*)) LEVEL=spc_slice STAGE=abstract \
+	 $(call PNR_RUN,flow/abstract.tcl,$(B)/spc_slice/abstract/spc_slice$*.log) \
+	 || { tail -40 $(B)/spc_slice/abstract/spc_slice$*.log; exit 1; }
+
+.PHONY: abstract-slice
+abstract-slice: $(SLICE_VIEW_LEF) $(foreach corner,$(CORNERS),$(call SLICE_VIEW_LIB,$(corner)))
+
+# ================================================================
+# Checks
+# ================================================================
+# Placed database against its constraints, rows, macros and supplies
+.PHONY: check-slice check-top
+check-slice: $(B)/spc_slice/place.odb
+	@LEVEL=spc_slice STAGE=check $(call PNR_RUN,flow/check.tcl,$(B)/spc_slice/check.log) \
+	 || { tail -40 $(B)/spc_slice/check.log; exit 1; }
+	@tail -3 $(B)/spc_slice/check.log
+
+check-top: $(B)/spc_top/place.odb
+	@LEVEL=spc_top STAGE=check $(call PNR_RUN,flow/check.tcl,$(B)/spc_top/check.log) \
+	 || { tail -40 $(B)/spc_top/check.log; exit 1; }
+	@tail -3 $(B)/spc_top/check.log
+
+# The placed check must fail on each planted fault, with its message
+CHECK_FAULTS := unmatched:matches.nothing unconstrained:timing.setup open_supply:supplies overlap:placement
+.PHONY: test-check
+test-check: $(B)/spc_slice/place.odb
+	@for entry in $(CHECK_FAULTS); do \
+	    fault=$${entry%%:*}; message=$${entry#*:}; \
+	    LEVEL=spc_slice FAULT=$$fault $(PNR_SCRIPT) tests/placed_check/plant_faults.tcl \
+	        > $(B)/spc_slice/faults_$$fault.log 2>&1 || { tail -20 $(B)/spc_slice/faults_$$fault.log; exit 1; }; \
+	    LEVEL=spc_slice STAGE=check DATABASE=$(B)/spc_slice/faults/$$fault.odb SDC=$(B)/spc_slice/faults/$$fault.sdc \
+	        $(PNR_SCRIPT) flow/check.tcl > $(B)/spc_slice/faults/$$fault.log 2>&1 \
+	        && { echo "FAIL the placed check passed $$fault"; exit 1; }; \
+	    grep "^FAIL.*$$message" $(B)/spc_slice/faults/$$fault.log \
+	        || { echo "FAIL the placed check missed $$fault"; exit 1; }; \
+	    echo "PASS the placed check failed on $$fault"; \
+	 done
+
+# Placed database against the floorplan and scan targets
+.PHONY: floorplan-check-slice floorplan-check-top
+floorplan-check-slice: $(B)/spc_slice/place.odb
+	@LEVEL=spc_slice DATABASE=$< $(PNR_SCRIPT) scripts/check_floorplan.tcl
+
+floorplan-check-top: $(B)/spc_top/place.odb
+	@LEVEL=spc_top DATABASE=$< $(PNR_SCRIPT) scripts/check_floorplan.tcl
+
+# The floorplan check must fail on each planted fault, with its
+# message: at the slice a pin on the wrong edge and a flop without
+# scan, at the top a register with an asynchronous reset before an SRAM
+FLOORPLAN_FAULTS_spc_slice := pin_moved:bottom.edge plain_flop:without.scan
+FLOORPLAN_FAULTS_spc_top   := sram_reset:asynchronous.reset
+
+define floorplan_test_rule
+.PHONY: test-floorplan-check-$(2)
+test-floorplan-check-$(2): $(B)/$(1)/place.odb
+	@for entry in $$(FLOORPLAN_FAULTS_$(1)); do \
+	    fault=$$$${entry%%:*}; message=$$$${entry#*:}; \
+	    LEVEL=$(1) FAULT=$$$$fault $$(PNR_SCRIPT) tests/floorplan/plant_faults.tcl \
+	        > $(B)/$(1)/faults_$$$$fault.log 2>&1 || { tail -20 $(B)/$(1)/faults_$$$$fault.log; exit 1; }; \
+	    LEVEL=$(1) DATABASE=$(B)/$(1)/faults/$$$$fault.odb $$(PNR_SCRIPT) scripts/check_floorplan.tcl \
+	        > $(B)/$(1)/faults/$$$$fault.log 2>&1 \
+	        && { echo "FAIL the floorplan check passed $$$$fault"; exit 1; }; \
+	    grep "^FAIL.*$$$$message" $(B)/$(1)/faults/$$$$fault.log \
+	        || { echo "FAIL the floorplan check missed $$$$fault"; exit 1; }; \
+	    echo "PASS the floorplan check failed on $$$$fault"; \
+	 done
+endef
+
+$(eval $(call floorplan_test_rule,spc_slice,slice))
+$(eval $(call floorplan_test_rule,spc_top,top))
+
+# ================================================================
+# Equivalence
+# ================================================================
+.PHONY: eqcheck-slice eqcheck-top
+eqcheck-slice: $(B)/spc_slice/place.odb $(B)/spc_slice/synth.v
+	@EQUIV_RTL="$(RTL_spc_slice)" EQUIV_PARAMS="$(SYNTH_PARAMS_spc_slice)" $(call EQUIV_RUN,spc_slice)
+
+eqcheck-top: $(B)/spc_top/place.odb $(B)/spc_top/synth.v
+	@EQUIV_RTL="$(RTL_spc_top)" EQUIV_BLACKBOXES="$(SYNTH_BOXES_spc_top)" EQUIV_MACRO_LIBS="$(SYNTH_LIBS_spc_top)" \
+	 $(call EQUIV_RUN,spc_top)
+
+# The proof must fail on a placed netlist with one gate changed
+.PHONY: test-eqcheck
+test-eqcheck: $(B)/spc_slice/place.odb $(B)/spc_slice/synth.v
+	@mkdir -p $(B)/spc_slice/faults
+	@sed '0,/sky130_fd_sc_hd__nand2_1 /s//sky130_fd_sc_hd__nor2_1 /' $(B)/spc_slice/place.v > $(B)/spc_slice/faults/gate_changed.v
+	@if EQUIV_NETLIST=$(B)/spc_slice/faults/gate_changed.v EQUIV_WORK=$(abspath $(B))/spc_slice/faults/equiv EQUIV_RTL="$(RTL_spc_slice)" \
+	    EQUIV_PARAMS="$(SYNTH_PARAMS_spc_slice)" $(call EQUIV_RUN,spc_slice) > $(B)/spc_slice/faults/gate_changed.log 2>&1; then \
+	    echo "FAIL the proof passed a changed gate"; exit 1; \
+	 fi
+	@tail -2 $(B)/spc_slice/faults/gate_changed.log
+	@echo "PASS the proof failed on a changed gate"
+
+# ================================================================
+# CI
+# ================================================================
+.PHONY: ci-slice
+ci-slice: check-slice floorplan-check-slice eqcheck-slice test-check test-floorplan-check-slice test-eqcheck

@@ -1,0 +1,109 @@
+# ================================================================
+# setup.tcl  Kit, settings and checkpoints for every stage
+# ================================================================
+
+set level   $::env(LEVEL)
+set stage   $::env(STAGE)
+set build   $::env(BUILD_ROOT)/$level
+set threads $::env(THREADS)
+
+set_thread_count $threads
+file mkdir $build
+
+# ================================================================
+# Kit
+# ================================================================
+set kit      $::env(PDK_ROOT)/sky130A
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+set tech_lef $platform/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+set site     unithd
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+
+# Corner name, role and extraction rules
+set corners {
+    ss_100C_1v60 slow    max
+    tt_025C_1v80 typical nom
+    ff_n40C_1v95 fast    min
+}
+
+proc cell_liberty {corner} {
+    return $::kit/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
+}
+
+proc rc_rules {corner} {
+    foreach {name role rc} $::corners {
+        if {$name eq $corner} {
+            return $::kit/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
+        }
+    }
+    error "unknown corner $corner"
+}
+
+# Views of macros and hardened blocks, set by the level's settings
+set macro_lefs {}
+set macro_libs {}
+
+source flow/$level/settings.tcl
+
+# ================================================================
+# Procedures
+# ================================================================
+proc read_views {} {
+    read_lef $::tech_lef
+    read_lef $::cell_lef
+    foreach lef $::macro_lefs {
+        read_lef $lef
+    }
+}
+
+# One corner a session, so that no view mixes corners
+proc read_corner {corner} {
+    read_liberty [cell_liberty $corner]
+    if {[dict exists $::macro_libs $corner]} {
+        foreach lib [dict get $::macro_libs $corner] {
+            read_liberty $lib
+        }
+    }
+    set_extraction_rules_file [rc_rules $corner]
+}
+
+proc open_stage {previous} {
+    read_db $::build/$previous.odb
+}
+
+proc save_stage {} {
+    write_db  $::build/$::stage.odb
+    write_def $::build/$::stage.def
+}
+
+# The level's own part of a stage, where it has one
+proc level_step {} {
+    set script flow/$::level/$::stage.tcl
+    if {[file exists $script]} {
+        uplevel #0 [list source $script]
+    }
+}
+
+# Every cell, tap and later buffer on the two supply nets
+proc connect_supplies {} {
+    add_global_connection -net VPWR -pin_pattern {^VPWR$} -power
+    add_global_connection -net VPWR -pin_pattern {^VPB$}  -power
+    add_global_connection -net VGND -pin_pattern {^VGND$} -ground
+    add_global_connection -net VGND -pin_pattern {^VNB$}  -ground
+    global_connect
+}
+
+# Scan twin of a flip-flop master, or empty for any other cell
+proc scan_twin {master} {
+    if {![regexp {^(sky130_fd_sc_hd__)(e?)(df[a-z]+)_([0-9]+)$} $master -> prefix enable kind size]} {
+        return ""
+    }
+    set base $prefix[expr {$enable eq "e" ? "se" : "s"}]$kind
+    foreach name [list ${base}_$size ${base}_1] {
+        if {[[ord::get_db] findMaster $name] ne "NULL"} {
+            return $name
+        }
+    }
+    error "$master has no scan twin in the library"
+}

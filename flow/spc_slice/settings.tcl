@@ -1,0 +1,88 @@
+# ================================================================
+# settings.tcl  Slice flow settings by stage
+# ================================================================
+
+set top spc_slice
+
+# ================================================================
+# Floorplan
+# ================================================================
+set utilization        0.54
+set height_per_width   2.0
+
+# Growth over the synthesized area up to the routed slice. In the
+# first slice, timing-driven placement alone added 12% of the
+# synthesized area in buffers and larger cells. The scan swap and the
+# taps are counted exactly in the floorplan stage.
+set repair_growth      0.14
+set clock_tree_growth  0.02
+
+# Die margin around the core, in sites and rows
+set margin_sites       12
+set margin_rows        2
+
+# Placed utilization that the floorplan check accepts. The target of
+# 54% holds at the end, after the clock tree and timing repair.
+set utilization_band   {0.50 0.56}
+
+# ================================================================
+# Pins
+# ================================================================
+set pin_layer_edge_x   met2
+set pin_layer_edge_y   met3
+
+# Exchange pins at matching heights, in met3 tracks between pins
+set exchange_pitch     3
+
+# Edge of each port group, first match first
+set pin_edges {
+    clu_*     top
+    left_*    left
+    right_*   right
+    *         bottom
+}
+set facing_pins {left_in* right_out* left_out* right_in*}
+
+# ================================================================
+# Power grid
+# ================================================================
+set rail_width         0.48
+set strap_layer        met4
+set strap_width        1.60
+set strap_pitch        40.48
+set strap_offset       10.12
+
+# ================================================================
+# Taps
+# ================================================================
+set tap_distance       14
+
+# ================================================================
+# Routing layers
+# ================================================================
+set signal_layers      met1-met4
+set clock_layers       met3-met4
+set top_signal_layer   met4
+set top_supply_layer   met4
+
+# ================================================================
+# Placement
+# ================================================================
+set place_density      0.62
+set timing_corner      ss_100C_1v60
+
+# Lane columns and the candidate band, found by instance name. The
+# first group of each lane pattern's match is the lane index.
+set lane_pattern       {^g_lane\[([0-9]+)\]\.}
+set candidate_pattern  {^u_input\.candidate_(word|present)}
+
+# Guide regions: cell density inside them, the share of each lane's
+# pitch that its column takes, and free rows (um) on each side of the
+# candidate band
+set guide_density      0.62
+set column_share       0.85
+set band_gap           8.16
+
+# Worst placed slack that the check accepts at the slow corner, 5% of
+# the period
+set worst_slack_floor  -0.62
