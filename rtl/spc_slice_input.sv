@@ -62,7 +62,7 @@ module spc_slice_input #(
   end
 
   // Crossing markers at least two cycles apart
-  bx_first_spacing : assert property (@(posedge clk) disable iff (!rst_n) !(bx_first && $past(bx_first)));
+  bx_first_spacing : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(bx_first && $past(bx_first)));
 
   // -- Correlation hold ---------------------------------------------
 
@@ -132,16 +132,29 @@ module spc_slice_input #(
     .gated_clk   (candidate_clk)
   );
 
+  // Presence bits take a reset, so no candidate reads as unknown
+  // before the first crossing after reset.
+  always_ff @(posedge candidate_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      candidate_present <= '0;
+    end else begin
+      for (int i = 0; i < 12; i++) begin
+        candidate_present[i] <= correlation_valid[i];
+      end
+      for (int k = 0; k < 4; k++) begin
+        candidate_present[12+k] <= left_in[12*k+9 +: 3] != 3'd0;
+        candidate_present[16+k] <= right_in[12*k+9 +: 3] != 3'd0;
+      end
+    end
+  end
+
   always_ff @(posedge candidate_clk) begin
     for (int i = 0; i < 12; i++) begin
-      candidate_word[i]    <= correlation_position[i];
-      candidate_present[i] <= correlation_valid[i];
+      candidate_word[i] <= correlation_position[i];
     end
     for (int k = 0; k < 4; k++) begin
-      candidate_word[12+k]    <= left_in[12*k +: 9];
-      candidate_present[12+k] <= left_in[12*k+9 +: 3] != 3'd0;
-      candidate_word[16+k]    <= right_in[12*k +: 9];
-      candidate_present[16+k] <= right_in[12*k+9 +: 3] != 3'd0;
+      candidate_word[12+k] <= left_in[12*k +: 9];
+      candidate_word[16+k] <= right_in[12*k +: 9];
     end
     candidate_crossing <= crossing_number;
     for (int j = 0; j < LANES; j++) begin

@@ -49,12 +49,14 @@ module spc_top #(
 
   spc_reset_sync u_reset_sync (
     .clk       (clk),
+    .test_mode (test_mode),
     .rst_n_in  (rst_n),
     .rst_n_out (rst_sync_n)
   );
 
   spc_reset_sync u_sc_reset_sync (
     .clk       (sc_clk),
+    .test_mode (test_mode),
     .rst_n_in  (sc_rst_n),
     .rst_n_out (sc_rst_sync_n)
   );
