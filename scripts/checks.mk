@@ -1,0 +1,183 @@
+# ================================================================
+# checks.mk  Scan shift, four-state, flat timing and clock checks
+# ================================================================
+
+CHECKS        := $(B)/checks
+CHECK_TIMEOUT ?= 900
+FLAT_CORNERS  := ss_100C_1v60 ff_n40C_1v95
+FLAT_MODES    := func shift
+
+.PHONY: scan-shift-slice scan-shift-top fourstate flat-timing clock-report test-own-checks
+
+# ================================================================
+# Inputs of each level
+# ================================================================
+# Sign-off's routed netlist and extracted parasitics once they exist,
+# else the placed netlist with parasitics estimated from placement.
+# The scripts put the corner in place of % in a parasitics path.
+final_netlist = $(B)/signoff/$(1)/layout/final.v
+level_netlist = $(or $(wildcard $(call final_netlist,$(1))),$(B)/$(1)/place.v)
+
+SCAN_NETLIST_spc_slice ?= $(call level_netlist,spc_slice)
+SCAN_NETLIST_spc_top   ?= $(call level_netlist,spc_top)
+
+ROUTED := $(and $(wildcard $(call final_netlist,spc_slice)),$(wildcard $(call final_netlist,spc_top)))
+
+ifneq ($(ROUTED),)
+FLAT_NETLIST_spc_slice := $(call final_netlist,spc_slice)
+FLAT_NETLIST_spc_top   := $(call final_netlist,spc_top)
+flat_spef = $(B)/signoff/$(1)/parasitics/%.spef
+FLAT_TREE := 1
+else
+FLAT_NETLIST_spc_slice := $(B)/spc_slice/place.v
+FLAT_NETLIST_spc_top   := $(B)/spc_top/place.v
+flat_spef = $(CHECKS)/parasitics/$(1)_%.spef
+FLAT_TREE := 0
+endif
+
+# Estimated parasitics of a placed level, one file a corner
+$(CHECKS)/parasitics/%.spef: FORCE
+	@mkdir -p $(dir $@)
+	@stem=$*; level=$$(echo $$stem | sed 's/_[a-z][a-z]_.*//'); corner=$${stem#$${level}_}; \
+	 ESTIMATE_LEVEL=$$level ESTIMATE_FROM=$(B)/$$level/place.odb ESTIMATE_SPEF=$@ CORNER=$$corner MODE=func CHECK_DIR=$(dir $@) \
+	 timeout $(CHECK_TIMEOUT) $(PNR_SCRIPT) scripts/flat_timing.tcl > $@.log 2>&1 \
+	 || { tail -5 $@.log; echo "FAIL no parasitics of $$level at $$corner"; exit 1; }
+
+# ================================================================
+# Scan shift
+# ================================================================
+# $(1) level, $(2) netlist, $(3) slice netlist at the top, $(4) folder,
+# $(5) defines
+define scan_shift_steps
+	@rm -rf $(4) && mkdir -p $(4)
+	@LEVEL=$(1) NETLIST=$(2) SLICE_NETLIST=$(3) CHECK_DIR=$(4) \
+	 timeout $(CHECK_TIMEOUT) $(PNR_SCRIPT) scripts/scan_shift.tcl > $(4)/trace.log 2>&1; \
+	 status=$$?; grep -E '^(FAIL|     |Scan trace)' $(4)/trace.log; \
+	 [ $$status -eq 0 ] || { echo "FAIL scan trace of $(1) ended with status $$status ($(4)/trace.log)"; exit 1; }
+	@SIM_CELLS=1 SIM_THREADS=$(THREADS) SIM_INCDIRS=$(4) SIM_DEFINES="$(5)" \
+	 timeout $(CHECK_TIMEOUT) tools/simulate.sh scan_shift_tb $(4)/shift.log scripts/scan_shift.sv $(2) $(3) \
+	 $(if $(3),tb/models/*.sv) > /dev/null; \
+	 status=$$?; grep -E '^(FAIL|PASS|     )' $(4)/shift.log; \
+	 [ $$status -eq 0 ] && grep -q '^PASS scan shift' $(4)/shift.log \
+	 || { echo "FAIL scan shift of $(1) ended with status $$status ($(4)/shift.log)"; exit 1; }
+endef
+
+SCAN_DIR_spc_slice ?= $(CHECKS)/scan/spc_slice
+SCAN_DIR_spc_top   ?= $(CHECKS)/scan/spc_top
+
+scan-shift-slice:
+	$(call scan_shift_steps,spc_slice,$(SCAN_NETLIST_spc_slice),,$(SCAN_DIR_spc_slice),)
+
+scan-shift-top:
+	$(call scan_shift_steps,spc_top,$(SCAN_NETLIST_spc_top),$(SCAN_NETLIST_spc_slice),$(SCAN_DIR_spc_top),SCAN_TOP)
+
+# ================================================================
+# Four-state simulation
+# ================================================================
+FOURSTATE_RTL ?= $(RTL_spc_top)
+FOURSTATE_DIR ?= $(CHECKS)/fourstate
+
+fourstate:
+	@rm -rf $(FOURSTATE_DIR) && mkdir -p $(FOURSTATE_DIR)
+	@SIM_CELLS=1 SIM_THREADS=$(THREADS) \
+	 timeout $(CHECK_TIMEOUT) tools/simulate.sh fourstate_tb $(FOURSTATE_DIR)/sim.log \
+	 $(FOURSTATE_RTL) tb/models/*.sv tests/fourstate/fourstate_tb.sv > /dev/null; \
+	 status=$$?; grep -E '^(FAIL|PASS|ERROR|     )' $(FOURSTATE_DIR)/sim.log; \
+	 [ $$status -eq 0 ] && grep -q '^PASS four-state' $(FOURSTATE_DIR)/sim.log \
+	 || { echo "FAIL four-state simulation ended with status $$status ($(FOURSTATE_DIR)/sim.log)"; exit 1; }
+
+# ================================================================
+# Flat timing and clock figures
+# ================================================================
+FLAT_DIR  ?= $(CHECKS)/flat_timing
+CLOCK_DIR ?= $(CHECKS)/clock_report
+
+flat_inputs = TOP_NETLIST=$(FLAT_NETLIST_spc_top) SLICE_NETLIST=$(FLAT_NETLIST_spc_slice) \
+              TOP_SPEF=$(call flat_spef,spc_top) SLICE_SPEF=$(call flat_spef,spc_slice) \
+              CLOCK_TREE_BUILT=$(FLAT_TREE)
+
+FLAT_SPEFS := $(if $(ROUTED),,$(foreach corner,$(FLAT_CORNERS),$(subst %,$(corner),$(call flat_spef,spc_slice) $(call flat_spef,spc_top))))
+
+# Every corner and mode runs in a session of its own, and all run
+# before the verdict, so that the summary covers them all.
+flat-timing: $(FLAT_SPEFS)
+	@rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
+	@failed=0; \
+	 for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do \
+	     echo "== flat timing $$corner $$mode"; \
+	     $(flat_inputs) CORNER=$$corner MODE=$$mode CHECK_DIR=$(FLAT_DIR) \
+	         timeout $(CHECK_TIMEOUT) $(PNR_SCRIPT) scripts/flat_timing.tcl > $(FLAT_DIR)/$${corner}_$$mode.log 2>&1; \
+	     status=$$?; grep -E '^(FAIL|Flat timing)' $(FLAT_DIR)/$${corner}_$$mode.log; \
+	     [ $$status -eq 0 ] || { failed=1; echo "FAIL flat timing $$corner $$mode ended with status $$status"; }; \
+	 done; done; \
+	 SUMMARY=1 CHECK_DIR=$(FLAT_DIR) tclsh scripts/flat_timing.tcl || failed=1; \
+	 [ $$failed -eq 0 ]
+
+clock-report: $(FLAT_SPEFS)
+	@rm -rf $(CLOCK_DIR) && mkdir -p $(CLOCK_DIR)
+	@failed=0; \
+	 for corner in $(FLAT_CORNERS); do \
+	     $(flat_inputs) CORNER=$$corner CHECK_DIR=$(CLOCK_DIR) \
+	         timeout $(CHECK_TIMEOUT) $(PNR_SCRIPT) scripts/clock_report.tcl > $(CLOCK_DIR)/$$corner.log 2>&1; \
+	     status=$$?; grep -E '^(FAIL|     |Clock report)' $(CLOCK_DIR)/$$corner.log; \
+	     [ $$status -eq 0 ] || { failed=1; echo "FAIL clock report $$corner ended with status $$status"; }; \
+	 done; \
+	 [ $$failed -eq 0 ]
+
+# ================================================================
+# Planted faults
+# ================================================================
+# Each check runs on its input and on a copy with one fault. It must
+# fail on the copy with a message of the fault's kind that the
+# unchanged input does not give. A copy that the planting leaves
+# unchanged fails the test.
+FAULTS       := $(CHECKS)/faults
+FIRST_CORNER := $(word 1,$(FLAT_CORNERS))
+FAULT_TESTS  := test-chain-cut test-scan-enable test-cfg-ack-reset test-spef-net-missing test-slice-clock-open
+
+.PHONY: $(FAULT_TESTS)
+test-own-checks: $(FAULT_TESTS)
+
+# $(1) name, $(2) source, $(3) planting script, $(4) copy
+define plant
+	@mkdir -p $(FAULTS) $(dir $(4))
+	@sed -f $(3) $(2) > $(4)
+	@! cmp -s $(2) $(4) || { echo "FAIL $(1) planted nothing into $(2)"; exit 1; }
+endef
+
+# $(1) name, $(2) check on the input, $(3) check on the copy, $(4) message
+define expect_failure
+	@$(2) > $(FAULTS)/$(1).input.log 2>&1 || true
+	@if $(3) > $(FAULTS)/$(1).log 2>&1; then echo "FAIL the check passed $(1)"; exit 1; fi
+	@grep -E '$(4)' $(FAULTS)/$(1).input.log > $(FAULTS)/$(1).input.fail || true
+	@grep -E '$(4)' $(FAULTS)/$(1).log | grep -v -x -F -f $(FAULTS)/$(1).input.fail | head -3 | grep . \
+	 || { echo "FAIL the check gave no message of its own on $(1) ($(FAULTS)/$(1).log)"; exit 1; }
+	@echo "PASS the check failed on $(1)"
+endef
+
+SCAN_SLICE_RUN = $(MAKE) --no-print-directory scan-shift-slice
+
+test-chain-cut:
+	$(call plant,chain_cut,$(SCAN_NETLIST_spc_slice),tests/cases/fault_chain_cut.sed,$(FAULTS)/chain_cut.v)
+	$(call expect_failure,chain_cut,$(SCAN_SLICE_RUN) SCAN_DIR_spc_slice=$(FAULTS)/chain_cut_input,$(SCAN_SLICE_RUN) SCAN_NETLIST_spc_slice=$(FAULTS)/chain_cut.v SCAN_DIR_spc_slice=$(FAULTS)/chain_cut,^FAIL chain [0-9]+ breaks)
+
+test-scan-enable:
+	$(call plant,scan_enable,$(SCAN_NETLIST_spc_slice),tests/cases/fault_scan_enable.sed,$(FAULTS)/scan_enable.v)
+	$(call expect_failure,scan_enable,$(SCAN_SLICE_RUN) SCAN_DIR_spc_slice=$(FAULTS)/scan_enable_input,$(SCAN_SLICE_RUN) SCAN_NETLIST_spc_slice=$(FAULTS)/scan_enable.v SCAN_DIR_spc_slice=$(FAULTS)/scan_enable,^FAIL chain [0-9]+: .*lost)
+
+FOURSTATE_RUN = $(MAKE) --no-print-directory fourstate
+
+test-cfg-ack-reset:
+	$(call plant,cfg_ack_reset,rtl/spc_cfg.sv,tests/cases/fault_cfg_ack_reset.sed,$(FAULTS)/cfg_ack_reset/spc_cfg.sv)
+	$(call expect_failure,cfg_ack_reset,$(FOURSTATE_RUN) FOURSTATE_DIR=$(FAULTS)/cfg_ack_reset/input,$(FOURSTATE_RUN) FOURSTATE_RTL="$(patsubst rtl/spc_cfg.sv,$(FAULTS)/cfg_ack_reset/spc_cfg.sv,$(RTL_spc_top))" FOURSTATE_DIR=$(FAULTS)/cfg_ack_reset/sim,^FAIL cfg_ack is)
+
+FLAT_RUN  = env $(flat_inputs) CORNER=$(FIRST_CORNER) MODE=func
+FLAT_TOOL = timeout $(CHECK_TIMEOUT) $(PNR_SCRIPT)
+
+test-spef-net-missing: $(FLAT_SPEFS)
+	$(call plant,spef_net_missing,$(subst %,$(FIRST_CORNER),$(call flat_spef,spc_slice)),tests/cases/fault_spef_net_missing.sed,$(FAULTS)/spef_net_missing.spef)
+	$(call expect_failure,spef_net_missing,$(FLAT_RUN) CHECK_DIR=$(FAULTS)/spef_input $(FLAT_TOOL) scripts/flat_timing.tcl,$(FLAT_RUN) SLICE_SPEF=$(FAULTS)/spef_net_missing.spef CHECK_DIR=$(FAULTS)/spef_net_missing $(FLAT_TOOL) scripts/flat_timing.tcl,^FAIL .*drivers have no or partial parasitics)
+
+test-slice-clock-open: $(FLAT_SPEFS)
+	$(call plant,slice_clock_open,$(FLAT_NETLIST_spc_top),tests/cases/fault_slice_clock_open.sed,$(FAULTS)/slice_clock_open.v)
+	$(call expect_failure,slice_clock_open,$(FLAT_RUN) CHECK_DIR=$(FAULTS)/clock_input $(FLAT_TOOL) scripts/clock_report.tcl,$(FLAT_RUN) TOP_NETLIST=$(FAULTS)/slice_clock_open.v CHECK_DIR=$(FAULTS)/slice_clock_open $(FLAT_TOOL) scripts/clock_report.tcl,^FAIL u_slice2/clk has no clock arrival)
