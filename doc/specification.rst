@@ -533,6 +533,13 @@ from the top.
      - Both of the above
      - SRAM contents
 
+Both synchronisers pass assertion and release on the second rising edge of
+their clock after the pin changes. A domain therefore enters reset just after
+the second edge after its reset pin falls, and until then its outputs
+(``stub_valid`` for ``clk``, ``cfg_ack`` and ``cfg_rdata`` for ``sc_clk``)
+keep working. In ``shift`` and whenever ``test_mode`` is high, each reset pin
+drives its domain's reset directly, so that shifting never resets the chains.
+
 No port accepts a transfer while the logic behind it is in reset. The ``clk``
 ports ignore every transfer until the third rising edge of ``clk`` after
 ``rst_n`` rises, and a crossing is processed when its beat 0 is sampled at that
