@@ -32,25 +32,20 @@ set band_wires  [dict size $band_nets]
 set band_height [expr {$band_wires / $band_tracks}]
 
 # ================================================================
-# Core
+# Die
 # ================================================================
-# The core starts at the SRAM row, so the macros stand flush with its
-# left, right and bottom edges and leave no short rows beside them.
-lassign [lindex [sram_positions] 0] core_x0 core_y0
-set core_x1   [snap_up [sram_row_end] $core_x0 $site_width]
-set die_width [expr {$core_x1 + $core_x0}]
-
+# The core covers the whole die. The strips beside and below the SRAM
+# row then hold rows wide enough for taps, where buffers can stand at
+# the macro pins that face the die edges.
+set die_width    [snap_up [expr {[sram_row_end] + $edge_strip}] 0 $x_grid]
 set slice_master [[macro_instance [lindex $slice_row 0]] getMaster]
 set slice_height [microns [$slice_master getHeight]]
 set slice_y      [snap_up [expr {[sram_row_top] + $band_height}] 0 $y_grid]
-set core_y1      [snap_up [expr {$slice_y + $slice_height + $port_band}] 0 $y_grid]
-
-# The port band runs up to the die edge
-set die_height $core_y1
+set die_height   [snap_up [expr {$slice_y + $slice_height + $port_band}] 0 $y_grid]
 
 initialize_floorplan \
     -die_area  [list 0 0 $die_width $die_height] \
-    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] \
+    -core_area [list 0 0 $die_width $die_height] \
     -site      $site
 
 # ================================================================
@@ -58,7 +53,6 @@ initialize_floorplan \
 # ================================================================
 puts [format "floorplan: %d wires along the band, %.1f um at %.1f tracks per um" \
     $band_wires $band_height $band_tracks]
-puts [format "floorplan: die %.2f x %.2f um, core %.2f %.2f %.2f %.2f" \
-    $die_width $die_height $core_x0 $core_y0 $core_x1 $core_y1]
+puts [format "floorplan: die %.2f x %.2f um" $die_width $die_height]
 puts [format "floorplan: SRAM row top %.2f um, slices at %.2f um, band %.2f um" \
     [sram_row_top] $slice_y [expr {$slice_y - [sram_row_top]}]]

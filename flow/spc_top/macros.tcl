@@ -1,5 +1,5 @@
 # ================================================================
-# macros.tcl  Top level macro queries shared by the stages
+# macros.tcl  Top level macro queries for the stage scripts
 # ================================================================
 
 # The one hard macro whose instance name starts with the given name
@@ -94,4 +94,14 @@ proc slice_positions {die_width die_height} {
         set x [snap_down [expr {$x + $width + $::slice_channel}] 0 $::x_grid]
     }
     return $corners
+}
+
+# Orientation that the settings record for a macro
+proc recorded_orientation {inst} {
+    foreach {pattern orient} $::macro_orientations {
+        if {[string match $pattern [$inst getName]]} {
+            return $orient
+        }
+    }
+    error "no orientation in the settings for [$inst getName]"
 }

@@ -4,8 +4,8 @@
 
 source flow/spc_top/macros.tcl
 
-set core_y0 [microns [[[ord::get_db_block] getCoreArea] yMin]]
-set core_y1 [microns [[[ord::get_db_block] getCoreArea] yMax]]
+set core_y0  [microns [[[ord::get_db_block] getCoreArea] yMin]]
+set core_y1  [microns [[[ord::get_db_block] getCoreArea] yMax]]
 lassign $strap_met4 met4_width met4_pitch met4_offset
 lassign $strap_met5 met5_width met5_pitch met5_spacing
 
@@ -38,9 +38,11 @@ foreach iterm [$hit_buffer getITerms] {
 set ring_straps [concat {*}[lsort -real -index 1 [lmap {net centre} $ring_straps { list $net $centre }]]]
 
 # The regular met5 straps, power and ground in turn at half the pitch,
-# take the first offset that keeps them clear of the ring straps
+# take the first offset that keeps them clear of the ring straps. No
+# single phase clears both ends of the rings, so the regular straps
+# start above the lower ring straps.
 set clearance [expr {$met5_width + $met5_spacing}]
-for {set met5_offset 0.0} {$met5_offset < $met5_pitch} {set met5_offset [expr {$met5_offset + 0.2}]} {
+for {set met5_offset 0.0} {$met5_offset < 3 * $met5_pitch} {set met5_offset [expr {$met5_offset + 0.2}]} {
     set clear 1
     for {set y [expr {$core_y0 + $met5_offset}]} {$y < $core_y1} {set y [expr {$y + $met5_pitch / 2}]} {
         foreach {net centre} $ring_straps {

@@ -64,6 +64,9 @@ foreach name $sram_row corner [sram_positions] {
     lassign [dict get $facing $name] band_pin data_pin data_side
     lassign $corner x y
     set orient [face_macro $inst $x $y $band_pin $data_pin $data_side]
+    if {$orient ne [recorded_orientation $inst]} {
+        error "pins: [$inst getName] faces the band as $orient, but the settings give [recorded_orientation $inst]"
+    }
     place_macro -macro_name [$inst getName] -location $corner -orientation $orient -exact
     $inst setPlacementStatus FIRM
     puts [format "pins: %-28s %-6s at %8.2f %8.2f" [$inst getName] $orient $x $y]
@@ -74,9 +77,10 @@ foreach name $sram_row corner [sram_positions] {
 # ================================================================
 foreach name $slice_row corner [slice_positions $die_width $die_height] {
     set inst [macro_instance $name]
-    place_macro -macro_name [$inst getName] -location $corner -orientation R0 -exact
+    set orient [recorded_orientation $inst]
+    place_macro -macro_name [$inst getName] -location $corner -orientation $orient -exact
     $inst setPlacementStatus FIRM
-    puts [format "pins: %-28s R0     at %8.2f %8.2f" [$inst getName] {*}$corner]
+    puts [format "pins: %-28s %-6s at %8.2f %8.2f" [$inst getName] $orient {*}$corner]
 }
 
 # ================================================================
@@ -86,22 +90,35 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row
 
 # The placer would fill the channels between SRAMs with logic, whose
 # wires then overflow at the channel mouths. Soft blockages keep the
-# channels for repair buffers alone.
+# channels, and the strips beside and below the row, for repair
+# buffers alone.
 set sram_boxes [lmap name $sram_row { [macro_instance $name] getBBox }]
 foreach left [lrange $sram_boxes 0 end-1] right [lrange $sram_boxes 1 end] {
     set top [expr {min([$left yMax], [$right yMax])}]
     create_blockage -soft -region [list \
         [microns [$left xMax]] [microns [$left yMin]] [microns [$right xMin]] [microns $top]]
 }
+set first [lindex $sram_boxes 0]
+set last  [lindex $sram_boxes end]
+create_blockage -soft -region [list 0 0 $die_width [microns [$first yMin]]]
+create_blockage -soft -region [list 0 [microns [$first yMin]] [microns [$first xMin]] [microns [$first yMax]]]
+create_blockage -soft -region [list [microns [$last xMax]] [microns [$last yMin]] $die_width [microns [$last yMax]]]
 
-# The same holds for the channels between the slices, which carry the
-# edge exchange, and for the port band above them, which takes only
-# the cluster port buffers
+# The channels between the slices carry the edge exchange and the
+# wires round the slices, so they keep no rows. Repair buffers for the
+# slices' bottom pins would otherwise collect there and overflow them.
 set slice_boxes [lmap name $slice_row { [macro_instance $name] getBBox }]
 foreach left [lrange $slice_boxes 0 end-1] right [lrange $slice_boxes 1 end] {
-    create_blockage -soft -region [list \
-        [microns [$left xMax]] [microns [$left yMin]] [microns [$right xMin]] [microns [$left yMax]]]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] >= [$left xMax] && [$box xMax] <= [$right xMin] &&
+            [$box yMin] >= [$left yMin] && [$box yMax] <= [$left yMax]} {
+            odb::dbRow_destroy $row
+        }
+    }
 }
+
+# The port band above the slices takes only the cluster port buffers
 create_blockage -soft -region [list \
     [microns [[lindex $slice_boxes 0] xMin]] [microns [[lindex $slice_boxes 0] yMax]] \
     [microns [[lindex $slice_boxes end] xMax]] $die_height]
@@ -161,6 +178,7 @@ place_pin -pin_name clk -layer $pin_layer_vertical -location [list [expr {$die_w
 lappend placed clk
 edge_pins {rst_n sc_clk sc_rst_n scan_en test_mode scan_in* scan_out*} bottom:$gap_x0-$gap_x1
 
+# Every port has a place
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
     if {[$bterm getName] ni $placed} {

@@ -4,18 +4,18 @@
 
 source flow/spc_top/macros.tcl
 
-set block   [ord::get_db_block]
-set dbu     [[[ord::get_db] getTech] getDbUnitsPerMicron]
-set halo    [expr {round($macro_halo * $dbu)}]
-set core    [$block getCoreArea]
+set block     [ord::get_db_block]
+set dbu       [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set halo      [expr {round($macro_halo * $dbu)}]
+set core      [$block getCoreArea]
 
-set lut     [[macro_instance u_bend_lut] getBBox]
-set offsets [[macro_instance u_time_ofs] getBBox]
-set hit     [[macro_instance u_hit_buf2] getBBox]
-set slices  [lmap name $slice_row { [macro_instance $name] getBBox }]
-set slice_x1 [[lindex $slices end] xMax]
-set slice_y0 [[lindex $slices 0] yMin]
-set slice_y1 [[lindex $slices 0] yMax]
+set lut       [[macro_instance u_bend_lut] getBBox]
+set offsets   [[macro_instance u_time_ofs] getBBox]
+set hit       [[macro_instance u_hit_buf2] getBBox]
+set slices    [lmap name $slice_row { [macro_instance $name] getBBox }]
+set slice_x1  [[lindex $slices end] xMax]
+set slice_y0  [[lindex $slices 0] yMin]
+set slice_y1  [[lindex $slices 0] yMax]
 set slice_mid [expr {($slice_y0 + $slice_y1) / 2}]
 
 # ================================================================

@@ -2,12 +2,12 @@
 # settings.tcl  Top level flow settings by stage
 # ================================================================
 
-set top             spc_top
+set top spc_top
 
 # ================================================================
 # Views
 # ================================================================
-set slice_views     $::env(BUILD_ROOT)/spc_slice/abstract
+set slice_views $::env(BUILD_ROOT)/spc_slice/abstract
 set srams {
     sky130_sram_2kbyte_1rw1r_32x512_8
     sky130_sram_1kbyte_1rw1r_8x1024_8
@@ -30,35 +30,36 @@ foreach {corner role rc} $corners {
 # ================================================================
 # Floorplan
 # ================================================================
-set row_height      2.72
-set site_width      0.46
+set row_height       2.72
+set site_width       0.46
 
 # Macro corners and the core's edges fall on the met4 tracks across
 # and on the rows upwards (four met3 tracks), so that the pins inside
 # the macros stay on tracks
-set x_grid          0.92
-set y_grid          $row_height
+set x_grid           0.92
+set y_grid           $row_height
 
-# SRAM row along the bottom, left to right
-set sram_row        {u_hit_buf0 u_hit_buf1 u_bend_lut u_time_ofs u_hit_buf2 u_hit_buf3}
-set sram_gap        60.0
-set edge_strip      20.0
-set bottom_strip    25.0
-
-# The hit buffers are turned so that their data pins face the gaps
-set turned_srams    {u_hit_buf*}
+# SRAM row along the bottom, left to right, with the hit buffers
+# turned so that their data pins face the gaps
+set sram_row         {u_hit_buf0 u_hit_buf1 u_bend_lut u_time_ofs u_hit_buf2 u_hit_buf3}
+set turned_srams     {u_hit_buf*}
+set sram_gap         60.0
+set edge_strip       20.0
+set bottom_strip     25.0
 
 # Slice row, centred over the SRAM row
-set slice_row       {u_slice0 u_slice1 u_slice2 u_slice3}
-set slice_channel   40.0
+set slice_row        {u_slice0 u_slice1 u_slice2 u_slice3}
+set slice_channel    40.0
 
-# The band of rows between the SRAM row and the slice row is sized
-# from the wires counted along it, at this many usable horizontal
-# tracks per um
-set band_tracks     3.0
+# The band between the SRAM row and the slice row is sized from the
+# wires counted along it, at this many usable horizontal tracks per um
+set band_tracks      3.0
 
 # Rows above the slices for the cluster port buffers
-set port_band       30.0
+set port_band        30.0
+
+# Rows stay this far from every macro
+set macro_halo       5.0
 
 # ================================================================
 # Pins and macros
@@ -66,7 +67,7 @@ set port_band       30.0
 set pin_layer_horizontal met3
 set pin_layer_vertical   met4
 
-# Port 0 of each SRAM takes the writes (the shared hit write bus, the
+# Port 0 of each SRAM takes the writes (the hit write data, the
 # register port's table writes) and holds most of the pins, all at one
 # corner of the macro, so it faces the band. Port 1 is reached through
 # the strip below the row. On the hit buffers the port 1 data edge,
@@ -81,34 +82,41 @@ set sram_faces {
     u_hit_buf3   addr0     dout1     right
 }
 
-# Rows stay this far from every macro
-set macro_halo      5.0
+# Orientations that the rule above gives, which the macro placement
+# and the floorplan check hold the layout to
+set macro_orientations {
+    u_hit_buf0*  MYR90
+    u_hit_buf1*  MYR90
+    u_bend_lut*  R180
+    u_time_ofs*  MX
+    u_hit_buf2*  R270
+    u_hit_buf3*  R270
+    u_slice*     R0
+}
 
-# Placement regions of the band and beside the slice row, each with
-# the cells whose names match. The hit input registers are found from
-# the thit ports.
-#   region          patterns
-set band_groups {
-    centre          {u_merge* u_tag*}
-    hit_write       {u_hit_write*}
-    register_port   {u_cfg*}
+# Edge of each port group, first match first
+set pin_edges {
+    clu*         top
+    bx_*         top
+    thit_*       right
+    stub_*       right
+    cfg_*        right
+    *            bottom
 }
 
 # ================================================================
 # Power grid
 # ================================================================
-set power_net       VPWR
-set ground_net      VGND
+set power_net        VPWR
+set ground_net       VGND
+set rail_width       0.48
 
-set rail_width      0.48
+#                    width  pitch  offset
+set strap_met4       {1.60  27.14  13.57}
 
-#                   width  pitch  offset
-set strap_met4      {1.60  27.14  13.57}
-
-# The met5 offset is set in the grid script, clear of the hit buffer
-# rings
-#                   width  pitch  spacing
-set strap_met5      {1.60  27.20  1.60}
+# The grid script sets the met5 offset, clear of the hit buffer rings
+#                    width  pitch  spacing
+set strap_met5       {1.60  27.20  1.60}
 
 # The IR analysis feeds each rail at the ends of the met5 straps on
 # the left and right die edges, so the met5 straps run to the die edge.
@@ -116,19 +124,39 @@ set strap_met5      {1.60  27.20  1.60}
 # ================================================================
 # Taps
 # ================================================================
-set tap_distance    14
-set row_min_width   14.0
+set tap_distance     14
+set row_min_width    14.0
 
 # ================================================================
 # Routing layers
 # ================================================================
 # Top signals cross the slices and the SRAMs on met5 alone
-set signal_layers   met1-met5
-set clock_layers    met3-met5
-set covered_layers  {met1 met2 met3 met4}
+set signal_layers    met1-met5
+set clock_layers     met3-met5
+set covered_layers   {met1 met2 met3 met4}
+set top_signal_layer met5
+set top_supply_layer met5
 
 # ================================================================
 # Placement
 # ================================================================
-set place_density   0.55
-set timing_corner   ss_100C_1v60
+set place_density    0.55
+set timing_corner    ss_100C_1v60
+
+# Placed slack that the stage accepts at the slow corner
+set worst_slack_floor -0.62
+
+# Regions of the band and beside the slice row, each holding the cells
+# whose names match. The hit input registers are found from the thit
+# ports.
+#   region          patterns
+set band_groups {
+    centre          {u_merge* u_tag*}
+    hit_write       {u_hit_write*}
+    register_port   {u_cfg*}
+}
+
+# Placed utilization of the free core that the floorplan check accepts.
+# The SRAM row and the slice row set the die, so the top's own cells
+# and taps fill only a small share of what is left.
+set utilization_band {0.06 0.12}

@@ -1,0 +1,116 @@
+# ================================================================
+# spc_top.sdc  Top constraints, functional mode
+# ================================================================
+
+# ================================================================
+# Clocks
+# ================================================================
+set clk_period    12.475
+set sc_clk_period 100.0
+
+create_clock -name clk    -period $clk_period    [get_ports clk]
+create_clock -name sc_clk -period $sc_clk_period [get_ports sc_clk]
+
+set_clock_uncertainty -setup 0.37 [all_clocks]
+set_clock_uncertainty -hold  0.05 [all_clocks]
+
+# ================================================================
+# Mode
+# ================================================================
+# Sign-off holds the scan controls low in this mode. The flow leaves
+# them free, so that the shift paths get hold repair as well.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+}
+
+# ================================================================
+# Derates
+# ================================================================
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAMs have a typical view only
+set srams [get_lib_cells {*/sky130_sram_2kbyte_1rw1r_32x512_8 */sky130_sram_1kbyte_1rw1r_8x1024_8 */sky130_sram_1kbyte_1rw1r_32x256_8}]
+set_timing_derate -early 0.90 -cell_delay $srams
+set_timing_derate -late  1.10 -cell_delay $srams
+
+# ================================================================
+# Drive and load
+# ================================================================
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# ================================================================
+# SRAM pins
+# ================================================================
+# The address and mask pins carry a 0.04 ns slew limit that no cell
+# meets, and the run-time views leave it out. They are held to the
+# 0.5 ns that the macros give their other inputs instead. A limit
+# can't name a pin, so it holds for the whole design.
+set_max_transition 0.5 [current_design]
+
+# ================================================================
+# Clock crossings
+# ================================================================
+# The register port crosses between the clocks by a four-phase
+# handshake with two-flop synchronizers, and its address and data are
+# held while the request is synchronized. The crossing paths are
+# bounded in length, and their hold checks do not apply.
+set_max_delay 12.0 -ignore_clock_latency -from [get_clocks clk]    -to [get_clocks sc_clk]
+set_max_delay 12.0 -ignore_clock_latency -from [get_clocks sc_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk]    -to [get_clocks sc_clk]
+set_false_path -hold -from [get_clocks sc_clk] -to [get_clocks clk]
+
+# ================================================================
+# Port budgets
+# ================================================================
+source /opt/signoff/sdc.tcl
+set clk_outside    [at_mean_arrival clk]
+set sc_clk_outside [at_mean_arrival sc_clk]
+
+# Cluster ports and crossing marker, from the deserializers beside
+# the slices
+set cluster_inputs [get_ports {clu*_valid clu*_data[*] bx_valid bx_id[*]}]
+set_input_delay {*}$clk_outside -max 5.0 $cluster_inputs
+set_input_delay {*}$clk_outside -min 0.0 $cluster_inputs
+
+# Timing-layer hits
+set hit_inputs [get_ports {thit_valid thit_data[*]}]
+set_input_delay {*}$clk_outside -max 5.6 $hit_inputs
+set_input_delay {*}$clk_outside -min 0.0 $hit_inputs
+
+# Tagged stubs, to the serializers across the die
+set stub_outputs [get_ports {stub_valid[*] stub_data[*]}]
+set_output_delay {*}$clk_outside -max 6.2 $stub_outputs
+set_output_delay {*}$clk_outside -min 0.0 $stub_outputs
+
+# Register port
+set cfg_inputs  [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
+set cfg_outputs [get_ports {cfg_ack cfg_rdata[*]}]
+set_input_delay  {*}$sc_clk_outside -max 50.0 $cfg_inputs
+set_input_delay  {*}$sc_clk_outside -min 0.0  $cfg_inputs
+set_output_delay {*}$sc_clk_outside -max 50.0 $cfg_outputs
+set_output_delay {*}$sc_clk_outside -min 0.0  $cfg_outputs
+
+# Resets and scan, 40% of their clock. Chain 7 holds the sc_clk
+# registers.
+set clk_budget    [expr {0.4 * $clk_period}]
+set sc_clk_budget [expr {0.4 * $sc_clk_period}]
+
+set clk_controls [get_ports {rst_n scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$clk_outside -max $clk_budget $clk_controls
+set_input_delay {*}$clk_outside -min 0.0         $clk_controls
+
+set sc_clk_controls [get_ports {sc_rst_n scan_in[7]}]
+set_input_delay {*}$sc_clk_outside -max $sc_clk_budget $sc_clk_controls
+set_input_delay {*}$sc_clk_outside -min 0.0            $sc_clk_controls
+
+set clk_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$clk_outside -max $clk_budget $clk_scan_outputs
+set_output_delay {*}$clk_outside -min 0.0         $clk_scan_outputs
+
+set_output_delay {*}$sc_clk_outside -max $sc_clk_budget [get_ports {scan_out[7]}]
+set_output_delay {*}$sc_clk_outside -min 0.0            [get_ports {scan_out[7]}]

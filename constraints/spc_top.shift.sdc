@@ -1,0 +1,84 @@
+# ================================================================
+# spc_top.shift.sdc  Top constraints, scan shift mode
+# ================================================================
+
+# ================================================================
+# Clocks
+# ================================================================
+set shift_period 50.0
+
+create_clock -name clk    -period $shift_period [get_ports clk]
+create_clock -name sc_clk -period $shift_period [get_ports sc_clk]
+
+set_clock_uncertainty -setup 0.37 [all_clocks]
+set_clock_uncertainty -hold  0.05 [all_clocks]
+
+# ================================================================
+# Mode
+# ================================================================
+# Shift holds the scan enable and the test mode high
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# ================================================================
+# Derates
+# ================================================================
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAMs have a typical view only
+set srams [get_lib_cells {*/sky130_sram_2kbyte_1rw1r_32x512_8 */sky130_sram_1kbyte_1rw1r_8x1024_8 */sky130_sram_1kbyte_1rw1r_32x256_8}]
+set_timing_derate -early 0.90 -cell_delay $srams
+set_timing_derate -late  1.10 -cell_delay $srams
+
+# ================================================================
+# Drive and load
+# ================================================================
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# ================================================================
+# SRAM pins
+# ================================================================
+# The address and mask pins carry a 0.04 ns slew limit that no cell
+# meets, and the run-time views leave it out. They are held to the
+# 0.5 ns that the macros give their other inputs instead. A limit
+# can't name a pin, so it holds for the whole design.
+set_max_transition 0.5 [current_design]
+
+# ================================================================
+# Clock crossings
+# ================================================================
+# Every chain stays within one clock, and the two shift clocks are not
+# related. The register port crossings are bounded as in the
+# functional mode, and their hold checks do not apply.
+set_max_delay 12.0 -ignore_clock_latency -from [get_clocks clk]    -to [get_clocks sc_clk]
+set_max_delay 12.0 -ignore_clock_latency -from [get_clocks sc_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk]    -to [get_clocks sc_clk]
+set_false_path -hold -from [get_clocks sc_clk] -to [get_clocks clk]
+
+# ================================================================
+# Port budgets
+# ================================================================
+# 40% of the shift period in and out, each port against its own clock
+source /opt/signoff/sdc.tcl
+set clk_outside    [at_mean_arrival clk]
+set sc_clk_outside [at_mean_arrival sc_clk]
+set shift_budget   [expr {0.4 * $shift_period}]
+
+set sc_clk_inputs  [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*] sc_rst_n scan_in[7]}]
+set sc_clk_outputs [get_ports {cfg_ack cfg_rdata[*] scan_out[7]}]
+set clk_inputs     [delete_from_list [all_inputs -no_clocks] [concat $sc_clk_inputs [get_ports {scan_en test_mode}]]]
+set clk_outputs    [delete_from_list [all_outputs] $sc_clk_outputs]
+
+set_input_delay  {*}$clk_outside    -max $shift_budget $clk_inputs
+set_input_delay  {*}$clk_outside    -min 0.0           $clk_inputs
+set_output_delay {*}$clk_outside    -max $shift_budget $clk_outputs
+set_output_delay {*}$clk_outside    -min 0.0           $clk_outputs
+
+set_input_delay  {*}$sc_clk_outside -max $shift_budget $sc_clk_inputs
+set_input_delay  {*}$sc_clk_outside -min 0.0           $sc_clk_inputs
+set_output_delay {*}$sc_clk_outside -max $shift_budget $sc_clk_outputs
+set_output_delay {*}$sc_clk_outside -min 0.0           $sc_clk_outputs
