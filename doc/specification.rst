@@ -411,22 +411,31 @@ requirement is at most 16.
    * - 7 to 9
      - Merger FIFO register
    * - 8 to 10
-     - Merger selection, bend table and hit buffer addresses sampled by the SRAMs
+     - Merger selection register, which drives the SRAM address pins
    * - 9 to 11
-     - Bend code captured beside the tables, hit words captured beside the tagger
+     - Bend table and hit buffer addresses sampled by the SRAMs
    * - 10 to 12
-     - Nearest-hit selection, offset table address sampled
+     - Bend code captured beside the tables, hit words captured beside the
+       tagger
    * - 11 to 13
-     - Offset word captured
+     - Nearest-hit selection, offset table address sampled
    * - 12 to 14
+     - Offset word captured
+   * - 13 to 15
      - Time correction into the output register
 
 The worst case without contention is a crossing whose four stubs all come
 from group B of one slice. Its first two stubs reach the output register at
-edge 13 and the last two at edge 14, a latency of 15 cycles. A crossing whose
-stubs come only from group A ends at edge 13. Two stubs of one slice and two
-of another leave together, so spreading the same four stubs over slices never
-ends later.
+edge 14 and the last two at edge 15, a latency of 16 cycles, which meets the
+bound. A crossing whose stubs come only from group A ends at edge 14, 15
+cycles. Two stubs of one slice and two of another leave together, so spreading
+the same four stubs over slices never ends later.
+
+The merger selection register is the one stage that the plan held in
+reserve. Placed timing showed that the selection logic alone takes about
+11.5 ns at the slow corner, which leaves no time for the 1.3 mm route to the
+outer hit buffers, so the selection is registered beside the merger and the
+register drives the macro pins directly.
 
 5 Register port
 ===============
