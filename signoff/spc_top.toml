@@ -46,6 +46,15 @@ lef   = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
 
 # ================================================================
+# SRAM pins with a slew limit that no cell meets
+# ================================================================
+[[timing.macro_pin]]
+name   = ["u_hit_buf*/u_macro/addr0*", "u_hit_buf*/u_macro/addr1*", "u_hit_buf*/u_macro/wmask0*",
+          "u_bend_lut/u_macro/addr0*", "u_bend_lut/u_macro/addr1*", "u_bend_lut/u_macro/wmask0*",
+          "u_time_ofs/u_macro/addr0*", "u_time_ofs/u_macro/addr1*", "u_time_ofs/u_macro/wmask0*"]
+reason = "the macros' views limit address and mask slew to 0.04 ns, which no cell of the kit drives; the SDC holds these pins to 0.5 ns like the macros' other inputs"
+
+# ================================================================
 # Scan
 # ================================================================
 [[inserted]]
@@ -60,3 +69,149 @@ reason = "scan flops are swapped in and stitched after placement"
 [power]
 mode     = "func"
 workload = "test=workload"
+
+# Feed points at both ends of every met5 strap, on the left and right die
+# edges, as the grid of flow/spc_top/pdn.tcl draws them
+sources.VPWR = [
+  ["met5", 0.8, 5.1], ["met5", 2942.28, 5.1],
+  ["met5", 0.8, 32.83], ["met5", 2942.28, 32.83],
+  ["met5", 0.8, 58.6], ["met5", 2942.28, 58.6],
+  ["met5", 0.8, 85.8], ["met5", 2942.28, 85.8],
+  ["met5", 0.8, 113.0], ["met5", 2942.28, 113.0],
+  ["met5", 0.8, 140.2], ["met5", 2942.28, 140.2],
+  ["met5", 0.8, 167.4], ["met5", 2942.28, 167.4],
+  ["met5", 0.8, 194.6], ["met5", 2942.28, 194.6],
+  ["met5", 0.8, 221.8], ["met5", 2942.28, 221.8],
+  ["met5", 0.8, 249.0], ["met5", 2942.28, 249.0],
+  ["met5", 0.8, 276.2], ["met5", 2942.28, 276.2],
+  ["met5", 0.8, 303.4], ["met5", 2942.28, 303.4],
+  ["met5", 0.8, 330.6], ["met5", 2942.28, 330.6],
+  ["met5", 0.8, 357.8], ["met5", 2942.28, 357.8],
+  ["met5", 0.8, 385.0], ["met5", 2942.28, 385.0],
+  ["met5", 0.8, 412.2], ["met5", 2942.28, 412.2],
+  ["met5", 0.8, 439.4], ["met5", 2942.28, 439.4],
+  ["met5", 0.8, 466.6], ["met5", 2942.28, 466.6],
+  ["met5", 0.8, 493.8], ["met5", 2942.28, 493.8],
+  ["met5", 0.8, 521.0], ["met5", 2942.28, 521.0],
+  ["met5", 0.8, 548.2], ["met5", 2942.28, 548.2],
+  ["met5", 0.8, 575.4], ["met5", 2942.28, 575.4],
+  ["met5", 0.8, 602.6], ["met5", 2942.28, 602.6],
+  ["met5", 0.8, 629.8], ["met5", 2942.28, 629.8],
+  ["met5", 0.8, 657.0], ["met5", 2942.28, 657.0],
+  ["met5", 0.8, 684.2], ["met5", 2942.28, 684.2],
+  ["met5", 0.8, 704.67], ["met5", 2942.28, 704.67],
+  ["met5", 0.8, 711.4], ["met5", 2942.28, 711.4],
+  ["met5", 0.8, 738.6], ["met5", 2942.28, 738.6],
+  ["met5", 0.8, 765.8], ["met5", 2942.28, 765.8],
+  ["met5", 0.8, 793.0], ["met5", 2942.28, 793.0],
+  ["met5", 0.8, 820.2], ["met5", 2942.28, 820.2],
+  ["met5", 0.8, 847.4], ["met5", 2942.28, 847.4],
+  ["met5", 0.8, 874.6], ["met5", 2942.28, 874.6],
+  ["met5", 0.8, 901.8], ["met5", 2942.28, 901.8],
+  ["met5", 0.8, 929.0], ["met5", 2942.28, 929.0],
+  ["met5", 0.8, 956.2], ["met5", 2942.28, 956.2],
+  ["met5", 0.8, 983.4], ["met5", 2942.28, 983.4],
+  ["met5", 0.8, 1010.6], ["met5", 2942.28, 1010.6],
+  ["met5", 0.8, 1037.8], ["met5", 2942.28, 1037.8],
+  ["met5", 0.8, 1065.0], ["met5", 2942.28, 1065.0],
+  ["met5", 0.8, 1092.2], ["met5", 2942.28, 1092.2],
+  ["met5", 0.8, 1119.4], ["met5", 2942.28, 1119.4],
+  ["met5", 0.8, 1146.6], ["met5", 2942.28, 1146.6],
+  ["met5", 0.8, 1173.8], ["met5", 2942.28, 1173.8],
+  ["met5", 0.8, 1201.0], ["met5", 2942.28, 1201.0],
+  ["met5", 0.8, 1228.2], ["met5", 2942.28, 1228.2],
+  ["met5", 0.8, 1255.4], ["met5", 2942.28, 1255.4],
+  ["met5", 0.8, 1282.6], ["met5", 2942.28, 1282.6],
+  ["met5", 0.8, 1309.8], ["met5", 2942.28, 1309.8],
+  ["met5", 0.8, 1337.0], ["met5", 2942.28, 1337.0],
+  ["met5", 0.8, 1364.2], ["met5", 2942.28, 1364.2],
+  ["met5", 0.8, 1391.4], ["met5", 2942.28, 1391.4],
+  ["met5", 0.8, 1418.6], ["met5", 2942.28, 1418.6],
+  ["met5", 0.8, 1445.8], ["met5", 2942.28, 1445.8],
+  ["met5", 0.8, 1473.0], ["met5", 2942.28, 1473.0],
+  ["met5", 0.8, 1500.2], ["met5", 2942.28, 1500.2],
+  ["met5", 0.8, 1527.4], ["met5", 2942.28, 1527.4],
+  ["met5", 0.8, 1554.6], ["met5", 2942.28, 1554.6],
+  ["met5", 0.8, 1581.8], ["met5", 2942.28, 1581.8],
+  ["met5", 0.8, 1609.0], ["met5", 2942.28, 1609.0],
+  ["met5", 0.8, 1636.2], ["met5", 2942.28, 1636.2],
+  ["met5", 0.8, 1663.4], ["met5", 2942.28, 1663.4],
+  ["met5", 0.8, 1690.6], ["met5", 2942.28, 1690.6],
+  ["met5", 0.8, 1717.8], ["met5", 2942.28, 1717.8],
+  ["met5", 0.8, 1745.0], ["met5", 2942.28, 1745.0],
+  ["met5", 0.8, 1772.2], ["met5", 2942.28, 1772.2],
+  ["met5", 0.8, 1799.4], ["met5", 2942.28, 1799.4],
+  ["met5", 0.8, 1826.6], ["met5", 2942.28, 1826.6],
+  ["met5", 0.8, 1853.8], ["met5", 2942.28, 1853.8],
+]
+sources.VGND = [
+  ["met5", 0.8, 18.7], ["met5", 2942.28, 18.7],
+  ["met5", 0.8, 29.43], ["met5", 2942.28, 29.43],
+  ["met5", 0.8, 45.0], ["met5", 2942.28, 45.0],
+  ["met5", 0.8, 72.2], ["met5", 2942.28, 72.2],
+  ["met5", 0.8, 99.4], ["met5", 2942.28, 99.4],
+  ["met5", 0.8, 126.6], ["met5", 2942.28, 126.6],
+  ["met5", 0.8, 153.8], ["met5", 2942.28, 153.8],
+  ["met5", 0.8, 181.0], ["met5", 2942.28, 181.0],
+  ["met5", 0.8, 208.2], ["met5", 2942.28, 208.2],
+  ["met5", 0.8, 235.4], ["met5", 2942.28, 235.4],
+  ["met5", 0.8, 262.6], ["met5", 2942.28, 262.6],
+  ["met5", 0.8, 289.8], ["met5", 2942.28, 289.8],
+  ["met5", 0.8, 317.0], ["met5", 2942.28, 317.0],
+  ["met5", 0.8, 344.2], ["met5", 2942.28, 344.2],
+  ["met5", 0.8, 371.4], ["met5", 2942.28, 371.4],
+  ["met5", 0.8, 398.6], ["met5", 2942.28, 398.6],
+  ["met5", 0.8, 425.8], ["met5", 2942.28, 425.8],
+  ["met5", 0.8, 453.0], ["met5", 2942.28, 453.0],
+  ["met5", 0.8, 480.2], ["met5", 2942.28, 480.2],
+  ["met5", 0.8, 507.4], ["met5", 2942.28, 507.4],
+  ["met5", 0.8, 534.6], ["met5", 2942.28, 534.6],
+  ["met5", 0.8, 561.8], ["met5", 2942.28, 561.8],
+  ["met5", 0.8, 589.0], ["met5", 2942.28, 589.0],
+  ["met5", 0.8, 616.2], ["met5", 2942.28, 616.2],
+  ["met5", 0.8, 643.4], ["met5", 2942.28, 643.4],
+  ["met5", 0.8, 670.6], ["met5", 2942.28, 670.6],
+  ["met5", 0.8, 697.8], ["met5", 2942.28, 697.8],
+  ["met5", 0.8, 725.0], ["met5", 2942.28, 725.0],
+  ["met5", 0.8, 752.2], ["met5", 2942.28, 752.2],
+  ["met5", 0.8, 779.4], ["met5", 2942.28, 779.4],
+  ["met5", 0.8, 806.6], ["met5", 2942.28, 806.6],
+  ["met5", 0.8, 833.8], ["met5", 2942.28, 833.8],
+  ["met5", 0.8, 861.0], ["met5", 2942.28, 861.0],
+  ["met5", 0.8, 888.2], ["met5", 2942.28, 888.2],
+  ["met5", 0.8, 915.4], ["met5", 2942.28, 915.4],
+  ["met5", 0.8, 942.6], ["met5", 2942.28, 942.6],
+  ["met5", 0.8, 969.8], ["met5", 2942.28, 969.8],
+  ["met5", 0.8, 997.0], ["met5", 2942.28, 997.0],
+  ["met5", 0.8, 1024.2], ["met5", 2942.28, 1024.2],
+  ["met5", 0.8, 1051.4], ["met5", 2942.28, 1051.4],
+  ["met5", 0.8, 1078.6], ["met5", 2942.28, 1078.6],
+  ["met5", 0.8, 1105.8], ["met5", 2942.28, 1105.8],
+  ["met5", 0.8, 1133.0], ["met5", 2942.28, 1133.0],
+  ["met5", 0.8, 1160.2], ["met5", 2942.28, 1160.2],
+  ["met5", 0.8, 1187.4], ["met5", 2942.28, 1187.4],
+  ["met5", 0.8, 1214.6], ["met5", 2942.28, 1214.6],
+  ["met5", 0.8, 1241.8], ["met5", 2942.28, 1241.8],
+  ["met5", 0.8, 1269.0], ["met5", 2942.28, 1269.0],
+  ["met5", 0.8, 1296.2], ["met5", 2942.28, 1296.2],
+  ["met5", 0.8, 1323.4], ["met5", 2942.28, 1323.4],
+  ["met5", 0.8, 1350.6], ["met5", 2942.28, 1350.6],
+  ["met5", 0.8, 1377.8], ["met5", 2942.28, 1377.8],
+  ["met5", 0.8, 1405.0], ["met5", 2942.28, 1405.0],
+  ["met5", 0.8, 1432.2], ["met5", 2942.28, 1432.2],
+  ["met5", 0.8, 1459.4], ["met5", 2942.28, 1459.4],
+  ["met5", 0.8, 1486.6], ["met5", 2942.28, 1486.6],
+  ["met5", 0.8, 1513.8], ["met5", 2942.28, 1513.8],
+  ["met5", 0.8, 1541.0], ["met5", 2942.28, 1541.0],
+  ["met5", 0.8, 1568.2], ["met5", 2942.28, 1568.2],
+  ["met5", 0.8, 1595.4], ["met5", 2942.28, 1595.4],
+  ["met5", 0.8, 1622.6], ["met5", 2942.28, 1622.6],
+  ["met5", 0.8, 1649.8], ["met5", 2942.28, 1649.8],
+  ["met5", 0.8, 1677.0], ["met5", 2942.28, 1677.0],
+  ["met5", 0.8, 1704.2], ["met5", 2942.28, 1704.2],
+  ["met5", 0.8, 1731.4], ["met5", 2942.28, 1731.4],
+  ["met5", 0.8, 1758.6], ["met5", 2942.28, 1758.6],
+  ["met5", 0.8, 1785.8], ["met5", 2942.28, 1785.8],
+  ["met5", 0.8, 1813.0], ["met5", 2942.28, 1813.0],
+  ["met5", 0.8, 1840.2], ["met5", 2942.28, 1840.2],
+]
