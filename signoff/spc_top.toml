@@ -49,9 +49,9 @@ model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
 # SRAM pins with a slew limit that no cell meets
 # ================================================================
 [[timing.macro_pin]]
-name   = ["u_hit_buf*/u_macro/addr0*", "u_hit_buf*/u_macro/addr1*", "u_hit_buf*/u_macro/wmask0*",
-          "u_bend_lut/u_macro/addr0*", "u_bend_lut/u_macro/addr1*", "u_bend_lut/u_macro/wmask0*",
-          "u_time_ofs/u_macro/addr0*", "u_time_ofs/u_macro/addr1*", "u_time_ofs/u_macro/wmask0*"]
+name   = ["u_hit_buf**/addr0*", "u_hit_buf**/addr1*", "u_hit_buf**/wmask0*",
+          "u_bend_lut*/addr0*", "u_bend_lut*/addr1*", "u_bend_lut*/wmask0*",
+          "u_time_ofs*/addr0*", "u_time_ofs*/addr1*", "u_time_ofs*/wmask0*"]
 reason = "the macros' views limit address and mask slew to 0.04 ns, which no cell of the kit drives; the SDC holds these pins to 0.5 ns like the macros' other inputs"
 
 # ================================================================
