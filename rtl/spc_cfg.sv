@@ -168,14 +168,14 @@ module spc_cfg #(
   // Access registers
   // ----------------------------------------------------------------
 
-  logic       kind_slice;
-  logic       kind_top;
-  logic       kind_bend;
-  logic       kind_offset;
-  logic       access_we;
-  logic [9:0] access_addr;
+  logic        kind_slice;
+  logic        kind_top;
+  logic        kind_bend;
+  logic        kind_offset;
+  logic        access_we;
+  logic [9:0]  access_addr;
   logic [31:0] access_wdata;
-  logic       clk_access;
+  logic        clk_access;
 
   spc_clock_gate u_gate_access (
     .clk         (clk),
@@ -194,8 +194,13 @@ module spc_cfg #(
     access_wdata <= held_wdata;
   end
 
-  assign slice_addr   = access_addr[4:0];
-  assign slice_wdata  = access_wdata[15:0];
+  // The slice bus has its own copy, so that the table access registers
+  // do not also drive the long route to the slices.
+  always_ff @(posedge clk_access) begin
+    slice_addr  <= held_addr[4:0];
+    slice_wdata <= held_wdata[15:0];
+  end
+
   assign table_offset = kind_offset;
   assign table_write  = access_we;
   assign table_addr   = access_addr;
@@ -247,10 +252,11 @@ module spc_cfg #(
     end
   end
 
-  // Slice read data reaches the pins two cycles after the strobe
+  // The slice bus has one register stage each way in the top, so slice
+  // read data is ready in step 5, four cycles after the strobe register.
   always_comb begin
     if (kind_slice) begin
-      finish = step == 3'd3;
+      finish = step == 3'd5;
     end else if (kind_bend) begin
       finish = bend_done;
     end else if (kind_offset) begin

@@ -47,37 +47,8 @@ module spc_hit_write (
     end
   end
 
-  logic clk_beat0;
-  logic clk_beat1;
-
-  spc_clock_gate u_gate_beat0 (
-    .clk         (clk),
-    .enable      (beat0_in),
-    .test_enable (scan_en),
-    .gated_clk   (clk_beat0)
-  );
-
-  spc_clock_gate u_gate_beat1 (
-    .clk         (clk),
-    .enable      (beat1_in),
-    .test_enable (scan_en),
-    .gated_clk   (clk_beat1)
-  );
-
-  logic [8:0]  crossing;
-  logic [63:0] zones_low;
-  logic [63:0] zones_high;
-
-  always_ff @(posedge clk_beat0) begin
-    crossing  <= thit_data[30:22];
-    zones_low <= beat_words;
-  end
-
-  always_ff @(posedge clk_beat1) begin
-    zones_high <= beat_words;
-  end
-
   logic beat0_seen;
+  logic accept;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -87,22 +58,54 @@ module spc_hit_write (
     end
   end
 
+  assign accept = beat0_seen && beat1_in;
+
+  logic clk_beat0;
+  logic clk_transfer;
+
+  spc_clock_gate u_gate_beat0 (
+    .clk         (clk),
+    .enable      (beat0_in),
+    .test_enable (scan_en),
+    .gated_clk   (clk_beat0)
+  );
+
+  spc_clock_gate u_gate_transfer (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (clk_transfer)
+  );
+
+  logic [8:0]  crossing;
+  logic [63:0] zones_low;
+
+  always_ff @(posedge clk_beat0) begin
+    crossing  <= thit_data[30:22];
+    zones_low <= beat_words;
+  end
+
+  // The buffers take the words two edges after beat 1, when the next beat
+  // 0 may already have replaced zones_low, so an accepted transfer is
+  // copied whole.
+  always_ff @(posedge clk_transfer) begin
+    write_data <= {beat_words, zones_low};
+  end
+
   // ----------------------------------------------------------------
   // Transfer class
   // ----------------------------------------------------------------
 
-  logic       accept;
   logic [8:0] distance;
   logic       ahead;
   logic       same;
 
-  assign accept   = beat0_seen && beat1_in;
   assign distance = crossing - last;
   assign ahead    = !distance[8];
   assign same     = distance == 9'd0;
 
-  // The write is registered one cycle before the buffers sample it, so the
-  // merger knows from a register which cycles take port 0.
+  // The write request is registered two edges before the buffers sample
+  // it, so the merger knows from a register which selections meet a write.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_en <= 1'b0;
@@ -124,10 +127,9 @@ module spc_hit_write (
   end
 
   assign write_addr = crossing;
-  assign write_data = {zones_high, zones_low};
 
   // ----------------------------------------------------------------
-  // Crossing state, updated at the write edge
+  // Crossing state, updated one edge before the write
   // ----------------------------------------------------------------
 
   logic       advance;

@@ -63,34 +63,83 @@ module spc_tag (
   localparam int HIT_AGE_LIMIT = 411;
 
   // ----------------------------------------------------------------
-  // Bend table and hit buffer addresses
+  // Selection register
   // ----------------------------------------------------------------
 
-  logic [1:0][9:0] bend_addr;
+  // The merger's selection is registered here and drives the macro pins,
+  // because the selection logic leaves no time for the route to the outer
+  // hit buffers. A hit write requested in this cycle is sampled by the
+  // buffers at the same edge as the reads selected beside it.
+  logic            bend_access;
+  logic            offset_access;
+  logic [1:0]      s0_valid;
+  logic            s0_port0;
+  logic [1:0][1:0] s0_slice;
+  logic [1:0][8:0] s0_position;
+  logic [4:0]      s0_bend;
+  logic [1:0][8:0] s0_crossing;
+  logic            mark_bend0;
+  logic            mark_offset0;
 
-  always_comb begin
-    for (int lane = 0; lane < 2; lane++) begin
-      bend_addr[lane] = {lane_slice[lane], lane_stub[lane][13:11], lane_stub[lane][4:0]};
+  assign bend_access   = table_access && !table_offset;
+  assign offset_access = table_access && table_offset;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s0_valid     <= 2'b00;
+      mark_bend0   <= 1'b0;
+      mark_offset0 <= 1'b0;
+      hit_sel0     <= 1'b0;
+      hit_write0   <= 1'b0;
+      bend_sel0    <= 1'b0;
+      bend_write0  <= 1'b0;
+    end else begin
+      s0_valid     <= lane_valid;
+      mark_bend0   <= bend_access;
+      mark_offset0 <= offset_access;
+      hit_sel0     <= hit_write || lane_valid[1];
+      hit_write0   <= hit_write;
+      bend_sel0    <= lane_valid[1] || bend_access;
+      bend_write0  <= bend_access && table_write;
     end
   end
 
-  // Lane 1 reads through port 0 unless the hit writer owns it this cycle
-  assign hit_sel1   = lane_valid[0];
-  assign hit_addr1  = lane_stub[0][22:14];
-  assign hit_sel0   = hit_write || lane_valid[1];
-  assign hit_write0 = hit_write;
-  assign hit_addr0  = hit_write ? hit_write_addr : lane_stub[1][22:14];
+  always_ff @(posedge clk) begin
+    s0_port0   <= !hit_write;
+    hit_addr0  <= hit_write ? hit_write_addr : lane_stub[1][22:14];
+    bend_addr0 <= bend_access ? table_addr : {lane_slice[1], lane_stub[1][13:11], lane_stub[1][4:0]};
+    s0_bend    <= lane_stub[0][4:0];
+    for (int lane = 0; lane < 2; lane++) begin
+      s0_slice[lane]    <= lane_slice[lane];
+      s0_position[lane] <= lane_stub[lane][13:5];
+      s0_crossing[lane] <= lane_stub[lane][22:14];
+    end
+  end
 
-  logic bend_access;
-
-  assign bend_access = table_access && !table_offset;
-
-  assign bend_sel1   = lane_valid[0];
-  assign bend_addr1  = bend_addr[0];
-  assign bend_sel0   = lane_valid[1] || bend_access;
-  assign bend_write0 = bend_access && table_write;
-  assign bend_addr0  = bend_access ? table_addr : bend_addr[1];
+  // Lane 0 always reads port 1, lane 1 reads port 0 unless it is written
+  assign hit_sel1    = s0_valid[0];
+  assign hit_addr1   = s0_crossing[0];
+  assign bend_sel1   = s0_valid[0];
+  assign bend_addr1  = {s0_slice[0], s0_position[0][8:6], s0_bend};
   assign bend_wdata0 = table_wdata[7:0];
+
+  // Freshness of the word that the buffers read at the next edge, and a
+  // write of the same word at that edge
+  logic [1:0] hit_ok;
+  logic [1:0] collision;
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      logic [8:0] behind;
+      logic [8:0] since;
+      logic       fresh;
+      behind          = hit_last - s0_crossing[lane];
+      since           = s0_crossing[lane] - hit_first;
+      fresh           = hit_started && behind <= 9'(HIT_AGE_LIMIT) && (hit_covered || since <= hit_span);
+      collision[lane] = hit_written && s0_crossing[lane] == hit_last;
+      hit_ok[lane]    = fresh && !collision[lane];
+    end
+  end
 
   // ----------------------------------------------------------------
   // Read stage
@@ -100,7 +149,9 @@ module spc_tag (
   logic            s1_port0;
   logic [1:0][1:0] s1_slice;
   logic [1:0][8:0] s1_position;
-  logic [1:0][8:0] s1_crossing;
+  logic [1:0][3:0] s1_tag;
+  logic [1:0]      s1_hit_ok;
+  logic [1:0]      s1_collision;
   logic            mark_bend1;
   logic            mark_offset1;
 
@@ -110,40 +161,24 @@ module spc_tag (
       mark_bend1   <= 1'b0;
       mark_offset1 <= 1'b0;
     end else begin
-      s1_valid     <= lane_valid;
-      mark_bend1   <= bend_access;
-      mark_offset1 <= table_access && table_offset;
+      s1_valid     <= s0_valid;
+      mark_bend1   <= mark_bend0;
+      mark_offset1 <= mark_offset0;
     end
   end
 
   always_ff @(posedge clk) begin
-    s1_port0 <= !hit_write;
+    s1_port0     <= s0_port0;
+    s1_hit_ok    <= hit_ok;
+    s1_collision <= collision;
     for (int lane = 0; lane < 2; lane++) begin
-      s1_slice[lane]    <= lane_slice[lane];
-      s1_position[lane] <= lane_stub[lane][13:5];
-      s1_crossing[lane] <= lane_stub[lane][22:14];
+      s1_slice[lane]    <= s0_slice[lane];
+      s1_position[lane] <= s0_position[lane];
+      s1_tag[lane]      <= s0_crossing[lane][3:0];
     end
   end
 
   assign bend_done = mark_bend1;
-
-  // Freshness of the word read, and a write of the same word in the cycle
-  // of the read
-  logic [1:0] hit_ok;
-  logic [1:0] collision;
-
-  always_comb begin
-    for (int lane = 0; lane < 2; lane++) begin
-      logic [8:0] behind;
-      logic [8:0] since;
-      logic       fresh;
-      behind          = hit_last - s1_crossing[lane];
-      since           = s1_crossing[lane] - hit_first;
-      fresh           = hit_started && behind <= 9'(HIT_AGE_LIMIT) && (hit_covered || since <= hit_span);
-      collision[lane] = hit_written && s1_crossing[lane] == hit_last;
-      hit_ok[lane]    = fresh && !collision[lane];
-    end
-  end
 
   // Words of the own zone and of the adjacent zone, valid bits masked
   logic [1:0][31:0] own_word;
@@ -161,10 +196,10 @@ module spc_tag (
       adjacent = upper ? s1_slice[lane] + 2'd1 : s1_slice[lane] - 2'd1;
       own_word[lane]          = words[s1_slice[lane]];
       adjacent_word[lane]     = words[adjacent];
-      own_word[lane][15]      = own_word[lane][15] && hit_ok[lane];
-      own_word[lane][31]      = own_word[lane][31] && hit_ok[lane];
-      adjacent_word[lane][15] = adjacent_word[lane][15] && hit_ok[lane] && exists;
-      adjacent_word[lane][31] = adjacent_word[lane][31] && hit_ok[lane] && exists;
+      own_word[lane][15]      = own_word[lane][15] && s1_hit_ok[lane];
+      own_word[lane][31]      = own_word[lane][31] && s1_hit_ok[lane];
+      adjacent_word[lane][15] = adjacent_word[lane][15] && s1_hit_ok[lane] && exists;
+      adjacent_word[lane][31] = adjacent_word[lane][31] && s1_hit_ok[lane] && exists;
     end
   end
 
@@ -191,7 +226,7 @@ module spc_tag (
     s2_bend[1] <= bend_rdata0;
     for (int lane = 0; lane < 2; lane++) begin
       s2_module[lane]   <= {s1_slice[lane], s1_position[lane]};
-      s2_tag[lane]      <= s1_crossing[lane][3:0];
+      s2_tag[lane]      <= s1_tag[lane];
       s2_own[lane]      <= own_word[lane];
       s2_adjacent[lane] <= adjacent_word[lane];
     end
@@ -201,7 +236,11 @@ module spc_tag (
   // Nearest hit
   // ----------------------------------------------------------------
 
-  // Candidates in tie order: own zone slot 0 and 1, then adjacent zone
+  // Own and adjacent slots are compared in pairs, then the two winners.
+  // An adjacent hit lies 64 channels plus its offset into that zone away,
+  // so the adjacent pair is ordered by channel alone. The final compare is
+  // made for all four pairings beside the pair compares and picked by
+  // their results, which keeps it off the longest path.
   logic [1:0]      found;
   logic [1:0][7:0] chosen_channel;
   logic [1:0][8:0] chosen_time;
@@ -209,49 +248,77 @@ module spc_tag (
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
       logic [3:0][15:0] half;
-      logic [3:0][6:0]  distance;
-      logic [3:0]       best;
-      logic [5:0]       channel;
+      logic [3:0]       valid;
+      logic [3:0][5:0]  channel;
+      logic [5:0]       stub_channel;
       logic [1:0]       zone;
       logic [1:0]       adjacent_zone;
       logic             upper;
+      logic [1:0][5:0]  own_distance;
+      logic [3:2][6:0]  adjacent_distance;
+      logic             take_slot1;
+      logic             take_slot3;
+      logic [3:2][1:0]  nearer;
+      logic             adjacent_nearer;
+      logic             own_found;
+      logic             adjacent_found;
+      logic             take_adjacent;
 
-      half     = {s2_adjacent[lane], s2_own[lane]};
-      channel  = s2_module[lane][8:3];
-      zone     = s2_module[lane][10:9];
-      upper    = s2_module[lane][8];
+      half          = {s2_adjacent[lane], s2_own[lane]};
+      stub_channel  = s2_module[lane][8:3];
+      zone          = s2_module[lane][10:9];
+      upper         = s2_module[lane][8];
       adjacent_zone = upper ? zone + 2'd1 : zone - 2'd1;
 
+      for (int h = 0; h < 4; h++) begin
+        valid[h]   = half[h][15];
+        channel[h] = half[h][14:9];
+      end
+
+      // Distances
       for (int h = 0; h < 2; h++) begin
-        logic [6:0] difference;
-        difference  = {1'b0, channel} - {1'b0, half[h][14:9]};
-        distance[h] = difference[6] ? -difference : difference;
+        logic [6:0] below;
+        logic [5:0] above;
+        below           = {1'b0, stub_channel} - {1'b0, channel[h]};
+        above           = channel[h] - stub_channel;
+        own_distance[h] = below[6] ? above : below[5:0];
       end
       for (int h = 2; h < 4; h++) begin
-        distance[h] = upper ? 7'd64 + {1'b0, half[h][14:9]} - {1'b0, channel}
-                            : 7'd64 + {1'b0, channel} - {1'b0, half[h][14:9]};
-      end
-
-      for (int h = 0; h < 4; h++) begin
-        best[h] = half[h][15];
-        for (int m = 0; m < 4; m++) begin
-          if (m < h && half[m][15] && distance[m] <= distance[h]) begin
-            best[h] = 1'b0;
-          end
-          if (m > h && half[m][15] && distance[m] < distance[h]) begin
-            best[h] = 1'b0;
-          end
+        if (upper) begin
+          adjacent_distance[h] = 7'd64 + {1'b0, channel[h]} - {1'b0, stub_channel};
+        end else begin
+          adjacent_distance[h] = 7'd64 + {1'b0, stub_channel} - {1'b0, channel[h]};
         end
       end
 
-      found[lane]          = best != 4'b0000;
-      chosen_channel[lane] = '0;
-      chosen_time[lane]    = '0;
-      for (int h = 0; h < 4; h++) begin
-        if (best[h]) begin
-          chosen_channel[lane] |= {h < 2 ? zone : adjacent_zone, half[h][14:9]};
-          chosen_time[lane]    |= half[h][8:0];
+      // Pair winners
+      take_slot1 = valid[1] && (!valid[0] || own_distance[1] < own_distance[0]);
+      if (upper) begin
+        take_slot3 = valid[3] && (!valid[2] || channel[3] < channel[2]);
+      end else begin
+        take_slot3 = valid[3] && (!valid[2] || channel[3] > channel[2]);
+      end
+
+      // Adjacent against own, every pairing
+      for (int a = 2; a < 4; a++) begin
+        for (int o = 0; o < 2; o++) begin
+          nearer[a][o] = adjacent_distance[a] < {1'b0, own_distance[o]};
         end
+      end
+      adjacent_nearer = nearer[take_slot3 ? 3 : 2][take_slot1 ? 1 : 0];
+
+      own_found      = valid[0] || valid[1];
+      adjacent_found = valid[2] || valid[3];
+      take_adjacent  = adjacent_found && (!own_found || adjacent_nearer);
+
+      // Chosen hit
+      found[lane] = own_found || adjacent_found;
+      if (take_adjacent) begin
+        chosen_channel[lane] = {adjacent_zone, take_slot3 ? channel[3] : channel[2]};
+        chosen_time[lane]    = take_slot3 ? half[3][8:0] : half[2][8:0];
+      end else begin
+        chosen_channel[lane] = {zone, take_slot1 ? channel[1] : channel[0]};
+        chosen_time[lane]    = take_slot1 ? half[1][8:0] : half[0][8:0];
       end
     end
   end
@@ -348,7 +415,7 @@ module spc_tag (
   logic [1:0]  collided;
   logic [16:0] collision_sum;
 
-  assign collided      = s1_valid & collision;
+  assign collided      = s1_valid & s1_collision;
   assign collision_sum = {1'b0, collision_count} + {15'd0, collided[0]} + {15'd0, collided[1]};
 
   always_ff @(posedge clk or negedge rst_n) begin

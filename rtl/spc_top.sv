@@ -98,11 +98,11 @@ module spc_top #(
   logic [3:0][1:0]   slice_stub_valid;
   logic [3:0][51:0]  slice_stub_data;
   logic [3:0][1:0]   slice_credit;
-  logic [3:0]        slice_wr;
-  logic [3:0]        slice_rd;
-  logic [4:0]        slice_addr;
-  logic [15:0]       slice_wdata;
-  logic [3:0][15:0]  slice_rdata;
+  logic [3:0]        bus_wr;
+  logic [3:0]        bus_rd;
+  logic [3:0][4:0]   bus_addr;
+  logic [3:0][15:0]  bus_wdata;
+  logic [3:0][15:0]  bus_rdata;
   logic [2:0][3:0]   scan_chain;
   logic [3:0]        scan_out_slices;
 
@@ -122,11 +122,11 @@ module spc_top #(
     .stub_valid  (slice_stub_valid[0]),
     .stub_data   (slice_stub_data[0]),
     .stub_credit (slice_credit[0]),
-    .cfg_wr      (slice_wr[0]),
-    .cfg_rd      (slice_rd[0]),
-    .cfg_addr    (slice_addr),
-    .cfg_wdata   (slice_wdata),
-    .cfg_rdata   (slice_rdata[0]),
+    .cfg_wr      (bus_wr[0]),
+    .cfg_rd      (bus_rd[0]),
+    .cfg_addr    (bus_addr[0]),
+    .cfg_wdata   (bus_wdata[0]),
+    .cfg_rdata   (bus_rdata[0]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[3:0]),
@@ -147,11 +147,11 @@ module spc_top #(
     .stub_valid  (slice_stub_valid[1]),
     .stub_data   (slice_stub_data[1]),
     .stub_credit (slice_credit[1]),
-    .cfg_wr      (slice_wr[1]),
-    .cfg_rd      (slice_rd[1]),
-    .cfg_addr    (slice_addr),
-    .cfg_wdata   (slice_wdata),
-    .cfg_rdata   (slice_rdata[1]),
+    .cfg_wr      (bus_wr[1]),
+    .cfg_rd      (bus_rd[1]),
+    .cfg_addr    (bus_addr[1]),
+    .cfg_wdata   (bus_wdata[1]),
+    .cfg_rdata   (bus_rdata[1]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_chain[0]),
@@ -172,11 +172,11 @@ module spc_top #(
     .stub_valid  (slice_stub_valid[2]),
     .stub_data   (slice_stub_data[2]),
     .stub_credit (slice_credit[2]),
-    .cfg_wr      (slice_wr[2]),
-    .cfg_rd      (slice_rd[2]),
-    .cfg_addr    (slice_addr),
-    .cfg_wdata   (slice_wdata),
-    .cfg_rdata   (slice_rdata[2]),
+    .cfg_wr      (bus_wr[2]),
+    .cfg_rd      (bus_rd[2]),
+    .cfg_addr    (bus_addr[2]),
+    .cfg_wdata   (bus_wdata[2]),
+    .cfg_rdata   (bus_rdata[2]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_chain[1]),
@@ -197,11 +197,11 @@ module spc_top #(
     .stub_valid  (slice_stub_valid[3]),
     .stub_data   (slice_stub_data[3]),
     .stub_credit (slice_credit[3]),
-    .cfg_wr      (slice_wr[3]),
-    .cfg_rd      (slice_rd[3]),
-    .cfg_addr    (slice_addr),
-    .cfg_wdata   (slice_wdata),
-    .cfg_rdata   (slice_rdata[3]),
+    .cfg_wr      (bus_wr[3]),
+    .cfg_rd      (bus_rd[3]),
+    .cfg_addr    (bus_addr[3]),
+    .cfg_wdata   (bus_wdata[3]),
+    .cfg_rdata   (bus_rdata[3]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_chain[2]),
@@ -437,6 +437,37 @@ module spc_top #(
     .addr1  (offset_addr1),
     .rdata1 (offset_rdata1)
   );
+
+  // ----------------------------------------------------------------
+  // Slice register bus
+  // ----------------------------------------------------------------
+
+  // One register stage each way for every slice, outside the register
+  // port's region, so that the placer can put each near its slice and
+  // no hop of the 2.5 mm route to u_slice0 is much over 1 mm.
+  logic [3:0]       slice_wr;
+  logic [3:0]       slice_rd;
+  logic [4:0]       slice_addr;
+  logic [15:0]      slice_wdata;
+  logic [3:0][15:0] slice_rdata;
+
+  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      bus_wr <= 4'b0000;
+      bus_rd <= 4'b0000;
+    end else begin
+      bus_wr <= slice_wr;
+      bus_rd <= slice_rd;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      bus_addr[k]    <= slice_addr;
+      bus_wdata[k]   <= slice_wdata;
+      slice_rdata[k] <= bus_rdata[k];
+    end
+  end
 
   // ----------------------------------------------------------------
   // Register port
