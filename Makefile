@@ -15,7 +15,7 @@ export BUILD_ROOT := $(B)
 .DELETE_ON_ERROR:
 .PHONY: all FORCE
 
-all: place-slice abstract-slice place-top
+all: place-slice abstract-slice gds-slice views-slice place-top
 
 FORCE:
 
@@ -120,17 +120,29 @@ $(B)/spc_slice/lanes/%/counts.txt: $(RTL_spc_slice) constraints/spc_slice.sdc to
 # ================================================================
 # Stages
 # ================================================================
-STAGES := floorplan scan_swap pins pdn taps place
+STAGES := floorplan scan_swap pins pdn taps place \
+          scan_stitch cts global_route route eco fill final
 
-previous_floorplan := synth.v
-previous_scan_swap := floorplan.odb
-previous_pins      := scan_swap.odb
-previous_pdn       := pins.odb
-previous_taps      := pdn.odb
-previous_place     := taps.odb
+previous_floorplan    := synth.v
+previous_scan_swap    := floorplan.odb
+previous_pins         := scan_swap.odb
+previous_pdn          := pins.odb
+previous_taps         := pdn.odb
+previous_place        := taps.odb
+previous_scan_stitch  := place.odb
+previous_cts          := scan_stitch.odb
+previous_global_route := cts.odb
+previous_route        := global_route.odb
+previous_eco          := route.odb
+previous_fill         := eco.odb
+previous_final        := fill.odb
+
+# Stages after placement time both repair corners against the SDC
+REPAIR_STAGES := scan_stitch cts global_route route eco final
 
 stage_sources = flow/setup.tcl flow/$(2).tcl flow/$(1)/settings.tcl $(wildcard flow/$(1)/$(2).tcl) \
-                $(if $(filter place,$(2)),constraints/$(1).sdc) $(VIEWS_$(1))
+                $(if $(filter place,$(2)),constraints/$(1).sdc) \
+                $(if $(filter $(REPAIR_STAGES),$(2)),constraints/$(1).sdc flow/repair.tcl) $(VIEWS_$(1))
 
 # $(1) level, $(2) stage
 define stage_rule
@@ -173,6 +185,45 @@ $(B)/spc_slice/abstract/spc_slice%: $(B)/spc_slice/abstract.hash
 
 .PHONY: abstract-slice
 abstract-slice: $(SLICE_VIEW_LEF) $(foreach corner,$(CORNERS),$(call SLICE_VIEW_LIB,$(corner)))
+
+# ================================================================
+# Slice layout and hand-off views
+# ================================================================
+# The routed DEF merged with the kit's cell layouts
+KIT_CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+GDS_SOURCES  := $(B)/spc_slice/final.odb flow/gds.py $(KIT_CELL_GDS)
+
+$(B)/spc_slice/gds.hash: $(GDS_SOURCES) FORCE
+	$(call write_hash,$@,$(GDS_SOURCES) $(B)/spc_slice/final.def,$(shell klayout -v 2>&1))
+
+$(B)/spc_slice/final.gds: $(B)/spc_slice/gds.hash
+	@echo "== spc_slice gds"
+	@klayout -zz -r flow/gds.py -rd def_file=$(B)/spc_slice/final.def -rd top=spc_slice -rd out=$@ \
+	    -rd tech=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
+	    -rd lefs="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef" \
+	    -rd cells="$(KIT_CELL_GDS)" > $(B)/spc_slice/gds.log 2>&1 \
+	 || { tail -20 $(B)/spc_slice/gds.log; rm -f $@; exit 1; }
+	@tail -2 $(B)/spc_slice/gds.log
+
+# LEF and one timing view a corner of the routed slice, each corner in
+# a session of its own
+ROUTED_VIEW_LEF  := $(B)/spc_slice/spc_slice.lef
+ROUTED_VIEW_LIBS := $(foreach corner,$(CORNERS),$(B)/spc_slice/spc_slice_$(corner).lib)
+VIEWS_SOURCES    := $(B)/spc_slice/final.odb $(B)/spc_slice/abstract/spc_slice.sdc \
+                    flow/setup.tcl flow/views.tcl flow/spc_slice/settings.tcl
+
+$(B)/spc_slice/views.hash: $(VIEWS_SOURCES) FORCE
+	$(call write_hash,$@,$(VIEWS_SOURCES),$(TOOL_VERSIONS) $(THREADS))
+
+$(ROUTED_VIEW_LEF) $(ROUTED_VIEW_LIBS): $(B)/spc_slice/spc_slice%: $(B)/spc_slice/views.hash
+	@echo "== spc_slice views spc_slice$*"
+	@VIEW=$(patsubst _%.lib,%,$(filter-out .lef,$*)) LEVEL=spc_slice STAGE=views \
+	 $(call PNR_RUN,flow/views.tcl,$(B)/spc_slice/views$*.log) \
+	 || { tail -40 $(B)/spc_slice/views$*.log; exit 1; }
+
+.PHONY: gds-slice views-slice
+gds-slice: $(B)/spc_slice/final.gds
+views-slice: $(ROUTED_VIEW_LEF) $(ROUTED_VIEW_LIBS)
 
 # ================================================================
 # Checks
@@ -266,3 +317,5 @@ test-eqcheck: $(B)/spc_slice/place.odb $(B)/spc_slice/synth.v
 # ================================================================
 .PHONY: ci-slice
 ci-slice: check-slice floorplan-check-slice eqcheck-slice test-check test-floorplan-check-slice test-eqcheck
+
+include scripts/checks.mk

@@ -86,3 +86,74 @@ set band_gap           8.16
 # Worst placed slack that the check accepts at the slow corner, 5% of
 # the period
 set worst_slack_floor  -0.62
+
+# ================================================================
+# Scan stitching
+# ================================================================
+set scan_clock         clk
+set scan_chains        4
+set scan_in_port       scan_in
+set scan_out_port      scan_out
+set scan_enable_port   scan_en
+
+# First stage of a two-flop synchronizer, which no chain may end on
+set sync_first_stage   {\.stage(\[[0-9]+\])?\$}
+
+# ================================================================
+# Clock tree and repair
+# ================================================================
+# Setup is repaired at the slow corner and hold at the fast one, both
+# loaded in one session
+set repair_corners     {ss_100C_1v60 ff_n40C_1v95}
+
+set cts_max_skew       0.15
+set cts_max_sink_slew  0.20
+set cts_cluster_size   24
+
+# Extra hold slack at the fast corner for the estimated wires, which
+# read shorter than the extracted ones
+set hold_margin        0.12
+set setup_margin       0.05
+
+# Hold margin of a repair on the routed, extracted database
+set eco_hold_margin    0.05
+
+# The tie cell breaks npc.2 beside some cells unless it keeps one site
+# free on each side
+set padded_masters     sky130_fd_sc_hd__conb_1
+
+# ================================================================
+# Routing
+# ================================================================
+# Capacity taken off each layer before global routing
+set layer_adjustments {
+    met1 0.45
+    met2 0.35
+    met3 0.20
+    met4 0.15
+}
+set antenna_diode      sky130_fd_sc_hd__diode_2
+
+# Pins whose li1 port has a contact in the cell layout that the LEF
+# leaves out
+set hidden_contacts {
+    sky130_fd_sc_hd__sdfstp_* SET_B
+}
+
+set antenna_margin     30
+set route_threads      8
+
+# ================================================================
+# Fill
+# ================================================================
+set fill_cells {
+    sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4
+    sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+}
+
+# ================================================================
+# Hand-off views
+# ================================================================
+# Clear ring around each pin in the routed LEF's obstructions
+set view_pin_clearance      0.40
+set view_obstruction_layers {li1 met1 met2 met3 met4}

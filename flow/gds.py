@@ -1,0 +1,71 @@
+# ================================================================
+# gds.py  Routed DEF merged with the cell layouts
+# ================================================================
+import sys
+
+import pya
+
+
+def fail(text):
+    sys.stderr.write(f"gds: {text}\n")
+    sys.exit(1)
+
+
+# Given on the command line with -rd
+names = {"def_file": def_file, "top": top, "out": out, "tech": tech}  # noqa: F821
+lef_files = lefs.split()  # noqa: F821
+cell_files = cells.split()  # noqa: F821
+
+# ================================================================
+# Routed design
+# ================================================================
+technology = pya.Technology()
+technology.load(names["tech"])
+options = technology.load_layout_options
+options.lefdef_config.lef_files = lef_files
+options.lefdef_config.read_lef_with_def = False
+# Cells come in as empty outlines, to be filled from their GDS
+options.lefdef_config.macro_resolution_mode = 2
+
+layout = pya.Layout()
+layout.read(names["def_file"], options)
+top_cell = layout.cell(names["top"])
+if top_cell is None:
+    fail(f"the DEF has no cell {names['top']}")
+
+# ================================================================
+# Cell layouts
+# ================================================================
+for path in cell_files:
+    layout.read(path)
+
+for cell in layout.top_cells():
+    if cell.cell_index() != top_cell.cell_index():
+        cell.prune_cell()
+
+empty = [layout.cell(index).name for index in top_cell.called_cells()
+         if layout.cell(index).is_ghost_cell()]
+if empty:
+    fail(f"no layout for {len(empty)} cells, such as {', '.join(sorted(empty)[:5])}")
+
+# ================================================================
+# Pin shapes
+# ================================================================
+# The kit's rules and the top's router look for pins on datatype 20
+# of each metal, while the DEF reader puts them on datatype 16.
+copied = 0
+for metal in range(68, 73):
+    source = layout.find_layer(metal, 16)
+    if source is None:
+        continue
+    target = layout.layer(metal, 20)
+    for shape in top_cell.shapes(source).each(pya.Shapes.SBoxes | pya.Shapes.SPolygons | pya.Shapes.SPaths):
+        top_cell.shapes(target).insert(shape)
+        copied += 1
+print(f"gds: {copied} pin shapes copied to datatype 20")
+
+# No time stamps, so that a rebuild gives the same file
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(names["out"], save_options)
+print(f"gds: wrote {names['out']} with {len(list(top_cell.each_inst()))} instances")
