@@ -140,7 +140,16 @@ previous_final        := fill.odb
 # Stages after placement time both repair corners against the SDC
 REPAIR_STAGES := scan_stitch cts global_route route eco final
 
+# Stages whose level script replaces the generic one, scripts that a
+# level's stage scripts source, and stages that time the routed slice
+OWN_STAGES_spc_top         := place scan_stitch cts
+LEVEL_SCRIPTS_spc_top      := flow/spc_top/macros.tcl flow/repair.tcl
+ROUTED_VIEW_STAGES_spc_top := cts global_route route
+stage_script = $(if $(filter $(2),$(OWN_STAGES_$(1))),flow/$(1)/$(2).tcl,flow/$(2).tcl)
+routed_slice = $(if $(filter $(2),$(ROUTED_VIEW_STAGES_$(1))),$(CORNERS:%=$(B)/spc_slice/spc_slice_%.lib))
+
 stage_sources = flow/setup.tcl flow/$(2).tcl flow/$(1)/settings.tcl $(wildcard flow/$(1)/$(2).tcl) \
+                $(LEVEL_SCRIPTS_$(1)) $(call routed_slice,$(1),$(2)) \
                 $(if $(filter place,$(2)),constraints/$(1).sdc) \
                 $(if $(filter $(REPAIR_STAGES),$(2)),constraints/$(1).sdc flow/repair.tcl) $(VIEWS_$(1))
 
@@ -151,7 +160,7 @@ $(B)/$(1)/$(2).hash: $(B)/$(1)/$(previous_$(2)) $(call stage_sources,$(1),$(2)) 
 
 $(B)/$(1)/$(2).odb: $(B)/$(1)/$(2).hash
 	@echo "== $(1) $(2)"
-	@LEVEL=$(1) STAGE=$(2) $$(call PNR_RUN,flow/$(2).tcl,$(B)/$(1)/$(2).log) \
+	@LEVEL=$(1) STAGE=$(2) $$(call PNR_RUN,$(call stage_script,$(1),$(2)),$(B)/$(1)/$(2).log) \
 	 || { tail -40 $(B)/$(1)/$(2).log; exit 1; }
 endef
 
@@ -170,7 +179,7 @@ $(B)/spc_slice/abstract/spc_slice.sdc: constraints/spc_slice.sdc
 	@mkdir -p $(dir $@)
 	grep -v '^ *set_driving_cell' $< > $@
 
-ABSTRACT_SOURCES := $(B)/spc_slice/place.odb $(B)/spc_slice/abstract/spc_slice.sdc \
+ABSTRACT_SOURCES := $(B)/spc_slice/scan_stitch.odb $(B)/spc_slice/abstract/spc_slice.sdc \
                     flow/setup.tcl flow/abstract.tcl flow/spc_slice/settings.tcl
 
 $(B)/spc_slice/abstract.hash: $(ABSTRACT_SOURCES) FORCE
@@ -224,6 +233,14 @@ $(ROUTED_VIEW_LEF) $(ROUTED_VIEW_LIBS): $(B)/spc_slice/spc_slice%: $(B)/spc_slic
 .PHONY: gds-slice views-slice
 gds-slice: $(B)/spc_slice/final.gds
 views-slice: $(ROUTED_VIEW_LEF) $(ROUTED_VIEW_LIBS)
+
+# Congestion map of the top's global route, drawn by OpenROAD's GUI
+.PHONY: congestion-top
+congestion-top: $(B)/spc_top/congestion.png
+$(B)/spc_top/congestion.png: $(B)/spc_top/global_route.odb flow/spc_top/congestion.tcl flow/spc_top/settings.tcl
+	@LEVEL=spc_top STAGE=congestion QT_QPA_PLATFORM=offscreen openroad -gui -no_init -threads $(THREADS) flow/spc_top/congestion.tcl \
+	    > $(B)/spc_top/congestion.log 2>&1 || { tail -20 $(B)/spc_top/congestion.log; exit 1; }
+	@test -s $@ || { echo "FAIL no picture in $@"; exit 1; }
 
 # ================================================================
 # Checks

@@ -18,11 +18,16 @@ set_clock_uncertainty -hold  0.05 [all_clocks]
 # Mode
 # ================================================================
 # Sign-off holds the scan controls low in this mode. The flow leaves
-# them free, so that the shift paths get hold repair as well.
+# scan_en free, so that the shift paths get hold repair as well.
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set_case_analysis 0 [get_ports scan_en]
-    set_case_analysis 0 [get_ports test_mode]
 }
+
+# test_mode only selects the reset pins over the reset synchronizers,
+# which happens in shift mode alone, at the shift period. It is held
+# low in the flow too, so that the path from rst_n into the slices is
+# not repaired against the functional clock.
+set_case_analysis 0 [get_ports test_mode]
 
 # ================================================================
 # Derates

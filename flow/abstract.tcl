@@ -6,7 +6,7 @@ source flow/setup.tcl
 set view $::env(VIEW)
 set out  $build/abstract
 
-open_stage place
+open_stage scan_stitch
 
 # ================================================================
 # Outline, pins and obstructions

@@ -1,18 +1,23 @@
 # ================================================================
-# congestion.tcl  Congestion map picture of the placed top
+# congestion.tcl  Congestion map of the top's global route
 # ================================================================
 
 source flow/setup.tcl
 
 read_views
-read_def $build/place.def
+read_def $build/global_route.def
 set block [ord::get_db_block]
 
-# The heat map needs routes in this session, so the placed layout is
-# routed globally again here, with the flow's layers and a short
-# overflow repair
+# The heat map needs routes in this session, so the layout of the
+# global route stage is routed again here, with the flow's layers and
+# capacity adjustments. This router keeps the upper layers on their
+# tracks and so sees less room than the flow's. Its overflow repair is
+# cut short, because it ran for over nine minutes at ten rounds.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-global_route -allow_congestion -congestion_iterations 10
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion -congestion_iterations 2
 
 # ================================================================
 # Picture

@@ -186,4 +186,16 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# The grid's met4 straps come in a later stage and would cover a pin
+# placed on their tracks, which the router then cannot reach. Their
+# stretches of the top and bottom edges are closed to pins.
+lassign $strap_met4 met4_width met4_pitch met4_offset
+set keep_clear [expr {$met4_width / 2 + 1.0}]
+set closed {}
+for {set x $met4_offset} {$x < $die_width} {set x [expr {$x + $met4_pitch}]} {
+    foreach edge {top bottom} {
+        lappend closed -exclude [format "%s:%.2f-%.2f" $edge [expr {$x - $keep_clear}] [expr {$x + $keep_clear}]]
+    }
+}
+
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$closed

@@ -1,8 +1,16 @@
 # ================================================================
-# place.tcl  Top placement regions and routing over the slices
+# place.tcl  Top placement in regions, repair and placed timing
 # ================================================================
-
+source flow/setup.tcl
+source flow/repair.tcl
 source flow/spc_top/macros.tcl
+
+open_stage taps
+read_corner $timing_corner
+read_sdc constraints/$level.sdc
+bar_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters $padded_masters -left 1 -right 1
 
 set block     [ord::get_db_block]
 set dbu       [[[ord::get_db] getTech] getDbUnitsPerMicron]
@@ -113,3 +121,87 @@ foreach name $slice_row {
         create_obstruction -region $region -layer $layer
     }
 }
+
+# ================================================================
+# Placement and repair
+# ================================================================
+global_placement -timing_driven -density $place_density
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $place_setup_margin
+
+# ================================================================
+# Repeaters into the region they stand in
+# ================================================================
+# The legalizer keeps every cell out of the regions that it is not a
+# member of, and repair puts a new buffer into the group of the cell
+# it serves, wherever the wire runs. Legalized so, buffers moved up to
+# 1.4 mm. Each buffer, inverter and cell of no region joins the region
+# whose box, widened by the halo, holds it, or else none.
+set region_boxes {}
+foreach group [$block getGroups] {
+    foreach box [[$group getRegion] getBoundaries] {
+        lappend region_boxes [list $group [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                                          [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+}
+set rehomed 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
+    set group [$inst getGroup]
+    set repeater [regexp {__(clk)?(buf|inv|bufinv|bufbuf)_[0-9]+$} [$master getName]]
+    if {$group ne "NULL" && !$repeater} continue
+
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set home NULL
+    foreach entry $region_boxes {
+        lassign $entry candidate x0 y0 x1 y1
+        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+            set home $candidate
+            break
+        }
+    }
+    if {$home eq $group} continue
+    if {$group ne "NULL"} {
+        $group removeInst $inst
+    }
+    if {$home ne "NULL"} {
+        $home addInst $inst
+    }
+    incr rehomed
+}
+puts "place: $rehomed cells moved to the region they stand in"
+
+connect_supplies
+detailed_placement
+check_placement
+
+# The regions guide placement alone. Later repairs and the clock tree
+# add cells that join no region, and the legalizer would push those
+# out of every box, so the regions go once the cells stand.
+foreach group [$block getGroups] {
+    set area [$group getRegion]
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $area
+}
+
+# ================================================================
+# Placed timing
+# ================================================================
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 3 > $build/place_paths.txt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 3 > $build/place_hold_paths.txt
+report_checks -path_delay max -from [get_cells $nearest_hit_registers] -group_path_count 10 -sort_by_slack \
+    -fields {slew cap fanout} -digits 3 > $build/place_nearest_hit_paths.txt
+report_design_area
+
+set wns [worst_slack -max]
+set tns [total_negative_slack -max]
+puts [format "Placed timing at %s: worst slack %.3f ns, total negative slack %.3f ns" $timing_corner $wns $tns]
+
+save_stage
+write_verilog $build/place.v

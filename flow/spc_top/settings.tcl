@@ -8,6 +8,12 @@ set top spc_top
 # Views
 # ================================================================
 set slice_views $::env(BUILD_ROOT)/spc_slice/abstract
+
+# From the clock tree on, timing reads the routed slice's views. The
+# placed abstract has an ideal clock inside, so its clock pin carries
+# every register (2.5 pF) and no insertion delay.
+set routed_slice_stages {cts global_route route}
+set slice_timing_views [expr {$stage in $routed_slice_stages ? "$::env(BUILD_ROOT)/spc_slice" : $slice_views}]
 set srams {
     sky130_sram_2kbyte_1rw1r_32x512_8
     sky130_sram_1kbyte_1rw1r_8x1024_8
@@ -21,7 +27,7 @@ foreach sram $srams {
 
 # The SRAMs have a typical view only, which serves every corner
 foreach {corner role rc} $corners {
-    dict set macro_libs $corner [list $slice_views/spc_slice_$corner.lib]
+    dict set macro_libs $corner [list $slice_timing_views/spc_slice_$corner.lib]
     foreach sram $srams {
         dict lappend macro_libs $corner $::env(BUILD_ROOT)/kit/$sram.lib
     }
@@ -145,6 +151,15 @@ set timing_corner    ss_100C_1v60
 
 # Placed slack that the stage accepts at the slow corner
 set worst_slack_floor -0.62
+set place_setup_margin 0.0
+
+# The tie cell breaks npc.2 beside some cells unless it keeps one site
+# free on each side
+set padded_masters   sky130_fd_sc_hd__conb_1
+
+# Registers of the tagger that feed the nearest-hit selection, whose
+# paths the stage reports on their own
+set nearest_hit_registers {u_tag.s2_*}
 
 # Regions of the band and beside the slice row, each holding the cells
 # whose names match. The hit input registers are found from the thit
@@ -160,3 +175,62 @@ set band_groups {
 # The SRAM row and the slice row set the die, so the top's own cells
 # and taps fill only a small share of what is left.
 set utilization_band {0.06 0.12}
+
+# ================================================================
+# Scan stitching
+# ================================================================
+# Chains 0 to 3 pass through the slices in series in the RTL. The
+# top's own flops take chains 4 to 6 on clk, balanced, and the sc_clk
+# flops chain 7 alone.
+#   clock     chains
+set scan_groups {
+    clk       {4 5 6}
+    sc_clk    {7}
+}
+set scan_in_port       scan_in
+set scan_out_port      scan_out
+set scan_enable_port   scan_en
+
+# First stage of a two-flop synchronizer, which no chain may end on
+set sync_first_stage   {\.stage(\[[0-9]+\])?\$}
+
+# ================================================================
+# Clock tree and repair
+# ================================================================
+# Setup is repaired at the slow corner and hold at the fast one, both
+# loaded in one session
+set repair_corners     {ss_100C_1v60 ff_n40C_1v95}
+
+set cts_max_skew       0.15
+set cts_max_sink_slew  0.20
+set cts_cluster_size   24
+
+# The slice budgets allow this much skew between slice clock pins
+set slice_clock_skew   0.15
+
+# Extra hold slack at the fast corner for the estimated wires, which
+# read shorter than the extracted ones
+set hold_margin        0.12
+set setup_margin       0.05
+
+# ================================================================
+# Routing
+# ================================================================
+# Capacity taken off each layer before global routing
+set layer_adjustments {
+    met1 0.45
+    met2 0.35
+    met3 0.20
+    met4 0.15
+    met5 0.10
+}
+set antenna_diode      sky130_fd_sc_hd__diode_2
+
+# Pins whose li1 port has a contact in the cell layout that the LEF
+# leaves out
+set hidden_contacts {
+    sky130_fd_sc_hd__sdfstp_* SET_B
+}
+
+set antenna_margin     30
+set route_threads      4
