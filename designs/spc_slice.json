@@ -46,7 +46,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=resets",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=tables",
       "+test=hits",
       "+test=edges",

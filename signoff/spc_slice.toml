@@ -156,3 +156,12 @@ model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
 what   = "unread_input"
 names  = ["cfg_wdata[5]", "cfg_wdata[6]", "cfg_wdata[7]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "test_mode"]
 reason = "window bounds are five bits wide, so bits 7:5 and 15:13 of a register write carry nothing; the slice has no test-mode logic of its own, and the port is kept for the scan interface of the plan"
+
+# ================================================================
+# Power analysis
+# ================================================================
+[power]
+mode     = "func"
+workload = "test=workload"
+from_ns  = "saturated_from_ns"
+to_ns    = "saturated_to_ns"

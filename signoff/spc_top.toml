@@ -69,6 +69,8 @@ reason = "scan flops are swapped in and stitched after placement"
 [power]
 mode     = "func"
 workload = "test=workload"
+from_ns  = "saturated_from_ns"
+to_ns    = "saturated_to_ns"
 
 # Feed points at both ends of every met5 strap, on the left and right die
 # edges, as the grid of flow/spc_top/pdn.tcl draws them

@@ -1,0 +1,2308 @@
+// =============================================================================
+// spc_tb.sv
+// Self-checking top-level testbench of the correlator
+// =============================================================================
+
+module spc_tb;
+
+  // ---------------------------------------------------------------------------
+  // Run options
+  // ---------------------------------------------------------------------------
+
+  string       test_name    = "workload";
+  real         period_ns    = 12.475;
+  real         sc_period_ns = 100.0;
+  int unsigned seed         = 1;
+
+  localparam longint WATCHDOG_CYCLES = 40000;
+  localparam int     RETIRE_MARGIN   = 14;
+  localparam int     HIT_LAG         = 10;
+  localparam int     CFG_TIMEOUT     = 100;
+  localparam int     LATENCY_LIMIT   = 16;
+  localparam longint NEVER           = 64'h1000_0000_0000;
+
+  // ---------------------------------------------------------------------------
+  // Ports and design
+  // ---------------------------------------------------------------------------
+
+  logic         clk = 0;
+  logic         sc_clk = 0;
+  logic         rst_n = 0;
+  logic         sc_rst_n = 0;
+  logic [3:0]   clu_valid = '0;
+  logic [143:0] clu_data [4];
+  logic         bx_valid = 0;
+  logic [8:0]   bx_id = '0;
+  logic         thit_valid = 0;
+  logic [127:0] thit_data = '0;
+  logic [1:0]   stub_valid;
+  logic [63:0]  stub_data;
+  logic         cfg_req = 0;
+  logic         cfg_we = 0;
+  logic [15:0]  cfg_addr = '0;
+  logic [31:0]  cfg_wdata = '0;
+  logic         cfg_ack;
+  logic [31:0]  cfg_rdata;
+  logic         scan_en = 0;
+  logic         test_mode = 0;
+  logic [7:0]   scan_in = '0;
+  logic [7:0]   scan_out;
+
+  initial for (int s = 0; s < 4; s++) clu_data[s] = '0;
+
+  spc_top dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .sc_clk     (sc_clk),
+    .sc_rst_n   (sc_rst_n),
+    .clu0_valid (clu_valid[0]),
+    .clu0_data  (clu_data[0]),
+    .clu1_valid (clu_valid[1]),
+    .clu1_data  (clu_data[1]),
+    .clu2_valid (clu_valid[2]),
+    .clu2_data  (clu_data[2]),
+    .clu3_valid (clu_valid[3]),
+    .clu3_data  (clu_data[3]),
+    .bx_valid   (bx_valid),
+    .bx_id      (bx_id),
+    .thit_valid (thit_valid),
+    .thit_data  (thit_data),
+    .stub_valid (stub_valid),
+    .stub_data  (stub_data),
+    .cfg_req    (cfg_req),
+    .cfg_we     (cfg_we),
+    .cfg_addr   (cfg_addr),
+    .cfg_wdata  (cfg_wdata),
+    .cfg_ack    (cfg_ack),
+    .cfg_rdata  (cfg_rdata),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Reporting and arithmetic
+  // ---------------------------------------------------------------------------
+
+  longint      cycle = 0;
+  int          errors = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40) $display("ERROR cycle %0d: %s", cycle, message);
+  endfunction
+
+  function automatic int sext5(logic [4:0] value);
+    return value[4] ? int'(value) - 32 : int'(value);
+  endfunction
+
+  function automatic int sext10(logic [9:0] value);
+    return value[9] ? int'(value) - 1024 : int'(value);
+  endfunction
+
+  function automatic int iabs(int value);
+    return value < 0 ? -value : value;
+  endfunction
+
+  function automatic int saturate(int value);
+    return value > 65535 ? 65535 : value;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Data containers
+  // ---------------------------------------------------------------------------
+
+  typedef struct packed {
+    logic [1:0] slice;
+    logic [3:0] index;
+    logic [8:0] pos;
+    logic [4:0] bend;
+  } raw_t;
+
+  typedef struct packed {
+    logic       any;
+    logic [8:0] first;
+    logic [8:0] last;
+    logic [9:0] advance;
+  } hit_state_t;
+
+  typedef struct packed {
+    longint       cyc;
+    logic [1:0]   kind;
+    logic [8:0]   crossing;
+    logic [127:0] words;
+  } hit_event_t;
+
+  localparam logic [1:0] EV_TRANSFER  = 2'd0;
+  localparam logic [1:0] EV_RESET     = 2'd1;
+  localparam logic [1:0] EV_UNCERTAIN = 2'd2;
+
+  class WindowSet;
+    logic [12:0] win [4][8];
+    logic [2:0]  cut [4];
+
+    function void defaults();
+      for (int s = 0; s < 4; s++) begin
+        for (int r = 0; r < 8; r++) win[s][r] = 13'h0718;
+        cut[s] = 3'd4;
+      end
+    endfunction
+
+    function void copy_from(WindowSet other);
+      for (int s = 0; s < 4; s++) begin
+        for (int r = 0; r < 8; r++) win[s][r] = other.win[s][r];
+        cut[s] = other.cut[s];
+      end
+    endfunction
+
+    function void write(int address, logic [31:0] data);
+      if ((address & 31) < 8) win[address >> 5][address & 31] = data[12:0] & 13'h1F1F;
+      else cut[address >> 5] = data[2:0];
+    endfunction
+
+    function logic [31:0] read(int address);
+      if ((address & 31) < 8) return {19'h0, win[address >> 5][address & 31]};
+      return {29'h0, cut[address >> 5]};
+    endfunction
+  endclass
+
+  class Crossing;
+    int           seq;
+    int           bx;
+    longint       t0;
+    logic [143:0] d0 [4];
+    logic [143:0] d1 [4];
+    bit           v0 [4];
+    bit           v1 [4];
+    int           nalt;
+    raw_t         stubs0 [$];
+    raw_t         stubs1 [$];
+    bit           used0 [$];
+    bit           used1 [$];
+    bit           viable [2];
+    bit           optional;
+    int           unpaired [4];
+    longint       last_out;
+
+    function new();
+      for (int s = 0; s < 4; s++) begin
+        d0[s] = '0;
+        d1[s] = '0;
+        v0[s] = 1;
+        v1[s] = 1;
+        unpaired[s] = 0;
+      end
+      nalt = 1;
+      viable[0] = 1;
+      viable[1] = 1;
+      optional = 0;
+      last_out = 0;
+    endfunction
+
+    function void set_corr(int s, int i, int pos, int width);
+      d0[s][12*i +: 12] = {width[2:0], pos[8:0]};
+    endfunction
+
+    function void set_seed(int s, int i, int pos, int width);
+      d1[s][12*i +: 12] = {width[2:0], pos[8:0]};
+    endfunction
+
+    function logic [11:0] corr(int s, int i);
+      return v0[s] ? d0[s][12*i +: 12] : 12'h0;
+    endfunction
+
+    function logic [11:0] seed_word(int s, int i);
+      return v1[s] ? d1[s][12*i +: 12] : 12'h0;
+    endfunction
+  endclass
+
+  // Stimulus generators, as class methods so that every call shares one
+  // compiled body.
+  class Stimulus;
+    int unsigned state = 32'h2545F491;
+    int          lanes = 6;
+    int          home_region [4];
+    int          hit_channel [4][2];
+
+    function new();
+      for (int s = 0; s < 4; s++) begin
+        home_region[s] = s;
+        hit_channel[s][0] = 0;
+        hit_channel[s][1] = 63;
+      end
+    endfunction
+
+    function int unsigned word();
+      state ^= state << 13;
+      state ^= state >> 17;
+      state ^= state << 5;
+      return state;
+    endfunction
+
+    function int pick(int low, int high);
+      return low + int'(word() % unsigned'(high - low + 1));
+    endfunction
+
+    function bit chance(int percent);
+      return pick(0, 99) < percent;
+    endfunction
+
+    // Seeds mostly sit in each slice's home region with a partner at a bend of
+    // -1, 0 or 1, so the bend words written by setup_profile cover them.
+    function Crossing random_crossing(int seeds_max, int match_percent);
+      Crossing x = new();
+      for (int s = 0; s < 4; s++) begin
+        int nc = pick(1, 8);
+        int ns = pick(0, seeds_max);
+        int used = 0;
+        for (int i = 0; i < 12; i++) begin
+          x.set_corr(s, i, pick(0, 511), 0);
+          x.set_seed(s, i, pick(0, 511), 0);
+        end
+        for (int i = 0; i < nc; i++) x.set_corr(s, used++, pick(0, 511), chance(6) ? 0 : pick(1, 7));
+        for (int i = 0; i < ns; i++) begin
+          int base = chance(85) ? home_region[s] * 64 : pick(0, 7) * 64;
+          int pos = base + pick(0, 63);
+          int width = chance(6) ? 0 : (chance(8) ? pick(5, 7) : pick(1, 4));
+          int slot = ns <= 2 * lanes ? i : pick(0, 11);
+          x.set_seed(s, slot, pos, width);
+          if (chance(match_percent) && used < 12) begin
+            int p = pos + pick(-1, 1);
+            if (p >= 0 && p <= 511) x.set_corr(s, used++, p, pick(1, 7));
+          end
+        end
+        x.v0[s] = !chance(2);
+        x.v1[s] = !chance(2);
+      end
+      return x;
+    endfunction
+
+    function logic [127:0] hit_beat(int crossing, int beat, int valid_percent);
+      logic [127:0] data = '0;
+      for (int k = 0; k < 4; k++) begin
+        int zone = beat * 2 + k / 2;
+        bit valid = chance(valid_percent);
+        int channel = hit_channel[zone][pick(0, 1)];
+        data[32*k +: 32] = {valid, 9'(crossing), 2'(zone), 6'(channel), 5'(word()), 9'(pick(0, 300))};
+      end
+      return data;
+    endfunction
+
+    // Four seeds, each with a partner at its own position, in the given slots.
+    function Crossing lone_stubs(int slice_of [4], int seed_of [4], int count);
+      Crossing x = new();
+      for (int s = 0; s < 4; s++) begin
+        for (int i = 0; i < 12; i++) begin
+          x.set_corr(s, i, 0, 0);
+          x.set_seed(s, i, 0, 0);
+        end
+      end
+      for (int k = 0; k < count; k++) begin
+        int pos = home_region[slice_of[k]] * 64 + 16 * k + pick(0, 7);
+        x.set_seed(slice_of[k], seed_of[k], pos, 1);
+        x.set_corr(slice_of[k], k, pos, 2);
+      end
+      return x;
+    endfunction
+
+    function Crossing full_slices(int first_slice, int last_slice);
+      Crossing x = new();
+      for (int s = 0; s < 4; s++) begin
+        for (int i = 0; i < 12; i++) begin
+          int pos = home_region[s] * 64 + 5 * i + pick(0, 2);
+          x.set_seed(s, i, pos, s >= first_slice && s <= last_slice ? 1 : 0);
+          x.set_corr(s, i, pos + pick(-1, 1), s >= first_slice && s <= last_slice ? 1 : 0);
+        end
+      end
+      return x;
+    endfunction
+
+    // Exactly count stubs, spread over slices and seed groups in turn.
+    function Crossing exact_crossing(int count, int turn);
+      Crossing x = new();
+      int      slot [4];
+      for (int s = 0; s < 4; s++) begin
+        slot[s] = 0;
+        for (int i = 0; i < 12; i++) begin
+          x.set_corr(s, i, pick(0, 511), 0);
+          x.set_seed(s, i, pick(0, 511), 0);
+        end
+      end
+      for (int k = 0; k < count; k++) begin
+        int s = (k + turn) % 4;
+        int i = (k + turn) % 2 == 0 ? slot[s] : lanes + slot[s];
+        int pos = home_region[s] * 64 + 12 * slot[s] + pick(0, 3);
+        x.set_seed(s, i, pos, 1);
+        x.set_corr(s, slot[s], pos + pick(-1, 1), 1);
+        slot[s]++;
+      end
+      return x;
+    endfunction
+
+    // Four stubs of slice 1 in region 2 with raw bend 3, all reading bend word
+    // 0x143, and one hit of zone 1 channel 20 so that they all read offset
+    // word 0x54.
+    function Crossing collide_crossing();
+      Crossing x = new();
+      for (int s = 0; s < 4; s++) begin
+        for (int i = 0; i < 12; i++) begin
+          x.set_corr(s, i, pick(300, 511), 0);
+          x.set_seed(s, i, pick(300, 511), 0);
+        end
+      end
+      for (int k = 0; k < 4; k++) begin
+        int pos = 128 + 14 * k + pick(0, 3);
+        x.set_seed(1, k < 2 ? k : lanes + k - 2, pos, 1);
+        x.set_corr(1, k, pos + 3, 1);
+      end
+      return x;
+    endfunction
+  endclass
+
+  Stimulus gen = new();
+
+  function automatic int unsigned rnd();
+    return gen.word();
+  endfunction
+
+  function automatic int rnd_range(int low, int high);
+    return gen.pick(low, high);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return gen.chance(percent);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Design state seen by the scoreboard
+  // ---------------------------------------------------------------------------
+
+  int          lanes = 6;
+  WindowSet    win_now = new();
+  WindowSet    win_next = new();
+  WindowSet    win_before_rst = new();
+  bit          win_pending = 0;
+  bit          win_unresolved = 0;
+  int          win_target = -1;
+
+  logic [7:0]  bend_val [1024];
+  bit          bend_known [1024];
+  logic [7:0]  bend_old [1024];
+  bit          bend_old_known [1024];
+  bit          bend_pend [1024];
+  bit          bend_new_seen [1024];
+
+  logic [31:0] ofs_val [256];
+  bit          ofs_known [256];
+  logic [31:0] ofs_old [256];
+  bit          ofs_old_known [256];
+  bit          ofs_pend [256];
+  bit          ofs_new_seen [256];
+
+  hit_state_t  hit_base = '0;
+  hit_state_t  hit_now = '0;
+  logic [31:0] hit_word [4][512];
+  bit          hit_known [4][512];
+  hit_event_t  hit_events [$];
+
+  int          exp_missing = 0;
+  int          exp_repeat = 0;
+  int          coll_definite = 0;
+  int          coll_possible = 0;
+  int          acc_unpaired [4];
+  int          miss_min [4];
+  int          miss_max [4];
+
+  bit          drops_allowed = 0;
+  bit          check_drop_order = 0;
+
+  initial begin
+    win_now.defaults();
+    win_next.defaults();
+    win_before_rst.defaults();
+    for (int a = 0; a < 1024; a++) begin
+      bend_val[a] = 0;
+      bend_known[a] = 0;
+      bend_old[a] = 0;
+      bend_old_known[a] = 0;
+      bend_pend[a] = 0;
+      bend_new_seen[a] = 0;
+    end
+    for (int a = 0; a < 256; a++) begin
+      ofs_val[a] = 0;
+      ofs_known[a] = 0;
+      ofs_old[a] = 0;
+      ofs_old_known[a] = 0;
+      ofs_pend[a] = 0;
+      ofs_new_seen[a] = 0;
+    end
+    for (int z = 0; z < 4; z++) begin
+      acc_unpaired[z] = 0;
+      miss_min[z] = 0;
+      miss_max[z] = 0;
+      for (int a = 0; a < 512; a++) begin
+        hit_word[z][a] = 0;
+        hit_known[z][a] = 0;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Pair search
+  // ---------------------------------------------------------------------------
+
+  int cand_pos [20];
+  int cand_count;
+  int sort_pos [12];
+  int sort_count;
+
+  function automatic void sorted_corr(Crossing x, int s);
+    sort_count = 0;
+    for (int i = 0; i < 12; i++) begin
+      logic [11:0] w = x.corr(s, i);
+      if (w[11:9] != 0) begin
+        int p = int'(w[8:0]);
+        int k = sort_count;
+        while (k > 0 && sort_pos[k-1] > p) begin
+          sort_pos[k] = sort_pos[k-1];
+          k--;
+        end
+        sort_pos[k] = p;
+        sort_count++;
+      end
+    end
+  endfunction
+
+  function automatic void gather_candidates(Crossing x, int s);
+    cand_count = 0;
+    sorted_corr(x, s);
+    for (int k = 0; k < sort_count; k++) cand_pos[cand_count++] = sort_pos[k];
+    if (s > 0) begin
+      sorted_corr(x, s - 1);
+      for (int k = 0; k < 4 && k < sort_count; k++) cand_pos[cand_count++] = sort_pos[sort_count-1-k] - 512;
+    end
+    if (s < 3) begin
+      sorted_corr(x, s + 1);
+      for (int k = 0; k < 4 && k < sort_count; k++) cand_pos[cand_count++] = sort_pos[k] + 512;
+    end
+  endfunction
+
+  function automatic void pair_crossing(Crossing x, int alt, WindowSet ws, int lane_count);
+    raw_t found [$];
+    for (int s = 0; s < 4; s++) begin
+      gather_candidates(x, s);
+      if (alt == 0) x.unpaired[s] = 0;
+      for (int i = 0; i < 12; i++) begin
+        logic [11:0] w = x.seed_word(s, i);
+        int width = int'(w[11:9]);
+        int pos = int'(w[8:0]);
+        int low;
+        int high;
+        int best = 0;
+        bit hit = 0;
+        if (width == 0) continue;
+        if (i >= 2 * lane_count) begin
+          if (alt == 0) x.unpaired[s]++;
+          continue;
+        end
+        if (width > int'(ws.cut[s])) continue;
+        low = sext5(ws.win[s][pos >> 6][4:0]);
+        high = sext5(ws.win[s][pos >> 6][12:8]);
+        for (int k = 0; k < cand_count; k++) begin
+          int bend = cand_pos[k] - pos;
+          if (bend < low || bend > high) continue;
+          if (!hit || iabs(bend) < iabs(best) || (iabs(bend) == iabs(best) && bend < best)) begin
+            best = bend;
+            hit = 1;
+          end
+        end
+        if (hit) found.push_back('{slice: 2'(s), index: 4'(i), pos: 9'(pos), bend: 5'(best)});
+      end
+    end
+    if (alt == 0) begin
+      x.stubs0 = found;
+      x.used0 = {};
+      foreach (found[k]) x.used0.push_back(0);
+    end else begin
+      x.stubs1 = found;
+      x.used1 = {};
+      foreach (found[k]) x.used1.push_back(0);
+    end
+  endfunction
+
+  function automatic int bend_address(raw_t r);
+    return (int'(r.slice) << 8) | (int'(r.pos[8:6]) << 5) | int'(r.bend);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Nearest hit and time
+  // ---------------------------------------------------------------------------
+
+  int near_zone;
+  int near_channel;
+  int near_time;
+
+  function automatic bit adjacent_exists(int s, int pos);
+    return pos[8] ? s < 3 : s > 0;
+  endfunction
+
+  function automatic int adjacent_zone(int s, int pos);
+    if (!adjacent_exists(s, pos)) return s;
+    return pos[8] ? s + 1 : s - 1;
+  endfunction
+
+  // Ties go to the own zone, then to slot 0, by the order of the search.
+  function automatic bit nearest_hit(int s, int pos, logic [31:0] own, logic [31:0] adj);
+    int module_channel = (s << 6) | (pos >> 3);
+    int best_distance = 1 << 20;
+    bit found = 0;
+    for (int rank = 0; rank < 2; rank++) begin
+      logic [31:0] w = rank == 0 ? own : adj;
+      int zone = rank == 0 ? s : adjacent_zone(s, pos);
+      if (rank == 1 && !adjacent_exists(s, pos)) break;
+      for (int slot = 0; slot < 2; slot++) begin
+        logic [15:0] half = w[16*slot +: 16];
+        int distance;
+        if (!half[15]) continue;
+        distance = iabs(((zone << 6) | int'(half[14:9])) - module_channel);
+        if (distance < best_distance) begin
+          best_distance = distance;
+          near_zone = zone;
+          near_channel = int'(half[14:9]);
+          near_time = int'(half[8:0]);
+          found = 1;
+        end
+      end
+    end
+    return found;
+  endfunction
+
+  function automatic logic [8:0] corrected(logic [31:0] offset_word, int raw);
+    int value = raw + sext10(offset_word[9:0]);
+    if (value >= 0 && value <= 255) return {1'b1, 8'(value)};
+    return 9'h0;
+  endfunction
+
+  function automatic bit time_matches(logic [31:0] offset_word, int raw, logic tv, logic [7:0] tm);
+    return {tv, tm} === corrected(offset_word, raw);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Hit writer state
+  // ---------------------------------------------------------------------------
+
+  function automatic int hit_distance(hit_state_t st, int c);
+    return (c - int'(st.last)) & 511;
+  endfunction
+
+  function automatic bit hit_writes(hit_state_t st, int c);
+    return !st.any || hit_distance(st, c) < 256;
+  endfunction
+
+  function automatic hit_state_t hit_step(hit_state_t st, int c);
+    hit_state_t next = st;
+    if (!st.any) begin
+      next.any = 1;
+      next.first = 9'(c);
+      next.last = 9'(c);
+      next.advance = 0;
+    end else begin
+      int d = hit_distance(st, c);
+      if (d >= 1 && d < 256) begin
+        next.last = 9'(c);
+        next.advance = (int'(st.advance) + d > 512) ? 10'd512 : 10'(int'(st.advance) + d);
+      end
+    end
+    return next;
+  endfunction
+
+  function automatic bit hit_fresh(hit_state_t st, int c);
+    if (!st.any) return 0;
+    if (((int'(st.last) - c) & 511) > 411) return 0;
+    if (st.advance < 511 && ((c - int'(st.first)) & 511) > ((int'(st.last) - int'(st.first)) & 511)) return 0;
+    return 1;
+  endfunction
+
+  function automatic void hit_accept(int c, logic [127:0] words, bit uncertain);
+    hit_event_t e;
+    if (!uncertain) begin
+      if (hit_now.any) begin
+        int d = hit_distance(hit_now, c);
+        if (d == 0 || d >= 256) exp_repeat = saturate(exp_repeat + 1);
+        else if (d >= 2) exp_missing = saturate(exp_missing + d - 1);
+      end
+      hit_now = hit_step(hit_now, c);
+    end
+    e.cyc = cycle;
+    e.kind = uncertain ? EV_UNCERTAIN : EV_TRANSFER;
+    e.crossing = 9'(c);
+    e.words = words;
+    hit_events.push_back(e);
+  endfunction
+
+  function automatic void hit_reset();
+    hit_event_t e;
+    hit_now = '0;
+    exp_missing = 0;
+    exp_repeat = 0;
+    e.cyc = cycle;
+    e.kind = EV_RESET;
+    e.crossing = 0;
+    e.words = '0;
+    hit_events.push_back(e);
+  endfunction
+
+  function automatic void hit_settle();
+    while (hit_events.size() > 0 && hit_events[0].cyc + HIT_LAG < cycle) begin
+      hit_event_t e = hit_events.pop_front();
+      int c = int'(e.crossing);
+      if (e.kind == EV_RESET) begin
+        hit_base = '0;
+      end else if (e.kind == EV_UNCERTAIN) begin
+        for (int z = 0; z < 4; z++) hit_known[z][c] = 0;
+      end else begin
+        if (hit_writes(hit_base, c)) begin
+          for (int z = 0; z < 4; z++) begin
+            hit_word[z][c] = e.words[32*z +: 32];
+            hit_known[z][c] = 1;
+          end
+        end
+        hit_base = hit_step(hit_base, c);
+      end
+    end
+  endfunction
+
+  function automatic logic [31:0] zone_word(logic [31:0] slot0, logic [31:0] slot1);
+    return {slot1[31], slot1[19:14], slot1[8:0], slot0[31], slot0[19:14], slot0[8:0]};
+  endfunction
+
+  function automatic logic [127:0] transfer_words(logic [127:0] beat0, logic [127:0] beat1);
+    return {zone_word(beat1[95:64], beat1[127:96]), zone_word(beat1[31:0], beat1[63:32]),
+            zone_word(beat0[95:64], beat0[127:96]), zone_word(beat0[31:0], beat0[63:32])};
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Stub acceptance
+  // ---------------------------------------------------------------------------
+
+  int note_ofs_new;
+  int note_collision;
+
+  // 0 rejects, 1 accepts an old or unchanged word, 2 accepts only the new one.
+  function automatic int bend_check(int a, logic [7:0] code);
+    if (!bend_pend[a]) return (!bend_known[a] || code === bend_val[a]) ? 1 : 0;
+    if (code === bend_val[a]) return (bend_old_known[a] && bend_old[a] === code) ? 1 : 2;
+    if (!bend_new_seen[a] && (!bend_old_known[a] || code === bend_old[a])) return 1;
+    return 0;
+  endfunction
+
+  function automatic bit offset_check(int a, int raw, logic tv, logic [7:0] tm);
+    if (!ofs_known[a]) return 1;
+    if (time_matches(ofs_val[a], raw, tv, tm)) begin
+      if (ofs_pend[a] && ofs_old_known[a] && !time_matches(ofs_old[a], raw, tv, tm)) note_ofs_new = a;
+      return 1;
+    end
+    if (ofs_pend[a] && !ofs_new_seen[a]) begin
+      if (!ofs_old_known[a]) return 1;
+      if (time_matches(ofs_old[a], raw, tv, tm)) return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic bit outcome_ok(hit_state_t st, logic [31:0] own, bit own_known, logic [31:0] adj,
+                                    bit adj_known, int s, int pos, int c, logic tv, logic [7:0] tm);
+    if (!hit_fresh(st, c)) return {tv, tm} === 9'h0;
+    if (!own_known || (adjacent_exists(s, pos) && !adj_known)) return 1;
+    if (!nearest_hit(s, pos, own, adj)) return {tv, tm} === 9'h0;
+    return offset_check((near_zone << 6) | near_channel, near_time, tv, tm);
+  endfunction
+
+  // Hit transfers of the last HIT_LAG cycles may or may not be seen by a
+  // stub, so every prefix of them is tried, and a transfer to the stub's
+  // own word may also collide with its read.
+  function automatic bit time_check(int s, int pos, int c, logic tv, logic [7:0] tm);
+    hit_state_t  st = hit_base;
+    int          adj = adjacent_zone(s, pos);
+    logic [31:0] own_word = hit_word[s][c];
+    logic [31:0] adj_word = hit_word[adj][c];
+    bit          own_known = hit_known[s][c];
+    bit          adj_known = hit_known[adj][c];
+    bit          explained = 0;
+    bit          collision = 0;
+    note_ofs_new = -1;
+    note_collision = 0;
+    for (int j = 0; j <= hit_events.size(); j++) begin
+      if (j > 0) begin
+        hit_event_t e = hit_events[j-1];
+        if (e.kind == EV_RESET) begin
+          st = '0;
+        end else if (e.kind == EV_UNCERTAIN) begin
+          if (int'(e.crossing) == c) begin
+            own_known = 0;
+            adj_known = 0;
+            collision = 1;
+          end
+        end else begin
+          if (hit_writes(st, int'(e.crossing)) && int'(e.crossing) == c) begin
+            own_word = e.words[32*s +: 32];
+            adj_word = e.words[32*adj +: 32];
+            own_known = 1;
+            adj_known = 1;
+            collision = 1;
+          end
+          st = hit_step(st, int'(e.crossing));
+        end
+      end
+      if (outcome_ok(st, own_word, own_known, adj_word, adj_known, s, pos, c, tv, tm)) explained = 1;
+    end
+    if (collision && {tv, tm} === 9'h0) note_collision = explained ? 1 : 2;
+    return explained || (collision && {tv, tm} === 9'h0);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Scoreboard
+  // ---------------------------------------------------------------------------
+
+  Crossing outstanding [$];
+  longint  sent_t0 [$];
+  int      crossings_sent = 0;
+  int      stubs_seen = 0;
+  longint  last_stub_cycle = 0;
+  int      latency_max = 0;
+  int      window_latency_max = 0;
+  bit      rate_on = 0;
+  int      rate_stubs = 0;
+
+  function automatic int find_stub(Crossing x, int alt, int s, int pos, logic [7:0] code, logic tv, logic [7:0] tm);
+    int n = alt == 0 ? x.stubs0.size() : x.stubs1.size();
+    for (int j = 0; j < n; j++) begin
+      raw_t r = alt == 0 ? x.stubs0[j] : x.stubs1[j];
+      bit used = alt == 0 ? x.used0[j] : x.used1[j];
+      if (used || int'(r.slice) != s || int'(r.pos) != pos) continue;
+      if (bend_check(bend_address(r), code) == 0) continue;
+      if (!time_check(s, pos, x.bx, tv, tm)) continue;
+      return j;
+    end
+    return -1;
+  endfunction
+
+  // What the scoreboard holds for an unexpected stub's slice and position.
+  function automatic void explain(int tag, int s, int pos, logic [7:0] code, logic tv, logic [7:0] tm);
+    if (errors > 40) return;
+    foreach (outstanding[k]) begin
+      Crossing x = outstanding[k];
+      if ((x.bx & 15) != tag) continue;
+      for (int a = 0; a < x.nalt; a++) begin
+        int n = a == 0 ? x.stubs0.size() : x.stubs1.size();
+        for (int j = 0; j < n; j++) begin
+          raw_t r = a == 0 ? x.stubs0[j] : x.stubs1[j];
+          bit used = a == 0 ? x.used0[j] : x.used1[j];
+          if (int'(r.slice) != s || int'(r.pos) != pos) continue;
+          $display("  crossing %0d (sent at %0d) set %0d viable %0d: seed %0d bend %0d used %0d, bend word %03h check %0d, time check %0d",
+                   x.bx, x.t0, a, x.viable[a], r.index, sext5(r.bend), used, bend_address(r),
+                   bend_check(bend_address(r), code), time_check(s, pos, x.bx, tv, tm));
+          if (nearest_hit(s, pos, hit_word[s][x.bx], hit_word[adjacent_zone(s, pos)][x.bx])) begin
+            int o = (near_zone << 6) | near_channel;
+            $display("  fresh %0d known %0d, hit zone %0d channel %0d raw %0d, offset %02h known %0d value %h pending %0d old %h new seen %0d, %0d events",
+                     hit_fresh(hit_base, x.bx), hit_known[s][x.bx], near_zone, near_channel, near_time, o, ofs_known[o],
+                     ofs_val[o], ofs_pend[o], ofs_old[o], ofs_new_seen[o], hit_events.size());
+          end
+        end
+      end
+    end
+  endfunction
+
+  function automatic void observe(logic [31:0] w, int lane);
+    int          tag = int'(w[31:28]);
+    int          s = int'(w[27:26]);
+    int          pos = int'(w[25:17]);
+    logic [7:0]  code = w[16:9];
+    logic        tv = w[8];
+    logic [7:0]  tm = w[7:0];
+    bit          matched = 0;
+    // Unknown bits pass only in fields read from a word the bench never wrote.
+    if ($isunknown(w[31:17])) begin
+      fail($sformatf("lane %0d stub has unknown tag or position: %h", lane, w));
+      return;
+    end
+    if (tv === 1'b0 && tm !== 8'h0) fail($sformatf("stub %h has time %0d with time valid low", w, tm));
+    stubs_seen++;
+    last_stub_cycle = cycle;
+    foreach (outstanding[k]) begin
+      Crossing x = outstanding[k];
+      int      hit_alt = -1;
+      int      index [2];
+      if ((x.bx & 15) != tag) continue;
+      for (int a = 0; a < x.nalt; a++) begin
+        index[a] = -1;
+        if (x.viable[a]) index[a] = find_stub(x, a, s, pos, code, tv, tm);
+        if (index[a] >= 0 && hit_alt < 0) hit_alt = a;
+      end
+      if (hit_alt < 0) continue;
+      for (int a = 0; a < x.nalt; a++) begin
+        if (!x.viable[a]) continue;
+        if (index[a] < 0) x.viable[a] = 0;
+        else if (a == 0) x.used0[index[a]] = 1;
+        else x.used1[index[a]] = 1;
+      end
+      begin
+        raw_t r = hit_alt == 0 ? x.stubs0[index[hit_alt]] : x.stubs1[index[hit_alt]];
+        int   a = bend_address(r);
+        int   latency = int'(cycle + 1 - x.t0);
+        if (bend_check(a, code) == 2) bend_new_seen[a] = 1;
+        void'(time_check(s, pos, x.bx, tv, tm));
+        if (note_ofs_new >= 0) ofs_new_seen[note_ofs_new] = 1;
+        if (note_collision == 2) coll_definite++;
+        if (note_collision == 1) coll_possible++;
+        x.last_out = cycle;
+        if (latency > latency_max) latency_max = latency;
+        if (latency > window_latency_max) window_latency_max = latency;
+      end
+      matched = 1;
+      break;
+    end
+    if (!matched) begin
+      fail($sformatf("unexpected stub on lane %0d: tag %0d slice %0d pos %0d code %02h tv %0d time %0d",
+                     lane, tag, s, pos, code, tv, tm));
+      explain(tag, s, pos, code, tv, tm);
+    end
+  endfunction
+
+  function automatic void finish_crossing(Crossing x);
+    int best [4];
+    int worst [4];
+    bit first = 1;
+    if (x.optional) return;
+    for (int s = 0; s < 4; s++) acc_unpaired[s] = saturate(acc_unpaired[s] + x.unpaired[s]);
+    for (int a = 0; a < x.nalt; a++) begin
+      int missing [4];
+      int n = a == 0 ? x.stubs0.size() : x.stubs1.size();
+      if (!x.viable[a]) continue;
+      for (int s = 0; s < 4; s++) missing[s] = 0;
+      for (int j = 0; j < n; j++) begin
+        raw_t r = a == 0 ? x.stubs0[j] : x.stubs1[j];
+        bit used = a == 0 ? x.used0[j] : x.used1[j];
+        if (!used) missing[r.slice]++;
+      end
+      for (int s = 0; s < 4; s++) begin
+        if (first || missing[s] < best[s]) best[s] = missing[s];
+        if (first || missing[s] > worst[s]) worst[s] = missing[s];
+      end
+      first = 0;
+    end
+    if (first) begin
+      fail($sformatf("crossing %0d fits neither the old nor the new windows", x.bx));
+      return;
+    end
+    for (int s = 0; s < 4; s++) begin
+      miss_min[s] += best[s];
+      miss_max[s] += worst[s];
+      if (!drops_allowed && best[s] > 0) begin
+        int a = x.viable[0] ? 0 : 1;
+        int n = a == 0 ? x.stubs0.size() : x.stubs1.size();
+        for (int j = 0; j < n; j++) begin
+          raw_t r = a == 0 ? x.stubs0[j] : x.stubs1[j];
+          bit used = a == 0 ? x.used0[j] : x.used1[j];
+          if (!used && int'(r.slice) == s)
+            fail($sformatf("missing stub: crossing %0d slice %0d seed %0d pos %0d bend %0d", x.bx, s, r.index, r.pos, sext5(r.bend)));
+        end
+      end
+    end
+    if (check_drop_order && x.nalt == 1) begin
+      for (int j = 0; j < x.stubs0.size(); j++) begin
+        for (int k = 0; k < x.stubs0.size(); k++) begin
+          raw_t lower = x.stubs0[j];
+          raw_t upper = x.stubs0[k];
+          bit   same_group = (int'(lower.index) < lanes) == (int'(upper.index) < lanes);
+          if (lower.slice == upper.slice && same_group && lower.index < upper.index && !x.used0[j] && x.used0[k]) begin
+            fail($sformatf("crossing %0d slice %0d dropped seed %0d but kept seed %0d",
+                           x.bx, lower.slice, lower.index, upper.index));
+          end
+        end
+      end
+    end
+  endfunction
+
+  // A crossing is closed once crossing N + 11 has reached the merger, which
+  // then drops what is left of it, or once the stub port has been idle.
+  function automatic void retire();
+    while (outstanding.size() > 0) begin
+      Crossing x = outstanding[0];
+      bit done = 0;
+      if (x.seq + 11 < sent_t0.size() && cycle >= sent_t0[x.seq + 11] + RETIRE_MARGIN) done = 1;
+      if (cycle >= x.t0 + 60 && cycle >= last_stub_cycle + 30) done = 1;
+      if (!done) break;
+      finish_crossing(x);
+      void'(outstanding.pop_front());
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Clocks
+  // ---------------------------------------------------------------------------
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("seed=%d", seed));
+    gen.state = 32'h2545F491 ^ (seed * 32'h9E3779B9);
+    if (gen.state == 0) gen.state = 1;
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+      begin
+        #(37.3);
+        forever #(sc_period_ns / 2.0) sc_clk = ~sc_clk;
+      end
+    join_none
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // ---------------------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------------------
+
+  // Reset pins change 0.25 ns after a falling edge, the drivers act at
+  // 0.5 ns, so both see one order.
+  longint rst_fall = -100;
+  longint accept_from = NEVER;
+  longint accept_before = NEVER;
+  bit     judged = 0;
+  bit     cfg_busy = 0;
+  bit     cfg_hit_by_rst = 0;
+  logic [31:0] window_value = 0;
+  longint hold_until = 0;
+
+  function automatic bit accepting(longint edge_number);
+    return rst_n === 1'b1 && edge_number >= accept_from;
+  endfunction
+
+  function automatic void on_rst_assert();
+    rst_fall = cycle;
+    accept_before = accept_from;
+    accept_from = NEVER;
+    foreach (outstanding[k]) outstanding[k].optional = 1;
+    win_before_rst.copy_from(win_now);
+    win_now.defaults();
+    if (win_pending || win_unresolved) begin
+      if (win_pending && cfg_busy) begin
+        win_next.copy_from(win_now);
+        win_next.write(win_target, window_value);
+        win_unresolved = 1;
+      end else begin
+        win_unresolved = 0;
+      end
+      win_pending = 0;
+    end
+    if (cfg_busy) cfg_hit_by_rst = 1;
+    hit_reset();
+    for (int s = 0; s < 4; s++) begin
+      acc_unpaired[s] = 0;
+      miss_min[s] = 0;
+      miss_max[s] = 0;
+    end
+    coll_definite = 0;
+    coll_possible = 0;
+  endfunction
+
+  // After the release the drivers wait so that the first crossing and the
+  // first hit transfer start at the edge accept_from + offset.
+  task automatic reset_clk(int length, int offset = 0);
+    @(negedge clk);
+    #0.25;
+    rst_n = 0;
+    on_rst_assert();
+    repeat (length) @(negedge clk);
+    #0.25;
+    rst_n = 1;
+    accept_from = cycle + 3;
+    hold_until = accept_from + offset;
+  endtask
+
+  task automatic reset_sc(int length);
+    @(negedge sc_clk);
+    sc_rst_n = 0;
+    repeat (length) @(negedge sc_clk);
+    sc_rst_n = 1;
+  endtask
+
+  task automatic reset_both(int sc_length, int offset = 0);
+    @(negedge clk);
+    #0.25;
+    rst_n = 0;
+    sc_rst_n = 0;
+    on_rst_assert();
+    repeat (sc_length) @(negedge sc_clk);
+    @(negedge clk);
+    #0.25;
+    rst_n = 1;
+    sc_rst_n = 1;
+    accept_from = cycle + 3;
+    hold_until = accept_from + offset;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Cluster and hit drivers
+  // ---------------------------------------------------------------------------
+
+  Crossing      send_queue [$];
+  int           send_gap [$];
+  logic [128:0] hit_queue [$];
+  int           bx_next = 0;
+  int           idle_count = 0;
+  bit           beat1_due = 0;
+  Crossing      in_flight;
+
+  logic [127:0] prev_beat = '0;
+  bit           prev_beat0 = 0;
+  bit           prev_ok = 0;
+  bit           prev_maybe = 0;
+  longint       prev_edge = 0;
+
+  function automatic void register_crossing(Crossing x);
+    x.seq = crossings_sent;
+    x.t0 = cycle + 1;
+    x.bx = bx_next;
+    crossings_sent++;
+    sent_t0.push_back(x.t0);
+    if (!accepting(x.t0)) return;
+    pair_crossing(x, 0, win_now, lanes);
+    x.nalt = 1;
+    if (win_pending || win_unresolved) begin
+      pair_crossing(x, 1, win_next, lanes);
+      x.nalt = 2;
+    end
+    outstanding.push_back(x);
+  endfunction
+
+  function automatic void drive_clusters();
+    if (beat1_due) begin
+      for (int s = 0; s < 4; s++) begin
+        clu_valid[s] = in_flight.v1[s];
+        clu_data[s] = in_flight.d1[s];
+      end
+      bx_valid = 0;
+      bx_id = 9'(rnd());
+      beat1_due = 0;
+      return;
+    end
+    if (send_queue.size() > 0 && idle_count >= send_gap[0] && cycle + 1 >= hold_until) begin
+      in_flight = send_queue.pop_front();
+      void'(send_gap.pop_front());
+      register_crossing(in_flight);
+      for (int s = 0; s < 4; s++) begin
+        clu_valid[s] = in_flight.v0[s];
+        clu_data[s] = in_flight.d0[s];
+      end
+      bx_valid = 1;
+      bx_id = 9'(in_flight.bx);
+      bx_next = (bx_next + 1) & 511;
+      beat1_due = 1;
+      idle_count = 0;
+      return;
+    end
+    idle_count++;
+    bx_valid = 0;
+    bx_id = 9'(rnd());
+    for (int s = 0; s < 4; s++) begin
+      clu_valid[s] = 0;
+      clu_data[s] = '0;
+    end
+  endfunction
+
+  // A transfer whose beats straddle the start of a reset may or may not be
+  // written, so its word becomes unknown.
+  function automatic void drive_hits();
+    logic [128:0] beat;
+    longint edge_number = cycle + 1;
+    if (hit_queue.size() == 0 || edge_number < hold_until) begin
+      thit_valid = 0;
+      thit_data = '0;
+      prev_beat0 = 0;
+      return;
+    end
+    beat = hit_queue.pop_front();
+    thit_valid = beat[128];
+    thit_data = beat[127:0];
+    if (beat[128] && beat[21] && prev_beat0 && prev_edge == edge_number - 1) begin
+      bit certain = prev_ok && accepting(edge_number);
+      bit maybe = prev_maybe && rst_n === 1'b0 && edge_number <= rst_fall + 3;
+      if (certain || maybe) hit_accept(int'(prev_beat[30:22]), transfer_words(prev_beat, beat[127:0]), !certain);
+      prev_beat0 = 0;
+    end else begin
+      prev_beat0 = beat[128] && !beat[21];
+      prev_beat = beat[127:0];
+      prev_edge = edge_number;
+      prev_ok = accepting(edge_number);
+      prev_maybe = prev_ok || (rst_n === 1'b0 && edge_number <= rst_fall + 2 && edge_number >= accept_before);
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Clock-edge process
+  // ---------------------------------------------------------------------------
+
+  always @(negedge clk) begin
+    #0.5;
+    if (judged) begin
+      if ($isunknown(stub_valid)) fail("stub_valid unknown");
+      else if (stub_valid == 2'b10) fail("lane 1 valid without lane 0");
+      if (rst_n === 1'b0 && cycle > rst_fall + 3 && stub_valid !== 2'b00) fail("stub_valid high during reset");
+      if (stub_valid[0] === 1'b1) observe(stub_data[31:0], 0);
+      if (stub_valid[1] === 1'b1) observe(stub_data[63:32], 1);
+      if (rate_on) rate_stubs += int'(stub_valid[0] === 1'b1) + int'(stub_valid[1] === 1'b1);
+      if (rst_n === 1'b0 && cycle == rst_fall + 4) outstanding = {};
+    end
+    drive_clusters();
+    drive_hits();
+    hit_settle();
+    retire();
+  end
+
+  // ---------------------------------------------------------------------------
+  // Register port master
+  // ---------------------------------------------------------------------------
+
+  bit sc_checks = 0;
+  int sc_rst_low = 0;
+  bit cfg_ack_tail = 0;
+
+  // The domain enters reset just after the second rising edge after the
+  // pin falls, which is before the second falling edge seen low.
+  always @(negedge sc_clk) begin
+    #2;
+    if (sc_checks && sc_rst_n === 1'b0 && sc_rst_low >= 2 && cfg_ack !== 1'b0)
+      fail($sformatf("cfg_ack high %0d sc_clk cycles into sc_rst_n (rst_n %b)", sc_rst_low, rst_n));
+    if (sc_checks && sc_rst_n === 1'b0 && sc_rst_low >= 2 && cfg_rdata !== 32'h0)
+      fail($sformatf("cfg_rdata %h %0d sc_clk cycles into sc_rst_n", cfg_rdata, sc_rst_low));
+    if (sc_rst_n === 1'b0) sc_rst_low++;
+    else sc_rst_low = 0;
+    if (sc_checks && sc_rst_n === 1'b1 && !cfg_busy && cfg_req === 1'b0 && cfg_ack !== 1'b0 && !cfg_ack_tail)
+      fail("cfg_ack high without a request");
+  end
+
+  function automatic bit is_window(int address);
+    return address < 'h80 && (address & 31) <= 8;
+  endfunction
+
+  function automatic bit is_counter(int address);
+    return (address >= 'h81 && address <= 'h84) || (address < 'h80 && ((address & 31) == 16 || (address & 31) == 17));
+  endfunction
+
+  function automatic void cfg_begin(bit we, int address, logic [31:0] data);
+    cfg_hit_by_rst = 0;
+    if (!we) return;
+    if (is_window(address)) begin
+      if (!win_unresolved) win_next.copy_from(win_now);
+      win_next.write(address, data);
+      win_pending = 1;
+      win_target = address;
+      window_value = data;
+    end else if (address >= 'h400 && address <= 'h7FF) begin
+      int a = address - 'h400;
+      bend_old[a] = bend_val[a];
+      bend_old_known[a] = bend_known[a];
+      bend_val[a] = data[7:0];
+      bend_known[a] = 1;
+      bend_pend[a] = 1;
+      bend_new_seen[a] = 0;
+    end else if (address >= 'h800 && address <= 'h8FF) begin
+      int a = address - 'h800;
+      ofs_old[a] = ofs_val[a];
+      ofs_old_known[a] = ofs_known[a];
+      ofs_val[a] = data;
+      ofs_known[a] = 1;
+      ofs_pend[a] = 1;
+      ofs_new_seen[a] = 0;
+    end
+  endfunction
+
+  function automatic void clear_counter(int address);
+    if (address == 'h82) exp_missing = 0;
+    if (address == 'h83) exp_repeat = 0;
+    if (address == 'h84) begin
+      coll_definite = 0;
+      coll_possible = 0;
+    end
+    if (address < 'h80 && (address & 31) == 16) acc_unpaired[address >> 5] = 0;
+    if (address == 'h81 || (address < 'h80 && (address & 31) == 17)) begin
+      for (int s = 0; s < 4; s++) begin
+        miss_min[s] = 0;
+        miss_max[s] = 0;
+      end
+    end
+  endfunction
+
+  // A table word read while its outcome is open settles it.
+  function automatic void settle_bend(int a, logic [31:0] rdata);
+    if (rdata[31:8] !== 24'h0) fail($sformatf("bend word %03h reads %h with upper bits set", a, rdata));
+    if (bend_pend[a]) begin
+      if (rdata[7:0] === bend_val[a]) bend_pend[a] = 0;
+      else if (!bend_old_known[a] || rdata[7:0] === bend_old[a]) begin
+        bend_val[a] = rdata[7:0];
+        bend_pend[a] = 0;
+      end else fail($sformatf("bend word %03h reads %02h, neither %02h nor %02h", a, rdata[7:0], bend_val[a], bend_old[a]));
+    end else if (bend_known[a] && rdata[7:0] !== bend_val[a]) begin
+      fail($sformatf("bend word %03h reads %02h, expected %02h", a, rdata[7:0], bend_val[a]));
+    end else if (!bend_known[a] && !$isunknown(rdata)) begin
+      bend_val[a] = rdata[7:0];
+      bend_known[a] = 1;
+    end
+  endfunction
+
+  function automatic void settle_offset(int a, logic [31:0] rdata);
+    if (ofs_pend[a]) begin
+      if (rdata === ofs_val[a]) ofs_pend[a] = 0;
+      else if (!ofs_old_known[a] || rdata === ofs_old[a]) begin
+        ofs_val[a] = rdata;
+        ofs_pend[a] = 0;
+      end else fail($sformatf("offset word %02h reads %h, neither %h nor %h", a, rdata, ofs_val[a], ofs_old[a]));
+    end else if (ofs_known[a] && rdata !== ofs_val[a]) begin
+      fail($sformatf("offset word %02h reads %h, expected %h", a, rdata, ofs_val[a]));
+    end else if (!ofs_known[a] && !$isunknown(rdata)) begin
+      ofs_val[a] = rdata;
+      ofs_known[a] = 1;
+    end
+  endfunction
+
+  // Completion of an access: commit writes, check reads against the model.
+  function automatic void cfg_end(bit we, int address, logic [31:0] data, logic [31:0] rdata, bit completed);
+    if (we) begin
+      if (is_window(address)) begin
+        if (completed && !cfg_hit_by_rst) begin
+          win_now.copy_from(win_next);
+          win_unresolved = 0;
+        end else begin
+          win_unresolved = 1;
+        end
+        win_pending = 0;
+      end else if (completed && address >= 'h400 && address <= 'h7FF) begin
+        bend_pend[address - 'h400] = 0;
+      end else if (completed && address >= 'h800 && address <= 'h8FF) begin
+        ofs_pend[address - 'h800] = 0;
+      end else if (completed && is_counter(address)) begin
+        clear_counter(address);
+      end
+      return;
+    end
+    if (!completed) return;
+    if (is_window(address)) begin
+      logic [31:0] now = win_now.read(address);
+      logic [31:0] other = win_next.read(address);
+      if (win_unresolved && address == win_target) begin
+        if (rdata === other) win_now.copy_from(win_next);
+        else if (rdata !== now) fail($sformatf("register %04h reads %h, neither %h nor %h", address, rdata, now, other));
+        win_unresolved = 0;
+      end else if (rdata !== now && !(cfg_hit_by_rst && rdata === win_before_rst.read(address))) begin
+        fail($sformatf("register %04h reads %h, expected %h", address, rdata, now));
+      end
+    end else if (address == 'h80) begin
+      if (rdata[31:16] !== 16'h5350 || rdata[15:8] !== 8'h00 || rdata[7:0] < 5 || rdata[7:0] > 7)
+        fail($sformatf("identity reads %h", rdata));
+    end else if (address >= 'h400 && address <= 'h7FF) begin
+      settle_bend(address - 'h400, rdata);
+    end else if (address >= 'h800 && address <= 'h8FF) begin
+      settle_offset(address - 'h800, rdata);
+    end else if (is_counter(address)) begin
+      if (rdata[31:16] !== 16'h0) fail($sformatf("counter %04h reads %h with upper bits set", address, rdata));
+    end else if (rdata !== 32'h0) begin
+      fail($sformatf("unlisted address %04h reads %h", address, rdata));
+    end
+  endfunction
+
+  task automatic sc_step();
+    @(negedge sc_clk);
+    #1;
+  endtask
+
+  // One four-phase transfer. It gives up when sc_rst_n falls, as a master in
+  // the same reset domain would. With early set it raises the request while
+  // sc_rst_n is still low and holds it through the release.
+  task automatic cfg_access(input bit we, input int address, input logic [31:0] data,
+                            output logic [31:0] rdata, output bit done, input bit early = 0);
+    int waited = 0;
+    done = 0;
+    rdata = '0;
+    while (!early && (sc_rst_n !== 1'b1 || cfg_ack !== 1'b0)) begin
+      sc_step();
+      if (++waited > CFG_TIMEOUT) begin
+        fail($sformatf("register port stays busy before access %04h", address));
+        return;
+      end
+    end
+    cfg_we = we;
+    cfg_addr = 16'(address);
+    cfg_wdata = data;
+    cfg_req = 1;
+    cfg_busy = 1;
+    cfg_begin(we, address, data);
+    waited = 0;
+    do begin
+      sc_step();
+      waited++;
+      if (sc_rst_n === 1'b1) early = 0;
+      if (sc_rst_n === 1'b0 && !early) begin
+        cfg_req = 0;
+        cfg_busy = 0;
+        cfg_end(we, address, data, '0, 0);
+        return;
+      end
+    end while (cfg_ack !== 1'b1 && waited < CFG_TIMEOUT);
+    if (cfg_ack !== 1'b1) begin
+      fail($sformatf("no acknowledge for %s %04h", we ? "write" : "read", address));
+      cfg_req = 0;
+      cfg_busy = 0;
+      return;
+    end
+    rdata = cfg_rdata;
+    cfg_req = 0;
+    cfg_ack_tail = 1;
+    waited = 0;
+    do begin
+      sc_step();
+      waited++;
+      if (cfg_ack === 1'b1 && cfg_rdata !== rdata) fail($sformatf("cfg_rdata changed while cfg_ack high (%04h)", address));
+    end while (cfg_ack === 1'b1 && sc_rst_n === 1'b1 && waited < CFG_TIMEOUT);
+    if (cfg_ack === 1'b1 && sc_rst_n === 1'b1) fail($sformatf("cfg_ack stays high after access %04h", address));
+    cfg_ack_tail = 0;
+    cfg_busy = 0;
+    cfg_end(we, address, data, rdata, 1);
+    done = 1;
+  endtask
+
+  // Accesses are served one after another by a single process, in the order
+  // they were asked for. This keeps one copy of the handshake in the
+  // compiled bench.
+  typedef struct packed {
+    logic        we;
+    logic        early;
+    logic [15:0] address;
+    logic [31:0] data;
+  } cfg_cmd_t;
+
+  cfg_cmd_t    cfg_cmds [$];
+  int          cfg_issued = 0;
+  int          cfg_completed = 0;
+  logic [31:0] cfg_result [int];
+  bit          cfg_result_done [int];
+
+  task automatic cfg_do(input bit we, input int address, input logic [31:0] data,
+                        output logic [31:0] rdata, output bit done, input bit early = 0);
+    int ticket = cfg_issued++;
+    cfg_cmds.push_back('{we: we, early: early, address: 16'(address), data: data});
+    while (cfg_completed <= ticket) @(negedge sc_clk);
+    rdata = cfg_result[ticket];
+    done = cfg_result_done[ticket];
+    cfg_result.delete(ticket);
+    cfg_result_done.delete(ticket);
+  endtask
+
+  initial begin
+    cfg_cmd_t    cmd;
+    logic [31:0] rdata;
+    bit          done;
+    forever begin
+      sc_step();
+      if (cfg_cmds.size() == 0) continue;
+      cmd = cfg_cmds.pop_front();
+      cfg_access(cmd.we, int'(cmd.address), cmd.data, rdata, done, cmd.early);
+      cfg_result[cfg_completed] = rdata;
+      cfg_result_done[cfg_completed] = done;
+      cfg_completed++;
+    end
+  end
+
+  task automatic cfg_write(int address, logic [31:0] data);
+    logic [31:0] rdata;
+    bit done;
+    cfg_do(1, address, data, rdata, done);
+  endtask
+
+  task automatic cfg_read(int address, output logic [31:0] rdata);
+    bit done;
+    cfg_do(0, address, 32'h0, rdata, done);
+  endtask
+
+  task automatic read_identity();
+    logic [31:0] value;
+    cfg_read('h80, value);
+    lanes = int'(value[7:0]);
+    if (lanes < 5 || lanes > 7) begin
+      fail($sformatf("identity gives LANES = %0d", lanes));
+      lanes = 6;
+    end
+    gen.lanes = lanes;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Counters
+  // ---------------------------------------------------------------------------
+
+  logic [31:0] counter_value [int];
+  int last_collisions = 0;
+  int last_drops = 0;
+  int last_age = 0;
+  int last_queue_drops = 0;
+
+  task automatic wait_quiet();
+    int waited = 0;
+    while ((send_queue.size() > 0 || beat1_due || hit_queue.size() > 0 || outstanding.size() > 0) && waited < 5000) begin
+      @(negedge clk);
+      waited++;
+    end
+    repeat (HIT_LAG + 2) @(negedge clk);
+    if (outstanding.size() > 0) fail("crossings still outstanding after the drain");
+  endtask
+
+  string counter_label;
+  int    counter_asked = 0;
+  int    counter_served = 0;
+
+  task automatic check_counters(string when);
+    counter_label = when;
+    counter_asked++;
+    while (counter_served < counter_asked) @(negedge clk);
+  endtask
+
+  initial begin
+    forever begin
+      while (counter_served == counter_asked) @(negedge clk);
+      compare_counters(counter_label);
+      counter_served++;
+    end
+  end
+
+  task automatic compare_counters(string when);
+    logic [31:0] value;
+    int total_min = 0;
+    int total_max = 0;
+    int queue_total = 0;
+    int age;
+    wait_quiet();
+    for (int s = 0; s < 4; s++) begin
+      cfg_read('h20 * s + 16, value);
+      counter_value['h20 * s + 16] = value;
+      if (int'(value) != acc_unpaired[s])
+        fail($sformatf("%s: slice %0d unpaired seeds %0d, expected %0d", when, s, value, acc_unpaired[s]));
+      cfg_read('h20 * s + 17, value);
+      counter_value['h20 * s + 17] = value;
+      if (int'(value) > miss_max[s])
+        fail($sformatf("%s: slice %0d queue drops %0d, but at most %0d stubs missing", when, s, value, miss_max[s]));
+      queue_total += int'(value);
+      total_min += miss_min[s];
+      total_max += miss_max[s];
+    end
+    cfg_read('h81, value);
+    counter_value['h81] = value;
+    age = int'(value);
+    if (queue_total + age < total_min || queue_total + age > total_max)
+      fail($sformatf("%s: %0d drops counted (age %0d), but %0d to %0d stubs missing",
+                     when, queue_total + age, age, total_min, total_max));
+    if (!drops_allowed && queue_total + age != 0) fail($sformatf("%s: drops counted without overload", when));
+    cfg_read('h82, value);
+    counter_value['h82] = value;
+    if (int'(value) != exp_missing) fail($sformatf("%s: missing hit crossings %0d, expected %0d", when, value, exp_missing));
+    cfg_read('h83, value);
+    counter_value['h83] = value;
+    if (int'(value) != exp_repeat) fail($sformatf("%s: repeated hit transfers %0d, expected %0d", when, value, exp_repeat));
+    cfg_read('h84, value);
+    counter_value['h84] = value;
+    if (int'(value) < coll_definite || int'(value) > coll_definite + coll_possible)
+      fail($sformatf("%s: hit collisions %0d, expected %0d to %0d", when, value, coll_definite, coll_definite + coll_possible));
+    last_collisions = int'(value);
+    last_drops = queue_total + age;
+    last_age = age;
+    last_queue_drops = queue_total;
+    $display("%s: queue drops %0d, age drops %0d, stubs missing %0d to %0d, hit crossings missing %0d, repeats %0d, collisions %0d",
+             when, queue_total, age, total_min, total_max, exp_missing, exp_repeat, last_collisions);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Traffic
+  // ---------------------------------------------------------------------------
+
+  int hit_next = 0;
+  bit stream_on = 0;
+  bit stream_hits = 1;
+  int stream_seeds = 3;
+  int stream_match = 60;
+
+  function automatic void queue_transfer(int crossing, int valid_percent = 70);
+    hit_queue.push_back({1'b1, gen.hit_beat(crossing & 511, 0, valid_percent)});
+    hit_queue.push_back({1'b1, gen.hit_beat(crossing & 511, 1, valid_percent)});
+  endfunction
+
+  function automatic void queue_crossing(Crossing x, int gap = 0);
+    send_queue.push_back(x);
+    send_gap.push_back(gap);
+  endfunction
+
+  task automatic wait_sent();
+    while (send_queue.size() > 0 || beat1_due) @(negedge clk);
+  endtask
+
+  task automatic wait_hits_sent();
+    while (hit_queue.size() > 0) @(negedge clk);
+  endtask
+
+  // One crossing slot: a crossing and, while stream_hits is set, the next
+  // hit transfer of the stream.
+  task automatic send_slot(Crossing x, int gap = 0);
+    if (stream_hits) begin
+      queue_transfer(hit_next);
+      hit_next = (hit_next + 1) & 511;
+    end
+    queue_crossing(x, gap);
+    while (send_queue.size() > 0) @(negedge clk);
+  endtask
+
+  task automatic stream_loop();
+    while (stream_on) send_slot(gen.random_crossing(stream_seeds, stream_match));
+  endtask
+
+  task automatic start_hits(int lead);
+    hit_next = bx_next;
+    for (int k = 0; k < lead; k++) begin
+      queue_transfer(hit_next);
+      hit_next = (hit_next + 1) & 511;
+    end
+    wait_hits_sent();
+  endtask
+
+  // Bend words of the home regions for bends -1 to 1 and offsets of the hit
+  // channels, each bend word with its own code so that a wrong address shows.
+  int code_used [256];
+
+  function automatic int fresh_code();
+    int code;
+    do code = rnd_range(0, 255); while (code_used[code]);
+    code_used[code] = 1;
+    return code;
+  endfunction
+
+  task automatic setup_profile();
+    for (int k = 0; k < 256; k++) code_used[k] = 0;
+    for (int s = 0; s < 4; s++) begin
+      gen.home_region[s] = rnd_range(0, 7);
+      gen.hit_channel[s][0] = gen.home_region[s] * 8 + rnd_range(0, 7);
+      gen.hit_channel[s][1] = rnd_range(0, 63);
+    end
+    read_identity();
+    for (int s = 0; s < 4; s++) begin
+      for (int b = -1; b <= 1; b++) cfg_write('h400 + (s << 8) + (gen.home_region[s] << 5) + (b & 31), 32'(fresh_code()));
+    end
+    for (int z = 0; z < 4; z++) begin
+      for (int k = 0; k < 2; k++) begin
+        logic [31:0] word = rnd();
+        word[9:0] = 10'(rnd_range(-40, 60));
+        cfg_write('h800 + (z << 6) + gen.hit_channel[z][k], word);
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Cases from the reference model
+  // ---------------------------------------------------------------------------
+
+  logic [147:0] case_clu [2048];
+  logic [127:0] case_hit [512];
+  logic [47:0]  case_cfg [256];
+  logic [55:0]  case_exp [4096];
+  logic [31:0]  case_head [4];
+  int           case_crossings = 0;
+  int           case_first = 0;
+  int           case_lead = 0;
+  int           case_writes = 0;
+
+  task automatic load_case(string name);
+    string base = {"tests/cases/", name};
+    // Fill values that no case file holds show a file that is missing or short.
+    for (int k = 0; k < 4; k++) case_head[k] = '0;
+    for (int k = 0; k < 256; k++) case_cfg[k] = '1;
+    for (int k = 0; k < 2048; k++) case_clu[k] = '1;
+    for (int k = 0; k < 512; k++) case_hit[k] = '1;
+    for (int k = 0; k < 4096; k++) case_exp[k] = '0;
+    $readmemh({base, "_head.hex"}, case_head);
+    $readmemh({base, "_cfg.hex"}, case_cfg);
+    $readmemh({base, "_clu.hex"}, case_clu);
+    $readmemh({base, "_hit.hex"}, case_hit);
+    $readmemh($sformatf("%s_exp%0d.hex", base, lanes), case_exp);
+    case_crossings = int'(case_head[0]);
+    case_first = int'(case_head[1]);
+    case_lead = int'(case_head[2]);
+    case_writes = int'(case_head[3]);
+    if (case_crossings == 0 || case_crossings > 256 || case_writes > 256
+        || case_clu[case_crossings * 8 - 1][147:145] != 0 || case_hit[case_crossings * 2 - 1] === '1
+        || (case_writes > 0 && case_cfg[case_writes - 1] === '1)) begin
+      fail($sformatf("case %s cannot be read in full", name));
+      case_crossings = 0;
+    end
+  endtask
+
+  function automatic Crossing case_crossing(int index);
+    Crossing x = new();
+    for (int s = 0; s < 4; s++) begin
+      logic [147:0] beat0 = case_clu[index * 8 + s * 2];
+      logic [147:0] beat1 = case_clu[index * 8 + s * 2 + 1];
+      x.v0[s] = beat0[144];
+      x.d0[s] = beat0[143:0];
+      x.v1[s] = beat1[144];
+      x.d1[s] = beat1[143:0];
+    end
+    return x;
+  endfunction
+
+  function automatic void queue_case_transfer(int index, int crossing);
+    for (int beat = 0; beat < 2; beat++) begin
+      logic [127:0] data = case_hit[index * 2 + beat];
+      for (int k = 0; k < 4; k++) data[32*k + 22 +: 9] = 9'(crossing);
+      hit_queue.push_back({1'b1, data});
+    end
+  endfunction
+
+  // The bench's own expectation of every case crossing, with the case's
+  // tables and its hits taken as fresh, must equal the model's.
+  task automatic model_check(string name);
+    WindowSet    ws = new();
+    logic [7:0]  bend [1024];
+    bit          bend_set [1024];
+    logic [31:0] offset [256];
+    bit          offset_set [256];
+    int          line = 0;
+    int          total = 0;
+    int          unpaired [4];
+    int          model_unpaired [4];
+    int          errors_before = errors;
+    ws.defaults();
+    for (int a = 0; a < 1024; a++) bend_set[a] = 0;
+    for (int a = 0; a < 256; a++) offset_set[a] = 0;
+    for (int s = 0; s < 4; s++) unpaired[s] = 0;
+    for (int k = 0; k < case_writes; k++) begin
+      int address = int'(case_cfg[k][47:32]);
+      if (is_window(address)) ws.write(address, case_cfg[k][31:0]);
+      if (address >= 'h400 && address <= 'h7FF) begin
+        bend[address - 'h400] = case_cfg[k][7:0];
+        bend_set[address - 'h400] = 1;
+      end
+      if (address >= 'h800 && address <= 'h8FF) begin
+        offset[address - 'h800] = case_cfg[k][31:0];
+        offset_set[address - 'h800] = 1;
+      end
+    end
+    for (int i = 0; i < case_crossings; i++) begin
+      Crossing      x = case_crossing(i);
+      logic [127:0] words = transfer_words(case_hit[2 * i], case_hit[2 * i + 1]);
+      logic [39:0]  mine [$];
+      x.bx = (case_first + i) & 511;
+      pair_crossing(x, 0, ws, lanes);
+      for (int s = 0; s < 4; s++) unpaired[s] += x.unpaired[s];
+      foreach (x.stubs0[j]) begin
+        raw_t        r = x.stubs0[j];
+        int          s = int'(r.slice);
+        int          a = bend_address(r);
+        logic [7:0]  flags = 0;
+        logic [7:0]  code = 0;
+        logic [8:0]  time_field = 0;
+        if (bend_set[a]) code = bend[a];
+        else flags[0] = 1;
+        if (nearest_hit(s, int'(r.pos), words[32*s +: 32], words[32*adjacent_zone(s, int'(r.pos)) +: 32])) begin
+          int o = (near_zone << 6) | near_channel;
+          if (offset_set[o]) time_field = corrected(offset[o], near_time);
+          else flags[1] = 1;
+        end
+        mine.push_back({flags, 4'(x.bx), r.slice, r.pos, code, time_field});
+      end
+      while (line < 4096 && !$isunknown(case_exp[line]) && int'(case_exp[line][55:40]) == i) begin
+        logic [39:0] theirs = case_exp[line][39:0];
+        int found = -1;
+        foreach (mine[j]) if (found < 0 && mine[j] === theirs) found = j;
+        if (found < 0) fail($sformatf("%s crossing %0d: model stub %h not expected by the bench", name, i, theirs));
+        else mine.delete(found);
+        line++;
+        total++;
+      end
+      foreach (mine[j]) fail($sformatf("%s crossing %0d: bench stub %h not in the model", name, i, mine[j]));
+    end
+    for (int s = 0; s < 4; s++) model_unpaired[s] = -1;
+    while (line < 4096 && !$isunknown(case_exp[line]) && case_exp[line][55:40] == 16'hFFFE) begin
+      model_unpaired[int'(case_exp[line][35:32])] = int'(case_exp[line][31:0]);
+      line++;
+    end
+    if (line >= 4096 || case_exp[line] !== {56{1'b1}}) fail($sformatf("%s: expected stubs end at line %0d without the end mark", name, line));
+    for (int s = 0; s < 4; s++) begin
+      if (model_unpaired[s] != unpaired[s]) fail($sformatf("%s: slice %0d unpaired %0d, model %0d", name, s, unpaired[s], model_unpaired[s]));
+    end
+    if (errors == errors_before)
+      $display("%s: model and bench agree on %0d crossings, %0d stubs (LANES %0d)", name, case_crossings, total, lanes);
+    if (case_crossings == 0) fail($sformatf("%s: no case crossing checked against the model", name));
+  endtask
+
+  task automatic case_config(int from, int count);
+    for (int k = from; k < from + count && k < case_writes; k++)
+      cfg_write(int'(case_cfg[k][47:32]), case_cfg[k][31:0]);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: workload
+  // ---------------------------------------------------------------------------
+
+  // The case's crossings are replayed in laps of 256, so a crossing keeps
+  // its tag from lap to lap.
+  int replayed = 0;
+
+  task automatic replay_case(int count);
+    repeat (count) begin
+      queue_case_transfer((replayed + case_lead) % case_crossings, (case_first + replayed + case_lead) & 511);
+      queue_crossing(case_crossing(replayed % case_crossings));
+      replayed++;
+      while (send_queue.size() > 0) @(negedge clk);
+    end
+  endtask
+
+  task automatic test_workload();
+    longint from_cycle;
+    longint to_cycle;
+    bit     config_done = 0;
+    int     rate;
+    read_identity();
+    load_case("workload");
+    model_check("workload");
+    if (case_crossings == 0) return;
+    drops_allowed = 1;
+    bx_next = case_first;
+    for (int k = 0; k < case_lead; k++) queue_case_transfer(k, (case_first + k) & 511);
+    wait_hits_sent();
+    fork
+      while (!config_done) replay_case(1);
+      begin
+        case_config(0, case_writes);
+        config_done = 1;
+      end
+    join
+    from_cycle = cycle;
+    rate_stubs = 0;
+    rate_on = 1;
+    replay_case(case_crossings * 4);
+    rate_on = 0;
+    to_cycle = cycle;
+    rate = int'((longint'(rate_stubs) * 100) / (2 * (to_cycle - from_cycle)));
+    $display("workload: %0d stubs in %0d saturated cycles", rate_stubs, to_cycle - from_cycle);
+    $display("FIGURE stub_rate_pct %0d", rate);
+    $display("FIGURE saturated_from_ns %0d", longint'(real'(from_cycle) * period_ns));
+    $display("FIGURE saturated_to_ns %0d", longint'(real'(to_cycle) * period_ns));
+    check_counters("workload");
+    if (last_drops == 0) fail("workload: oversubscribed traffic without a single drop");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: latency
+  // ---------------------------------------------------------------------------
+
+  task automatic latency_case(string label, int slice_of [4], int seed_of [4], int count, ref int worst);
+    Crossing x = gen.lone_stubs(slice_of, seed_of, count);
+    int latency;
+    send_slot(x, 40);
+    repeat (30) @(negedge clk);
+    latency = int'(x.last_out + 1 - x.t0);
+    if (x.last_out == 0) fail($sformatf("latency: no stub of %s", label));
+    $display("latency: %s, %0d cycles", label, latency);
+    if (latency > worst) worst = latency;
+  endtask
+
+  task automatic test_latency();
+    int worst_one = 0;
+    int worst_spread = 0;
+    int other = 0;
+    int slices [4];
+    int seeds [4];
+    setup_profile();
+    start_hits(2);
+    for (int s = 0; s < 4; s++) begin
+      for (int k = 0; k < 4; k++) begin
+        slices[k] = s;
+        seeds[k] = lanes + k;
+      end
+      latency_case($sformatf("seeds LANES to LANES+3 of slice %0d", s), slices, seeds, 4, worst_one);
+    end
+    for (int k = 0; k < 4; k++) begin
+      slices[k] = k;
+      seeds[k] = lanes + k;
+    end
+    latency_case("seeds LANES to LANES+3 over four slices", slices, seeds, 4, worst_spread);
+    for (int k = 0; k < 4; k++) begin
+      slices[k] = 2;
+      seeds[k] = k;
+    end
+    latency_case("seeds 0 to 3 of slice 2", slices, seeds, 4, other);
+    slices[0] = 3;
+    seeds[0] = 2 * lanes - 1 > 11 ? 11 : 2 * lanes - 1;
+    latency_case("last paired seed of slice 3 alone", slices, seeds, 1, other);
+    slices[0] = 0;
+    seeds[0] = 0;
+    latency_case("seed 0 of slice 0 alone", slices, seeds, 1, other);
+    for (int k = 0; k < 4; k++) begin
+      slices[k] = k / 2;
+      seeds[k] = lanes + 2 * lanes / 3 + k % 2 - 2;
+    end
+    latency_case("two group B stubs in each of two slices", slices, seeds, 4, other);
+    for (int n = 0; n < 24; n++) send_slot(gen.random_crossing(1, 80), 24);
+    $display("latency: worst case of one slice %0d, spread over four slices %0d", worst_one, worst_spread);
+    $display("FIGURE latency_cycles %0d", latency_max);
+    if (latency_max > LATENCY_LIMIT) fail($sformatf("latency %0d cycles exceeds %0d", latency_max, LATENCY_LIMIT));
+    if (worst_spread > worst_one) fail("spreading the four stubs over four slices ends later than one slice");
+    check_counters("latency");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: resets
+  // ---------------------------------------------------------------------------
+
+  function automatic logic [31:0] narrow_window();
+    int low = rnd_range(-1, 1);
+    int high = rnd_range(low, 1);
+    return {19'h0, 5'(high), 3'h0, 5'(low)};
+  endfunction
+
+  task automatic check_window(int address);
+    logic [31:0] value;
+    cfg_read(address, value);
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] value;
+    int          written [$];
+    int          offsets [4] = '{0, -1, 0, 1};
+    setup_profile();
+    drops_allowed = 0;
+    stream_seeds = 2;
+    stream_match = 70;
+    start_hits(2);
+    stream_on = 1;
+    fork
+      stream_loop();
+      begin
+        // rst_n alone in mid-traffic, first crossing at edge 2, 3 or 4 after release
+        foreach (offsets[k]) begin
+          repeat (20 + k) @(negedge clk);
+          reset_clk(8, offsets[k]);
+          check_window('h20 * rnd_range(0, 3) + rnd_range(0, 7));
+        end
+
+        // sc_rst_n alone in each cycle of a window write, read back during or right after it
+        for (int k = 0; k < 8; k++) begin
+          int          s = rnd_range(0, 3);
+          int          address = 'h20 * s + gen.home_region[s];
+          logic [31:0] rdata;
+          bit          done;
+          fork
+            cfg_do(1, address, narrow_window(), rdata, done);
+            begin
+              sc_step();
+              repeat (k) @(negedge sc_clk);
+              reset_sc(8);
+            end
+            begin
+              if (k % 2 == 0) begin
+                while (sc_rst_n !== 1'b0) @(negedge sc_clk);
+                repeat (4) @(negedge sc_clk);
+                while (cfg_busy) @(negedge sc_clk);
+                cfg_do(0, address, 0, rdata, done, 1);
+              end
+            end
+          join
+          if (k % 2 == 1) cfg_read(address, value);
+          check_window(address ^ 1);
+        end
+
+        // rst_n in each of the first 24 cycles of a bend table write, where
+        // the clk side carries it out, then in every fourth cycle of the
+        // acknowledge
+        for (int k = 0; k < 48; k += k < 24 ? 1 : 4) begin
+          int          s = rnd_range(0, 3);
+          int          address = 'h400 + (s << 8) + (gen.home_region[s] << 5) + rnd_range(0, 1);
+          logic [31:0] rdata;
+          bit          done;
+          fork
+            cfg_do(1, address, 32'(fresh_code()), rdata, done);
+            begin
+              while (cfg_req !== 1'b1) @(negedge clk);
+              repeat (k) @(negedge clk);
+              reset_clk(8, k % 4 == 0 ? 0 : 1);
+            end
+          join
+          cfg_read(address, value);
+          if (!bend_known[address - 'h400] || value[7:0] !== bend_val[address - 'h400] || bend_pend[address - 'h400])
+            fail($sformatf("bend word %03h after a reset in cycle %0d of its write", address - 'h400, k));
+          written.push_back(address);
+        end
+        foreach (written[k]) cfg_read(written[k] ^ 1, value);
+
+        // both resets together in every cycle of a window write, with a read
+        // raised during the reset
+        for (int k = 0; k < 8; k++) begin
+          int          s = rnd_range(0, 3);
+          int          address = 'h20 * s + gen.home_region[s];
+          logic [31:0] rdata;
+          bit          done;
+          fork
+            cfg_do(1, address, narrow_window(), rdata, done);
+            begin
+              sc_step();
+              repeat (k) @(negedge sc_clk);
+              reset_both(8, k % 2);
+            end
+            begin
+              while (sc_rst_n !== 1'b0) @(negedge sc_clk);
+              repeat (4) @(negedge sc_clk);
+              while (cfg_busy) @(negedge sc_clk);
+              cfg_do(0, address, 0, rdata, done, 1);
+            end
+          join
+          check_window(address ^ 1);
+        end
+        stream_on = 0;
+      end
+    join
+    check_counters("resets");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: tables
+  // ---------------------------------------------------------------------------
+
+  task automatic test_tables();
+    logic [31:0] value;
+    setup_profile();
+    drops_allowed = 1;
+    stream_seeds = 5;
+    stream_match = 75;
+    start_hits(3);
+    stream_on = 1;
+    fork
+      stream_loop();
+      begin
+        for (int n = 0; n < 5; n++) begin
+          int s = rnd_range(0, 3);
+          int bend_word = 'h400 + (s << 8) + (gen.home_region[s] << 5) + (rnd_range(-1, 1) & 31);
+          int z = rnd_range(0, 3);
+          int offset_word = 'h800 + (z << 6) + gen.hit_channel[z][rnd_range(0, 1)];
+          logic [31:0] offset = rnd();
+          offset[9:0] = 10'(rnd_range(-60, 80));
+          cfg_write(bend_word, 32'(fresh_code()));
+          cfg_read(bend_word, value);
+          cfg_write(offset_word, offset);
+          cfg_read(offset_word, value);
+          cfg_write('h20 * s + gen.home_region[s], narrow_window());
+          cfg_read('h20 * s + gen.home_region[s], value);
+          cfg_write('h20 * rnd_range(0, 3) + 8, rnd_range(1, 7));
+          cfg_read('h20 * s + 8, value);
+        end
+        stream_on = 0;
+      end
+    join
+    check_counters("tables");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: hits
+  // ---------------------------------------------------------------------------
+
+  task automatic send_slots(int count);
+    for (int n = 0; n < count; n++) send_slot(gen.random_crossing(stream_seeds, stream_match));
+  endtask
+
+  task automatic idle_slots(int count);
+    for (int n = 0; n < count; n++) begin
+      if (stream_hits) begin
+        queue_transfer(hit_next);
+        hit_next = (hit_next + 1) & 511;
+      end
+      repeat (2) @(negedge clk);
+    end
+  endtask
+
+  task automatic test_hits();
+    setup_profile();
+    drops_allowed = 0;
+    stream_seeds = 2;
+    stream_match = 70;
+
+    // transfers 100 crossings early, over more than a lap of the buffers
+    hit_next = (bx_next + 100) & 511;
+    send_slots(560);
+
+    // late transfers, then the lead rebuilt while no clusters come
+    stream_hits = 0;
+    send_slots(110);
+    stream_hits = 1;
+    send_slots(20);
+    idle_slots(40);
+    send_slots(20);
+
+    // missing transfers, whose stubs read the previous lap
+    hit_next = (hit_next + 3) & 511;
+    send_slots(10);
+    hit_next = (hit_next + 1) & 511;
+    send_slots(10);
+
+    // a repeat of the last transfer is rewritten, an old one is dropped,
+    // and a lone beat 0 is never written
+    queue_transfer((hit_next - 1) & 511);
+    queue_transfer((hit_next - 6) & 511);
+    hit_queue.push_back({1'b1, gen.hit_beat((hit_next - 4) & 511, 0, 100)});
+    hit_queue.push_back({1'b0, 128'h0});
+    hit_queue.push_back({1'b1, gen.hit_beat((hit_next - 3) & 511, 0, 100)});
+    send_slots(40);
+
+    check_counters("hits before reset");
+
+    // rst_n with valid words in every buffer. No crossing older than the
+    // first transfer after it may find a hit.
+    fork
+      reset_clk(8);
+      send_slots(60);
+    join
+
+    // freshness bound, fresh at a lead of 411 crossings and stale at 412
+    while (((hit_next - 1 - bx_next) & 511) < 411) idle_slots(1);
+    wait_hits_sent();
+    stream_hits = 0;
+    for (int n = 0; n < 3; n++) begin
+      int lead = (hit_next - 1 - bx_next) & 511;
+      $display("hits: crossing %0d with the hits %0d crossings ahead", bx_next, lead);
+      if (lead != 411 + n % 2) fail("hits: freshness bound not reached");
+      queue_crossing(gen.random_crossing(4, 90));
+      wait_sent();
+      repeat (30) @(negedge clk);
+      if (n == 0) begin
+        stream_hits = 1;
+        idle_slots(2);
+        wait_hits_sent();
+        stream_hits = 0;
+      end
+    end
+    check_counters("hits");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: edges
+  // ---------------------------------------------------------------------------
+
+  task automatic test_edges();
+    read_identity();
+    load_case("edges");
+    model_check("edges");
+    if (case_crossings == 0) return;
+    case_config(0, case_writes);
+    drops_allowed = 0;
+    bx_next = case_first;
+    for (int k = 0; k < case_lead; k++) queue_case_transfer(k, (case_first + k) & 511);
+    wait_hits_sent();
+    for (int n = 0; n < case_crossings; n++) begin
+      if (n + case_lead < case_crossings) queue_case_transfer(n + case_lead, (case_first + n + case_lead) & 511);
+      queue_crossing(case_crossing(n), 6);
+      while (send_queue.size() > 0) @(negedge clk);
+    end
+    check_counters("edges");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: overload
+  // ---------------------------------------------------------------------------
+
+  task automatic test_overload();
+    logic [31:0] value;
+    int          addresses [$] = '{'h80, 'h85, 'h09, 'h3F, 'h100, 'h3FF, 'h900, 'hFFFF};
+    int          counters [$] = '{'h10, 'h11, 'h30, 'h31, 'h50, 'h51, 'h70, 'h71, 'h81, 'h82, 'h83, 'h84};
+    setup_profile();
+    foreach (counters[k]) begin
+      cfg_read(counters[k], value);
+      if (value !== 32'h0) fail($sformatf("counter %04h reads %h after reset", counters[k], value));
+    end
+    foreach (addresses[k]) cfg_read(addresses[k], value);
+    cfg_write('h85, 32'hFFFFFFFF);
+    cfg_write('h0A, 32'hFFFFFFFF);
+    cfg_write('h80, 32'h0);
+    cfg_read('h85, value);
+    cfg_read('h0A, value);
+    cfg_read('h80, value);
+    cfg_write('h25, 32'hFFFFFFFF);
+    cfg_read('h25, value);
+    cfg_write('h25, 32'h0718);
+    start_hits(2);
+
+    // queue overflow alone, with no later crossing to age the backlog
+    drops_allowed = 1;
+    check_drop_order = 1;
+    for (int n = 0; n < 4; n++) send_slot(gen.full_slices(0, 0));
+    repeat (80) @(negedge clk);
+    check_counters("queue overflow");
+    if (last_queue_drops == 0) fail("queue overflow: no queue drop");
+    if (last_age != 0) fail("queue overflow: age drops without an ageing backlog");
+    check_drop_order = 0;
+
+    // sustained overload on every slice, with a skipped and a repeated hit transfer
+    for (int n = 0; n < 40; n++) begin
+      if (n == 10) hit_next = (hit_next + 2) & 511;
+      if (n == 20) queue_transfer((hit_next - 1) & 511);
+      send_slot(gen.full_slices(0, 3));
+    end
+    check_counters("overload");
+    if (last_age == 0) fail("overload: no age drop");
+
+    // a write clears its own counter and no other
+    for (int half = 0; half < 2; half++) begin
+      foreach (counters[k]) if (k % 2 == half) cfg_write(counters[k], rnd());
+      foreach (counters[k]) begin
+        logic [31:0] expected = k % 2 <= half ? 32'h0 : counter_value[counters[k]];
+        if (k % 2 < half) continue;
+        cfg_read(counters[k], value);
+        if (value !== expected) fail($sformatf("counter %04h reads %h, expected %h after clearing writes", counters[k], value, expected));
+      end
+    end
+    cfg_read('h80, value);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: pairing
+  // ---------------------------------------------------------------------------
+
+  task automatic test_pairing();
+    int early;
+    setup_profile();
+    drops_allowed = 0;
+    start_hits(2);
+    for (int n = 0; n < 300; n++) begin
+      if (n == 40 || n == 260) window_latency_max = 0;
+      if (n == 140) early = window_latency_max;
+      send_slot(gen.exact_crossing(n % 2 == 0 ? 3 : 5, n / 2));
+    end
+    wait_sent();
+    repeat (20) @(negedge clk);
+    $display("pairing: latency %0d cycles early in the window, %0d late", early, window_latency_max);
+    if (window_latency_max > early + 2) fail($sformatf("pairing: backlog grows (latency %0d then %0d)", early, window_latency_max));
+    check_counters("pairing");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: collide
+  // ---------------------------------------------------------------------------
+
+  function automatic void queue_collide_transfer(int crossing, int raw);
+    logic [127:0] beat0 = '0;
+    logic [127:0] beat1 = '0;
+    beat0[95:64] = {1'b1, 9'(crossing), 2'd1, 6'd20, 5'd0, 9'(raw)};
+    beat0[31:0] = {1'b0, 9'(crossing), 2'd0, 6'd0, 5'd0, 9'd0};
+    beat1[31:0] = {1'b0, 9'(crossing), 2'd2, 6'd0, 5'd0, 9'd0};
+    hit_queue.push_back({1'b1, beat0});
+    hit_queue.push_back({1'b1, beat1});
+  endfunction
+
+  task automatic test_collide();
+    logic [31:0] value;
+    read_identity();
+    cfg_write('h543, 32'h5A);
+    cfg_write('h854, 32'h10);
+    drops_allowed = 1;
+    hit_next = bx_next;
+    for (int k = 0; k < 2; k++) begin
+      queue_collide_transfer(hit_next, rnd_range(20, 200));
+      hit_next = (hit_next + 1) & 511;
+    end
+    stream_on = 1;
+    fork
+      begin
+        while (stream_on) begin
+          queue_collide_transfer(hit_next, rnd_range(20, 200));
+          hit_next = (hit_next + 1) & 511;
+          queue_crossing(gen.collide_crossing());
+          while (send_queue.size() > 0) @(negedge clk);
+        end
+      end
+      begin
+        for (int n = 0; n < 6; n++) begin
+          cfg_write('h543, 32'(fresh_code()));
+          cfg_write('h854, {rnd()} & 32'hFFFFFC00 | 32'(rnd_range(-20, 50) & 10'h3FF));
+        end
+        cfg_read('h543, value);
+        cfg_read('h854, value);
+        stream_on = 0;
+      end
+    join
+    check_counters("table writes against lane 0");
+
+    // repeated transfers of one crossing while its stubs read the word
+    bx_next = hit_next;
+    for (int k = 0; k < 10; k++) begin
+      int      c = bx_next;
+      Crossing x = gen.collide_crossing();
+      queue_collide_transfer(c, 60);
+      wait_hits_sent();
+      repeat (4) @(negedge clk);
+      queue_crossing(x);
+      repeat (k) @(negedge clk);
+      for (int r = 0; r < 9; r++) queue_collide_transfer(c, r % 2 == 0 ? 90 : 60);
+      wait_sent();
+      wait_hits_sent();
+      repeat (30) @(negedge clk);
+    end
+    check_counters("hit rewrites against reads");
+    if (last_collisions == 0) fail("no hit collision provoked");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Power-up and run
+  // ---------------------------------------------------------------------------
+
+  task automatic power_up();
+    rst_n = 0;
+    sc_rst_n = 0;
+    on_rst_assert();
+    repeat (3) @(negedge clk);
+    judged = 1;
+    sc_checks = 1;
+    repeat (8) @(negedge sc_clk);
+    @(negedge clk);
+    #0.25;
+    rst_n = 1;
+    accept_from = cycle + 3;
+    @(negedge sc_clk);
+    sc_rst_n = 1;
+    repeat (4) @(negedge clk);
+  endtask
+
+  function automatic void finish_run();
+    $display("%s: %0d crossings, %0d stubs checked, %0d cycles", test_name, crossings_sent, stubs_seen, cycle);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endfunction
+
+  initial begin
+    #1;
+    power_up();
+    case (test_name)
+      "workload": test_workload();
+      "latency":  test_latency();
+      "resets":   test_resets();
+      "tables":   test_tables();
+      "hits":     test_hits();
+      "edges":    test_edges();
+      "overload": test_overload();
+      "pairing":  test_pairing();
+      "collide":  test_collide();
+      default:    fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  initial begin
+    #1;
+    while (cycle < WATCHDOG_CYCLES) @(negedge clk);
+    fail($sformatf("watchdog: %s still running after %0d cycles", test_name, WATCHDOG_CYCLES));
+    finish_run();
+  end
+
+endmodule
