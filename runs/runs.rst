@@ -50,5 +50,55 @@ stage does not give.
      - -
      - -
      - -
+   * - ``slice-signoff-1``
+     - ``5951dd3``
+     - ``spc_slice``
+     - GDS, whole sign-off run (FAIL: bench, structure, record)
+     - +0.932
+     - 0
+     - +0.006 (shift), +0.106 (func)
+     - 2,152 tracks over the adjusted capacity, none short of raw tracks
+     - 0
+     - 191,401
+   * - ``top-place-1``
+     - ``bcd48a1``
+     - ``spc_top``
+     - Global placement
+     - -8.945
+     - -1744
+     - -
+     - -
+     - -
+     - -
+   * - ``top-place-3``
+     - ``0cca4dd``
+     - ``spc_top``
+     - Global placement
+     - +0.589
+     - 0
+     - +0.001
+     - -
+     - -
+     - -
+   * - ``top-route-1``
+     - ``0cca4dd``
+     - ``spc_top``
+     - Detailed route (flow's timing)
+     - +0.516
+     - 0
+     - +0.086
+     - 276 gcell edges over the adjusted capacity
+     - 0
+     - -
+   * - ``bench-1``
+     - ``1f1485c``
+     - both
+     - Testbench on RTL, 9 runs pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The records of these runs stand beside this table.

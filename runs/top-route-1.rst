@@ -39,7 +39,8 @@ and within 63 ps of each other, against the 150 ps that the slice budgets
 assume. The SRAM clock pins land between -0.14 and +0.22 ns of that mean.
 
 The congestion map of the global route (design review R8) stands in
-``runs/top-congestion.png``. The hot spot, 268% of the detailed router's
+``runs/top-congestion.png``, drawn by ``make congestion-top`` and scaled
+to 1000 pixels wide. The hot spot, 268% of the detailed router's
 capacity, lies at the left edge of ``u_hit_buf2``, where 64 data pins face the
 60 um gap to ``u_time_ofs``. Detailed routing finished without violations
 through it, but the overflow stands and is listed as open.
