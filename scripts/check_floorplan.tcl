@@ -61,6 +61,68 @@ if {$placed_utilization < $low || $placed_utilization > $high} {
 }
 
 # ================================================================
+# Outline
+# ================================================================
+# The slice is twice as tall as it is wide
+if {[info exists height_per_width]} {
+    set aspect [expr {double([$die dy]) / [$die dx]}]
+    if {abs($aspect - $height_per_width) > 0.01 * $height_per_width} {
+        fail [format "die height over width %.3f, not %.3f" $aspect $height_per_width]
+    } else {
+        note [format "die %.2f um by %.2f um, height over width %.3f" \
+                  [microns [$die dx]] [microns [$die dy]] $aspect]
+    }
+}
+
+# ================================================================
+# Channels and macro gaps
+# ================================================================
+# Gaps between neighbours in one row of macros, left to right
+proc row_gaps {pattern} {
+    set boxes {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match $pattern [[$inst getMaster] getName]]} {
+            set box [$inst getBBox]
+            lappend boxes [list [$box xMin] [$box xMax] [$inst getName]]
+        }
+    }
+    set boxes [lsort -integer -index 0 $boxes]
+    set gaps {}
+    for {set i 1} {$i < [llength $boxes]} {incr i} {
+        lassign [lindex $boxes [expr {$i - 1}]] x1 x2 left
+        lassign [lindex $boxes $i] x3 x4 right
+        lappend gaps [list $left $right [microns [expr {$x3 - $x2}]]]
+    }
+    return $gaps
+}
+
+if {[info exists slice_channel]} {
+    set gaps [row_gaps spc_slice]
+    if {[llength $gaps] != 3} { fail "[llength $gaps] channels between slices, not 3" }
+    foreach gap $gaps {
+        lassign $gap left right width
+        if {$width > $slice_channel + 0.005 || $width < 0} {
+            fail [format "channel %s to %s is %.2f um, over %.1f um" $left $right $width $slice_channel]
+        } else {
+            note [format "channel %s to %s is %.2f um" $left $right $width]
+        }
+    }
+}
+
+if {[info exists sram_gap]} {
+    set gaps [row_gaps sky130_sram_*]
+    if {[llength $gaps] != 5} { fail "[llength $gaps] gaps between SRAMs, not 5" }
+    foreach gap $gaps {
+        lassign $gap left right width
+        if {$width < $sram_gap - 0.005} {
+            fail [format "gap %s to %s is %.2f um, under %.1f um" $left $right $width $sram_gap]
+        } else {
+            note [format "gap %s to %s is %.2f um" $left $right $width]
+        }
+    }
+}
+
+# ================================================================
 # Keep-outs and halos
 # ================================================================
 # Standard cells stay inside the core and out of every macro's halo

@@ -41,6 +41,14 @@ switch $fault {
             break
         }
     }
+    wide_channel {
+        # The second slice moved 6 um to the right, so the channel to its
+        # left is wider than the plan allows
+        set inst  [$block findInst u_slice1]
+        set place [$inst getLocation]
+        $inst setPlacementStatus PLACED
+        $inst setLocation [expr {[lindex $place 0] + 6 * [$block getDbUnitsPerMicron]}] [lindex $place 1]
+    }
     sram_reset {
         # The register behind an SRAM's first address bit given an
         # asynchronous reset, from the net that resets another register
