@@ -64,6 +64,42 @@ stage  = "layout"
 reason = "scan flops are swapped in and stitched after placement"
 
 # ================================================================
+# Structure
+# ================================================================
+[[allow]]
+what   = "unread_input"
+names  = [
+          "thit_data[9]", "thit_data[10]", "thit_data[11]", "thit_data[12]", "thit_data[13]", "thit_data[20]",
+          "thit_data[41]", "thit_data[42]", "thit_data[43]", "thit_data[44]", "thit_data[45]", "thit_data[52]",
+          "thit_data[53]", "thit_data[54]", "thit_data[55]", "thit_data[56]", "thit_data[57]", "thit_data[58]",
+          "thit_data[59]", "thit_data[60]", "thit_data[61]", "thit_data[62]", "thit_data[73]", "thit_data[74]",
+          "thit_data[75]", "thit_data[76]", "thit_data[77]", "thit_data[84]", "thit_data[85]", "thit_data[86]",
+          "thit_data[87]", "thit_data[88]", "thit_data[89]", "thit_data[90]", "thit_data[91]", "thit_data[92]",
+          "thit_data[93]", "thit_data[94]", "thit_data[105]", "thit_data[106]", "thit_data[107]", "thit_data[108]",
+          "thit_data[109]", "thit_data[116]", "thit_data[117]", "thit_data[118]", "thit_data[119]", "thit_data[120]",
+          "thit_data[121]", "thit_data[122]", "thit_data[123]", "thit_data[124]", "thit_data[125]", "thit_data[126]",
+]
+reason = "the reserved bits 13:9 of every hit slot, zone bit 0 of slot 0, and the zone and crossing fields of slots 1 to 3 repeat what slot 0 and the slot position already give: the beat is taken from bit 21 of slot 0 and the crossing from slot 0 of beat 0"
+
+# ================================================================
+# Clock-domain crossings
+# ================================================================
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg.done", "u_cfg.request"]
+reason = "request and acknowledge of the four-phase register port handshake, each a level through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg.held_addr", "u_cfg.held_wdata", "u_cfg.held_we"]
+reason = "address, data and write enable are held from the accepted request until the acknowledge falls, and the clk side loads them only after the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg.result"]
+reason = "read data is held from the end of the access until the request falls, and the sc_clk side loads it only after the synchronised acknowledge"
+
+# ================================================================
 # Power analysis
 # ================================================================
 [power]

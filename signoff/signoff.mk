@@ -1,0 +1,28 @@
+# ================================================================
+# signoff.mk  Whole sign-off of every level and the own checks
+# ================================================================
+
+# The slice first, since the top's levels check reads its run
+.PHONY: signoff signoff-slice signoff-top own-checks
+
+signoff-slice: gds-slice views-slice synth-slice
+	signoff run signoff/spc_slice.toml
+
+signoff-top: gds-top synth-top
+	signoff run signoff/spc_top.toml
+
+# Targets that the sign-off command does not measure: scan shift,
+# unknown outputs after reset, flat timing, skew and insertion across
+# levels, slice outline and utilisation, channel widths and SRAM gaps
+own-checks:
+	$(MAKE) -k --no-print-directory scan-shift-slice scan-shift-top fourstate flat-timing clock-report \
+	    floorplan-check-slice floorplan-check-top
+
+# Every step runs, and the target fails at the end if any step failed
+signoff:
+	@failed=""; \
+	 for target in signoff-slice signoff-top own-checks; do \
+	     $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	 done; \
+	 if [ -n "$$failed" ]; then echo "FAIL make signoff:$$failed"; exit 1; fi; \
+	 echo "PASS make signoff"
