@@ -52,7 +52,10 @@
       "+test=edges",
       "+test=overload",
       "+test=pairing",
-      "+test=collide"
+      "+test=collide",
+      "+test=boundary",
+      "+test=saturate",
+      "+test=merger"
     ]
   },
   "spec": "doc/specification.rst",

@@ -13,8 +13,8 @@ module spc_tb;
   real         period_ns    = 12.475;
   real         sc_period_ns = 100.0;
   int unsigned seed         = 1;
+  longint      watchdog_cycles = 40000;
 
-  localparam longint WATCHDOG_CYCLES = 40000;
   localparam int     RETIRE_MARGIN   = 14;
   localparam int     HIT_LAG         = 10;
   localparam int     CFG_TIMEOUT     = 100;
@@ -355,6 +355,128 @@ module spc_tb;
         int pos = 128 + 14 * k + pick(0, 3);
         x.set_seed(1, k < 2 ? k : lanes + k - 2, pos, 1);
         x.set_corr(1, k, pos + 3, 1);
+      end
+      return x;
+    endfunction
+
+    // Correlation clusters crowd both slice edges, so the four words sent
+    // to each neighbour change with every crossing. The spread at each edge
+    // is drawn per slice and crossing, and some crossings pack four
+    // clusters into the outermost few half-strips.
+    function int edge_position(int spread_low, int spread_high, int percent_middle);
+      if (chance(percent_middle)) return pick(0, 511);
+      return chance(50) ? pick(0, spread_low) : 511 - pick(0, spread_high);
+    endfunction
+
+    function Crossing edge_crossing();
+      Crossing x = new();
+      for (int s = 0; s < 4; s++) begin
+        int paired = 2 * lanes > 12 ? 12 : 2 * lanes;
+        int corr_count = pick(4, 12);
+        int seed_count = pick(1, paired);
+        int corr_low = pick(3, 23);
+        int corr_high = pick(3, 23);
+        int seed_low = pick(1, 15);
+        int seed_high = pick(1, 15);
+        for (int i = 0; i < 12; i++) begin
+          x.set_corr(s, i, pick(0, 511), 0);
+          x.set_seed(s, i, pick(0, 511), 0);
+        end
+        for (int i = 0; i < corr_count; i++) x.set_corr(s, pick(0, 11), edge_position(corr_low, corr_high, 15), pick(1, 7));
+        for (int i = 0; i < seed_count; i++) x.set_seed(s, pick(0, paired - 1), edge_position(seed_low, seed_high, 10), pick(1, 6));
+        x.v0[s] = !chance(3);
+        x.v1[s] = !chance(3);
+      end
+      return x;
+    endfunction
+
+    // Seeds at every position of one edge region look through a one-bend
+    // window, so each stub shows one word from the neighbour or an own
+    // cluster at that bend, and a word that should not cross shows too.
+    function Crossing probe_crossing(bit left_probe [4]);
+      Crossing x = new();
+      for (int s = 0; s < 4; s++) begin
+        int paired = 2 * lanes > 12 ? 12 : 2 * lanes;
+        int order [12];
+        int high_count = pick(3, 9);
+        int low_count = pick(3, 9);
+        int high_spread = pick(3, 15);
+        int low_spread = pick(3, 15);
+        for (int i = 0; i < 12; i++) begin
+          x.set_corr(s, i, pick(0, 511), 0);
+          x.set_seed(s, i, pick(0, 511), 0);
+          order[i] = i;
+        end
+        for (int i = 11; i > 0; i--) begin
+          int k = pick(0, i);
+          int t = order[i];
+          order[i] = order[k];
+          order[k] = t;
+        end
+        for (int i = 0; i < 12; i++) begin
+          if (i < high_count) x.set_corr(s, order[i], 511 - pick(0, high_spread), pick(1, 7));
+          else if (i < high_count + low_count) x.set_corr(s, order[i], pick(0, low_spread), pick(1, 7));
+          else if (chance(50)) x.set_corr(s, order[i], pick(64, 447), pick(1, 7));
+        end
+        for (int i = 11; i > 0; i--) begin
+          int k = pick(0, i);
+          int t = order[i];
+          order[i] = order[k];
+          order[k] = t;
+        end
+        for (int i = 0; i < 12; i++) begin
+          if (order[i] < paired) x.set_seed(s, order[i], left_probe[s] ? i : 500 + i, 1);
+        end
+      end
+      return x;
+    endfunction
+
+    // Windows that reach past the own clusters into one neighbour, or
+    // anything at all.
+    function logic [31:0] edge_window();
+      int kind = pick(0, 6);
+      int low;
+      int high;
+      if (kind < 2) begin
+        low = pick(-16, -8);
+        high = pick(-12, -1);
+      end else if (kind < 4) begin
+        low = pick(1, 10);
+        high = pick(low, 15);
+      end else if (kind < 6) begin
+        low = pick(-16, 15);
+        high = low + pick(0, 3);
+        if (high > 15) high = 15;
+      end else begin
+        low = pick(-16, 15);
+        high = pick(-16, 15);
+      end
+      return {19'h0, 5'(high), 3'h0, 5'(low)};
+    endfunction
+
+    // count[s] stubs in slice s on randomly chosen seeds, each seed with a
+    // partner at a bend of -1, 0 or 1 in the home region.
+    function Crossing load_crossing(int count [4]);
+      Crossing x = new();
+      for (int s = 0; s < 4; s++) begin
+        int order [12];
+        int paired = 2 * lanes > 12 ? 12 : 2 * lanes;
+        for (int i = 0; i < 12; i++) begin
+          x.set_corr(s, i, pick(0, 511), 0);
+          x.set_seed(s, i, pick(0, 511), 0);
+          order[i] = i;
+        end
+        for (int i = paired - 1; i > 0; i--) begin
+          int k = pick(0, i);
+          int t = order[i];
+          order[i] = order[k];
+          order[k] = t;
+        end
+        for (int k = 0; k < count[s] && k < paired; k++) begin
+          int pos = home_region[s] * 64 + 5 * k + pick(0, 2);
+          x.set_seed(s, order[k], pos, 1);
+          x.set_corr(s, k, pos + pick(-1, 1), 1);
+        end
       end
       return x;
     endfunction
@@ -1456,11 +1578,13 @@ module spc_tb;
   endtask
 
   string counter_label;
+  bit    counter_drops_only = 0;
   int    counter_asked = 0;
   int    counter_served = 0;
 
-  task automatic check_counters(string when);
+  task automatic check_counters(string when, bit drops_only = 0);
     counter_label = when;
+    counter_drops_only = drops_only;
     counter_asked++;
     while (counter_served < counter_asked) @(negedge clk);
   endtask
@@ -1468,26 +1592,32 @@ module spc_tb;
   initial begin
     forever begin
       while (counter_served == counter_asked) @(negedge clk);
-      compare_counters(counter_label);
+      compare_counters(counter_label, counter_drops_only);
       counter_served++;
     end
   end
 
-  task automatic compare_counters(string when);
+  task automatic compare_counters(string when, bit drops_only);
     logic [31:0] value;
     int total_min = 0;
     int total_max = 0;
     int queue_total = 0;
+    int queue [4];
+    int counted = 0;
+    int saturated = 0;
     int age;
     wait_quiet();
     for (int s = 0; s < 4; s++) begin
-      cfg_read('h20 * s + 16, value);
-      counter_value['h20 * s + 16] = value;
-      if (int'(value) != acc_unpaired[s])
-        fail($sformatf("%s: slice %0d unpaired seeds %0d, expected %0d", when, s, value, acc_unpaired[s]));
+      if (!drops_only) begin
+        cfg_read('h20 * s + 16, value);
+        counter_value['h20 * s + 16] = value;
+        if (int'(value) != acc_unpaired[s])
+          fail($sformatf("%s: slice %0d unpaired seeds %0d, expected %0d", when, s, value, acc_unpaired[s]));
+      end
       cfg_read('h20 * s + 17, value);
       counter_value['h20 * s + 17] = value;
-      if (int'(value) > miss_max[s])
+      queue[s] = int'(value);
+      if (int'(value) > saturate(miss_max[s]))
         fail($sformatf("%s: slice %0d queue drops %0d, but at most %0d stubs missing", when, s, value, miss_max[s]));
       queue_total += int'(value);
       total_min += miss_min[s];
@@ -1496,10 +1626,37 @@ module spc_tb;
     cfg_read('h81, value);
     counter_value['h81] = value;
     age = int'(value);
-    if (queue_total + age < total_min || queue_total + age > total_max)
+
+    // Every missing stub is counted once, by its slice queue or by the age
+    // limit. A saturated counter only bounds its own share from below.
+    for (int s = 0; s < 4; s++) begin
+      if (queue[s] == 65535) saturated++;
+      else counted += queue[s];
+    end
+    if (age == 65535) saturated++;
+    else counted += age;
+    if (saturated == 0 && (counted < total_min || counted > total_max))
       fail($sformatf("%s: %0d drops counted (age %0d), but %0d to %0d stubs missing",
-                     when, queue_total + age, age, total_min, total_max));
+                     when, counted, age, total_min, total_max));
+    if (saturated > 0 && counted + 65535 * saturated > total_max)
+      fail($sformatf("%s: %0d drops counted and %0d counters saturated (age %0d), but at most %0d stubs missing",
+                     when, counted, saturated, age, total_max));
+    if (age == 0) begin
+      for (int s = 0; s < 4; s++) begin
+        if (queue[s] < saturate(miss_min[s]))
+          fail($sformatf("%s: slice %0d queue drops %0d without age drops, but at least %0d stubs missing",
+                         when, s, queue[s], miss_min[s]));
+      end
+    end
     if (!drops_allowed && queue_total + age != 0) fail($sformatf("%s: drops counted without overload", when));
+    last_drops = queue_total + age;
+    last_age = age;
+    last_queue_drops = queue_total;
+    if (drops_only) begin
+      $display("%s: queue drops %0d %0d %0d %0d, age drops %0d, stubs missing %0d to %0d",
+               when, queue[0], queue[1], queue[2], queue[3], age, total_min, total_max);
+      return;
+    end
     cfg_read('h82, value);
     counter_value['h82] = value;
     if (int'(value) != exp_missing) fail($sformatf("%s: missing hit crossings %0d, expected %0d", when, value, exp_missing));
@@ -1511,9 +1668,6 @@ module spc_tb;
     if (int'(value) < coll_definite || int'(value) > coll_definite + coll_possible)
       fail($sformatf("%s: hit collisions %0d, expected %0d to %0d", when, value, coll_definite, coll_definite + coll_possible));
     last_collisions = int'(value);
-    last_drops = queue_total + age;
-    last_age = age;
-    last_queue_drops = queue_total;
     $display("%s: queue drops %0d, age drops %0d, stubs missing %0d to %0d, hit crossings missing %0d, repeats %0d, collisions %0d",
              when, queue_total, age, total_min, total_max, exp_missing, exp_repeat, last_collisions);
   endtask
@@ -2162,6 +2316,52 @@ module spc_tb;
       end
     end
     cfg_read('h80, value);
+    register_sweep();
+  endtask
+
+  // Every window and width cut gets its own value, and across the slices
+  // every implemented bit is seen both high and low. Writes to every
+  // unlisted address follow, set every data bit, and must change nothing.
+  task automatic register_sweep();
+    logic [31:0] value;
+    int          cuts [4] = '{7, 0, 5, 2};
+    int          tables [$];
+    int          unlisted [$] = '{'h85, 'h86, 'h87, 'h88, 'h9F, 'hA0, 'hFF, 'h100, 'h200, 'h3FF, 'h900, 'h9FF,
+                                  'h1000, 'h2000, 'h4000, 'h8000, 'hFFFF, 'h1080, 'h1010};
+    for (int s = 0; s < 4; s++) begin
+      for (int r = 0; r < 8; r++) begin
+        logic [4:0] low = 5'(r | (((r ^ s) & 3) << 3));
+        cfg_write('h20 * s + r, {19'h7FFFF, ~low, 3'h7, low});
+      end
+      cfg_write('h20 * s + 8, 32'hFFFFFFF8 | 32'(cuts[s]));
+    end
+
+    for (int s = 0; s < 4; s++) begin
+      for (int r = 9; r < 32; r++) begin
+        if (r == 16 || r == 17) continue;
+        cfg_write('h20 * s + r, r % 2 == 0 ? 32'hFFFFFFFF : 32'h0000FFFF);
+        cfg_read('h20 * s + r, value);
+      end
+    end
+
+    // Aliases of table words that the profile wrote
+    tables.push_back('h400 + (1 << 8) + (gen.home_region[1] << 5));
+    tables.push_back('h800 + (2 << 6) + gen.hit_channel[2][0]);
+    foreach (tables[k]) begin
+      unlisted.push_back(tables[k] | 'h1000);
+      unlisted.push_back(tables[k] | 'h8000);
+    end
+    foreach (unlisted[k]) begin
+      cfg_write(unlisted[k], 32'hFFFFFFFF);
+      cfg_read(unlisted[k], value);
+    end
+    cfg_write('h80, 32'hFFFFFFFF);
+    cfg_read('h80, value);
+
+    for (int s = 0; s < 4; s++) begin
+      for (int r = 0; r <= 8; r++) cfg_read('h20 * s + r, value);
+    end
+    foreach (tables[k]) cfg_read(tables[k], value);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2252,6 +2452,336 @@ module spc_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Test: boundary
+  // ---------------------------------------------------------------------------
+
+  // Every bend word of the edge regions gets its own code, so a wrong raw
+  // bend shows at the port. Region 0 of slice 0 and region 7 of slice 3
+  // have no neighbour and keep their words unwritten.
+  task automatic edge_tables();
+    for (int k = 0; k < 256; k++) code_used[k] = 0;
+    for (int s = 0; s < 4; s++) begin
+      for (int region = 0; region < 8; region += 7) begin
+        if ((s == 0 && region == 0) || (s == 3 && region == 7)) continue;
+        for (int b = 0; b < 32; b++) cfg_write('h400 + (s << 8) + (region << 5) + b, 32'(fresh_code()));
+      end
+    end
+  endtask
+
+  bit edge_writes_on = 0;
+
+  task automatic edge_window_writes();
+    while (edge_writes_on) begin
+      int s = rnd_range(0, 3);
+      int choice = rnd_range(0, 9);
+      if (choice < 4) cfg_write('h20 * s, gen.edge_window());
+      else if (choice < 8) cfg_write('h20 * s + 7, gen.edge_window());
+      else if (choice < 9) cfg_write('h20 * s + rnd_range(1, 6), gen.edge_window());
+      else cfg_write('h20 * s + 8, rnd_range(3, 7));
+    end
+  endtask
+
+  // Idle cycles after a crossing with this many stubs keep the merger
+  // ahead of the slices, so that no stub is dropped.
+  function automatic int idle_after(int stubs);
+    return stubs > 4 ? (stubs - 3) / 2 + 1 : 0;
+  endfunction
+
+  function automatic logic [31:0] one_bend(int bend);
+    return {19'h0, 5'(bend), 3'h0, 5'(bend)};
+  endfunction
+
+  task automatic probe_window_writes();
+    while (edge_writes_on) begin
+      int s = rnd_range(0, 3);
+      if (chance(50)) cfg_write('h20 * s, one_bend(rnd_range(-16, -1)));
+      else cfg_write('h20 * s + 7, one_bend(rnd_range(1, 15)));
+    end
+  endtask
+
+  task automatic test_boundary();
+    read_identity();
+    edge_tables();
+    drops_allowed = 0;
+    stream_hits = 0;
+
+    // Probes of the exchanged words
+    for (int s = 0; s < 4; s++) begin
+      cfg_write('h20 * s, one_bend(-12));
+      cfg_write('h20 * s + 7, one_bend(12));
+    end
+    edge_writes_on = 1;
+    fork
+      probe_window_writes();
+      begin
+        int stubs = 0;
+        for (int n = 0; n < 1200; n++) begin
+          bit      left_probe [4];
+          Crossing x;
+          for (int s = 0; s < 4; s++) left_probe[s] = s == 3 || (s > 0 && chance(50));
+          x = gen.probe_crossing(left_probe);
+          queue_crossing(x, idle_after(stubs));
+          while (send_queue.size() > 0) @(negedge clk);
+          stubs = x.stubs0.size();
+        end
+        edge_writes_on = 0;
+      end
+    join
+    check_counters("edge probes");
+
+    // Random clusters and windows at the edges
+    for (int s = 0; s < 4; s++) begin
+      cfg_write('h20 * s, gen.edge_window());
+      cfg_write('h20 * s + 7, gen.edge_window());
+    end
+    edge_writes_on = 1;
+    fork
+      edge_window_writes();
+      begin
+        int stubs = 0;
+        for (int n = 0; n < 800; n++) begin
+          Crossing x = gen.edge_crossing();
+          queue_crossing(x, idle_after(stubs));
+          while (send_queue.size() > 0) @(negedge clk);
+          stubs = x.stubs0.size();
+        end
+        edge_writes_on = 0;
+      end
+    join
+    check_counters("boundary");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: saturate
+  // ---------------------------------------------------------------------------
+
+  // Each slice switches between heavy, light and no load, and idle gaps
+  // precede some crossings, so each queue fills and drains through every
+  // depth with stubs from every lane.
+  task automatic varied_load(int crossings);
+    int level [4] = '{0, 0, 0, 0};
+    int count [4];
+    for (int n = 0; n < crossings; n++) begin
+      for (int s = 0; s < 4; s++) begin
+        if (chance(12)) level[s] = rnd_range(0, 2);
+        count[s] = level[s] == 2 ? rnd_range(6, 12) : level[s] == 1 ? rnd_range(1, 5) : rnd_range(0, 1);
+      end
+      send_slot(gen.load_crossing(count), chance(15) ? rnd_range(1, 12) : 0);
+    end
+  endtask
+
+  task automatic full_load(int crossings);
+    int count [4] = '{12, 12, 12, 12};
+    for (int n = 0; n < crossings; n++) send_slot(gen.load_crossing(count));
+  endtask
+
+  task automatic test_saturate();
+    int count [4];
+    setup_profile();
+    drops_allowed = 0;
+    start_hits(2);
+
+    // Two crossings of one slice fill its queue to a depth of up to 15
+    // without a drop, from a new head position and lane pattern each time.
+    for (int n = 0; n < 200; n++) begin
+      int first = rnd_range(8, 12);
+      for (int k = 0; k < 4; k++) count[k] = 0;
+      count[rnd_range(0, 3)] = first;
+      send_slot(gen.load_crossing(count), 12);
+      foreach (count[k]) if (count[k] != 0) count[k] = rnd_range(6, 23 - first);
+      send_slot(gen.load_crossing(count));
+    end
+    check_counters("deep queue");
+
+    drops_allowed = 1;
+    varied_load(900);
+    check_counters("varied load");
+
+    // One slice overflows at a time. Without age drops every slice count
+    // is exact, and four bursts take it through values that set bits 5 to 7.
+    for (int k = 0; k < 4; k++) cfg_write('h20 * k + 17, 0);
+    cfg_write('h81, 0);
+    for (int s = 0; s < 4; s++) begin
+      for (int k = 0; k < 4; k++) count[k] = k == s ? 12 : 0;
+      for (int burst = 1; burst <= 4; burst++) begin
+        for (int n = 0; n < 8; n++) send_slot(gen.load_crossing(count));
+        check_counters($sformatf("slice %0d overflow %0d", s, burst), 1);
+      end
+    end
+
+    // Sustained overload until every queue drop counter saturates, read at
+    // values that set the upper bits
+    full_load(700);
+    check_counters("full load 700");
+    full_load(800);
+    check_counters("full load 1500");
+    full_load(1600);
+    check_counters("full load 3100");
+    full_load(3600);
+    check_counters("full load 6700");
+    for (int s = 0; s < 4; s++) begin
+      if (counter_value['h20 * s + 17] !== 32'd65535) fail($sformatf("slice %0d queue drops not saturated", s));
+    end
+
+    // Skips of 254 crossings drive the missing counter to saturation
+    for (int n = 0; n < 260; n++) begin
+      hit_next = (hit_next + 254) & 511;
+      queue_transfer(hit_next);
+      hit_next = (hit_next + 1) & 511;
+    end
+    wait_hits_sent();
+    check_counters("missing transfers");
+    if (counter_value['h82] !== 32'd65535) fail("missing hit crossings not saturated");
+    for (int s = 0; s < 4; s++) cfg_write('h20 * s + 17, 0);
+    cfg_write('h81, 0);
+    cfg_write('h82, 0);
+    check_counters("cleared");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: merger
+  // ---------------------------------------------------------------------------
+
+  // With test_mode high each reset pin acts at once, without the
+  // synchronizer stages.
+  task automatic test_mode_resets();
+    int waited = 0;
+    int count [4] = '{12, 12, 0, 0};
+    @(negedge clk);
+    #0.25;
+    test_mode = 1;
+    read_identity();
+
+    // sc_rst_n with cfg_ack high
+    while (cfg_cmds.size() > 0 || cfg_busy) @(negedge sc_clk);
+    sc_step();
+    cfg_busy = 1;
+    cfg_we = 0;
+    cfg_addr = 16'h0080;
+    cfg_req = 1;
+    while (cfg_ack !== 1'b1 && waited < CFG_TIMEOUT) begin
+      sc_step();
+      waited++;
+    end
+    if (cfg_ack !== 1'b1) fail("test mode: no acknowledge");
+    #20;
+    sc_rst_n = 0;
+    #1;
+    if (cfg_ack !== 1'b0 || cfg_rdata !== 32'h0) fail($sformatf("test mode: cfg_ack %b cfg_rdata %h 1 ns into sc_rst_n", cfg_ack, cfg_rdata));
+    cfg_req = 0;
+    repeat (8) @(negedge sc_clk);
+    sc_rst_n = 1;
+    cfg_busy = 0;
+    read_identity();
+
+    // rst_n while stubs leave
+    setup_profile();
+    start_hits(2);
+    for (int n = 0; n < 3; n++) send_slot(gen.load_crossing(count));
+    waited = 0;
+    do begin
+      @(negedge clk);
+      #0.1;
+      waited++;
+    end while (stub_valid !== 2'b11 && waited < 40);
+    if (stub_valid !== 2'b11) fail("test mode: no stubs before the reset");
+    #0.15;
+    rst_n = 0;
+    on_rst_assert();
+    #0.5;
+    if (stub_valid !== 2'b00) fail($sformatf("test mode: stub_valid %b 0.5 ns into rst_n", stub_valid));
+    repeat (8) @(negedge clk);
+    #0.25;
+    rst_n = 1;
+    accept_from = cycle + 3;
+    hold_until = accept_from;
+    repeat (4) @(negedge clk);
+    test_mode = 0;
+    repeat (4) @(negedge clk);
+  endtask
+
+  // Crossing X has a backlog in two slices and crossing Y follows it with a
+  // few stubs in a third. No crossing comes after them, so Y stays at age
+  // 0. Once Y is in the merger, a stub of X must never leave alone while Y
+  // still offers two.
+  bit     merge_watch = 0;
+  int     merge_x_tag = 0;
+  int     merge_y_tag = 0;
+  longint lone_x [$];
+  longint y_seen [$];
+
+  always @(negedge clk) begin
+    #0.6;
+    if (merge_watch) begin
+      if (stub_valid === 2'b01 && int'(stub_data[31:28]) == merge_x_tag) lone_x.push_back(cycle);
+      if (stub_valid[0] === 1'b1 && int'(stub_data[31:28]) == merge_y_tag) y_seen.push_back(cycle);
+      if (stub_valid[1] === 1'b1 && int'(stub_data[63:60]) == merge_y_tag) y_seen.push_back(cycle);
+    end
+  end
+
+  task automatic merger_trial(int x_first, int x_count, int x_second, int x_count2, int y_slice, int y_count, bit hits);
+    int      xc [4] = '{0, 0, 0, 0};
+    int      yc [4] = '{0, 0, 0, 0};
+    Crossing x;
+    Crossing y;
+    int      late = 0;
+    xc[x_first] = x_count;
+    xc[x_second] = x_count2;
+    yc[y_slice] = y_count;
+    x = gen.load_crossing(xc);
+    y = gen.load_crossing(yc);
+    lone_x = {};
+    y_seen = {};
+    merge_x_tag = bx_next & 15;
+    merge_y_tag = (bx_next + 1) & 15;
+    merge_watch = 1;
+    queue_crossing(x);
+    queue_crossing(y);
+    wait_sent();
+    for (int n = 0; n < 24; n++) begin
+      if (hits && n % 2 == 0) begin
+        queue_transfer(hit_next);
+        hit_next = (hit_next + 1) & 511;
+      end
+      @(negedge clk);
+    end
+    repeat (20) @(negedge clk);
+    merge_watch = 0;
+
+    // Y is in the merger FIFO by edge 11 after X's beat 0, and a stub
+    // reaches the port six edges after the FIFO that offered it.
+    foreach (lone_x[k]) begin
+      int after = 0;
+      if (lone_x[k] < x.t0 + 18) continue;
+      foreach (y_seen[j]) if (y_seen[j] > lone_x[k]) after++;
+      if (after >= 2) late++;
+    end
+    if (late > 0)
+      fail($sformatf("merger: %0d cycles with a lone stub of crossing %0d while crossing %0d still offered two (%s)",
+                     late, x.bx, y.bx, hits ? "hit writes" : "no hit writes"));
+    if (y_seen.size() != y.stubs0.size()) fail($sformatf("merger: %0d of %0d stubs of crossing %0d seen", y_seen.size(), y.stubs0.size(), y.bx));
+  endtask
+
+  task automatic test_merger();
+    test_mode_resets();
+    reset_both(8);
+    repeat (20) @(negedge clk);
+    setup_profile();
+    drops_allowed = 0;
+    stream_hits = 0;
+    start_hits(2);
+    for (int n = 0; n < 24; n++) begin
+      int first = rnd_range(0, 3);
+      int second = (first + rnd_range(1, 3)) % 4;
+      int others [$];
+      for (int s = 0; s < 4; s++) if (s != first && s != second) others.push_back(s);
+      merger_trial(first, rnd_range(8, 12), second, rnd_range(8, 12), others[(n / 2) % 2], rnd_range(2, 4), n % 2 == 1);
+      repeat (30) @(negedge clk);
+    end
+    check_counters("merger");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Power-up and run
   // ---------------------------------------------------------------------------
 
@@ -2282,6 +2812,7 @@ module spc_tb;
 
   initial begin
     #1;
+    if (test_name == "saturate") watchdog_cycles = 60000;
     power_up();
     case (test_name)
       "workload": test_workload();
@@ -2293,6 +2824,9 @@ module spc_tb;
       "overload": test_overload();
       "pairing":  test_pairing();
       "collide":  test_collide();
+      "boundary": test_boundary();
+      "saturate": test_saturate();
+      "merger":   test_merger();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -2300,8 +2834,8 @@ module spc_tb;
 
   initial begin
     #1;
-    while (cycle < WATCHDOG_CYCLES) @(negedge clk);
-    fail($sformatf("watchdog: %s still running after %0d cycles", test_name, WATCHDOG_CYCLES));
+    while (cycle < watchdog_cycles) @(negedge clk);
+    fail($sformatf("watchdog: %s still running after %0d cycles", test_name, watchdog_cycles));
     finish_run();
   end
 
