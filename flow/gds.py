@@ -36,8 +36,13 @@ if top_cell is None:
 # ================================================================
 # Cell layouts
 # ================================================================
+# A cell that an earlier file brought keeps its layout. The slice and
+# the SRAMs carry kit cells of their own, whose shapes would otherwise
+# be added a second time.
+cell_options = pya.LoadLayoutOptions()
+cell_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.SkipNewCell
 for path in cell_files:
-    layout.read(path)
+    layout.read(path, cell_options)
 
 for cell in layout.top_cells():
     if cell.cell_index() != top_cell.cell_index():
