@@ -15,7 +15,7 @@ export BUILD_ROOT := $(B)
 .DELETE_ON_ERROR:
 .PHONY: all FORCE
 
-all: place-slice abstract-slice gds-slice views-slice place-top
+all: place-slice abstract-slice gds-slice views-slice place-top gds-top
 
 FORCE:
 
@@ -142,9 +142,9 @@ REPAIR_STAGES := scan_stitch cts global_route route eco final
 
 # Stages whose level script replaces the generic one, scripts that a
 # level's stage scripts source, and stages that time the routed slice
-OWN_STAGES_spc_top         := place scan_stitch cts
+OWN_STAGES_spc_top         := place scan_stitch cts eco
 LEVEL_SCRIPTS_spc_top      := flow/spc_top/macros.tcl flow/repair.tcl
-ROUTED_VIEW_STAGES_spc_top := cts global_route route
+ROUTED_VIEW_STAGES_spc_top := cts global_route route eco fill final
 stage_script = $(if $(filter $(2),$(OWN_STAGES_$(1))),flow/$(1)/$(2).tcl,flow/$(2).tcl)
 routed_slice = $(if $(filter $(2),$(ROUTED_VIEW_STAGES_$(1))),$(CORNERS:%=$(B)/spc_slice/spc_slice_%.lib))
 
@@ -234,6 +234,33 @@ $(ROUTED_VIEW_LEF) $(ROUTED_VIEW_LIBS): $(B)/spc_slice/spc_slice%: $(B)/spc_slic
 gds-slice: $(B)/spc_slice/final.gds
 views-slice: $(ROUTED_VIEW_LEF) $(ROUTED_VIEW_LIBS)
 
+# ================================================================
+# Top layout
+# ================================================================
+# The routed DEF merged with the kit's cells, the SRAMs and the routed
+# slice, whose GDS carries its pins on datatype 20 for the top's wires.
+# The DEF reader looks for LEF files from the DEF's folder, so their
+# paths are absolute.
+TOP_GDS_LEFS    := $(abspath $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+                   $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+                   $(SLICE_VIEW_LEF) $(SRAM_LEFS))
+TOP_GDS_CELLS   := $(KIT_CELL_GDS) $(SRAMS:%=$(SRAM_DIR)/gds/%.gds) $(B)/spc_slice/final.gds
+TOP_GDS_SOURCES := $(B)/spc_top/final.odb flow/gds.py $(TOP_GDS_LEFS) $(TOP_GDS_CELLS)
+
+$(B)/spc_top/gds.hash: $(TOP_GDS_SOURCES) FORCE
+	$(call write_hash,$@,$(TOP_GDS_SOURCES) $(B)/spc_top/final.def,$(shell klayout -v 2>&1))
+
+$(B)/spc_top/final.gds: $(B)/spc_top/gds.hash
+	@echo "== spc_top gds"
+	@klayout -zz -r flow/gds.py -rd def_file=$(B)/spc_top/final.def -rd top=spc_top -rd out=$@ \
+	    -rd tech=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt -rd lefs="$(TOP_GDS_LEFS)" \
+	    -rd cells="$(TOP_GDS_CELLS)" > $(B)/spc_top/gds.log 2>&1 \
+	 || { tail -20 $(B)/spc_top/gds.log; rm -f $@; exit 1; }
+	@tail -2 $(B)/spc_top/gds.log
+
+.PHONY: gds-top
+gds-top: $(B)/spc_top/final.gds
+
 # Congestion map of the top's global route, drawn by OpenROAD's GUI
 .PHONY: congestion-top
 congestion-top: $(B)/spc_top/congestion.png
@@ -285,7 +312,7 @@ floorplan-check-top: $(B)/spc_top/place.odb
 # message: at the slice a pin on the wrong edge and a flop without
 # scan, at the top a register with an asynchronous reset before an SRAM
 FLOORPLAN_FAULTS_spc_slice := pin_moved:bottom.edge plain_flop:without.scan
-FLOORPLAN_FAULTS_spc_top   := sram_reset:asynchronous.reset
+FLOORPLAN_FAULTS_spc_top   := sram_reset:asynchronous.reset wide_channel:channel.u_slice0.to.u_slice1
 
 define floorplan_test_rule
 .PHONY: test-floorplan-check-$(2)

@@ -12,7 +12,7 @@ set slice_views $::env(BUILD_ROOT)/spc_slice/abstract
 # From the clock tree on, timing reads the routed slice's views. The
 # placed abstract has an ideal clock inside, so its clock pin carries
 # every register (2.5 pF) and no insertion delay.
-set routed_slice_stages {cts global_route route}
+set routed_slice_stages {cts global_route route eco fill final}
 set slice_timing_views [expr {$stage in $routed_slice_stages ? "$::env(BUILD_ROOT)/spc_slice" : $slice_views}]
 set srams {
     sky130_sram_2kbyte_1rw1r_32x512_8
@@ -216,13 +216,17 @@ set setup_margin       0.05
 # ================================================================
 # Routing
 # ================================================================
-# Capacity taken off each layer before global routing
+# Capacity taken off each layer before global routing. With 0.20 on
+# met3 and 0.10 on met5, the port band over u_slice3 had fewer
+# horizontal tracks than nets (176 nets on 154 tracks), and global
+# routing stopped. Detailed routing closes the lower figures with no
+# violation left.
 set layer_adjustments {
-    met1 0.45
-    met2 0.35
-    met3 0.20
-    met4 0.15
-    met5 0.10
+    met1 0.35
+    met2 0.30
+    met3 0.10
+    met4 0.10
+    met5 0.00
 }
 set antenna_diode      sky130_fd_sc_hd__diode_2
 
@@ -234,3 +238,25 @@ set hidden_contacts {
 
 set antenna_margin     30
 set route_threads      4
+
+# ================================================================
+# ECO
+# ================================================================
+# Margins of the routed repair, whose new wires are estimated until
+# they are routed and extracted
+set eco_rounds         3
+set eco_slew_margin    20
+set eco_cap_margin     20
+set eco_hold_margin    0.05
+
+# Ports that the SDC holds at 0 by case analysis, whose nets sign-off
+# still checks for slew
+set case_ports         {test_mode}
+
+# ================================================================
+# Fill
+# ================================================================
+set fill_cells {
+    sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4
+    sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+}
