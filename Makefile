@@ -363,3 +363,4 @@ test-eqcheck: $(B)/spc_slice/place.odb $(B)/spc_slice/synth.v
 ci-slice: check-slice floorplan-check-slice eqcheck-slice test-check test-floorplan-check-slice test-eqcheck
 
 include scripts/checks.mk
+include signoff/signoff.mk
