@@ -1,0 +1,18 @@
+name,figure,value
+spc_slice,bench_cycles,5614
+spc_slice,bench_latency_cycles,16
+spc_slice,bench_saturated_from_ns,35441
+spc_slice,bench_saturated_to_ns,60990
+spc_slice,bench_stub_rate_pct,98
+spc_slice,cell_area_um2,191401
+spc_slice,core_area_um2,371992
+spc_slice,die_area_um2,386356
+spc_slice,excepted_endpoints,0
+spc_slice,exceptions,2
+spc_slice,hold_slack_ns,0.006007
+spc_slice,period_ns,12.475
+spc_slice,power_mw,27.4105
+spc_slice,setup_slack_ns,0.931568
+spc_slice,synth_cells,15910
+spc_slice,timed_endpoints,14468
+spc_slice,wire_length_um,1.12421e+06
