@@ -364,3 +364,15 @@ ci-slice: check-slice floorplan-check-slice eqcheck-slice test-check test-floorp
 
 include scripts/checks.mk
 include signoff/signoff.mk
+
+# ================================================================
+# Hand-off views
+# ================================================================
+# GDS, LEF, Liberty, netlist, extracted parasitics and SDC of both
+# levels, for chip integration
+HANDOFF := $(B)/spc_slice/final.gds $(ROUTED_VIEW_LEF) $(ROUTED_VIEW_LIBS) \
+           $(B)/spc_top/final.gds
+
+.PHONY: handoff
+handoff: $(HANDOFF) $(B)/spc_slice/final.odb $(B)/spc_top/final.odb
+	@ls -l $(HANDOFF) $(foreach level,spc_slice spc_top,$(B)/$(level)/final.v $(B)/$(level)/final.sdc $(B)/$(level)/final_*.spef)

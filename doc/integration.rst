@@ -29,12 +29,17 @@ view is rebuilt by make from the committed files.
    * - Netlists
      - ``build/<level>/final.v``
      - ``make final-slice final-top``
-   * - Parasitics
-     - written by the sign-off run under ``build/signoff_<level>/``
-     - ``make signoff``
-   * - Constraints
+   * - Parasitics, one file for ss_100C_1v60 and one for ff_n40C_1v95
+     - ``build/<level>/final_<corner>.spef``
+     - ``make final-slice final-top``
+   * - Constraints as written by the final stage
+     - ``build/<level>/final.sdc``
+     - ``make final-slice final-top``
+   * - Constraints by mode
      - ``constraints/spc_top.sdc``, ``constraints/spc_top.shift.sdc``
      -
+
+``make handoff`` builds them all and lists the files.
 
 The corners are ss_100C_1v60 (setup, RC max), tt_025C_1v80 and ff_n40C_1v95
 (hold, RC min). Each slice Liberty view is written in a session with its
@@ -44,7 +49,7 @@ SRAMs' typical-only views carry a 10% derate and are estimates.
 2 Pins and placement
 ====================
 
-The top is 2943.08 um wide and 1860.48 um tall and routes on met1 to met5.
+The top is 2943.08 um wide and 1879.52 um tall and routes on met1 to met5.
 The cluster and crossing pins are on the top edge, above the slice that reads
 them. The timing-hit, stub and register port pins are on the right edge, and
 clocks, resets and scan pins on the bottom edge, with ``clk`` at the centre.
