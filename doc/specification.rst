@@ -709,5 +709,46 @@ most 150 ps between slice clock pins, which the top clock tree must keep.
 10 Sizing
 =========
 
-The first synthesis sets ``LANES`` and the slice outline. The cell counts of
-each value tried stand in the run records.
+10.1 Lane count
+---------------
+
+The first synthesis at ss_100C_1v60 gave 14,276, 15,872 and 17,695 cells for
+``LANES`` of 5, 6 and 7. ``LANES`` = 6 lies nearest the planned 16,000 and is
+the design's value. The top's own logic came to 7,603 cells against the
+11,000 of the estimate, and 7,910 after the merger selection register and
+the staged register bus. Its corrected planned size is about 8,000 own cells
+before scan, clock tree and repair, and about 72,000 cells with the four
+slices.
+
+10.2 Outlines
+-------------
+
+The slice core is sized from the synthesized area of 150,827 um2 plus
+17,175 um2 for the scan flops, 14% for repair and 2% for the clock tree, which
+gives about 192,000 um2 at the end, and 54% of that is about 356,000 um2 of
+core. With a 1:2 outline on the site grid this is a core of 428.72 um by
+867.68 um, and the routed slice takes 53.1% of it.
+
+The top's width is the SRAM row: four turned hit buffers of 416.54 um, the
+two tables of 455.30 um and 479.78 um, five gaps of at least 60 um and two
+strips of 20 um, 2943.08 um in all. Its height is the 25 um strip below the
+row, the turned hit buffers (683.10 um), the band of rows (710 wires counted
+in the netlist at three tracks per um, about 240 um), the slice row
+(878.56 um) and the 30 um port band, 1879.52 um after snapping to the row
+and strap grids.
+
+.. list-table:: Outlines at RTL freeze
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Die area (um2)
+     - Core (um)
+   * - ``spc_slice``
+     - 439.76 by 878.56
+     - 386,356
+     - 428.72 by 867.68
+   * - ``spc_top``
+     - 2943.08 by 1879.52
+     - 5,531,578
+     - the whole die
