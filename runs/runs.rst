@@ -100,5 +100,35 @@ stage does not give.
      - -
      - -
      - -
+   * - ``slice-signoff-2``
+     - ``69fdb45``
+     - ``spc_slice``
+     - Whole sign-off run, SIGNOFF PASS
+     - +0.932
+     - 0
+     - +0.006 (shift), +0.106 (func)
+     - 0 router violations
+     - 0
+     - 191,401
+   * - ``top-signoff-1``
+     - ``4998c29``
+     - ``spc_top``
+     - Whole sign-off run, FAIL on electrical alone
+     - +0.230
+     - 0
+     - +0.107
+     - 267 gcell edges over the adjusted capacity
+     - 0
+     - 182,700
+   * - ``flat-timing-1``
+     - ``7e9109d``
+     - both
+     - Flat timing on the final netlists and parasitics
+     - +0.230
+     - 0
+     - +0.013
+     - -
+     - -
+     - -
 
 The records of these runs stand beside this table.
