@@ -21,7 +21,8 @@ the test or run that covers each are listed below.
      - Serious
      - Edge selection in one stage, empty bypass in the slice queue and the
        merger FIFO. The worst case ends at edge 14, 15 cycles port to port.
-     - Bench run ``latency`` (figure ``latency_cycles``)
+     - Bench run ``latency`` (figure ``latency_cycles``, 16 after the
+       merger selection register, see R15)
    * - R2
      - A register port access to the offset table uses port 0 in the same
        cycle as a lane 1 read.
@@ -67,15 +68,16 @@ the test or run that covers each are listed below.
      - Serious
      - A band of standard-cell rows between the slice row and the SRAM row,
        sized from its wire count.
-     - Top global route and its congestion map
+     - Top global route and its congestion map (run top-route-1). The
+       overflow at the left edge of ``u_hit_buf2`` is still open
    * - R9
      - Hit buffer data cannot cross 2 mm and the nearest-hit logic in one
        cycle.
      - Serious
      - Tables and tagger at the centre, hit data captured beside the tagger on
        the half cycle.
-     - Placed timing of the top at ss, worst paths of that stage in the run
-       record
+     - Placed timing of the top at ss, worst paths of that stage in run
+       record top-place (+0.682 ns placed, +0.516 ns routed)
    * - R10
      - Turned hit buffers at the slice pitch leave 43 um gaps and no tapped
        row outside ``u_hit_buf0``.
@@ -116,3 +118,12 @@ the test or run that covers each are listed below.
        for a new request. The minimum ``sc_rst_n`` length covers completion
        of a running access.
      - Bench run ``resets`` (reset in every cycle of a transfer)
+   * - R15
+     - The merger's selection, about 11.5 ns of cells at ss, drove the SRAM
+       address pins in the same cycle, so the first top placement missed the
+       clock by 8.9 ns.
+     - Serious
+     - The selection is registered beside the merger, which takes the stage
+       that the latency plan held in reserve. The worst case is 16 cycles,
+       the bound.
+     - Bench run ``latency``, run record top-place
