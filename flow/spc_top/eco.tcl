@@ -51,6 +51,163 @@ proc changed_nets {before} {
     return [dict values $nets]
 }
 
+# Pins whose slew at any corner is over the target, with the ports
+# under case analysis switching
+proc slow_pins {target} {
+    unset_case_analysis [get_ports $::case_ports]
+    set slow {}
+    foreach pin [concat [get_pins -hierarchical *] [get_ports *]] {
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $target} {
+            lappend slow $pin
+        }
+    }
+    set_case_analysis 0 [get_ports $::case_ports]
+    return $slow
+}
+
+# Routed wire of a net as a graph of points in um, with an edge for
+# every segment. A path that starts inside another segment splits it.
+proc wire_graph {net} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set edges {}
+    set junctions {}
+    set last ""
+    # Decoder codes: 0 path, 1 to 3 junction, 4 to 7 point or via, 12 end
+    while {[set op [$decoder next]] != 12} {
+        switch -- $op {
+            0 { set last "" }
+            1 - 2 - 3 { set last [dict get $junctions [$decoder getJunctionValue]] }
+            4 - 5 - 6 - 7 {
+                lassign [$decoder getPoint] x y
+                set point [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+                dict set junctions [$decoder getJunctionId] $point
+                if {$last ne "" && $last ne $point} {
+                    lappend edges [list $last $point]
+                }
+                set last $point
+            }
+        }
+    }
+    $decoder -delete
+
+    set degree {}
+    foreach edge $edges {
+        foreach point $edge { dict incr degree $point }
+    }
+    foreach {point count} $degree {
+        if {$count != 1} continue
+        lassign $point px py
+        set kept {}
+        foreach edge $edges {
+            lassign $edge a b
+            lassign $a ax ay
+            lassign $b bx by
+            set inside [expr {($ax == $bx && $px == $ax && $py > min($ay, $by) && $py < max($ay, $by)) ||
+                              ($ay == $by && $py == $ay && $px > min($ax, $bx) && $px < max($ax, $bx))}]
+            if {$inside} {
+                lappend kept [list $a $point] [list $point $b]
+            } else {
+                lappend kept $edge
+            }
+        }
+        set edges $kept
+    }
+
+    set graph {}
+    foreach edge $edges {
+        lassign $edge a b
+        set length [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+        dict lappend graph $a [list $b $length]
+        dict lappend graph $b [list $a $length]
+    }
+    return $graph
+}
+
+proc pin_place {term} {
+    if {[$term getTypeName] eq "dbBTerm"} {
+        lassign [$term getFirstPinLocation] found x y
+    } else {
+        lassign [$term getAvgXY] found x y
+    }
+    return [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+
+proc nearest_point {graph x y} {
+    set best ""
+    foreach point [dict keys $graph] {
+        set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $point
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+# Wire length from the driver to every point, and the point before each
+proc wire_distances {graph source} {
+    set distance [dict create $source 0.0]
+    set parent   [dict create $source ""]
+    set open     [list $source]
+    while {[llength $open]} {
+        set nearest [lindex [lsort -real -index 1 [lmap point $open { list $point [dict get $distance $point] }]] 0 0]
+        set open [lsearch -all -inline -not -exact $open $nearest]
+        foreach neighbour [dict get $graph $nearest] {
+            lassign $neighbour point length
+            set through [expr {[dict get $distance $nearest] + $length}]
+            if {![dict exists $distance $point] || $through < [dict get $distance $point]} {
+                if {![dict exists $distance $point]} { lappend open $point }
+                dict set distance $point $through
+                dict set parent $point $nearest
+            }
+        }
+    }
+    return [list $distance $parent]
+}
+
+# Place halfway along the routed wire to the farthest load, and the
+# loads that lie beyond it
+proc repeater_cut {net driver loads} {
+    set graph [wire_graph $net]
+    set source [nearest_point $graph {*}[pin_place $driver]]
+    lassign [wire_distances $graph $source] distance parent
+
+    set far ""
+    set ends {}
+    foreach load $loads {
+        set point [nearest_point $graph {*}[pin_place $load]]
+        if {![dict exists $distance $point]} {
+            error "ECO: net [$net getName] has a load off its routed wire"
+        }
+        dict set ends $load $point
+        if {$far eq "" || [dict get $distance $point] > [dict get $distance [dict get $ends $far]]} {
+            set far $load
+        }
+    }
+
+    set half [expr {[dict get $distance [dict get $ends $far]] / 2.0}]
+    set child [dict get $ends $far]
+    while {[dict get $distance [dict get $parent $child]] > $half} {
+        set child [dict get $parent $child]
+    }
+    set above [dict get $parent $child]
+    set share [expr {($half - [dict get $distance $above]) / ([dict get $distance $child] - [dict get $distance $above])}]
+    lassign $above ax ay
+    lassign $child cx cy
+    set location [list [expr {$ax + $share * ($cx - $ax)}] [expr {$ay + $share * ($cy - $ay)}]]
+
+    set beyond {}
+    foreach {load point} $ends {
+        while {$point ne "" && $point ne $child} {
+            set point [dict get $parent $point]
+        }
+        if {$point eq $child} { lappend beyond $load }
+    }
+    return [list $location $beyond [expr {2.0 * $half}]]
+}
+
 proc route_details {report} {
     set_thread_count $::route_threads
     set guards [guard_hidden_contacts]
@@ -130,6 +287,110 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     report_corners "ECO round $round"
     set misses [limit_misses]
     puts "ECO: round $round leaves $misses pins over a limit"
+}
+
+# ================================================================
+# Repeaters on routed nets
+# ================================================================
+# The slew buffers above are sized on estimated wires, and the router
+# can take a net from one SRAM gap to the next round the macro through
+# the band, at three times the estimated length. Each such net gets a
+# repeater halfway along its routed wire, driving the loads beyond
+# that point, and only those nets are routed again.
+set slow [slow_pins $eco_slew_target]
+puts "ECO: [llength $slow] pins over [format %.2f $eco_slew_target] ns"
+
+for {set round 1} {$round <= $eco_repeater_rounds} {incr round} {
+    set hold_short [expr {[worst_slack -min] < $eco_hold_margin}]
+    if {![llength $slow] && !$hold_short} break
+
+    set nets {}
+    foreach pin $slow {
+        set net [get_nets -of_objects $pin]
+        if {$net ne ""} {
+            dict set nets [get_full_name $net] 1
+        }
+    }
+
+    set before [cell_states]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+
+    global_route -start_incremental
+    set count 0
+    foreach name [dict keys $nets] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+            error "ECO: net $name over the slew target has no routed wire"
+        }
+        set driver ""
+        set loads {}
+        foreach term [concat [$net getITerms] [$net getBTerms]] {
+            if {[$term getIoType] eq "OUTPUT" && [$term getTypeName] eq "dbITerm"} {
+                set driver $term
+            } elseif {[$term getIoType] eq "INPUT" && [$term getTypeName] eq "dbBTerm"} {
+                set driver $term
+            } else {
+                lappend loads $term
+            }
+        }
+        if {$driver eq "" || ![llength $loads]} {
+            error "ECO: net $name has no driver or no load"
+        }
+        lassign [repeater_cut $net $driver $loads] location beyond length
+        set load_pins [lmap term $beyond {
+            expr {[$term getTypeName] eq "dbBTerm" ? [get_ports [$term getName]] : [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]}
+        }]
+        set cell [expr {[$net getSigType] eq "CLOCK" ? $eco_clock_repeater : $eco_repeater}]
+        insert_buffer -buffer_cell $cell -load_pins $load_pins -location $location \
+            -buffer_name eco_repeater -net_name eco_repeater_net
+        puts [format "ECO: %s, %.0f um routed, repeater at %.1f %.1f for %d of %d loads" \
+                  $name $length {*}$location [llength $beyond] [llength $loads]]
+        incr count
+    }
+
+    # A repeater on a clock net delays its branch, which takes hold
+    # margin from registers on the other branches
+    if {$hold_short} {
+        repair_timing -hold -hold_margin $eco_hold_margin
+    }
+    connect_supplies
+
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    detailed_placement
+    check_placement
+
+    set touched [changed_nets $before]
+    foreach net $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "ECO: repeater round $round adds $count repeaters and routes [llength $touched] nets again"
+    global_route -end_incremental
+    route_details $build/eco_drc.rpt
+
+    set violations [check_antennas]
+    if {$violations > 0} {
+        puts "ECO: repeater round $round repairs antennas on $violations nets"
+        repair_antennas $antenna_diode -ratio_margin $antenna_margin
+        connect_supplies
+        detailed_placement
+        route_details $build/eco_drc.rpt
+    }
+
+    extract_corners eco
+    report_corners "Repeater round $round"
+    set slow [slow_pins $eco_slew_target]
+    set misses [limit_misses]
+    puts "ECO: repeater round $round leaves [llength $slow] pins over [format %.2f $eco_slew_target] ns and $misses over a limit"
 }
 
 # ================================================================
