@@ -241,11 +241,14 @@ views-slice: $(ROUTED_VIEW_LEF) $(ROUTED_VIEW_LIBS)
 # slice, whose GDS carries its pins on datatype 20 for the top's wires.
 # The DEF reader looks for LEF files from the DEF's folder, so their
 # paths are absolute.
-TOP_GDS_LEFS    := $(abspath $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
-                   $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
-                   $(SLICE_VIEW_LEF) $(SRAM_LEFS))
+# Prerequisites keep make's own spelling of the paths, so that the
+# rules that build the slice view match them.
+TOP_GDS_LEF_FILES := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+                     $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+                     $(SLICE_VIEW_LEF) $(SRAM_LEFS)
+TOP_GDS_LEFS    := $(abspath $(TOP_GDS_LEF_FILES))
 TOP_GDS_CELLS   := $(KIT_CELL_GDS) $(SRAMS:%=$(SRAM_DIR)/gds/%.gds) $(B)/spc_slice/final.gds
-TOP_GDS_SOURCES := $(B)/spc_top/final.odb flow/gds.py $(TOP_GDS_LEFS) $(TOP_GDS_CELLS)
+TOP_GDS_SOURCES := $(B)/spc_top/final.odb flow/gds.py $(TOP_GDS_LEF_FILES) $(TOP_GDS_CELLS)
 
 $(B)/spc_top/gds.hash: $(TOP_GDS_SOURCES) FORCE
 	$(call write_hash,$@,$(TOP_GDS_SOURCES) $(B)/spc_top/final.def,$(shell klayout -v 2>&1))
