@@ -208,6 +208,36 @@ proc repeater_cut {net driver loads} {
     return [list $location $beyond [expr {2.0 * $half}]]
 }
 
+# Sibling of a clock buffer beside it, on the same input net, which
+# takes the given loads onto a net of its own
+proc clone_clock_buffer {driver loads} {
+    set block  [ord::get_db_block]
+    set buffer [$driver getInst]
+    set index 0
+    while {[$block findInst eco_clone$index] ne "NULL"} { incr index }
+
+    set clone [odb::dbInst_create $block [$buffer getMaster] eco_clone$index]
+    set net [odb::dbNet_create $block eco_clone_net$index]
+    $net setSigType CLOCK
+    foreach iterm [$buffer getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {$iterm eq $driver} {
+            [$clone findITerm $pin] connect $net
+        } elseif {[[$iterm getMTerm] getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+            [$clone findITerm $pin] connect [$iterm getNet]
+        }
+    }
+    foreach load $loads {
+        $load disconnect
+        $load connect $net
+    }
+
+    $clone setLocation {*}[$buffer getLocation]
+    $clone setOrient [$buffer getOrient]
+    $clone setPlacementStatus PLACED
+    return $clone
+}
+
 proc route_details {report} {
     set_thread_count $::route_threads
     set guards [guard_hidden_contacts]
@@ -296,7 +326,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 # can take a net from one SRAM gap to the next round the macro through
 # the band, at three times the estimated length. Each such net gets a
 # repeater halfway along its routed wire, driving the loads beyond
-# that point, and only those nets are routed again.
+# that point, and only those nets are routed again. A clock net gets a
+# clone of its buffer for those loads instead.
 set slow [slow_pins $eco_slew_target]
 puts "ECO: [llength $slow] pins over [format %.2f $eco_slew_target] ns"
 
@@ -341,19 +372,56 @@ for {set round 1} {$round <= $eco_repeater_rounds} {incr round} {
             error "ECO: net $name has no driver or no load"
         }
         lassign [repeater_cut $net $driver $loads] location beyond length
+
+        # A repeater on a clock net delays the registers beyond it by a
+        # buffer and put the output port registers 0.85 ns off the mean
+        # arrival. A clone of the tree buffer beside it splits the load
+        # instead, so both groups keep the tree's latency. Placed out by
+        # the far loads, the clone would hang the long wire on the input
+        # net, whose driver is a smaller cell.
+        if {[$net getSigType] eq "CLOCK"} {
+            if {[$driver getTypeName] ne "dbITerm"} {
+                error "ECO: clock net $name over the slew target is driven by a port"
+            }
+            # With every load beyond the cut, a clone would only move
+            # the whole net to a copy of its driver. The driver is made
+            # one size stronger instead, which speeds its far loads a
+            # little, and its larger input is left to the net above.
+            if {[llength $beyond] == [llength $loads]} {
+                set inst [$driver getInst]
+                set master [[$inst getMaster] getName]
+                if {![regexp {^(sky130_fd_sc_hd__clk(?:inv|buf)_)([0-9]+)$} $master -> family size] || $size >= 16} {
+                    puts [format "ECO: %s, %.0f um routed, all %d loads beyond the cut and %s at its largest size, left as it is" \
+                              $name $length [llength $loads] $master]
+                    continue
+                }
+                set stronger $family[expr {2 * $size}]
+                replace_cell [$inst getName] $stronger
+                $inst setPlacementStatus PLACED
+                puts [format "ECO: %s, %.0f um routed, all %d loads beyond the cut, %s from %s to %s" \
+                          $name $length [llength $loads] [$inst getName] $master $stronger]
+                incr count
+                continue
+            }
+            set clone [clone_clock_buffer $driver $beyond]
+            puts [format "ECO: %s, %.0f um routed, clone %s of %s for %d of %d loads" \
+                      $name $length [$clone getName] [[$driver getInst] getName] [llength $beyond] [llength $loads]]
+            incr count
+            continue
+        }
+
         set load_pins [lmap term $beyond {
             expr {[$term getTypeName] eq "dbBTerm" ? [get_ports [$term getName]] : [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]}
         }]
-        set cell [expr {[$net getSigType] eq "CLOCK" ? $eco_clock_repeater : $eco_repeater}]
-        insert_buffer -buffer_cell $cell -load_pins $load_pins -location $location \
+        insert_buffer -buffer_cell $eco_repeater -load_pins $load_pins -location $location \
             -buffer_name eco_repeater -net_name eco_repeater_net
         puts [format "ECO: %s, %.0f um routed, repeater at %.1f %.1f for %d of %d loads" \
                   $name $length {*}$location [llength $beyond] [llength $loads]]
         incr count
     }
 
-    # A repeater on a clock net delays its branch, which takes hold
-    # margin from registers on the other branches
+    # A clone with a lighter load than the original moves its clock
+    # edge a little, which can take hold margin from neighbouring branches
     if {$hold_short} {
         repair_timing -hold -hold_margin $eco_hold_margin
     }

@@ -253,9 +253,8 @@ set eco_hold_margin    0.05
 # 10% under the SDC's 0.5 ns, because sign-off's extraction reads up to
 # 6% slower on these nets
 set eco_slew_target    0.45
-set eco_repeater_rounds 3
+set eco_repeater_rounds 5
 set eco_repeater       sky130_fd_sc_hd__buf_8
-set eco_clock_repeater sky130_fd_sc_hd__clkbuf_8
 
 # Ports that the SDC holds at 0 by case analysis, whose nets sign-off
 # still checks for slew
