@@ -462,6 +462,119 @@ for {set round 1} {$round <= $eco_repeater_rounds} {incr round} {
 }
 
 # ================================================================
+# Slice clock pins
+# ================================================================
+# The clones above take load off trunk buffers, and the routed trunk
+# reads slower than the tree's estimates, so the slice clock pins drift
+# apart. The earliest pin gets a weaker leaf driver, or a clock buffer
+# ahead of it when its driver has other loads or no weaker size, until
+# the pins lie within the slice budget less a margin.
+proc slice_spread {} {
+    set arrivals {}
+    foreach name $::slice_row {
+        lappend arrivals $name [get_property [get_pins $name/clk] arrival_max_rise]
+    }
+    set times [dict values $arrivals]
+    set spread [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+    return [list $spread [lindex [lsort -real -stride 2 -index 1 $arrivals] 0]]
+}
+
+# Sizes of a cell's own family, by drive, that leave the pin spread
+# smallest; the cell is left at the best of them
+proc best_size {inst sizes} {
+    set best [[$inst getMaster] getName]
+    set best_spread [lindex [slice_spread] 0]
+    foreach master $sizes {
+        replace_cell [$inst getName] $master
+        set spread [lindex [slice_spread] 0]
+        if {$spread < $best_spread - 0.001} {
+            set best $master
+            set best_spread $spread
+        }
+    }
+    replace_cell [$inst getName] $best
+    return $best
+}
+
+proc family_sizes {master} {
+    if {![regexp {^(sky130_fd_sc_hd__[a-z]+)_([0-9]+)$} $master -> family size]} {
+        return {}
+    }
+    set sizes {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach cell [$lib getMasters] {
+            if {[regexp "^${family}_(\[0-9\]+)\$" [$cell getName] -> drive] && $drive <= $size} {
+                lappend sizes [$cell getName]
+            }
+        }
+    }
+    return [lsort -unique $sizes]
+}
+
+lassign [slice_spread] spread earliest
+puts [format "ECO: slice clock pins lie %.3f ns apart, earliest %s" $spread $earliest]
+for {set round 1} {$round <= $eco_balance_rounds} {incr round} {
+    if {$spread <= $slice_clock_skew - $eco_skew_margin} break
+
+    set before [cell_states]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    global_route -start_incremental
+
+    set pin    [[$block findInst $earliest] findITerm clk]
+    set net    [$pin getNet]
+    set driver [lindex [lmap term [$net getITerms] { expr {[$term isOutputSignal] ? [$term getInst] : [continue]} }] 0]
+    set sizes  [family_sizes [[$driver getMaster] getName]]
+    if {[llength [$net getITerms]] == 2 && [llength $sizes] > 1} {
+        set master [best_size $driver $sizes]
+        $driver setPlacementStatus PLACED
+        puts "ECO: $earliest/clk driver [$driver getName] at $master"
+    }
+
+    lassign [slice_spread] spread next
+    if {$next eq $earliest && $spread > $slice_clock_skew - $eco_skew_margin} {
+        insert_buffer -buffer_cell [lindex $eco_skew_buffers end] -load_pins [get_pins $earliest/clk] \
+            -location [lmap value [$driver getLocation] { expr {$value / 1000.0} }] \
+            -buffer_name eco_skew -net_name eco_skew_net
+        set added [lindex [lsort -dictionary [lmap inst [$block getInsts] { expr {[string match eco_skew* [$inst getName]] ? [$inst getName] : [continue]} }]] end]
+        set master [best_size [$block findInst $added] $eco_skew_buffers]
+        puts "ECO: $earliest/clk behind $added, $master"
+    }
+    connect_supplies
+
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    detailed_placement
+    check_placement
+
+    set touched [changed_nets $before]
+    foreach net $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    route_details $build/eco_drc.rpt
+    if {[check_antennas] > 0} {
+        repair_antennas $antenna_diode -ratio_margin $antenna_margin
+        connect_supplies
+        detailed_placement
+        route_details $build/eco_drc.rpt
+    }
+
+    extract_corners eco
+    lassign [slice_spread] spread earliest
+    puts [format "ECO: balance round %d routes %d nets again, slice clock pins %.3f ns apart" $round [llength $touched] $spread]
+}
+set misses [limit_misses]
+
+# ================================================================
 # Reports
 # ================================================================
 report_corners "After ECO"
@@ -474,5 +587,9 @@ set_case_analysis 0 [get_ports $case_ports]
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 3 > $build/eco_paths.txt
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -digits 3 > $build/eco_hold_paths.txt
 report_design_area
+
+if {$spread > $slice_clock_skew} {
+    error [format "eco: slice clock pins lie %.3f ns apart, over %.3f ns" $spread $slice_clock_skew]
+}
 
 save_stage

@@ -256,6 +256,12 @@ set eco_slew_target    0.45
 set eco_repeater_rounds 5
 set eco_repeater       sky130_fd_sc_hd__buf_8
 
+# Slice clock pins are brought within the slice budget less this margin,
+# since sign-off's extraction reads the trunk a little differently
+set eco_skew_margin    0.04
+set eco_balance_rounds 4
+set eco_skew_buffers   {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4}
+
 # Ports that the SDC holds at 0 by case analysis, whose nets sign-off
 # still checks for slew
 set case_ports         {test_mode}
