@@ -454,6 +454,109 @@ module spc_tb;
       return {19'h0, 5'(high), 3'h0, 5'(low)};
     endfunction
 
+    // Up to six seeds of one group in the home region, each with two
+    // partners whose search keys are neighbours in the zigzag order (+m
+    // against -(m+1), or -m against +m). Crossing n picks the group, the
+    // word layout, the lane that gets each word pair, the order within
+    // the pair and the kind of pair. Over 144 crossings every compare
+    // between own words in the first six lanes sees both kinds in both
+    // orders.
+    function Crossing tie_crossing(int n);
+      Crossing x = new();
+      int layout [3][12] = '{'{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11},
+                             '{0, 2, 1, 3, 4, 6, 5, 7, 8, 10, 9, 11},
+                             '{0, 4, 1, 5, 2, 8, 3, 9, 6, 10, 7, 11}};
+      int group = n % 2;
+      int shape = (n / 2) % 3;
+      int turn = (n / 6) % 6;
+      bit swap = (n / 36) % 2 == 1;
+      bit equal = (n / 72) % 2 == 1;
+      int seeds = lanes < 6 ? lanes : 6;
+      if (group * lanes + seeds > 12) seeds = 12 - group * lanes;
+      for (int s = 0; s < 4; s++) begin
+        for (int i = 0; i < 12; i++) begin
+          x.set_corr(s, i, pick(0, 511), 0);
+          x.set_seed(s, i, pick(0, 511), 0);
+        end
+        for (int k = 0; k < seeds; k++) begin
+          int pair = (k + turn) % 6;
+          int pos = home_region[s] * 64 + 5 + 10 * k;
+          int m = equal ? pick(1, 4) : pick(0, 3);
+          int negative = equal ? -m : -(m + 1);
+          int first = swap ? m : negative;
+          int second = swap ? negative : m;
+          x.set_seed(s, group * lanes + k, pos, 1);
+          x.set_corr(s, layout[shape][2 * pair], pos + first, pick(1, 7));
+          x.set_corr(s, layout[shape][2 * pair + 1], pos + second, pick(1, 7));
+        end
+      end
+      return x;
+    endfunction
+
+    // Four valid words near each slice edge and four empty words whose
+    // positions lie beyond them, at indices that move with n. Every
+    // exchanged word of a neighbour has its own seed behind a one-bend
+    // window (+15 in region 7, -16 in region 0), so an empty word that
+    // takes a rank shows as a missing stub.
+    function Crossing hidden_crossing(int n);
+      Crossing x = new();
+      int      low [4][4];
+      int      high [4][4];
+      for (int s = 0; s < 4; s++) begin
+        int order [12];
+        for (int i = 0; i < 12; i++) order[i] = i;
+        for (int i = 11; i > 0; i--) begin
+          int k = pick(0, i);
+          int t = order[i];
+          order[i] = order[k];
+          order[k] = t;
+        end
+        for (int k = 0; k < 4; k++) begin
+          low[s][k] = order[k] + 1;
+          high[s][k] = 510 - order[4 + k];
+        end
+      end
+      for (int s = 0; s < 4; s++) begin
+        int paired = 2 * lanes > 12 ? 12 : 2 * lanes;
+        int word [12];
+        int seat [12];
+        int filled = 0;
+        for (int i = 0; i < 12; i++) begin
+          x.set_seed(s, i, pick(0, 511), 0);
+          word[i] = i;
+          seat[i] = i;
+        end
+        for (int i = 11; i > 0; i--) begin
+          int k = pick(0, i);
+          int t = word[i];
+          word[i] = word[k];
+          word[k] = t;
+        end
+        for (int i = paired - 1; i > 0; i--) begin
+          int k = pick(0, i);
+          int t = seat[i];
+          seat[i] = seat[k];
+          seat[k] = t;
+        end
+        for (int k = 0; k < 4; k++) begin
+          int index = (n + 3 * k) % 12;
+          x.set_corr(s, index, (k + n / 12) % 2 == 0 ? 0 : 511, 0);
+        end
+        for (int i = 0; i < 12; i++) begin
+          int index = word[i];
+          if ((index - n % 12 + 12) % 3 == 0) continue;
+          if (filled < 4) x.set_corr(s, index, low[s][filled], pick(1, 7));
+          else x.set_corr(s, index, high[s][filled - 4], pick(1, 7));
+          filled++;
+        end
+        for (int k = 0; k < 4; k++) begin
+          x.set_seed(s, seat[k], s < 3 ? low[s + 1][k] + 497 : 497 + pick(0, 14), 1);
+          x.set_seed(s, seat[4 + k], s > 0 ? high[s - 1][k] - 496 : pick(0, 14), 1);
+        end
+      end
+      return x;
+    endfunction
+
     // count[s] stubs in slice s on randomly chosen seeds, each seed with a
     // partner at a bend of -1, 0 or 1 in the home region.
     function Crossing load_crossing(int count [4]);
@@ -2382,6 +2485,15 @@ module spc_tb;
     repeat (20) @(negedge clk);
     $display("pairing: latency %0d cycles early in the window, %0d late", early, window_latency_max);
     if (window_latency_max > early + 2) fail($sformatf("pairing: backlog grows (latency %0d then %0d)", early, window_latency_max));
+
+    // Near ties between own words
+    for (int s = 0; s < 4; s++) begin
+      cfg_write('h20 * s + gen.home_region[s], {19'h0, 5'd4, 3'h0, 5'h1C});
+      for (int b = -4; b <= 4; b++) begin
+        if (b < -1 || b > 1) cfg_write('h400 + (s << 8) + (gen.home_region[s] << 5) + (b & 31), 32'(fresh_code()));
+      end
+    end
+    for (int n = 0; n < 144; n++) send_slot(gen.tie_crossing(n), idle_after(24));
     check_counters("pairing");
   endtask
 
@@ -2549,6 +2661,22 @@ module spc_tb;
       end
     join
     check_counters("boundary");
+
+    // Empty words beyond the exchanged ones
+    for (int s = 0; s < 4; s++) begin
+      cfg_write('h20 * s, one_bend(-16));
+      cfg_write('h20 * s + 7, one_bend(15));
+    end
+    begin
+      int stubs = 0;
+      for (int n = 0; n < 48; n++) begin
+        Crossing x = gen.hidden_crossing(n);
+        queue_crossing(x, idle_after(stubs));
+        while (send_queue.size() > 0) @(negedge clk);
+        stubs = x.stubs0.size();
+      end
+    end
+    check_counters("hidden words");
   endtask
 
   // ---------------------------------------------------------------------------
