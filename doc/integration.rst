@@ -77,8 +77,10 @@ operation, because it bypasses the reset synchronisers.
 5 Scan
 ======
 
-The top has eight chains (``scan_in[7:0]``, ``scan_out[7:0]``). Chains 0 to 3
-pass through the four slices in series, chains 4 to 6 hold the top's ``clk``
-registers and chain 7 its ``sc_clk`` registers. In shift both clocks run at
+The top has eight chains (``scan_in[7:0]``, ``scan_out[7:0]``). Chains 0 to 6
+are clocked by ``clk``. Chains 0 to 4 hold 1,740 to 1,741 registers each, two
+slice chains and a share of the top's own ``clk`` registers, and chains 5 and
+6 hold three slice chains, 2,053 registers. Chain 7 holds the 87 ``sc_clk``
+registers. The counts are those of the final netlist. In shift both clocks run at
 20 MHz with ``scan_en`` and ``test_mode`` high. Clock gates take ``scan_en``
 as their test enable.

@@ -179,14 +179,17 @@ set utilization_band {0.06 0.12}
 # ================================================================
 # Scan stitching
 # ================================================================
-# Chains 0 to 3 pass through the slices in series in the RTL. The
-# top's own flops take chains 4 to 6 on clk, balanced, and the sc_clk
-# flops chain 7 alone.
+# The sixteen slice chains are spread over the seven clk chains, two
+# or three each, and the top's own clk flops fill the chains that take
+# two, so that the longest chain holds three slice chains. The sc_clk
+# flops have chain 7 alone.
 #   clock     chains
 set scan_groups {
-    clk       {4 5 6}
+    clk       {0 1 2 3 4 5 6}
     sc_clk    {7}
 }
+set slice_scan_clock   clk
+set slice_scan_chains  4
 set scan_in_port       scan_in
 set scan_out_port      scan_out
 set scan_enable_port   scan_en
