@@ -103,8 +103,8 @@ module spc_top #(
   logic [3:0][4:0]   bus_addr;
   logic [3:0][15:0]  bus_wdata;
   logic [3:0][15:0]  bus_rdata;
-  logic [2:0][3:0]   scan_chain;
-  logic [3:0]        scan_out_slices;
+  logic [15:0]       slice_scan_in;
+  logic [15:0]       slice_scan_out;
 
   // The exchange is registered inside the slices on both sides, so the
   // neighbours are joined by wires to keep it to one cycle.
@@ -129,8 +129,8 @@ module spc_top #(
     .cfg_rdata   (bus_rdata[0]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
-    .scan_in     (scan_in[3:0]),
-    .scan_out    (scan_chain[0])
+    .scan_in     (slice_scan_in[3:0]),
+    .scan_out    (slice_scan_out[3:0])
   );
 
   spc_slice u_slice1 (
@@ -154,8 +154,8 @@ module spc_top #(
     .cfg_rdata   (bus_rdata[1]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
-    .scan_in     (scan_chain[0]),
-    .scan_out    (scan_chain[1])
+    .scan_in     (slice_scan_in[7:4]),
+    .scan_out    (slice_scan_out[7:4])
   );
 
   spc_slice u_slice2 (
@@ -179,8 +179,8 @@ module spc_top #(
     .cfg_rdata   (bus_rdata[2]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
-    .scan_in     (scan_chain[1]),
-    .scan_out    (scan_chain[2])
+    .scan_in     (slice_scan_in[11:8]),
+    .scan_out    (slice_scan_out[11:8])
   );
 
   spc_slice u_slice3 (
@@ -204,11 +204,42 @@ module spc_top #(
     .cfg_rdata   (bus_rdata[3]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
-    .scan_in     (scan_chain[2]),
-    .scan_out    (scan_out_slices)
+    .scan_in     (slice_scan_in[15:12]),
+    .scan_out    (slice_scan_out[15:12])
   );
 
-  assign scan_out = {4'b0000, scan_out_slices};
+  // ----------------------------------------------------------------
+  // Scan chains
+  // ----------------------------------------------------------------
+  // The sixteen slice chains are joined in order along the row, two
+  // for each of chains 0 to 4 and three for chains 5 and 6, so that the
+  // top's own registers can follow them on chains 0 to 4 in layout and
+  // the chains come out balanced. Chain 7 takes the sc_clk registers.
+  assign slice_scan_in[0]  = scan_in[0];
+  assign slice_scan_in[1]  = slice_scan_out[0];
+  assign slice_scan_in[2]  = scan_in[1];
+  assign slice_scan_in[3]  = slice_scan_out[2];
+  assign slice_scan_in[4]  = scan_in[2];
+  assign slice_scan_in[5]  = slice_scan_out[4];
+  assign slice_scan_in[6]  = scan_in[3];
+  assign slice_scan_in[7]  = slice_scan_out[6];
+  assign slice_scan_in[8]  = scan_in[4];
+  assign slice_scan_in[9]  = slice_scan_out[8];
+  assign slice_scan_in[10] = scan_in[5];
+  assign slice_scan_in[11] = slice_scan_out[10];
+  assign slice_scan_in[12] = slice_scan_out[11];
+  assign slice_scan_in[13] = scan_in[6];
+  assign slice_scan_in[14] = slice_scan_out[13];
+  assign slice_scan_in[15] = slice_scan_out[14];
+
+  assign scan_out[0] = slice_scan_out[1];
+  assign scan_out[1] = slice_scan_out[3];
+  assign scan_out[2] = slice_scan_out[5];
+  assign scan_out[3] = slice_scan_out[7];
+  assign scan_out[4] = slice_scan_out[9];
+  assign scan_out[5] = slice_scan_out[12];
+  assign scan_out[6] = slice_scan_out[15];
+  assign scan_out[7] = 1'b0;
 
   // ----------------------------------------------------------------
   // Merger
