@@ -69,20 +69,19 @@ proc port_net {name} {
     return $net
 }
 
-# Whether a scan output port is free for a chain: driven by a tie cell,
-# or by nothing once the slice chains are taken apart, through buffers
-# and inverters
-proc idle_port {net} {
+# What drives a scan output port through buffers and inverters: a tie
+# cell, a slice's scan output, or other logic
+proc chain_source {net} {
     for {set depth 0} {$depth < 16} {incr depth} {
         set driver [output_iterm $net]
-        if {$driver eq "NULL"} { return 1 }
+        if {$driver eq "NULL"} { return other }
         set master [[$driver getInst] getMaster]
-        if {[string match *__conb_* [$master getName]]} { return 1 }
-        if {![regexp {__(clk)?(buf|inv|bufinv|bufbuf)_[0-9]+$} [$master getName]]} { return 0 }
+        if {[string match *__conb_* [$master getName]]} { return tie }
+        if {[$master getName] eq $::slice_master && [string match scan_out* [[$driver getMTerm] getName]]} { return slice }
+        if {![regexp {__(clk)?(buf|inv|bufinv|bufbuf)_[0-9]+$} [$master getName]]} { return other }
         set net [[[$driver getInst] findITerm A] getNet]
-        if {$net eq "NULL"} { return 1 }
     }
-    return 0
+    return other
 }
 
 # ================================================================
@@ -105,70 +104,22 @@ foreach inst [$block getInsts] {
 }
 
 # ================================================================
-# Slice chains
-# ================================================================
-# The RTL strings the slice chains through the slices in series, four
-# chains of four. They are taken apart here, so that each becomes one
-# element between its slice's own scan pins.
-set segments {}
-foreach name $slice_row {
-    set inst [$block findInst $name]
-    for {set index 0} {$index < $slice_scan_chains} {incr index} {
-        set in  [$inst findITerm "scan_in\[$index\]"]
-        set out [$inst findITerm "scan_out\[$index\]"]
-        if {$in eq "NULL" || $out eq "NULL"} {
-            error "scan_stitch: $name has no scan pins for chain $index"
-        }
-        $in disconnect
-        $out disconnect
-        lappend segments [list $in $out]
-    }
-}
-
-# ================================================================
 # Chain order
 # ================================================================
-# The slice chains go to the slice clock's chains in order along the
-# row, as evenly as they divide. The top's own flops of each clock are
-# cut into vertical strips of equal count, one for each chain that has
-# the fewest slice chains. Each strip is climbed on its left half and
-# come back down on its right half, row by row, so that it starts and
-# ends near the scan pins at the bottom edge, and its chain then runs
-# through its slice chains.
+# Each clock's flops are cut into vertical strips of equal count, one
+# chain a strip. Each chain climbs the left half of its strip and comes
+# back down the right half, row by row, so that it starts and ends
+# near the scan pins at the bottom edge.
 set row_pitch [expr {round($row_height * $dbu)}]
 set chains    {}
-set parts     {}
 foreach {clock numbers} $scan_groups {
-    set shares {}
-    foreach number $numbers {
-        dict set shares $number {}
-    }
-    if {$clock eq $slice_scan_clock} {
-        set base  [expr {[llength $segments] / [llength $numbers]}]
-        set extra [expr {[llength $segments] % [llength $numbers]}]
-        set next 0
-        foreach number $numbers position [lsearch -all $numbers *] {
-            set take [expr {$base + ($position >= [llength $numbers] - $extra)}]
-            dict set shares $number [lrange $segments $next [expr {$next + $take - 1}]]
-            incr next $take
-        }
-    }
-    set fewest [tcl::mathfunc::min {*}[lmap number $numbers { llength [dict get $shares $number] }]]
-    set takers [lmap number $numbers { expr {[llength [dict get $shares $number]] == $fewest ? $number : [continue]} }]
-
     set by_x  [lsort -integer -index 1 [dict get $flops $clock]]
     set count [llength $by_x]
-    set strips [llength $takers]
+    set strips [llength $numbers]
     if {$count < $strips} {
         error "scan_stitch: $count $clock flops for $strips chains"
     }
-    foreach number $numbers {
-        if {$number ni $takers} {
-            lappend chains $number [dict get $shares $number]
-            dict set parts $number [list 0 [llength [dict get $shares $number]]]
-        }
-    }
-    foreach number $takers index [lsearch -all $takers *] {
+    foreach number $numbers index [lsearch -all $numbers *] {
         set first [expr {$index * $count / $strips}]
         set last  [expr {($index + 1) * $count / $strips - 1}]
         set strip [lrange $by_x $first $last]
@@ -204,53 +155,43 @@ foreach {clock numbers} $scan_groups {
         if {[regexp $sync_first_stage [[lindex $order end] getName]]} {
             error "scan_stitch: chain $number has only synchronizer first stages"
         }
-        lappend chains $number [concat $order [dict get $shares $number]]
-        dict set parts $number [list [llength $order] [llength [dict get $shares $number]]]
+        lappend chains $number $order
     }
-}
-set placed 0
-foreach {number counts} $parts {
-    incr placed [lindex $counts 1]
-}
-if {$placed != [llength $segments]} {
-    error "scan_stitch: $placed of [llength $segments] slice chains lie on a chain"
 }
 
 # ================================================================
 # Stitching
 # ================================================================
-# The RTL ties the scan outputs of the top's own chains low and drives
-# the others from the last slice. Repair may have buffered either net
-# on its way to the port, so each port is traced back to a tie cell or
-# to a driver that is gone before the chain's last element takes it.
-# A slice chain is an element with an input and an output pin.
-foreach {number elements} $chains {
-    set previous [port_net "$scan_in_port\[$number\]"]
-    set link 0
-    foreach element $elements {
-        if {[llength $element] == 2} {
-            lassign $element in out
-            $in connect $previous
-            set previous [odb::dbNet_create $block "scan_link_${number}_$link"]
-            $out connect $previous
-            incr link
-        } else {
-            set scan_data [$element findITerm SCD]
-            $scan_data disconnect
-            $scan_data connect $previous
-            set previous [output_net $element]
-        }
-    }
-
+# The RTL ties the scan output of chain 7 low, and drives those of
+# chains 0 to 6 from their last slice chain. A chain of own flops starts
+# at its scan input where the port is tied, and follows the slice
+# chains where it is not. Repair may have buffered the port's net, so
+# each port is traced back to its source before the chain's last flop
+# takes it over.
+foreach {number order} $chains {
     set port  "$scan_out_port\[$number\]"
     set bterm [$block findBTerm $port]
-    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL" || ![idle_port [$bterm getNet]]} {
-        error "scan_stitch: $port is driven by logic in the netlist"
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        error "scan_stitch: $port has no net"
+    }
+    set source [chain_source [$bterm getNet]]
+    switch -- $source {
+        tie   { set previous [port_net "$scan_in_port\[$number\]"] }
+        slice { set previous [$bterm getNet] }
+        default { error "scan_stitch: $port is driven by logic in the netlist" }
+    }
+
+    foreach inst $order {
+        set scan_data [$inst findITerm SCD]
+        $scan_data disconnect
+        $scan_data connect $previous
+        set previous [output_net $inst]
     }
     $bterm disconnect
     $bterm connect $previous
-    lassign [dict get $parts $number] own slices
-    puts [format "Scan chain %d: %d own flops and %d slice chains" $number $own $slices]
+    puts [format "Scan chain %d: %d flops after the %s, %s to %s" $number [llength $order] \
+              [expr {$source eq "tie" ? "scan input" : "slice chains"}] \
+              [[lindex $order 0] getName] [[lindex $order end] getName]]
 }
 
 # Tie cells, and buffers and inverters behind them, left without loads
@@ -279,14 +220,7 @@ while {$found} {
         set found 1
     }
 }
-set emptied 0
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getITermCount] == 0 && [$net getBTermCount] == 0} {
-        odb::dbNet_destroy $net
-        incr emptied
-    }
-}
-puts "Scan stitch: $removed cells without loads and $emptied nets without pins removed"
+puts "Scan stitch: $removed cells without loads removed"
 
 # ================================================================
 # Port buffers and repair

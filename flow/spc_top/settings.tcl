@@ -179,17 +179,17 @@ set utilization_band {0.06 0.12}
 # ================================================================
 # Scan stitching
 # ================================================================
-# The sixteen slice chains are spread over the seven clk chains, two
-# or three each, and the top's own clk flops fill the chains that take
-# two, so that the longest chain holds three slice chains. The sc_clk
-# flops have chain 7 alone.
+# The RTL joins the sixteen slice chains into chains 0 to 6, two each
+# for chains 0 to 4 and three for chains 5 and 6. The top's own clk
+# flops follow the slice chains on chains 0 to 4, so that the longest
+# chain holds three slice chains, and the sc_clk flops have chain 7
+# alone.
 #   clock     chains
 set scan_groups {
-    clk       {0 1 2 3 4 5 6}
+    clk       {0 1 2 3 4}
     sc_clk    {7}
 }
-set slice_scan_clock   clk
-set slice_scan_chains  4
+set slice_master       spc_slice
 set scan_in_port       scan_in
 set scan_out_port      scan_out
 set scan_enable_port   scan_en
