@@ -187,7 +187,13 @@ foreach {number order} $chains {
         $scan_data connect $previous
         set previous [output_net $inst]
     }
+    # The net left behind keeps the port's name, which the netlist writer
+    # would then give two drivers
+    set left [$bterm getNet]
     $bterm disconnect
+    if {[$left getName] eq $port} {
+        $left rename "scan_link_$number"
+    }
     $bterm connect $previous
     puts [format "Scan chain %d: %d flops after the %s, %s to %s" $number [llength $order] \
               [expr {$source eq "tie" ? "scan input" : "slice chains"}] \
