@@ -507,11 +507,12 @@ In ``func`` both clocks run at their own rates, and ``scan_en`` and
 ``test_mode`` are low. In ``shift`` both clocks run at 20 MHz, ``scan_en`` and
 ``test_mode`` are high, and every scan chain stays within one clock domain.
 The slice has four chains (``scan_in[3:0]``, ``scan_out[3:0]``). The top has
-eight. Chains 0 to 6 are clocked by ``clk`` and share the sixteen slice chains
-in order along the slice row, two each for chains 0 to 4 and three each for
-chains 5 and 6. The top's own ``clk`` registers fill chains 0 to 4, so that
-the longest chain is three slice chains long (about 2,050 registers, against
-about 1,740 in chains 0 to 4). Chain 7 holds the ``sc_clk`` registers alone.
+eight. Chains 0 to 6 are clocked by ``clk``. The RTL joins the sixteen slice
+chains to them in order along the slice row, two each for chains 0 to 4 and
+three each for chains 5 and 6. The top's own ``clk`` registers follow the
+slice chains on chains 0 to 4, so that the longest chain is three slice
+chains long (about 2,050 registers, against about 1,740 in chains 0 to 4).
+Chain 7 holds the ``sc_clk`` registers alone.
 
 6.3 Resets
 ----------

@@ -130,5 +130,85 @@ stage does not give.
      - -
      - -
      - -
+   * - ``top-eco-1``
+     - ``7b18ca9``
+     - ``spc_top``
+     - ECO with repeaters, three sign-off checks, FAIL on port skew (0.845 ns)
+     - +0.261
+     - 0
+     - +0.107
+     - -
+     - -
+     - -
+   * - ``top-eco-2``
+     - ``5833c87``
+     - ``spc_top``
+     - ECO with clones, whole sign-off run PASS, slice clock pins 0.261 ns apart (own check FAIL)
+     - +0.153
+     - 0
+     - +0.107
+     - 267 gcell edges over the adjusted capacity
+     - 0
+     - 183,143
+   * - ``slice-signoff-3``
+     - ``fe8a63f``
+     - ``spc_slice``
+     - Rebuilt from an empty build folder, whole sign-off run, SIGNOFF PASS
+     - +0.932
+     - 0
+     - +0.006 (shift), +0.106 (func)
+     - 0 router violations
+     - 0
+     - 191,401
+   * - ``top-signoff-3``
+     - ``7c1b626``
+     - ``spc_top``
+     - ECO with balanced slice clock pins, whole sign-off run PASS, own checks pass
+     - +0.148 (flat +0.147)
+     - 0
+     - +0.099 (flat +0.014)
+     - 267 gcell edges over the adjusted capacity
+     - 0
+     - 183,143
+   * - ``bench-2``
+     - ``b4d13d7``
+     - ``both``
+     - Testbench phases for surviving mutants, bench and mutants pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``make-signoff-1``
+     - ``8ce3c6f``
+     - ``both``
+     - make signoff from a clean checkout, both levels SIGNOFF PASS, own checks pass
+     - +0.148
+     - 0
+     - +0.099
+     - -
+     - 0
+     - -
+   * - ``top-scan-1``
+     - ``11c40d7``
+     - ``spc_top``
+     - Slice chains spread in layout, whole sign-off run, FAIL on equiv and rtl
+     - +0.532
+     - 0
+     - +0.106
+     - -
+     - 0
+     - 179,980
+   * - ``top-signoff-4``
+     - ``38e5c8b``
+     - ``spc_top``
+     - Chains joined in RTL, whole sign-off run PASS, flat timing FAIL (setup -0.384 on rst_n)
+     - +0.086 (flat -0.384)
+     - 0
+     - +0.109 (flat +0.007)
+     - 0 router violations
+     - 0
+     - 177,230
 
 The records of these runs stand beside this table.

@@ -21,16 +21,16 @@ spc_top,bench_latency_cycles,16
 spc_top,bench_saturated_from_ns,35441
 spc_top,bench_saturated_to_ns,60990
 spc_top,bench_stub_rate_pct,98
-spc_top,cell_area_um2,183143
+spc_top,cell_area_um2,177231
 spc_top,core_area_um2,5.53158e+06
 spc_top,die_area_um2,5.53158e+06
 spc_top,excepted_endpoints,408
 spc_top,exceptions,12
-spc_top,hold_slack_ns,0.099148
+spc_top,hold_slack_ns,0.108696
 spc_top,max_delays_ns,12
 spc_top,period_ns,12.475
-spc_top,power_mw,207.654
-spc_top,setup_slack_ns,0.148029
-spc_top,synth_cells,7910
+spc_top,power_mw,206.198
+spc_top,setup_slack_ns,0.086486
+spc_top,synth_cells,7905
 spc_top,timed_endpoints,10984
-spc_top,wire_length_um,2.27281e+06
+spc_top,wire_length_um,2.15652e+06
