@@ -210,5 +210,15 @@ stage does not give.
      - 0 router violations
      - 0
      - 177,230
+   * - ``make-signoff-2``
+     - ``38e5c8b``
+     - ``both``
+     - make signoff from a clean checkout, FAIL on flat timing and on the record check
+     - +0.086 (flat -0.384)
+     - 0
+     - +0.109
+     - -
+     - 0
+     - 177,230
 
 The records of these runs stand beside this table.
