@@ -339,17 +339,17 @@ $(eval $(call floorplan_test_rule,spc_top,top))
 # ================================================================
 # Equivalence
 # ================================================================
-.PHONY: eqcheck-slice eqcheck-top
-eqcheck-slice: $(B)/spc_slice/place.odb $(B)/spc_slice/synth.v
+.PHONY: equiv-slice equiv-top
+equiv-slice: $(B)/spc_slice/place.odb $(B)/spc_slice/synth.v
 	@EQUIV_RTL="$(RTL_spc_slice)" EQUIV_PARAMS="$(SYNTH_PARAMS_spc_slice)" $(call EQUIV_RUN,spc_slice)
 
-eqcheck-top: $(B)/spc_top/place.odb $(B)/spc_top/synth.v
+equiv-top: $(B)/spc_top/place.odb $(B)/spc_top/synth.v
 	@EQUIV_RTL="$(RTL_spc_top)" EQUIV_BLACKBOXES="$(SYNTH_BOXES_spc_top)" EQUIV_MACRO_LIBS="$(SYNTH_LIBS_spc_top)" \
 	 $(call EQUIV_RUN,spc_top)
 
 # The proof must fail on a placed netlist with one gate changed
-.PHONY: test-eqcheck
-test-eqcheck: $(B)/spc_slice/place.odb $(B)/spc_slice/synth.v
+.PHONY: test-equiv
+test-equiv: $(B)/spc_slice/place.odb $(B)/spc_slice/synth.v
 	@mkdir -p $(B)/spc_slice/faults
 	@sed '0,/sky130_fd_sc_hd__nand2_1 /s//sky130_fd_sc_hd__nor2_1 /' $(B)/spc_slice/place.v > $(B)/spc_slice/faults/gate_changed.v
 	@if EQUIV_NETLIST=$(B)/spc_slice/faults/gate_changed.v EQUIV_WORK=$(abspath $(B))/spc_slice/faults/equiv EQUIV_RTL="$(RTL_spc_slice)" \
@@ -363,7 +363,7 @@ test-eqcheck: $(B)/spc_slice/place.odb $(B)/spc_slice/synth.v
 # CI
 # ================================================================
 .PHONY: ci-slice
-ci-slice: check-slice floorplan-check-slice eqcheck-slice test-check test-floorplan-check-slice test-eqcheck
+ci-slice: check-slice floorplan-check-slice equiv-slice test-check test-floorplan-check-slice test-equiv
 
 include scripts/checks.mk
 include signoff/signoff.mk
