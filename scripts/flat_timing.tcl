@@ -48,6 +48,46 @@ if {[info exists ::env(SUMMARY)]} {
         }
         puts $summary ""
     }
+
+    # Budget use at the slice pins
+    set uses [dict create]
+    set rows {}
+    foreach mode {func shift} {
+        foreach corner $corners {
+            set file $out/${corner}_$mode.budgets.tsv
+            if {![file readable $file]} {
+                puts "FAIL no budget table $file"
+                exit 1
+            }
+            set channel [open $file]
+            gets $channel
+            while {[gets $channel line] >= 0} {
+                lassign [split $line \t] instance group direction late early pins
+                if {$pins eq ""} {
+                    puts "FAIL unread line in $file: $line"
+                    exit 1
+                }
+                if {[lsearch -exact $rows [list $instance $group $direction]] < 0} {
+                    lappend rows [list $instance $group $direction]
+                }
+                dict set uses $mode $instance $group $direction $corner [list $late $early]
+            }
+            close $channel
+        }
+    }
+    foreach mode {func shift} {
+        puts $summary "Budget use (ns) at the slice pins from the slice's register mean, $mode mode"
+        puts $summary [format "%-9s %-9s %-6s %10s %10s %10s %10s" instance group pins "max ss" "min ss" "max ff" "min ff"]
+        foreach row $rows {
+            lassign $row instance group direction
+            set values {}
+            foreach corner $corners {
+                lappend values {*}[dict get $uses $mode $instance $group $direction $corner]
+            }
+            puts $summary [format "%-9s %-9s %-6s %10s %10s %10s %10s" $instance $group $direction {*}$values]
+        }
+        puts $summary ""
+    }
     close $summary
     set channel [open $out/summary.txt]
     puts -nonewline [read $channel]
@@ -333,6 +373,118 @@ foreach slice $slices {
     }
 }
 close $table
+
+# ================================================================
+# Budget use at the slice pins
+# ================================================================
+# What each context takes of the slice port budgets, counted like the
+# slice's own constraints from the mean clock arrival at the slice's
+# registers. An input's figure is its arrival at the first cell inside
+# the slice, an output's the time the outside needs from the last cell
+# inside, so both carry the wire on either side of the pin.
+# The outputs count the slice's own uncertainties, from its SDC.
+set clock_period [get_property [get_clocks clk] period]
+set slice_sdc [dict get {func constraints/spc_slice.sdc shift constraints/spc_slice.shift.sdc} $mode]
+set channel [open $slice_sdc]
+set sdc_text [read $channel]
+close $channel
+if {![regexp -line {^set_clock_uncertainty -setup +([0-9.]+) } $sdc_text -> setup_margin]
+    || ![regexp -line {^set_clock_uncertainty -hold +([0-9.]+) } $sdc_text -> hold_margin]} {
+    error "flat_timing: no clock uncertainty in $slice_sdc"
+}
+
+set sinks [::clock_arrival::all_sinks clk]
+if {[dict size $sinks] != 1} {
+    error "flat_timing: expected the clock arrivals of one corner, found [dict keys $sinks]"
+}
+set arrivals [lindex [dict values $sinks] 0]
+foreach slice $slices {
+    set times {}
+    dict for {pin time} $arrivals {
+        if {[string match $slice/* [get_full_name $pin]]} {
+            lappend times $time
+        }
+    }
+    if {![llength $times]} {
+        error "flat_timing: no register clock arrivals in $slice"
+    }
+    set reference($slice) [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    note [format "%s register mean clock arrival %.3f ns (%d registers)" $slice $reference($slice) [llength $times]]
+}
+
+# Arrival and required time where the paths cross the slice edge: at
+# the input buffers behind an input pin, at the output buffer ahead of
+# an output pin
+proc edge_cells {pin slice direction} {
+    set inner [get_nets -quiet $slice/[get_property $pin name]]
+    if {![llength $inner]} {
+        error "flat_timing: no net inside $slice for [get_full_name $pin]"
+    }
+    set leaves {}
+    foreach leaf [get_pins -quiet -of_objects $inner -filter "direction == $direction"] {
+        if {![get_property $leaf is_hierarchical] && [string match $slice/* [get_full_name $leaf]]} {
+            lappend leaves $leaf
+        }
+    }
+    return $leaves
+}
+
+proc crossing_times {pin slice direction delay} {
+    set kind [dict get {input arrival output required} $direction]
+    set times {}
+    foreach leaf [edge_cells $pin $slice $direction] {
+        set time [get_property $leaf ${kind}_$delay]
+        if {$time ne "" && abs($time) < 1e6} {
+            lappend times $time
+        }
+    }
+    if {![llength $times]} {
+        return ""
+    }
+    set pick [expr {($direction eq "input") == ($delay eq "max") ? "max" : "min"}]
+    return [tcl::mathfunc::$pick {*}$times]
+}
+
+set budgets [open $out/$name.budgets.tsv w]
+puts $budgets [join {instance group direction max min pins} \t]
+foreach slice $slices {
+    foreach {group pattern} $groups {
+        foreach direction {input output} {
+            set pins [get_pins -quiet $slice/$pattern -filter "direction == $direction"]
+            if {![llength $pins]} {
+                continue
+            }
+            set worst_max ""
+            set worst_min ""
+            foreach pin $pins {
+                set late [crossing_times $pin $slice $direction max]
+                if {$late ne ""} {
+                    set used [expr {$direction eq "input" ? $late - $reference($slice)
+                                    : $reference($slice) + $clock_period - $setup_margin - $late}]
+                    if {$worst_max eq "" || $used > $worst_max} {
+                        set worst_max $used
+                    }
+                }
+                set early [crossing_times $pin $slice $direction min]
+                if {$early ne ""} {
+                    set used [expr {$direction eq "input" ? $early - $reference($slice)
+                                    : $reference($slice) + $hold_margin - $early}]
+                    if {$worst_min eq "" || $used < $worst_min} {
+                        set worst_min $used
+                    }
+                }
+            }
+            set row [list $slice $group $direction]
+            foreach used [list $worst_max $worst_min] {
+                lappend row [if {$used eq ""} {string cat -} {format %.3f $used}]
+            }
+            lappend row [llength $pins]
+            puts $budgets [join $row \t]
+            note [format "budget use %-9s %-9s %-6s max %7s min %7s" {*}[lrange $row 0 4]]
+        }
+    }
+}
+close $budgets
 
 if {[llength $failures]} {
     puts "Flat timing $name: [llength $failures] failures"
