@@ -791,55 +791,183 @@ buffers the tagger compares addresses and discards the read (section 3.7).
 ----------------------
 
 The slice is closed against one set of port budgets that holds in all four
-placed contexts. Every budget counts from the mean clock arrival at the slice
-registers. The top's port budgets count in the same way from the mean clock
-arrival at the top's own registers, with the slices timed by their views, and
-the flat timing check uses that reference for the top's ports. Every slice port other than the cluster port is registered inside
-the slice and again on the far side, in the top or in the neighbouring slice,
-so a budget only has to share one cycle between two short register-to-pin
-paths and the wire between them.
+placed contexts, with one SDC file for each mode. Every budget counts from the
+mean clock arrival at the slice registers. The top's port budgets count in the
+same way from the mean clock arrival at the top's own registers, with the
+slices timed by their views, and the flat timing check uses that reference for
+the top's ports. Every slice port other than the cluster port is registered
+inside the slice and again on the far side, in the top or in the neighbouring
+slice.
 
-.. list-table:: Slice port budgets
+The budgets were set once from the flat timing record of the closed layouts.
+For each port group, that record gives the share of the cycle that the worst
+of the four instances takes outside the slice, counted from the slice's own
+register mean: the arrival at the input buffers for an input, and for an
+output the time that the far side needs after the output buffer. A maximum
+budget is the largest share at ss_100C_1v60 plus a margin of 0.3 ns, rounded
+up to 0.1 ns. A minimum budget is the smallest share at ff_n40C_1v95 less a
+margin of 0.17 ns, rounded down to 0.05 ns. Taking each figure at the corner
+where it is worst covers the spread between the corners, since one number
+serves both. The margins are derived below.
+
+.. list-table:: Budget margins
+   :header-rows: 1
+
+   * - Term
+     - Maximum
+     - Minimum
+     - Reason
+   * - Clock
+     - 0.10 ns
+     - 0.10 ns
+     - A rebuilt top may move a slice's register mean by the level target of
+       section 6.4 against the far side of its port paths.
+   * - On-chip variation
+     - 0.10 ns
+     - 0.04 ns
+     - The record counts from the mean arrival, while the capturing edge
+       takes the early derate of 5% on the top's part of the tree, about
+       2 ns at ss_100C_1v60 and 0.8 ns at ff_n40C_1v95.
+   * - Wire
+     - 0.10 ns
+     - 0.03 ns
+     - The top's repair may add or take away one buffer and about 100 um of
+       route on a port path when the top is rebuilt.
+   * - Total
+     - 0.30 ns
+     - 0.17 ns
+     -
+
+Between two slices the output budget is not taken from the record. It is the
+period less the setup uncertainty and the input budget of the neighbouring
+slice, 12.475 - 0.37 - 3.3 = 8.8 ns, and its minimum is the neighbour's
+minimum input budget with the sign changed. The two budgets of an exchange
+path then add up to the cycle, so that what each slice is allowed on its side
+is exactly what the other slice assumed. The record shows the exchange
+outputs taking no more than 2.3 ns, so the slice is now held to a shorter
+path behind them than before. In functional mode the slice holds ``test_mode`` low and sign-off
+holds ``scan_en`` low, as the top does in that mode, while the flow leaves
+``scan_en`` free so that the shift paths get hold repair. The scan ports are
+therefore timed in functional mode by the flow alone.
+
+The budgets are listed below, with the figures of the record that set them
+(run rebudget-1).
+
+.. list-table:: Slice port budgets, ``func``
    :header-rows: 1
 
    * - Ports
-     - Input max
-     - Output max
+     - Record, max at ss
+     - Max
+     - Record, min at ff
      - Min
    * - ``clu_valid``, ``clu_data``
-     - 5.6 ns
-     -
-     - 0.1 ns
-   * - ``left_in``, ``right_in``, ``bx_first``, ``bx_id``, ``stub_credit``,
-       ``cfg_wr``, ``cfg_rd``, ``cfg_addr``, ``cfg_wdata``, ``rst_n``
-     - 6.0 ns
-     -
-     - 0.1 ns
-   * - ``left_out``, ``right_out``, ``stub_valid``, ``stub_data``,
-       ``cfg_rdata``
-     -
-     - 6.5 ns
+     - 6.223 ns
+     - 6.6 ns
+     - 0.002 ns
+     - -0.2 ns
+   * - ``left_in``, ``right_in``
+     - 2.948 ns
+     - 3.3 ns
+     - 0.264 ns
+     - 0.05 ns
+   * - ``left_out``, ``right_out``
+     - 2.249 ns
+     - 8.8 ns
+     - 0.076 ns
+     - -0.05 ns
+   * - ``bx_first``, ``bx_id``
+     - 4.012 ns
+     - 4.4 ns
+     - 0.339 ns
+     - 0.15 ns
+   * - ``stub_credit``
+     - 2.084 ns
+     - 2.4 ns
+     - 0.249 ns
+     - 0.05 ns
+   * - ``stub_valid``, ``stub_data``
+     - 4.845 ns
+     - 5.2 ns
+     - 0.079 ns
+     - -0.1 ns
+   * - ``cfg_wr``, ``cfg_rd``, ``cfg_addr``, ``cfg_wdata``
+     - 3.175 ns
+     - 3.5 ns
+     - 0.130 ns
+     - -0.05 ns
+   * - ``cfg_rdata``
+     - 2.330 ns
+     - 2.7 ns
+     - 0.145 ns
+     - -0.05 ns
+   * - ``rst_n``
+     - 5.178 ns
+     - 5.5 ns
+     - 0.563 ns
+     - 0.35 ns
+   * - ``scan_en``, ``scan_in``
+     - 7.379 ns
+     - 7.7 ns
+     - 0.199 ns
      - 0.0 ns
-   * - Scan ports in ``func``
-     - 40% of the period
-     - 40% of the period
-     - 0
-   * - Every port in ``shift``
-     - 20 ns
-     - 20 ns
-     - 0
+   * - ``scan_out``
+     - 7.583 ns
+     - 7.9 ns
+     - 0.297 ns
+     - 0.1 ns
 
-The cluster budget is the top's 5.0 ns plus about 0.3 ns for the port buffer
-and 0.3 ns for the wire from the band above the slice to its pin. An output
-budget of 6.5 ns leaves the sending side 12.475 - 0.37 - 6.5 = 5.6 ns, and an
-input budget of 6.0 ns leaves the receiving side 6.1 ns. Between two slices
-the sum is 11.7 ns, which leaves 0.4 ns for the 40 um channel within the
-12.105 ns of the period less the setup uncertainty, so the two budgets can
-never both be used up on one path. Toward the top, 6.5 ns covers the longest
-stub route, from ``u_slice0`` and ``u_slice3`` to the merger at the centre of
-the band. The minimum of 0.1 ns is the fastest clock-to-output of a
-neighbouring register at the fast corner, about 0.25 ns, less a skew of at
-most 150 ps between slice clock pins, which the top clock tree must keep.
+In shift the period is 50 ns and ``scan_en`` and ``test_mode`` are held high.
+The exchange, crossing, stub and register groups keep their functional
+budgets, and the exchange outputs again take the rest of the cycle. The
+other groups follow the shift record, in which the top's shift budgets and the
+reset pin, which bypasses the synchronizers, set the share.
+
+.. list-table:: Slice port budgets, ``shift``, where they differ from ``func``
+   :header-rows: 1
+
+   * - Ports
+     - Record, max at ss
+     - Max
+     - Record, min at ff
+     - Min
+   * - ``clu_valid``, ``clu_data``
+     - 21.223 ns
+     - 21.6 ns
+     - 0.002 ns
+     - -0.2 ns
+   * - ``left_out``, ``right_out``
+     - 2.249 ns
+     - 46.3 ns
+     - 0.076 ns
+     - -0.05 ns
+   * - ``rst_n``
+     - 27.031 ns
+     - 27.4 ns
+     - 1.159 ns
+     - 0.95 ns
+   * - ``scan_in``
+     - 22.389 ns
+     - 22.7 ns
+     - 0.199 ns
+     - 0.0 ns
+   * - ``scan_out``
+     - 22.593 ns
+     - 22.9 ns
+     - 0.297 ns
+     - 0.1 ns
+
+The budgets before this rebudget were 5.6 ns for the cluster inputs, 6.0 ns
+for the other inputs and 6.5 ns for the outputs, with minimums of 0.1 ns and
+0.0 ns, 40% of the period for the scan ports in ``func`` and 20 ns for every
+port in ``shift``. The record showed the cluster inputs arriving 0.6 ns later
+and 0.1 ns earlier than those budgets assumed, the scan ports in ``func``
+beyond 40% of the period, and the cluster, reset and scan ports in shift
+beyond 20 ns, so the slice had been closed under kinder conditions than its
+placements give. Every other budget left slack that no context used, and
+was brought down to the record plus the margin, or, for the exchange outputs,
+up to the rest of the cycle. The flat timing check shows the share that each
+context takes after the rebuild.
 
 10 Sizing
 =========
@@ -858,20 +986,21 @@ slices.
 10.2 Outlines
 -------------
 
-The slice core is sized from the synthesized area of 146,254 um2 plus
-16,274 um2 for the scan flops, 10.2% for placement repair, scan stitching
-and routing and 3.7% for the clock tree and its repair, growth measured per
-stage on the routed slice. That gives about 182,900 um2 of cells, and at 54%
-less the 1.6% share of the taps about 347,800 um2 of core. The outline is
-the 1:2 grid point nearest that area, a core of 414.92 um by 840.48 um and a
-die of 425.96 um by 851.36 um, and the routed slice takes 54.2% of the core.
+The slice core is sized from the synthesized area of 146,259 um2 plus
+16,274 um2 for the scan flops, 11.2% for placement repair and scan stitching
+and 4.0% for the clock tree, its repair and routing, growth measured per stage
+on the routed slice with the port budgets of section 9.1. That gives about
+184,800 um2 of cells, and at 54% less the 1.6% share of the taps about
+352,900 um2 of core. The outline is the 1:2 grid point nearest that area, a
+core of 417.22 um by 845.92 um and a die of 428.26 um by 856.80 um, and the
+routed slice takes 53.9% of the core.
 
 The top's width is the SRAM row: four turned hit buffers of 416.54 um, the
 two tables of 455.30 um and 479.78 um, five gaps of 60 um and two strips of
 20 um, 2943.08 um in all. Its height is the 25 um strip below the row, the
 turned hit buffers (683.10 um), the band of rows (774 wires counted in the
-netlist at three tracks per um, 258 um), the slice row (851.36 um) and the
-30 um port band, 1852.32 um after snapping to the row grid. The outlines at
+netlist at three tracks per um, 258 um), the slice row (856.80 um) and the
+30 um port band, 1857.76 um after snapping to the row grid. The outlines at
 RTL freeze, which bound the die areas, are listed below.
 
 .. list-table:: Outlines at RTL freeze

@@ -24,100 +24,187 @@ sdc  = ["constraints/spc_slice.shift.sdc"]
 # Port budgets of the slice (specification section 9.1)
 # ================================================================
 
-# Cluster port, top budget plus port buffer and band wire
+# Cluster port
 [[timing.port]]
-name     = "clu_*"
-modes    = ["func"]
-input_ns = [0.1, 5.6]
-
-# Edge exchange from the neighbours
-[[timing.port]]
-name     = "left_in*"
-modes    = ["func"]
-input_ns = [0.1, 6.0]
+name      = "clu_*"
+modes     = ["func"]
+input_ns  = [-0.2, 6.6]
 
 [[timing.port]]
-name     = "right_in*"
-modes    = ["func"]
-input_ns = [0.1, 6.0]
+name      = "clu_*"
+modes     = ["shift"]
+input_ns  = [-0.2, 21.6]
 
-# Edge exchange to the neighbours
+# Edge exchange
+[[timing.port]]
+name      = "left_in*"
+modes     = ["func"]
+input_ns  = [0.05, 3.3]
+
+[[timing.port]]
+name      = "left_in*"
+modes     = ["shift"]
+input_ns  = [0.05, 3.3]
+
+[[timing.port]]
+name      = "right_in*"
+modes     = ["func"]
+input_ns  = [0.05, 3.3]
+
+[[timing.port]]
+name      = "right_in*"
+modes     = ["shift"]
+input_ns  = [0.05, 3.3]
+
 [[timing.port]]
 name      = "left_out*"
 modes     = ["func"]
-output_ns = [0.0, 6.5]
+output_ns = [-0.05, 8.8]
+
+[[timing.port]]
+name      = "left_out*"
+modes     = ["shift"]
+output_ns = [-0.05, 46.3]
 
 [[timing.port]]
 name      = "right_out*"
 modes     = ["func"]
-output_ns = [0.0, 6.5]
-
-# Crossing, credit and register bus from the top registers
-[[timing.port]]
-name     = "bx_*"
-modes    = ["func"]
-input_ns = [0.1, 6.0]
+output_ns = [-0.05, 8.8]
 
 [[timing.port]]
-name     = "stub_credit*"
-modes    = ["func"]
-input_ns = [0.1, 6.0]
+name      = "right_out*"
+modes     = ["shift"]
+output_ns = [-0.05, 46.3]
+
+# Crossing
+[[timing.port]]
+name      = "bx_*"
+modes     = ["func"]
+input_ns  = [0.15, 4.4]
 
 [[timing.port]]
-name     = "cfg_wr"
-modes    = ["func"]
-input_ns = [0.1, 6.0]
+name      = "bx_*"
+modes     = ["shift"]
+input_ns  = [0.15, 4.4]
+
+# Stub queue
+[[timing.port]]
+name      = "stub_credit*"
+modes     = ["func"]
+input_ns  = [0.05, 2.4]
 
 [[timing.port]]
-name     = "cfg_rd"
-modes    = ["func"]
-input_ns = [0.1, 6.0]
+name      = "stub_credit*"
+modes     = ["shift"]
+input_ns  = [0.05, 2.4]
 
-[[timing.port]]
-name     = "cfg_addr*"
-modes    = ["func"]
-input_ns = [0.1, 6.0]
-
-[[timing.port]]
-name     = "cfg_wdata*"
-modes    = ["func"]
-input_ns = [0.1, 6.0]
-
-# Synchronised reset from the top
-[[timing.port]]
-name     = "rst_n"
-modes    = ["func"]
-input_ns = [0.1, 6.0]
-
-# Stub queue and register read data to the top registers
 [[timing.port]]
 name      = "stub_valid*"
 modes     = ["func"]
-output_ns = [0.0, 6.5]
+output_ns = [-0.1, 5.2]
+
+[[timing.port]]
+name      = "stub_valid*"
+modes     = ["shift"]
+output_ns = [-0.1, 5.2]
 
 [[timing.port]]
 name      = "stub_data*"
 modes     = ["func"]
-output_ns = [0.0, 6.5]
+output_ns = [-0.1, 5.2]
+
+[[timing.port]]
+name      = "stub_data*"
+modes     = ["shift"]
+output_ns = [-0.1, 5.2]
+
+# Window registers
+[[timing.port]]
+name      = "cfg_wr"
+modes     = ["func"]
+input_ns  = [-0.05, 3.5]
+
+[[timing.port]]
+name      = "cfg_wr"
+modes     = ["shift"]
+input_ns  = [-0.05, 3.5]
+
+[[timing.port]]
+name      = "cfg_rd"
+modes     = ["func"]
+input_ns  = [-0.05, 3.5]
+
+[[timing.port]]
+name      = "cfg_rd"
+modes     = ["shift"]
+input_ns  = [-0.05, 3.5]
+
+[[timing.port]]
+name      = "cfg_addr*"
+modes     = ["func"]
+input_ns  = [-0.05, 3.5]
+
+[[timing.port]]
+name      = "cfg_addr*"
+modes     = ["shift"]
+input_ns  = [-0.05, 3.5]
+
+[[timing.port]]
+name      = "cfg_wdata*"
+modes     = ["func"]
+input_ns  = [-0.05, 3.5]
+
+[[timing.port]]
+name      = "cfg_wdata*"
+modes     = ["shift"]
+input_ns  = [-0.05, 3.5]
 
 [[timing.port]]
 name      = "cfg_rdata*"
 modes     = ["func"]
-output_ns = [0.0, 6.5]
+output_ns = [-0.05, 2.7]
 
-# Scan ports in functional mode, 40% of the clock
 [[timing.port]]
-name       = "*"
-modes      = ["func"]
-input_pct  = [0.0, 40.0]
-output_pct = [0.0, 40.0]
-
-# Scan shift, 40% of the shift period
-[[timing.port]]
-name      = "*"
+name      = "cfg_rdata*"
 modes     = ["shift"]
-input_ns  = [0.0, 20.0]
-output_ns = [0.0, 20.0]
+output_ns = [-0.05, 2.7]
+
+# Synchronized reset, straight from the top pin in shift
+[[timing.port]]
+name      = "rst_n"
+modes     = ["func"]
+input_ns  = [0.35, 5.5]
+
+[[timing.port]]
+name      = "rst_n"
+modes     = ["shift"]
+input_ns  = [0.95, 27.4]
+
+# Scan ports
+[[timing.port]]
+name      = "scan_en"
+modes     = ["func"]
+input_ns  = [0.0, 7.7]
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 7.7]
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["shift"]
+input_ns  = [0.0, 22.7]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.1, 7.9]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [0.1, 22.9]
 
 # Drive and load on every port
 [[timing.port]]

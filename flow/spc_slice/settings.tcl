@@ -11,12 +11,12 @@ set utilization        0.54
 set height_per_width   2.0
 
 # Growth over the synthesized area up to the routed slice, measured
-# on the routed slice without the seed width: placement repair 9.5%,
-# scan stitching 1.2%, the clock tree with its repair 3.7%, routing
-# -0.5%. The scan swap and the taps are counted exactly in the
-# floorplan stage.
-set repair_growth      0.102
-set clock_tree_growth  0.037
+# on the routed slice with the rebudgeted ports: placement repair
+# 10.0% and scan stitching 1.2%, the clock tree with its repair 3.7%
+# and routing 0.3%. The scan swap and the taps are counted exactly in
+# the floorplan stage.
+set repair_growth      0.112
+set clock_tree_growth  0.040
 
 # Die margin around the core, in sites and rows
 set margin_sites       12
