@@ -472,6 +472,123 @@ for {set round 1} {$round <= $eco_repeater_rounds} {incr round} {
 }
 
 # ================================================================
+# Setup after the repeaters
+# ================================================================
+# A repeater halves a long wire, but the cells beyond it keep the size
+# chosen for the estimated wire, and a weak one there can cost more
+# than the repeater gains. The repair weighs such a step against its
+# area and declines it, so the slowest stage of the worst path that has
+# a stronger size in its family is sized up, one a round, on the
+# extracted wires, and only the nets of the resized cells are routed
+# again.
+proc stronger_size {master} {
+    if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+_)([0-9]+)$} $master -> family size]} {
+        return ""
+    }
+    foreach larger {2 3 4 6 8 12 16} {
+        if {$larger > $size && [[ord::get_db] findMaster $family$larger] ne "NULL"} {
+            return $family$larger
+        }
+    }
+    return ""
+}
+
+proc slowest_stage {tried} {
+    set end ""
+    foreach path [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] {
+        if {$end eq "" || [get_property $path slack] < [get_property $end slack]} {
+            set end $path
+        }
+    }
+    set slowest ""
+    set slowest_delay 0.0
+    set previous ""
+    foreach point [get_property $end points] {
+        if {[catch {get_property $point pin} pin]} {
+            set previous ""
+            continue
+        }
+        set arrival [get_property $point arrival]
+        if {$previous ne "" && [get_property $pin direction] eq "output" && ![get_property $pin is_port]
+            && [get_full_name [get_cells -of_objects $pin]] ni $tried} {
+            set cell [get_cells -of_objects $pin]
+            set stronger [stronger_size [get_property $cell ref_name]]
+            if {$stronger ne "" && $arrival - $previous > $slowest_delay} {
+                set slowest [list [get_full_name $cell] $stronger]
+                set slowest_delay [expr {$arrival - $previous}]
+            }
+        }
+        set previous $arrival
+    }
+    return $slowest
+}
+
+# A size that loads its driver more than it gains is taken back, and
+# the cell is not tried again.
+if {[worst_slack -max] < $eco_sizing_target} {
+    set before [cell_states]
+    set tried {}
+    for {set round 1} {$round <= $eco_sizing_rounds && [worst_slack -max] < $eco_sizing_target} {incr round} {
+        set slowest [slowest_stage $tried]
+        if {$slowest eq ""} {
+            puts "ECO: no untried cell on the worst path has a stronger size"
+            break
+        }
+        lassign $slowest cell_name stronger
+        set master [[[$block findInst $cell_name] getMaster] getName]
+        set slack_before [worst_slack -max]
+        replace_cell $cell_name $stronger
+        set slack_after [worst_slack -max]
+        if {$slack_after <= $slack_before} {
+            replace_cell $cell_name $master
+            lappend tried $cell_name
+            puts [format "ECO: %s kept at %s, %s gave setup %.3f ns" $cell_name $master $stronger $slack_after]
+            continue
+        }
+        puts [format "ECO: %s from %s to %s, setup %.3f ns" $cell_name $master $stronger $slack_after]
+    }
+
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]
+            && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $eco_hold_margin
+    connect_supplies
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    detailed_placement
+    check_placement
+
+    set touched [changed_nets $before]
+    foreach net $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "ECO: setup sizing routes [llength $touched] nets again"
+    global_route -end_incremental
+    route_details $build/eco_drc.rpt
+
+    set violations [check_antennas]
+    if {$violations > 0} {
+        puts "ECO: setup sizing repairs antennas on $violations nets"
+        repair_antennas $antenna_diode -ratio_margin $antenna_margin
+        connect_supplies
+        detailed_placement
+        route_details $build/eco_drc.rpt
+    }
+
+    extract_corners eco
+    report_corners "Setup sizing"
+}
+
+# ================================================================
 # Slice clock pins
 # ================================================================
 # The clones above take load off trunk buffers, and the routed trunk

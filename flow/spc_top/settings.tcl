@@ -271,6 +271,12 @@ set eco_clock_slew_target 0.38
 set eco_repeater_rounds 5
 set eco_repeater       sky130_fd_sc_hd__buf_8
 
+# Cells sized up, one a round, on the worst path after the repeaters,
+# until setup reaches the target, kept because sign-off's extraction
+# can read the long read paths slower than the flow's
+set eco_sizing_rounds  20
+set eco_sizing_target  0.10
+
 # Slice clock pins are brought within the slice budget less this margin,
 # since sign-off's extraction reads the trunk a little differently
 set eco_skew_margin    0.04
