@@ -392,11 +392,86 @@ power-sources: $(B)/spc_top/final.odb
 # ================================================================
 # Hand-off views
 # ================================================================
-# GDS, LEF, Liberty, netlist, extracted parasitics and SDC of both
-# levels, for chip integration
-HANDOFF := $(B)/spc_slice/final.gds $(ROUTED_VIEW_LEF) $(ROUTED_VIEW_LIBS) \
-           $(B)/spc_top/final.gds
+# Every view of both levels for chip integration, gathered with a
+# manifest into one folder
+HANDOFF_DIR    := $(B)/handoff
+LEVELS         := spc_slice spc_top
+MODES          := func shift
+FINAL_CORNERS  := ss_100C_1v60 ff_n40C_1v95
+TYPICAL_CORNER := tt_025C_1v80
+
+mode_sdc     = constraints/$(1)$(if $(filter shift,$(2)),.shift).sdc
+final_files  = $(B)/$(1)/final.v $(FINAL_CORNERS:%=$(B)/$(1)/final_%.spef)
+handoff_spef = $(CORNERS:%=$(B)/$(1)/final_%.spef)
+handoff_sdc  = $(MODES:%=$(B)/$(1)/handoff_%.sdc)
+
+# The final stage writes its netlist and the parasitics of the repair
+# corners beside its database, and reruns only when its inputs change.
+# A lost file therefore stops the hand-off here.
+define final_files_rule
+$(call final_files,$(1)): $(B)/$(1)/final.odb
+	@test -s $$@ || { echo "FAIL hand-off: no $$@, which the final stage writes with $$<; remove $(B)/$(1)/final.hash to run it again"; exit 1; }
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call final_files_rule,$(level))))
+
+# Parasitics of the typical corner, which the final stage does not
+# extract. The sessions take the final stage's name, so that the top
+# reads the routed slice views as that stage did.
+$(B)/%/final_$(TYPICAL_CORNER).spef: $(B)/%/final.odb flow/spef.tcl flow/setup.tcl $(ROUTED_VIEW_LIBS)
+	@echo "== $* spef $(TYPICAL_CORNER)"
+	@LEVEL=$* STAGE=final CORNER=$(TYPICAL_CORNER) $(call PNR_RUN,flow/spef.tcl,$(B)/$*/spef_$(TYPICAL_CORNER).log) \
+	 || { tail -40 $(B)/$*/spef_$(TYPICAL_CORNER).log; exit 1; }
+	@test -s $@ || { echo "FAIL hand-off: the extraction wrote no $@"; exit 1; }
+
+# Constraints of each mode, resolved on the final netlist with its
+# parasitics, so that they no longer source the sign-off helper
+# $(1) level, $(2) mode
+define handoff_sdc_rule
+$(B)/$(1)/handoff_$(2).sdc: $(call final_files,$(1)) $(call mode_sdc,$(1),$(2)) flow/sdc.tcl flow/setup.tcl \
+                            flow/repair.tcl $(if $(filter spc_top,$(1)),$(ROUTED_VIEW_LIBS) $(VIEWS_spc_top))
+	@echo "== $(1) sdc $(2)"
+	@LEVEL=$(1) STAGE=final MODE=$(2) SDC=$(call mode_sdc,$(1),$(2)) SDC_OUT=$$@ \
+	 $$(call PNR_RUN,flow/sdc.tcl,$(B)/$(1)/handoff_$(2).log) \
+	 || { tail -40 $(B)/$(1)/handoff_$(2).log; rm -f $$@; exit 1; }
+endef
+
+$(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(eval $(call handoff_sdc_rule,$(level),$(mode)))))
+
+.PHONY: spef-slice spef-top sdc-slice sdc-top
+spef-slice: $(call handoff_spef,spc_slice)
+spef-top: $(call handoff_spef,spc_top)
+sdc-slice: $(call handoff_sdc,spc_slice)
+sdc-top: $(call handoff_sdc,spc_top)
+
+# ================================================================
+# Hand-off folder
+# ================================================================
+# $(1) file in the folder, $(2) source, $(3) make target of the source
+define handoff_file
+HANDOFF_FILES   += $(HANDOFF_DIR)/$(1)
+HANDOFF_ENTRIES += $(1)=$(3)
+$(HANDOFF_DIR)/$(1): $(2)
+	@mkdir -p $$(dir $$@)
+	cp $$< $$@
+endef
+
+$(eval $(call handoff_file,spc_slice/spc_slice.gds,$(B)/spc_slice/final.gds,gds-slice))
+$(eval $(call handoff_file,spc_slice/spc_slice.lef,$(ROUTED_VIEW_LEF),views-slice))
+$(foreach corner,$(CORNERS),$(eval $(call handoff_file,spc_slice/spc_slice_$(corner).lib,$(B)/spc_slice/spc_slice_$(corner).lib,views-slice)))
+$(eval $(call handoff_file,spc_top/spc_top.gds,$(B)/spc_top/final.gds,gds-top))
+$(foreach level,$(LEVELS),\
+    $(eval $(call handoff_file,$(level)/$(level).v,$(B)/$(level)/final.v,final-$(level:spc_%=%))) \
+    $(foreach corner,$(CORNERS),$(eval $(call handoff_file,$(level)/$(level)_$(corner).spef,$(B)/$(level)/final_$(corner).spef,spef-$(level:spc_%=%)))) \
+    $(foreach mode,$(MODES),$(eval $(call handoff_file,$(level)/$(level).$(mode).sdc,$(B)/$(level)/handoff_$(mode).sdc,sdc-$(level:spc_%=%)))))
+
+HANDOFF_ENTRIES += $(patsubst $(HANDOFF_DIR)/%,%=flat-timing-handoff,$(HANDOFF_FLAT_REPORTS) $(HANDOFF_FLAT_DIR)/summary.txt) \
+                   $(patsubst $(HANDOFF_DIR)/%,%=clock-report-handoff,$(HANDOFF_CLOCK_REPORTS))
+
+$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_FILES) $(HANDOFF_FLAT_DIR)/summary.txt $(HANDOFF_CLOCK_REPORTS) scripts/handoff.py
+	@python3 scripts/handoff.py $(HANDOFF_DIR) $(HANDOFF_ENTRIES)
 
 .PHONY: handoff
-handoff: $(HANDOFF) $(B)/spc_slice/final.odb $(B)/spc_top/final.odb
-	@ls -l $(HANDOFF) $(foreach level,spc_slice spc_top,$(B)/$(level)/final.v $(B)/$(level)/final.sdc $(B)/$(level)/final_*.spef)
+handoff: $(HANDOFF_DIR)/manifest.txt
+	@cat $(HANDOFF_FLAT_DIR)/summary.txt
+	@cat $<

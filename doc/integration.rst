@@ -2,88 +2,366 @@
 Stub-pair correlator integration notes
 =======================================================
 
-1 Hand-off
-==========
+1 Design
+========
 
-The block is handed to chip integration as the views listed below. Every
-view is rebuilt by make from the committed files.
+The stub-pair correlator (``spc_top``) is a hard block in sky130hd, clocked at
+80.16 MHz, 2943.08 um wide and 1857.76 um tall, routed on met1 to met5. It
+holds four instances of one hardened slice (``spc_slice``, 428.26 um by
+856.80 um, routed on met1 to met4) in a row above six SRAM macros. Both
+levels are handed to chip integration as layout, abstract, timing,
+netlist, parasitic and constraint views, together with flat timing reports
+of the top with its slices. Every view is rebuilt by ``make handoff`` from
+the committed files. The ports and registers are specified in the document
+Stub-pair correlator interface.
+
+2 Hand-off views
+================
+
+2.1 Views
+---------
+
+``make handoff`` builds every view and copies it into ``build/handoff/``,
+with ``manifest.txt`` listing each file with its view, corner or mode, make
+target, size and SHA-256 sum. The views are listed below.
 
 .. list-table:: Hand-off views
    :header-rows: 1
 
    * - View
-     - File
+     - File in ``build/handoff/``
+     - Corner or mode
      - Target
-   * - Slice GDS
-     - ``build/spc_slice/final.gds``
-     - ``make gds-slice``
-   * - Slice LEF
-     - ``build/spc_slice/spc_slice.lef``
-     - ``make views-slice``
-   * - Slice Liberty, one file a corner
-     - ``build/spc_slice/spc_slice_<corner>.lib``
-     - ``make views-slice``
-   * - Top GDS, slices and SRAMs included
-     - ``build/spc_top/final.gds``
-     - ``make gds-top``
-   * - Netlists
-     - ``build/<level>/final.v``
-     - ``make final-slice final-top``
-   * - Parasitics, one file for ss_100C_1v60 and one for ff_n40C_1v95
-     - ``build/<level>/final_<corner>.spef``
-     - ``make final-slice final-top``
-   * - Constraints as written by the final stage
-     - ``build/<level>/final.sdc``
-     - ``make final-slice final-top``
-   * - Constraints by mode
-     - ``constraints/spc_top.sdc``, ``constraints/spc_top.shift.sdc``
+   * - Slice layout
+     - ``spc_slice/spc_slice.gds``
      -
+     - ``make gds-slice``
+   * - Slice abstract
+     - ``spc_slice/spc_slice.lef``
+     -
+     - ``make views-slice``
+   * - Slice timing
+     - ``spc_slice/spc_slice_<corner>.lib``
+     - each corner
+     - ``make views-slice``
+   * - Slice netlist
+     - ``spc_slice/spc_slice.v``
+     -
+     - ``make final-slice``
+   * - Slice parasitics
+     - ``spc_slice/spc_slice_<corner>.spef``
+     - each corner
+     - ``make spef-slice``
+   * - Slice constraints
+     - ``spc_slice/spc_slice.<mode>.sdc``
+     - ``func``, ``shift``
+     - ``make sdc-slice``
+   * - Top layout, slices and SRAMs included
+     - ``spc_top/spc_top.gds``
+     -
+     - ``make gds-top``
+   * - Top netlist
+     - ``spc_top/spc_top.v``
+     -
+     - ``make final-top``
+   * - Top parasitics
+     - ``spc_top/spc_top_<corner>.spef``
+     - each corner
+     - ``make spef-top``
+   * - Top constraints
+     - ``spc_top/spc_top.<mode>.sdc``
+     - ``func``, ``shift``
+     - ``make sdc-top``
+   * - Flat timing reports and slice port group summary
+     - ``flat_timing/``
+     - ss_100C_1v60 and ff_n40C_1v95, ``func`` and ``shift``
+     - ``make flat-timing-handoff``
+   * - Clock arrival at the slice pins and registers
+     - ``clock_report/<corner>.txt``
+     - each corner
+     - ``make clock-report-handoff``
 
-``make handoff`` builds them all and lists the files.
+The corners and their use are listed below. The extraction rules are the
+PDK's minimum, nominal and maximum RC rules, with the PDK's contact and via
+resistances.
 
-The corners are ss_100C_1v60 (setup, RC max), tt_025C_1v80 and ff_n40C_1v95
-(hold, RC min). Each slice Liberty view is written in a session with its
-corner alone, from an SDC without a driving cell, with the slice's own
-extraction of that corner read back. Its clock tree path (the slice's clock
-insertion) agrees with sign-off's extraction of the slice within 35 ps at
-ss_100C_1v60 and 16 ps at ff_n40C_1v95. Figures that rest on the
-SRAMs' typical-only views carry a 10% derate and are estimates.
+.. list-table:: Corners
+   :header-rows: 1
 
-2 Pins and placement
-====================
+   * - Corner
+     - Use
+     - RC rules
+   * - ss_100C_1v60
+     - Setup, with 5% OCV and 0.37 ns setup uncertainty
+     - maximum
+   * - tt_025C_1v80
+     - Typical, the corner of the power and IR analysis
+     - nominal
+   * - ff_n40C_1v95
+     - Hold, with 5% OCV and 50 ps hold uncertainty
+     - minimum
 
-The top is 2943.08 um wide and 1852.32 um tall and routes on met1 to met5.
-The cluster and crossing pins are on the top edge, above the slice that reads
-them. The timing-hit, stub and register port pins are on the right edge, and
-clocks, resets and scan pins on the bottom edge, with ``clk`` at the centre.
-Top-level wires of the chip must not cross the block below met5.
+2.2 How the views are made
+--------------------------
 
-3 Power
+The slice Liberty view of each corner is written in a session with that
+corner alone, from the routed slice with its own extraction of that corner
+read back, and from the slice SDC without the driving cell, which would
+otherwise count into every arc. Its clock tree path carries the slice's clock
+insertion (section 4). The slice LEF is the routed abstract. Its outline and
+signal pins are those of the placed abstract with which the top was built,
+and its obstructions cover each routing layer but for a clear ring of 0.40 um
+around every pin. Its pins carry the routed slice's antenna areas.
+
+The netlists are written by the final stage without fill cells and without
+supply connections. Tap cells stay in. The parasitics of ss_100C_1v60 and
+ff_n40C_1v95 are the final stage's extraction, and those of tt_025C_1v80 are
+extracted from the same final database in a session of their own. The top's
+SPEF covers the top's own nets. Flat timing reads it together with the slice
+SPEF once for each slice instance (``read_spef -path u_sliceN``).
+
+The slice GDS carries its pin shapes on datatype 20 as well as 16, so that
+the top's wires meet them. The top GDS merges the top's routing with the
+slice GDS, the SRAMs' GDS and the PDK's cells.
+
+2.3 Constraints
+---------------
+
+The project closes each level with one SDC per mode. Those files source a
+helper of the sign-off installation that finds the register nearest the mean
+clock arrival, so they run only where it is installed. The hand-off SDC
+files are written instead from a timing session on the final netlist with
+its ss_100C_1v60 and ff_n40C_1v95 parasitics, after the mode's SDC has been
+read with the clock tree built, so that every value is resolved. Their
+sources are listed below.
+
+.. list-table:: Hand-off constraints and their sources
+   :header-rows: 1
+
+   * - Hand-off file
+     - Source
+   * - ``spc_slice/spc_slice.func.sdc``
+     - ``constraints/spc_slice.sdc``
+   * - ``spc_slice/spc_slice.shift.sdc``
+     - ``constraints/spc_slice.shift.sdc``
+   * - ``spc_top/spc_top.func.sdc``
+     - ``constraints/spc_top.sdc``
+   * - ``spc_top/spc_top.shift.sdc``
+     - ``constraints/spc_top.shift.sdc``
+
+Every port budget counts from the clock arrival at one named register of
+its clock, the one nearest the mean arrival of the level's registers at both
+corners. The files therefore hold only for the final netlists that they were
+written from, and only with propagated clocks. In ``func`` the top's file
+holds ``scan_en`` and ``test_mode`` low by case analysis, as sign-off does.
+The SRAM timing derates name the SRAM libraries by their library names.
+
+3 Slice
 =======
 
-``VPWR`` and ``VGND`` are horizontal met5 straps that run to both die edges.
-The static IR drop was analysed with every strap fed at both ends, and the
-limit of 2.0% per rail at the top level assumes a chip grid that feeds them
-there. The slice's share of the 3% per rail is 1.0%. Each SRAM is budgeted at
-8 mW for the analysis.
+3.1 Pins by edge
+----------------
 
-4 Clocks and resets
+The slice pins lie on the edges listed below, taken from the routed LEF.
+
+.. list-table:: Slice pins by edge
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Ports
+   * - Top
+     - met2
+     - 145
+     - ``clu_valid``, ``clu_data``
+   * - Left
+     - met3
+     - 96
+     - ``left_in``, ``left_out``
+   * - Right
+     - met3
+     - 96
+     - ``right_in``, ``right_out``
+   * - Bottom
+     - met2
+     - 111
+     - ``bx_first``, ``bx_id``, ``stub_valid``, ``stub_data``, ``stub_credit``,
+       ``cfg_wr``, ``cfg_rd``, ``cfg_addr``, ``cfg_wdata``, ``cfg_rdata``,
+       ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``,
+       ``scan_out``
+
+The exchange pins face each other at matching heights, ``left_in`` and
+``right_out`` from 327.27 um to 519.03 um and ``left_out`` and ``right_in``
+from 329.31 um to 521.07 um, so a neighbour's output pin lies level with the
+input pin that it drives across the 40 um channel. ``VPWR`` and ``VGND`` are
+met4 straps 1.60 um wide over the whole height of the slice, 11 of ``VPWR``
+and 10 of ``VGND``, each net at a pitch of 40.48 um. No signal of the top may
+cross a slice below met5.
+
+3.2 Constraint set
+------------------
+
+The slice is closed with one SDC per mode, ``constraints/spc_slice.sdc`` for
+``func`` and ``constraints/spc_slice.shift.sdc`` for ``shift``, and the same
+files hold in all four placed contexts, with no exception for any instance.
+Every budget counts from the mean clock arrival at the slice registers. The
+budgets are given in the specification, section 9.1. They are rebudgeted
+once from flat timing across both levels, and Run rebudget-1 records that
+rebudget with the slack of each slice port group before and after. The end
+slices have a tied ``left_in`` (``u_slice0``) or ``right_in`` (``u_slice3``)
+and an open output on their outer edge, so those groups carry no path there.
+
+4 Clock insertion
+=================
+
+``clk`` enters the top at the middle of the bottom edge. The top's tree clocks
+each slice clock pin ahead of the top's registers by about the slice's own
+insertion. The slice's own insertion, from its clock pin to its registers, is
+carried by each slice Liberty view as the clock tree path of ``clk``. The
+figures of the hand-off build of commit ``8fb9add`` are listed below, in ns.
+The view figures are those of the rising edge at zero input transition. The
+other figures come from ``clock_report/<corner>.txt``, timed flat with OCV and
+the hand-off parasitics.
+
+.. list-table:: Clock insertion by corner
+   :header-rows: 1
+
+   * - Corner
+     - View clock tree path, min to max
+     - Slice pin to slice registers, min, mean, max
+     - ``clk`` pin to slice clock pins
+     - ``clk`` pin to top registers, mean
+   * - ss_100C_1v60
+     - 1.819 to 2.171
+     - 1.94, 2.02, 2.32
+     - 2.156 to 2.234
+     - 4.322
+   * - tt_025C_1v80
+     - 0.974 to 1.131
+     - 1.04, 1.10, 1.21
+     - 1.189 to 1.225
+     - 2.328
+   * - ff_n40C_1v95
+     - 0.637 to 0.729
+     - 0.68, 0.73, 0.78
+     - 0.782 to 0.827
+     - 1.540
+
+The view figures grow with the clock transition at the slice pin. The flat
+figures carry the transition that the top's tree gives the pin, under 0.1 ns,
+and the 5% late derate of the SDC, and with both applied the views agree with
+them within 15 ps. The four slice clock pins lie within 78 ps of each other at
+ss_100C_1v60 and 45 ps at ff_n40C_1v95, inside the 150 ps that the slice's
+minimum input budgets allow (specification, section 6.4).
+
+5 Top
+=====
+
+The top's cluster and crossing pins are on the top edge, above the slice
+that reads them. The timing-hit, stub and register port pins are on the
+right edge, and the clocks, resets and scan pins on the bottom edge, with
+``clk`` and ``rst_n`` at the middle, below the gap between the two tables.
+Wires of the chip must not cross the block below met5.
+
+The top is timed with the slice views and the PDK's SRAM views. The flow and
+sign-off read run-time copies of the SRAM views, in which the Liberty files
+lack the 0.04 ns slew limit on address and mask pins that no cell meets, and
+the LEF inputs carry a gate area of 0.06 um2 for antenna repair. The SDC
+holds every pin to 0.5 ns of slew instead.
+
+The hand-off's flat timing reads both final netlists, the top's parasitics and
+the slice parasitics for each instance, with the top's constraints of each
+mode (section 2.3). The excerpt ``runs/reports/handoff-flat-timing.txt`` gives
+its summary by slice port group and its worst paths. At the hand-off build of
+commit ``8fb9add`` the flat setup slack at ss_100C_1v60 is +0.250 ns in
+``func`` and +8.731 ns in ``shift``, and the flat hold slack at ff_n40C_1v95
+is +0.085 ns in both modes. The worst setup path starts at the read data of
+``u_time_ofs``, so its slack is an estimate (section 9).
+
+6 Power
+=======
+
+The slice is signed off with its supply fed over its met4 pins along their
+whole length, which gives a static drop of about 0.01% against its share of
+1.0% per rail (run make-signoff-3). At the top, met5 straps 1.60 um wide,
+each net at a pitch of 27.20 um, cross the slices and join their met4 straps,
+so each slice strap is fed once every 27.20 um along its height. The top's
+own analysis feeds each rail at both ends of its 69 met5 straps, on the left
+and right die edges, and gives a static drop of about 1.2% against its share
+of 2.0% per rail (run make-signoff-3). The chip grid must feed the met5
+straps at those die edges, or more densely, for the sum to stay within 3% per
+rail.
+
+The top's power includes 8 mW for each SRAM macro, a figure that the
+specification sets for the analysis.
+
+7 Clocks and resets
 ===================
 
-``clk`` (80.16 MHz) and ``sc_clk`` (10 MHz) are asynchronous to each other.
-Both resets are active low and may be asserted at any time. Each is
-synchronised inside the block on both edges, so a reset is seen two cycles of
-its clock after the pin falls, and must stay low for its minimum length
-(specification section 6.3). ``test_mode`` must be held low in functional
-operation, because it bypasses the reset synchronisers.
+``clk`` (80.16 MHz) and ``sc_clk`` (10 MHz) are asynchronous to each other
+and meet only in the register port's handshake synchronizers. Both resets
+are active low and may be asserted at any time. Each passes through its own
+synchronizer inside the block, which passes assertion and release on the
+second rising edge of its clock after the pin changes. Each reset must stay
+low for at least 8 cycles of its own clock (specification, section 6.3), and
+no ``clk`` port accepts a transfer before the third rising edge of ``clk``
+after ``rst_n`` rises. The slices take the synchronized reset from
+the top and never see the pin.
 
-5 Scan
+``test_mode`` must be held low in functional operation, because it makes
+each reset pin drive its domain's reset directly, around the synchronizers.
+
+8 Scan
 ======
 
-The top has eight chains (``scan_in[7:0]``, ``scan_out[7:0]``). Chains 0 to 6
-are clocked by ``clk``. Chains 0 to 4 hold 1,668 to 1,669 registers each, two
-slice chains and a share of the top's own ``clk`` registers, and chains 5 and
-6 hold three slice chains, 1,945 registers. Chain 7 holds the 87 ``sc_clk``
-registers. The counts are those of the final netlist. In shift both clocks run at
-20 MHz with ``scan_en`` and ``test_mode`` high. Clock gates take ``scan_en``
-as their test enable.
+In ``shift`` both clocks run at 20 MHz, with ``scan_en`` and ``test_mode``
+high. The clock gates take ``scan_en`` as their test enable. The top has
+eight chains (``scan_in[7:0]``, ``scan_out[7:0]``), each within one clock,
+as listed below. Each slice has four chains of its own, which the top joins
+into its chains 0 to 6 in order along the slice row.
+
+.. list-table:: Top scan chains
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Contents
+     - Registers a chain
+   * - 0 to 4
+     - ``clk``
+     - Two slice chains and a share of the top's ``clk`` registers
+     - 1,668 to 1,669
+   * - 5 and 6
+     - ``clk``
+     - Three slice chains
+     - 1,945
+   * - 7
+     - ``sc_clk``
+     - The ``sc_clk`` registers
+     - 87
+
+9 Estimates and unchecked items
+===============================
+
+The items below rest on an estimate or were not checked.
+
+* The SRAMs have typical views only, which every corner uses with a 10%
+  derate on their arcs. Slack on paths through the SRAMs, the worst flat
+  setup path among them, and the top's power are estimates.
+* The IR figures of the top rest on 8 mW for each SRAM macro, which the
+  specification sets for the analysis, and are estimates.
+* The hand-off parasitics and its flat timing come from the flow's own
+  extraction. Sign-off's extraction of the same slice reads its clock 15 ps
+  to 35 ps later at ss_100C_1v60 and 11 ps to 16 ps later at ff_n40C_1v95
+  (run slice-views-1), and flat hold at the top's ports read 17 ps less than
+  sign-off's (run make-signoff-3).
+* Sign-off times ss_100C_1v60 and ff_n40C_1v95 only. The tt_025C_1v80 views
+  and parasitics are not judged by any timing check.
+* The drop along a slice's met4 straps between two met5 crossings was not
+  analysed at either level, since the slice's analysis feeds the straps
+  along their whole length.
+* The hand-off SDC files were not read back into another timer, and the
+  views were not read by any tool other than the flow's.
+* ``make handoff`` runs no DRC, LVS or sign-off check of its own. Those
+  results are the sign-off runs' (run make-signoff-3).

@@ -100,29 +100,82 @@ FLAT_SPEFS := $(if $(ROUTED),,$(foreach corner,$(FLAT_CORNERS),$(subst %,$(corne
 
 # Every corner and mode runs in a session of its own, and all run
 # before the verdict, so that the summary covers them all.
-flat-timing: $(FLAT_SPEFS)
-	@rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
+# $(1) inputs, $(2) folder
+define flat_timing_steps
+	@rm -rf $(2) && mkdir -p $(2)
 	@failed=0; \
 	 for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do \
 	     echo "== flat timing $$corner $$mode"; \
-	     $(flat_inputs) CORNER=$$corner MODE=$$mode CHECK_DIR=$(FLAT_DIR) \
-	         timeout $(CHECK_TIMEOUT) $(PNR_SCRIPT) scripts/flat_timing.tcl > $(FLAT_DIR)/$${corner}_$$mode.log 2>&1; \
-	     status=$$?; grep -E '^(FAIL|Flat timing)' $(FLAT_DIR)/$${corner}_$$mode.log; \
+	     $(1) CORNER=$$corner MODE=$$mode CHECK_DIR=$(2) \
+	         timeout $(CHECK_TIMEOUT) $(PNR_SCRIPT) scripts/flat_timing.tcl > $(2)/$${corner}_$$mode.log 2>&1; \
+	     status=$$?; grep -E '^(FAIL|Flat timing)' $(2)/$${corner}_$$mode.log; \
 	     [ $$status -eq 0 ] || { failed=1; echo "FAIL flat timing $$corner $$mode ended with status $$status"; }; \
 	 done; done; \
-	 SUMMARY=1 CHECK_DIR=$(FLAT_DIR) tclsh scripts/flat_timing.tcl || failed=1; \
+	 SUMMARY=1 CHECK_DIR=$(2) tclsh scripts/flat_timing.tcl || failed=1; \
 	 [ $$failed -eq 0 ]
+endef
 
-clock-report: $(FLAT_SPEFS)
-	@rm -rf $(CLOCK_DIR) && mkdir -p $(CLOCK_DIR)
+flat-timing: $(FLAT_SPEFS)
+	$(call flat_timing_steps,$(flat_inputs),$(FLAT_DIR))
+
+# $(1) inputs, $(2) folder, $(3) corners
+define clock_report_steps
+	@rm -rf $(2) && mkdir -p $(2)
 	@failed=0; \
-	 for corner in $(FLAT_CORNERS); do \
-	     $(flat_inputs) CORNER=$$corner CHECK_DIR=$(CLOCK_DIR) \
-	         timeout $(CHECK_TIMEOUT) $(PNR_SCRIPT) scripts/clock_report.tcl > $(CLOCK_DIR)/$$corner.log 2>&1; \
-	     status=$$?; grep -E '^(FAIL|     |Clock report)' $(CLOCK_DIR)/$$corner.log; \
+	 for corner in $(3); do \
+	     $(1) CORNER=$$corner CHECK_DIR=$(2) \
+	         timeout $(CHECK_TIMEOUT) $(PNR_SCRIPT) scripts/clock_report.tcl > $(2)/$$corner.log 2>&1; \
+	     status=$$?; grep -E '^(FAIL|     |Clock report)' $(2)/$$corner.log; \
 	     [ $$status -eq 0 ] || { failed=1; echo "FAIL clock report $$corner ended with status $$status"; }; \
 	 done; \
 	 [ $$failed -eq 0 ]
+endef
+
+clock-report: $(FLAT_SPEFS)
+	$(call clock_report_steps,$(flat_inputs),$(CLOCK_DIR),$(FLAT_CORNERS))
+
+# ================================================================
+# Hand-off runs
+# ================================================================
+# The hand-off's own run, on the final netlists and parasitics that
+# make builds, whether or not sign-off has run
+HANDOFF_FLAT_DIR     ?= $(B)/handoff/flat_timing
+HANDOFF_FLAT_LEVELS  := spc_slice spc_top
+HANDOFF_FLAT_FILES   := $(foreach level,$(HANDOFF_FLAT_LEVELS),$(B)/$(level)/final.v \
+                            $(FLAT_CORNERS:%=$(B)/$(level)/final_%.spef))
+HANDOFF_FLAT_REPORTS := $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),\
+                            $(foreach kind,setup hold,$(HANDOFF_FLAT_DIR)/$(corner)_$(mode).$(kind).txt)))
+
+handoff_flat_inputs = TOP_NETLIST=$(B)/spc_top/final.v SLICE_NETLIST=$(B)/spc_slice/final.v \
+                      TOP_SPEF=$(B)/spc_top/final_%.spef SLICE_SPEF=$(B)/spc_slice/final_%.spef \
+                      CLOCK_TREE_BUILT=1
+
+.PHONY: flat-timing-handoff
+flat-timing-handoff: $(HANDOFF_FLAT_DIR)/summary.txt
+
+$(HANDOFF_FLAT_DIR)/summary.txt: $(HANDOFF_FLAT_FILES) $(SRAM_LIBS) $(SRAM_LEFS) scripts/flat_timing.tcl \
+                                 constraints/spc_top.sdc constraints/spc_top.shift.sdc
+	$(call flat_timing_steps,$(handoff_flat_inputs),$(HANDOFF_FLAT_DIR))
+	@for report in $(HANDOFF_FLAT_REPORTS); do \
+	     test -s $$report || { echo "FAIL flat timing wrote no $$report"; exit 1; }; \
+	 done
+
+# Clock arrival at the slice pins and registers at every corner of the
+# hand-off parasitics
+HANDOFF_CLOCK_DIR     ?= $(B)/handoff/clock_report
+HANDOFF_CLOCK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_CLOCK_REPORTS := $(HANDOFF_CLOCK_CORNERS:%=$(HANDOFF_CLOCK_DIR)/%.txt)
+
+.PHONY: clock-report-handoff
+clock-report-handoff: $(HANDOFF_CLOCK_REPORTS)
+
+$(HANDOFF_CLOCK_REPORTS) &: $(foreach level,$(HANDOFF_FLAT_LEVELS),$(B)/$(level)/final.v \
+                             $(HANDOFF_CLOCK_CORNERS:%=$(B)/$(level)/final_%.spef)) \
+                           $(SRAM_LIBS) $(SRAM_LEFS) scripts/clock_report.tcl constraints/spc_top.sdc
+	$(call clock_report_steps,$(handoff_flat_inputs),$(HANDOFF_CLOCK_DIR),$(HANDOFF_CLOCK_CORNERS))
+	@for report in $(HANDOFF_CLOCK_REPORTS); do \
+	     test -s $$report || { echo "FAIL clock report wrote no $$report"; exit 1; }; \
+	 done
 
 # ================================================================
 # Planted faults
