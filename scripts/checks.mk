@@ -1,5 +1,5 @@
 # ================================================================
-# checks.mk  Scan shift, four-state, flat timing and clock checks
+# checks.mk  Scan shift, four-state, netlist bench, flat timing, clocks
 # ================================================================
 
 CHECKS        := $(B)/checks
@@ -7,7 +7,7 @@ CHECK_TIMEOUT ?= 900
 FLAT_CORNERS  := ss_100C_1v60 ff_n40C_1v95
 FLAT_MODES    := func shift
 
-.PHONY: scan-shift-slice scan-shift-top fourstate flat-timing clock-report test-own-checks
+.PHONY: scan-shift-slice scan-shift-top fourstate bench-final flat-timing clock-report test-own-checks
 
 # ================================================================
 # Inputs of each level
@@ -85,6 +85,43 @@ fourstate:
 	 status=$$?; grep -E '^(FAIL|PASS|ERROR|     )' $(FOURSTATE_DIR)/sim.log; \
 	 [ $$status -eq 0 ] && grep -q '^PASS four-state' $(FOURSTATE_DIR)/sim.log \
 	 || { echo "FAIL four-state simulation ended with status $$status ($(FOURSTATE_DIR)/sim.log)"; exit 1; }
+
+# ================================================================
+# Testbench on the final netlists
+# ================================================================
+# The flow's final netlists of both levels, with the kit's cell models
+# and the SRAM models, in the runs of the design description. The
+# latency run must print its figure.
+BENCH_FINAL_DIR     ?= $(CHECKS)/bench_final
+BENCH_FINAL_TOP     ?= $(B)/spc_top/final.v
+BENCH_FINAL_SLICE   ?= $(B)/spc_slice/final.v
+BENCH_FINAL_TESTS   ?= $(shell python3 -c 'import json; print(" ".join(run.split()[0][6:] for run in json.load(open("designs/spc_top.json"))["bench"]["plusargs"]))')
+BENCH_FINAL_TIMEOUT ?= 3600
+
+bench-final:
+	@rm -rf $(BENCH_FINAL_DIR) && mkdir -p $(BENCH_FINAL_DIR)
+	@for netlist in $(BENCH_FINAL_TOP) $(BENCH_FINAL_SLICE); do \
+	     [ -s $$netlist ] || { echo "FAIL no netlist $$netlist"; exit 1; }; \
+	 done
+	@[ -n "$(BENCH_FINAL_TESTS)" ] || { echo "FAIL no bench run selected"; exit 1; }
+	@failed=0; \
+	 for test in $(BENCH_FINAL_TESTS); do \
+	     log=$(BENCH_FINAL_DIR)/$$test.log; start=$$(date +%s); \
+	     SIM_CELLS=1 SIM_THREADS=$(THREADS) \
+	         timeout $(BENCH_FINAL_TIMEOUT) tools/simulate.sh spc_tb $$log \
+	         tb/spc_tb.sv $(BENCH_FINAL_TOP) $(BENCH_FINAL_SLICE) tb/models/*.sv +test=$$test > /dev/null; \
+	     status=$$?; seconds=$$(( $$(date +%s) - start )); \
+	     grep -E '^(ERROR|BENCH FAIL)' $$log | head -5; \
+	     if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log; then \
+	         echo "PASS bench $$test on the final netlists, $$seconds s"; \
+	     else \
+	         failed=1; echo "FAIL bench $$test on the final netlists ended with status $$status, $$seconds s ($$log)"; \
+	     fi; \
+	 done; \
+	 figure=$$(grep -E '^FIGURE latency_cycles [0-9]+$$' $(BENCH_FINAL_DIR)/latency.log 2>/dev/null); \
+	 if [ -n "$$figure" ]; then echo "$$figure"; \
+	 else failed=1; echo "FAIL no latency_cycles figure in $(BENCH_FINAL_DIR)/latency.log"; fi; \
+	 [ $$failed -eq 0 ]
 
 # ================================================================
 # Flat timing and clock figures

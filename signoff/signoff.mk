@@ -15,7 +15,7 @@ signoff-top: gds-top synth-top
 # unknown outputs after reset, flat timing, skew and insertion across
 # levels, slice outline and utilisation, channel widths and SRAM gaps
 own-checks:
-	$(MAKE) -k --no-print-directory scan-shift-slice scan-shift-top fourstate flat-timing clock-report test-own-checks \
+	$(MAKE) -k --no-print-directory scan-shift-slice scan-shift-top fourstate bench-final flat-timing clock-report test-own-checks \
 	    floorplan-check-slice floorplan-check-top floorplan-check-slice-routed test-floorplan-check-routed
 
 # Every step runs, and the target fails at the end if any step failed

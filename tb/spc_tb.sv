@@ -184,6 +184,7 @@ module spc_tb;
     bit           optional;
     int           unpaired [4];
     longint       last_out;
+    int           seed_latency [4][12];
 
     function new();
       for (int s = 0; s < 4; s++) begin
@@ -192,6 +193,7 @@ module spc_tb;
         v0[s] = 1;
         v1[s] = 1;
         unpaired[s] = 0;
+        for (int i = 0; i < 12; i++) seed_latency[s][i] = 0;
       end
       nalt = 1;
       viable[0] = 1;
@@ -302,6 +304,33 @@ module spc_tb;
         int pos = home_region[slice_of[k]] * 64 + 16 * k + pick(0, 7);
         x.set_seed(slice_of[k], seed_of[k], pos, 1);
         x.set_corr(slice_of[k], k, pos, 2);
+      end
+      return x;
+    endfunction
+
+    // Four seeds of group B in slice s, each at a live edge and paired with
+    // one of two words that the neighbour sends across it. The slice holds
+    // no correlation cluster of its own.
+    function Crossing edge_stubs(int s);
+      Crossing x = new();
+      int left_count = s == 3 ? 4 : (s == 0 ? 0 : 2);
+      for (int t = 0; t < 4; t++) begin
+        for (int i = 0; i < 12; i++) begin
+          x.set_corr(t, i, 0, 0);
+          x.set_seed(t, i, 0, 0);
+        end
+      end
+      if (s > 0) begin
+        x.set_corr(s - 1, 0, 511, 2);
+        x.set_corr(s - 1, 1, 509, 2);
+      end
+      if (s < 3) begin
+        x.set_corr(s + 1, 0, 0, 2);
+        x.set_corr(s + 1, 1, 2, 2);
+      end
+      for (int k = 0; k < 4; k++) begin
+        int pos = k < left_count ? 2 * k : 511 - 2 * (k - left_count);
+        x.set_seed(s, lanes + k, pos, 1);
       end
       return x;
     endfunction
@@ -1081,6 +1110,7 @@ module spc_tb;
         if (note_collision == 2) coll_definite++;
         if (note_collision == 1) coll_possible++;
         x.last_out = cycle;
+        x.seed_latency[r.slice][r.index] = latency;
         if (latency > latency_max) latency_max = latency;
         if (latency > window_latency_max) window_latency_max = latency;
       end
@@ -2056,57 +2086,204 @@ module spc_tb;
   // Test: latency
   // ---------------------------------------------------------------------------
 
-  task automatic latency_case(string label, int slice_of [4], int seed_of [4], int count, ref int worst);
-    Crossing x = gen.lone_stubs(slice_of, seed_of, count);
-    int latency;
-    send_slot(x, 40);
-    repeat (30) @(negedge clk);
-    latency = int'(x.last_out + 1 - x.t0);
+  int lane_worst [2][8];
+  int slice_worst [4];
+
+  // Each stub's latency into the tables by lane, group and slice
+  function automatic void note_lanes(Crossing x);
+    for (int s = 0; s < 4; s++) begin
+      for (int i = 0; i < 12; i++) begin
+        int latency = x.seed_latency[s][i];
+        int group = i < lanes ? 0 : 1;
+        int lane = i - group * lanes;
+        if (latency == 0) continue;
+        if (latency > lane_worst[group][lane]) lane_worst[group][lane] = latency;
+        if (latency > slice_worst[s]) slice_worst[s] = latency;
+      end
+    end
+  endfunction
+
+  function automatic int crossing_latency(string label, Crossing x);
+    int latency = int'(x.last_out + 1 - x.t0);
     if (x.last_out == 0) fail($sformatf("latency: no stub of %s", label));
     $display("latency: %s, %0d cycles", label, latency);
-    if (latency > worst) worst = latency;
+    return latency;
+  endfunction
+
+  task automatic latency_run(string label, Crossing x, output int latency);
+    send_slot(x, 40);
+    repeat (30) @(negedge clk);
+    latency = crossing_latency(label, x);
+    note_lanes(x);
+  endtask
+
+  task automatic latency_case(string label, int slice_of [4], int seed_of [4], int count, output int latency);
+    latency_run(label, gen.lone_stubs(slice_of, seed_of, count), latency);
+  endtask
+
+  // Bend words of the edge pairs, region 0 on the left and 7 on the right
+  task automatic edge_codes();
+    for (int s = 0; s < 4; s++) begin
+      for (int k = 0; k < 4; k++) begin
+        if (s > 0) cfg_write('h400 + (s << 8) + ((-1 - 2 * k) & 31), 32'(fresh_code()));
+        if (s < 3) cfg_write('h400 + (s << 8) + (7 << 5) + 1 + 2 * k, 32'(fresh_code()));
+      end
+    end
+  endtask
+
+  int table_trials = 0;
+  int table_delayed = 0;
+
+  // The request rises one sc_clk period after the alignment edge, about
+  // eight cycles, and beat 0 follows that edge by delay + 1 cycles. Taking
+  // a merger cycle that the crossing needs is contention, which may cost
+  // that cycle and no more.
+  task automatic latency_table_case(bit write, int delay, int alone [4], output int latency, output int offset);
+    int          slices [4];
+    int          seeds [4];
+    int          s = table_trials % 4;
+    int          bend_word = 'h400 + (s << 8) + (gen.home_region[s] << 5);
+    int          offset_word = 'h800 + (s << 6) + gen.hit_channel[s][0];
+    longint      request_cycle = 0;
+    logic [31:0] value;
+    Crossing     x;
+    for (int k = 0; k < 4; k++) begin
+      slices[k] = s;
+      seeds[k] = lanes + k;
+    end
+    x = gen.lone_stubs(slices, seeds, 4);
+    repeat (40) @(negedge clk);
+    @(negedge sc_clk);
+    #2;
+    fork
+      if (write) cfg_write(offset_word, ofs_val[offset_word - 'h800]);
+      else cfg_read(bend_word, value);
+      begin
+        @(posedge cfg_req);
+        request_cycle = cycle;
+      end
+      begin
+        repeat (delay) @(negedge clk);
+        send_slot(x, 0);
+        repeat (30) @(negedge clk);
+      end
+    join
+    offset = int'(request_cycle - x.t0);
+    latency = crossing_latency($sformatf("%s, request %0d cycles from beat 0, seeds LANES to LANES+3 of slice %0d",
+                                         write ? "offset table write" : "bend table read", offset, s), x);
+    table_trials++;
+    if (latency > alone[s]) table_delayed++;
+    if (latency > alone[s] + 1)
+      fail($sformatf("latency: a table access delays slice %0d stubs by %0d cycles", s, latency - alone[s]));
   endtask
 
   task automatic test_latency();
     int worst_one = 0;
     int worst_spread = 0;
-    int other = 0;
+    int worst_edge = 0;
+    int worst_table = 0;
+    int latency;
+    int offset;
+    bit offset_seen [13];
+    int alone [4];
+    int free_max;
+    int paired;
     int slices [4];
     int seeds [4];
+    for (int j = 0; j < 8; j++) begin
+      lane_worst[0][j] = 0;
+      lane_worst[1][j] = 0;
+    end
+    for (int s = 0; s < 4; s++) slice_worst[s] = 0;
     setup_profile();
+    edge_codes();
+    paired = 2 * lanes > 12 ? 12 : 2 * lanes;
     start_hits(2);
+
+    // Worst case in each slice
     for (int s = 0; s < 4; s++) begin
       for (int k = 0; k < 4; k++) begin
         slices[k] = s;
         seeds[k] = lanes + k;
       end
-      latency_case($sformatf("seeds LANES to LANES+3 of slice %0d", s), slices, seeds, 4, worst_one);
+      latency_case($sformatf("seeds LANES to LANES+3 of slice %0d", s), slices, seeds, 4, alone[s]);
+      if (alone[s] > worst_one) worst_one = alone[s];
     end
     for (int k = 0; k < 4; k++) begin
       slices[k] = k;
       seeds[k] = lanes + k;
     end
     latency_case("seeds LANES to LANES+3 over four slices", slices, seeds, 4, worst_spread);
-    for (int k = 0; k < 4; k++) begin
-      slices[k] = 2;
-      seeds[k] = k;
+
+    // Every paired seed of every slice, four at a time
+    for (int s = 0; s < 4; s++) begin
+      for (int first = 0; first < paired; first += 4) begin
+        int count = paired - first < 4 ? paired - first : 4;
+        for (int k = 0; k < count; k++) begin
+          slices[k] = s;
+          seeds[k] = first + k;
+        end
+        latency_case($sformatf("seeds %0d to %0d of slice %0d", first, first + count - 1, s), slices, seeds, count, latency);
+      end
     end
-    latency_case("seeds 0 to 3 of slice 2", slices, seeds, 4, other);
     slices[0] = 3;
-    seeds[0] = 2 * lanes - 1 > 11 ? 11 : 2 * lanes - 1;
-    latency_case("last paired seed of slice 3 alone", slices, seeds, 1, other);
+    seeds[0] = paired - 1;
+    latency_case("last paired seed of slice 3 alone", slices, seeds, 1, latency);
     slices[0] = 0;
     seeds[0] = 0;
-    latency_case("seed 0 of slice 0 alone", slices, seeds, 1, other);
+    latency_case("seed 0 of slice 0 alone", slices, seeds, 1, latency);
     for (int k = 0; k < 4; k++) begin
       slices[k] = k / 2;
       seeds[k] = lanes + 2 * lanes / 3 + k % 2 - 2;
     end
-    latency_case("two group B stubs in each of two slices", slices, seeds, 4, other);
+    latency_case("two group B stubs in each of two slices", slices, seeds, 4, latency);
+
+    // Edge pairs
+    for (int s = 0; s < 4; s++) begin
+      Crossing x = gen.edge_stubs(s);
+      latency_run($sformatf("seeds LANES to LANES+3 of slice %0d paired across its edges", s), x, latency);
+      if (latency > worst_edge) worst_edge = latency;
+      if (x.stubs0.size() != 4) fail($sformatf("latency: %0d of the edge seeds of slice %0d pair", x.stubs0.size(), s));
+    end
     for (int n = 0; n < 24; n++) send_slot(gen.random_crossing(1, 80), 24);
-    $display("latency: worst case of one slice %0d, spread over four slices %0d", worst_one, worst_spread);
-    $display("FIGURE latency_cycles %0d", latency_max);
-    if (latency_max > LATENCY_LIMIT) fail($sformatf("latency %0d cycles exceeds %0d", latency_max, LATENCY_LIMIT));
+    repeat (30) @(negedge clk);
+    free_max = latency_max;
+
+    // Table reads and writes in flight, the request from 6 cycles before
+    // to 6 after beat 0, each offset tried until the two clocks' phases
+    // give it
+    for (int write = 0; write < 2; write++) begin
+      for (int k = 0; k < 13; k++) offset_seen[k] = 0;
+      for (int target = -6; target <= 6; target++) begin
+        int delay = 7 - target;
+        for (int tries = 0; tries < 4 && !offset_seen[target + 6]; tries++) begin
+          latency_table_case(write == 1, delay, alone, latency, offset);
+          if (latency > worst_table) worst_table = latency;
+          if (offset >= -6 && offset <= 6) offset_seen[offset + 6] = 1;
+          delay += offset - target;
+          if (delay < 0) delay = 0;
+        end
+        if (!offset_seen[target + 6])
+          fail($sformatf("latency: no table %s with its request %0d cycles from beat 0", write ? "write" : "read", target));
+      end
+    end
+
+    for (int j = 0; j < lanes; j++) begin
+      if (lanes + j < 12) $display("latency: lane %0d, group A %0d, group B %0d cycles", j, lane_worst[0][j], lane_worst[1][j]);
+      else $display("latency: lane %0d, group A %0d cycles, no seed in group B", j, lane_worst[0][j]);
+      if (lane_worst[0][j] == 0 || (lanes + j < 12 && lane_worst[1][j] == 0))
+        fail($sformatf("latency: lane %0d has a seed group without a stub", j));
+    end
+    for (int s = 0; s < 4; s++) begin
+      $display("latency: slice %0d, %0d cycles", s, slice_worst[s]);
+      if (slice_worst[s] == 0) fail($sformatf("latency: no stub of slice %0d", s));
+    end
+    $display("latency: worst case of one slice %0d, spread over four slices %0d, edge pairs %0d",
+             worst_one, worst_spread, worst_edge);
+    $display("latency: table access in flight %0d, %0d of %0d crossings lost a merger cycle to it",
+             worst_table, table_delayed, table_trials);
+    $display("FIGURE latency_cycles %0d", free_max);
+    if (free_max > LATENCY_LIMIT) fail($sformatf("latency %0d cycles exceeds %0d", free_max, LATENCY_LIMIT));
     if (worst_spread > worst_one) fail("spreading the four stubs over four slices ends later than one slice");
     check_counters("latency");
   endtask
@@ -2794,8 +2971,11 @@ module spc_tb;
     if (cfg_ack !== 1'b1) fail("test mode: no acknowledge");
     #20;
     sc_rst_n = 0;
-    #1;
-    if (cfg_ack !== 1'b0 || cfg_rdata !== 32'h0) fail($sformatf("test mode: cfg_ack %b cfg_rdata %h 1 ns into sc_rst_n", cfg_ack, cfg_rdata));
+
+    // Outputs are judged 2 ns after the reset pin, past the 1 ns flop delay
+    // of the cell models in a netlist and long before the next clock edge.
+    #2;
+    if (cfg_ack !== 1'b0 || cfg_rdata !== 32'h0) fail($sformatf("test mode: cfg_ack %b cfg_rdata %h 2 ns into sc_rst_n", cfg_ack, cfg_rdata));
     cfg_req = 0;
     repeat (8) @(negedge sc_clk);
     sc_rst_n = 1;
@@ -2816,8 +2996,8 @@ module spc_tb;
     #0.15;
     rst_n = 0;
     on_rst_assert();
-    #0.5;
-    if (stub_valid !== 2'b00) fail($sformatf("test mode: stub_valid %b 0.5 ns into rst_n", stub_valid));
+    #2;
+    if (stub_valid !== 2'b00) fail($sformatf("test mode: stub_valid %b 2 ns into rst_n", stub_valid));
     repeat (8) @(negedge clk);
     #0.25;
     rst_n = 1;
