@@ -590,9 +590,13 @@ ss_100C_1v60 and 0.8 ns at ff_n40C_1v95. A scripted stage after routing then
 balances the four slice clock pins by resizing and adding clock buffers on
 their branches. Before timing repair, a scripted step of the clock tree
 stage compares each slice's registers, at its pin's arrival plus the view's
-mean clock tree path, with the top's register mean at ss_100C_1v60, and puts
-a clock buffer ahead of each slice pin that is more than 0.10 ns early, one a
-round, until none is. The SRAM clock pins are ordinary sinks of the tree, so
+mean clock tree path, with the top's register mean at ss_100C_1v60. When a
+slice is more than 0.10 ns early, every slice pin gets a clock buffer of one
+size, the one of ``clkbuf_1`` to ``clkbuf_8`` that leaves the slices nearest
+the mean, so that the spread between the pins stays that of the tree. A
+buffer of one fixed size moved a slice by 0.35 ns at ss_100C_1v60, more than
+twice the target, and sizes chosen slice by slice spread the pins beyond
+their limit. The SRAM clock pins are ordinary sinks of the tree, so
 they are balanced with the top's registers as a whole, including those at
 the band centre that take the hit buffers' read data. The targets are
 listed below.

@@ -77,23 +77,68 @@ proc top_register_mean {} {
     expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
 }
 
+# When a slice is early, every slice gets a delay buffer of one size,
+# the size from the list that leaves the slices nearest the mean, so
+# that their spread stays the tree's. A clkbuf_4 alone moved a slice
+# 0.35 ns at ss and put it 0.23 ns late, and sizes chosen slice by
+# slice spread the pins beyond their limit. Buffers that leave the
+# slices no nearer are taken out.
+proc slice_offsets {top_mean} {
+    lmap name $::slice_row {
+        expr {[get_property [get_pins $name/clk] arrival_max_rise] + $::slice_insertion - $top_mean}
+    }
+}
+
+proc largest_offset {offsets} {
+    tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]
+}
+
+proc clock_pin_driver {name} {
+    set net [get_nets -of_objects [get_pins $name/clk]]
+    get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]
+}
+
 set slice_insertion [view_insertion [lindex $repair_corners 0]]
 for {set round 1} {$round <= $level_balance_rounds} {incr round} {
     estimate_parasitics -placement
     set top_mean [top_register_mean]
-    set early {}
-    foreach name $slice_row {
-        set offset [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $slice_insertion - $top_mean}]
+    set offsets [slice_offsets $top_mean]
+    foreach name $slice_row offset $offsets {
         puts [format "Level balance %d: %s registers %+.3f ns from the top register mean" $round $name $offset]
-        if {$offset < -$level_offset_target} {
-            lappend early $name
+    }
+    if {[tcl::mathfunc::min {*}$offsets] >= -$level_offset_target} break
+
+    set buffers {}
+    foreach name $slice_row {
+        insert_buffer -buffer_cell [lindex $level_buffers 0] -load_pins [get_pins $name/clk] \
+            -buffer_name level_delay -net_name level_delay_net
+        set buffer [get_full_name [clock_pin_driver $name]]
+        if {![string match level_delay* $buffer]} {
+            error "cts: no delay buffer ahead of $name/clk"
+        }
+        lappend buffers $buffer
+    }
+    set best ""
+    foreach size $level_buffers {
+        foreach buffer $buffers {
+            replace_cell $buffer $size
+        }
+        estimate_parasitics -placement
+        set trial [largest_offset [slice_offsets $top_mean]]
+        if {$best eq "" || $trial < $best_offset} {
+            set best $size
+            set best_offset $trial
         }
     }
-    if {![llength $early]} break
-    foreach name $early {
-        insert_buffer -buffer_cell $level_buffer -load_pins [get_pins $name/clk] \
-            -buffer_name level_delay -net_name level_delay_net
+    if {$best_offset >= [largest_offset $offsets]} {
+        remove_buffers {*}$buffers
+        puts [format "Level balance %d: slices left as they are, %s gives up to %.3f ns" $round $best $best_offset]
+        break
     }
+    foreach buffer $buffers {
+        replace_cell $buffer $best
+    }
+    puts [format "Level balance %d: slices behind %s, up to %.3f ns from the mean" $round $best $best_offset]
     connect_supplies
     detailed_placement
 }

@@ -3,6 +3,7 @@
 # ================================================================
 source flow/setup.tcl
 source flow/repair.tcl
+source flow/spc_top/macros.tcl
 
 open_stage route
 read_repair_corners
@@ -494,12 +495,7 @@ proc stronger_size {master} {
 }
 
 proc slowest_stage {tried} {
-    set end ""
-    foreach path [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] {
-        if {$end eq "" || [get_property $path slack] < [get_property $end slack]} {
-            set end $path
-        }
-    }
+    set end [worst_path]
     set slowest ""
     set slowest_delay 0.0
     set previous ""
@@ -523,10 +519,71 @@ proc slowest_stage {tried} {
     return $slowest
 }
 
+# Buffers on the worst path that drive only the next buffer. The
+# routed repair buffers long nets along their estimated wires, and
+# once routed such a buffer can drive a few um to the next one.
+proc worst_path {} {
+    set end ""
+    foreach path [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] {
+        if {$end eq "" || [get_property $path slack] < [get_property $end slack]} {
+            set end $path
+        }
+    }
+    return $end
+}
+
+proc is_buffer {cell} {
+    regexp {__(buf|clkbuf)_[0-9]+$} [get_property $cell ref_name]
+}
+
+proc chained_buffers {tried} {
+    set chained {}
+    foreach point [get_property [worst_path] points] {
+        if {[catch {get_property $point pin} pin]} continue
+        if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+        set cell [get_cells -of_objects $pin]
+        if {![is_buffer $cell] || [get_full_name $cell] in $tried} continue
+        set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+        if {[llength $loads] != 1 || [get_property $loads is_port] || ![is_buffer [get_cells -of_objects $loads]]} continue
+        set input [get_pins -of_objects $cell -filter "direction == input"]
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+        if {[llength $driver] == 1 && ![get_property $driver is_port] && [is_buffer [get_cells -of_objects $driver]]} {
+            lappend chained [get_full_name $cell]
+        }
+    }
+    return $chained
+}
+
 # A size that loads its driver more than it gains is taken back, and
 # the cell is not tried again.
 if {[worst_slack -max] < $eco_sizing_target} {
     set before [cell_states]
+
+    # A chained buffer is taken out where that gains, else put back
+    set tried {}
+    for {set round 1} {$round <= $eco_sizing_rounds && [worst_slack -max] < $eco_sizing_target} {incr round} {
+        set chained [chained_buffers $tried]
+        if {![llength $chained]} break
+        set name [lindex $chained 0]
+        set inst [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        lassign [$inst getLocation] x y
+        set location [list [microns $x] [microns $y]]
+        set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+        set load [get_full_name [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]]
+        set slack_before [worst_slack -max]
+        remove_buffers $name
+        set slack_after [worst_slack -max]
+        if {$slack_after <= $slack_before} {
+            insert_buffer -buffer_cell $master -load_pins [get_pins $load] -location $location \
+                -buffer_name eco_chain -net_name eco_chain_net
+            lappend tried $name
+            puts [format "ECO: chained %s kept, taking it out gave setup %.3f ns" $name $slack_after]
+            continue
+        }
+        puts [format "ECO: chained %s taken out, setup %.3f ns" $name $slack_after]
+    }
+
     set tried {}
     for {set round 1} {$round <= $eco_sizing_rounds && [worst_slack -max] < $eco_sizing_target} {incr round} {
         set slowest [slowest_stage $tried]

@@ -217,7 +217,7 @@ set slice_clock_skew   0.15
 # at the slow corner, by clock buffers ahead of an early slice's pin
 set level_offset_target  0.10
 set level_balance_rounds 6
-set level_buffer         sky130_fd_sc_hd__clkbuf_4
+set level_buffers        {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
 
 # Extra hold slack at the fast corner for the estimated wires, which
 # read shorter than the extracted ones
@@ -274,7 +274,7 @@ set eco_repeater       sky130_fd_sc_hd__buf_8
 # Cells sized up, one a round, on the worst path after the repeaters,
 # until setup reaches the target, kept because sign-off's extraction
 # can read the long read paths slower than the flow's
-set eco_sizing_rounds  20
+set eco_sizing_rounds  60
 set eco_sizing_target  0.10
 
 # Slice clock pins are brought within the slice budget less this margin,
