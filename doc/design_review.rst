@@ -71,9 +71,16 @@ the test or run that covers each are listed below.
      - A band of standard-cell rows between the slice row and the SRAM row,
        sized from its wire count.
      - Top global route and its congestion map (runs top-route-1 and
-       top-congestion-1). The overflow by one track at the hit buffers'
-       port 0 data edges is still open; gaps sized from the pins were tried
-       and not adopted (run top-gaps-1, R17)
+       top-congestion-1). The overflow in the gaps beside the hit buffers'
+       port 0 data edges is still open (17 edges at run make-signoff-3, 176
+       after repair at run rebudget-1). It comes from wires that cross the
+       hit buffers on met5 and rise in the gaps, and from repair buffers on
+       the data nets placed in the gaps. Gaps sized from the pins (run
+       top-gaps-1, R17) or from the read data (run top-gaps-2), a met5
+       blockage over the SRAM row, which cleared the gaps but overflowed the
+       band (run top-gaps-3), and gaps without rows, which left the SRAM
+       outputs over their capacitance limit (run top-gaps-4), were not
+       adopted
    * - R9
      - Hit buffer data cannot cross 2 mm and the nearest-hit logic in one
        cycle.

@@ -659,16 +659,23 @@ buffers are turned by 90 degrees, with the port 0 data edge (``din0``,
 facing the die edge.
 
 The SRAMs stand 60 um apart, with 20 um strips at the die edges. Global
-routing overflows its adjusted capacity by one or two tracks in the gaps
-beside the hit buffers' port 0 data edges, where 72 pins face a gap (review
-finding R8, open). A gap sized from the pins that face it, at the 2.0 usable
-vertical tracks per um that global routing reports beside the macros, 1.25
-times the pins for repair buffers and detours and a 5 um halo on each macro
-side, is given below. That row is 2,976 um wide, at the die area goal, and
-it lengthened the read paths from the outer hit buffers to the tagger so
-that they missed setup by 0.42 ns at ss_100C_1v60 after the routed repair
-(run top-gaps-1), so it is not used. The derivation also leaves out the
-69 macro pins that face the strip below the row.
+routing overflows its adjusted capacity in the gaps beside the hit buffers'
+port 0 data edges (review finding R8, open). On the layout of run
+make-signoff-3 it ended 15 of its 17 edges over by one track in the gap
+between ``u_hit_buf1`` and ``u_bend_lut``, at the height of the table's top
+edge, where 72 port 0 pins face the gap. On the layout rebuilt on the
+rebudgeted slice (run rebudget-1) the first route leaves 12 edges over, and
+the stage's repair, which places 190 buffers in the gap between
+``u_hit_buf2`` and ``u_hit_buf3`` on the data nets of the pins beside it,
+leaves 176, 160 of them in that gap. Detailed routing is clean on both. A gap
+sized from the pins that face it, at the 2.0 usable vertical tracks per um
+that global routing reports beside the macros, 1.25 times the pins for repair
+buffers and detours and a 5 um halo on each macro side, is given below. That
+row is 2,976 um wide, at the die area goal, and it lengthened the read paths
+from the outer hit buffers to the tagger so that they missed setup by 0.42 ns
+at ss_100C_1v60 after the routed repair (run top-gaps-1), so it is not used.
+The derivation also leaves out the 69 macro pins that face the strip below the
+row.
 
 .. list-table:: SRAM row gaps from the facing pins
    :header-rows: 1
@@ -705,6 +712,56 @@ that they missed setup by 0.42 ns at ss_100C_1v60 after the routed repair
      - 35
      - 27 um
      - 20 um
+
+The pin count holds only for a gap that carries nothing else. Top signals
+may cross the SRAMs on met5, and the router uses met5 at the height of the
+row for wires between the rows above the tables and the sides of the die,
+which then drop into the gap nearest their end. The gap beside
+``u_bend_lut`` carries the read data of both left hit buffers on their way to
+the nearest-hit registers above ``u_time_ofs``, and the gaps of the right
+pair carry the hit writer's data and the register port's table data. The
+nets routed across each gap at its most crowded height, counted from the
+route guides, are listed below. A 60 um gap holds about 135 tracks.
+
+.. list-table:: Nets across the SRAM row gaps in global routing
+   :header-rows: 1
+
+   * - Gap
+     - Closed layout
+     - No signal over the row
+   * - Left die edge to ``u_hit_buf0``
+     - 5
+     - 28
+   * - ``u_hit_buf0`` to ``u_hit_buf1``
+     - 47
+     - 94
+   * - ``u_hit_buf1`` to ``u_bend_lut``
+     - 137
+     - 74
+   * - ``u_bend_lut`` to ``u_time_ofs``
+     - 83
+     - 51
+   * - ``u_time_ofs`` to ``u_hit_buf2``
+     - 139
+     - 121
+   * - ``u_hit_buf2`` to ``u_hit_buf3``
+     - 117
+     - 94
+   * - ``u_hit_buf3`` to right die edge
+     - 7
+     - 26
+
+Gaps beside the tables sized from the read data of the two hit buffers on
+their side (79 um and 76 um) moved the overflow into the gap between the right
+hit buffers, because the wires through a gap grow with its width (run
+top-gaps-2). A met5 blockage over every SRAM kept each gap within its tracks,
+but the band then overflowed under the merger and at the hit writer (run
+top-gaps-3). Gaps beside the hit buffers without rows kept the repair
+buffers out of them and left 13 edges over, but put the first buffer of each
+SRAM data output up to 500 um from its pin, beyond the 0.03 pF that the
+output may drive (run top-gaps-4). Met5 therefore stays open over the row,
+the gaps keep their rows, and R8 stays open until the band has room for the
+wires that cross the row and each data pin a place for its first buffer.
 
 The timing-hit, stub and register port pins are on the right die edge, the
 cluster and crossing pins on the top edge, and clocks, resets and scan pins on
