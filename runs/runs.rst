@@ -270,6 +270,26 @@ stage does not give.
      - 62 edges
      - -
      - -
+   * - ``top-gaps-2``
+     - not committed
+     - ``spc_top``
+     - Global route, gaps beside the tables from the read data, overflow moved to the right pair, not adopted
+     - +0.181
+     - 0
+     - +0.120
+     - 261 edges
+     - -
+     - -
+   * - ``top-gaps-3``
+     - not committed
+     - ``spc_top``
+     - Global route, met5 closed over the SRAM row, gaps clear and band over, not adopted
+     - +0.130
+     - 0
+     - +0.122
+     - 104 edges
+     - -
+     - -
    * - ``slice-signoff-5``
      - ``2a79736``
      - ``spc_slice``
@@ -300,5 +320,55 @@ stage does not give.
      - -
      - 0
      - 191,985
+   * - ``top-gaps-4``
+     - not committed
+     - ``spc_top``
+     - Final stage, no rows in the gaps beside the hit buffers, SRAM outputs over their limit, not adopted
+     - +0.252
+     - 0
+     - +0.101
+     - 13 edges
+     - -
+     - -
+   * - ``top-eco-3``
+     - ``693df07``
+     - ``spc_top``
+     - Final stage, level balance with one size, chained buffers out of the worst routed path
+     - +0.102
+     - 0
+     - +0.104
+     - 176 edges
+     - 0 router violations
+     - -
+   * - ``rebudget-1``
+     - ``693df07``
+     - ``spc_slice``
+     - Whole sign-off run with record on the rebudgeted ports, PASS
+     - +1.077
+     - 0
+     - +0.089
+     - 0 router violations
+     - 0
+     - 184,500
+   * - ``rebudget-1``
+     - ``693df07``
+     - ``spc_top``
+     - Whole sign-off run with record on the rebuilt slice views, PASS; own checks PASS
+     - +0.115 (flat +0.116)
+     - 0
+     - +0.119 (flat +0.114)
+     - 176 edges
+     - 0
+     - 179,210
+   * - ``bench-netlist-1``
+     - ``59a01b2``
+     - ``both``
+     - Testbench on the final netlists of both levels, 12 runs PASS, latency 16 cycles
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The records of these runs stand beside this table.

@@ -4,33 +4,33 @@ spc_slice,bench_latency_cycles,16
 spc_slice,bench_saturated_from_ns,35441
 spc_slice,bench_saturated_to_ns,60990
 spc_slice,bench_stub_rate_pct,98
-spc_slice,cell_area_um2,183367
-spc_slice,core_area_um2,348732
-spc_slice,die_area_um2,362645
+spc_slice,cell_area_um2,184501
+spc_slice,core_area_um2,352935
+spc_slice,die_area_um2,366933
 spc_slice,excepted_endpoints,0
-spc_slice,exceptions,2
-spc_slice,hold_slack_ns,0.037101
+spc_slice,exceptions,4
+spc_slice,hold_slack_ns,0.088587
 spc_slice,period_ns,12.475
-spc_slice,power_mw,25.4655
-spc_slice,setup_slack_ns,0.80945
-spc_slice,synth_cells,15515
-spc_slice,timed_endpoints,13736
-spc_slice,wire_length_um,974109
+spc_slice,power_mw,26.1376
+spc_slice,setup_slack_ns,1.07717
+spc_slice,synth_cells,15570
+spc_slice,timed_endpoints,11112
+spc_slice,wire_length_um,1.0414e+06
 spc_top,bench_cycles,5614
 spc_top,bench_latency_cycles,16
 spc_top,bench_saturated_from_ns,35441
 spc_top,bench_saturated_to_ns,60990
 spc_top,bench_stub_rate_pct,98
-spc_top,cell_area_um2,191985
-spc_top,core_area_um2,5.45153e+06
-spc_top,die_area_um2,5.45153e+06
+spc_top,cell_area_um2,179212
+spc_top,core_area_um2,5.46754e+06
+spc_top,die_area_um2,5.46754e+06
 spc_top,excepted_endpoints,408
 spc_top,exceptions,12
-spc_top,hold_slack_ns,0.112755
+spc_top,hold_slack_ns,0.119017
 spc_top,max_delays_ns,12
 spc_top,period_ns,12.475
-spc_top,power_mw,199.284
-spc_top,setup_slack_ns,0.252321
-spc_top,synth_cells,8016
+spc_top,power_mw,200.332
+spc_top,setup_slack_ns,0.115222
+spc_top,synth_cells,8054
 spc_top,timed_endpoints,10984
-spc_top,wire_length_um,2.22448e+06
+spc_top,wire_length_um,2.04229e+06

@@ -1,6 +1,6 @@
-=======================================================
+========================================================
 Run top-eco-3: level balance and routed setup of the top
-=======================================================
+========================================================
 
 The top was rebuilt on the views of the rebudgeted slice (run rebudget-1).
 Two stages then needed changes, both at their causes.
