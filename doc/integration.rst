@@ -192,8 +192,8 @@ The slice pins lie on the edges listed below, taken from the routed LEF.
        ``scan_out``
 
 The exchange pins face each other at matching heights, ``left_in`` and
-``right_out`` from 327.27 um to 519.03 um and ``left_out`` and ``right_in``
-from 329.31 um to 521.07 um, so a neighbour's output pin lies level with the
+``right_out`` from 330.14 um to 521.90 um and ``left_out`` and ``right_in``
+from 332.18 um to 523.94 um, so a neighbour's output pin lies level with the
 input pin that it drives across the 40 um channel. ``VPWR`` and ``VGND`` are
 met4 straps 1.60 um wide over the whole height of the slice, 11 of ``VPWR``
 and 10 of ``VGND``, each net at a pitch of 40.48 um. No signal of the top may
@@ -219,7 +219,7 @@ and an open output on their outer edge, so those groups carry no path there.
 each slice clock pin ahead of the top's registers by about the slice's own
 insertion. The slice's own insertion, from its clock pin to its registers, is
 carried by each slice Liberty view as the clock tree path of ``clk``. The
-figures of the hand-off build of commit ``8fb9add`` are listed below, in ns.
+figures of the hand-off build of commit ``50c8dc2`` are listed below, in ns.
 The view figures are those of the rising edge at zero input transition. The
 other figures come from ``clock_report/<corner>.txt``, timed flat with OCV and
 the hand-off parasitics.
@@ -233,27 +233,28 @@ the hand-off parasitics.
      - ``clk`` pin to slice clock pins
      - ``clk`` pin to top registers, mean
    * - ss_100C_1v60
-     - 1.819 to 2.171
-     - 1.94, 2.02, 2.32
-     - 2.156 to 2.234
-     - 4.322
+     - 1.972 to 2.143
+     - 2.17, 2.25, 2.35
+     - 1.589 to 1.659
+     - 3.755
    * - tt_025C_1v80
-     - 0.974 to 1.131
-     - 1.04, 1.10, 1.21
-     - 1.189 to 1.225
-     - 2.328
+     - 1.051 to 1.142
+     - 1.14, 1.19, 1.24
+     - 0.886 to 0.916
+     - 2.042
    * - ff_n40C_1v95
-     - 0.637 to 0.729
-     - 0.68, 0.73, 0.78
-     - 0.782 to 0.827
-     - 1.540
+     - 0.688 to 0.745
+     - 0.74, 0.78, 0.80
+     - 0.596 to 0.611
+     - 1.351
 
-The view figures grow with the clock transition at the slice pin. The flat
-figures carry the transition that the top's tree gives the pin, under 0.1 ns,
-and the 5% late derate of the SDC, and with both applied the views agree with
-them within 15 ps. The four slice clock pins lie within 78 ps of each other at
-ss_100C_1v60 and 45 ps at ff_n40C_1v95, inside the 150 ps that the slice's
-minimum input budgets allow (specification, section 6.4).
+The flat figures carry the transition that the top's tree gives the slice
+pin and the 5% late derate of the SDC, which the view figures at zero
+transition leave out. The four slice clock pins lie within 70 ps of each
+other at ss_100C_1v60 and 14 ps at ff_n40C_1v95, inside the 150 ps that the
+slice's minimum input budgets allow (specification, section 6.4), and the
+mean of each slice's registers lies within 0.16 ns of the top's register
+mean at ss_100C_1v60 and 0.04 ns at ff_n40C_1v95.
 
 5 Top
 =====
@@ -274,22 +275,22 @@ The hand-off's flat timing reads both final netlists, the top's parasitics and
 the slice parasitics for each instance, with the top's constraints of each
 mode (section 2.3). The excerpt ``runs/reports/handoff-flat-timing.txt`` gives
 its summary by slice port group and its worst paths. At the hand-off build of
-commit ``8fb9add`` the flat setup slack at ss_100C_1v60 is +0.250 ns in
-``func`` and +8.731 ns in ``shift``, and the flat hold slack at ff_n40C_1v95
-is +0.085 ns in both modes. The worst setup path starts at the read data of
-``u_time_ofs``, so its slack is an estimate (section 9).
+commit ``50c8dc2`` the flat setup slack at ss_100C_1v60 is +0.102 ns in
+``func`` and +8.853 ns in ``shift``, and the flat hold slack at ff_n40C_1v95
+is +0.104 ns in both modes. The worst setup path starts at the read data of
+``u_hit_buf3``, so its slack is an estimate (section 9).
 
 6 Power
 =======
 
 The slice is signed off with its supply fed over its met4 pins along their
 whole length, which gives a static drop of about 0.01% against its share of
-1.0% per rail (run make-signoff-3). At the top, met5 straps 1.60 um wide,
+1.0% per rail (run rebudget-1). At the top, met5 straps 1.60 um wide,
 each net at a pitch of 27.20 um, cross the slices and join their met4 straps,
 so each slice strap is fed once every 27.20 um along its height. The top's
 own analysis feeds each rail at both ends of its 69 met5 straps, on the left
 and right die edges, and gives a static drop of about 1.2% against its share
-of 2.0% per rail (run make-signoff-3). The chip grid must feed the met5
+of 2.0% per rail (run rebudget-1). The chip grid must feed the met5
 straps at those die edges, or more densely, for the sum to stay within 3% per
 rail.
 
@@ -355,7 +356,7 @@ The items below rest on an estimate or were not checked.
   extraction. Sign-off's extraction of the same slice reads its clock 15 ps
   to 35 ps later at ss_100C_1v60 and 11 ps to 16 ps later at ff_n40C_1v95
   (run slice-views-1), and flat hold at the top's ports read 17 ps less than
-  sign-off's (run make-signoff-3).
+  sign-off's (run make-signoff-3, not measured again).
 * Sign-off times ss_100C_1v60 and ff_n40C_1v95 only. The tt_025C_1v80 views
   and parasitics are not judged by any timing check.
 * The drop along a slice's met4 straps between two met5 crossings was not
@@ -364,4 +365,4 @@ The items below rest on an estimate or were not checked.
 * The hand-off SDC files were not read back into another timer, and the
   views were not read by any tool other than the flow's.
 * ``make handoff`` runs no DRC, LVS or sign-off check of its own. Those
-  results are the sign-off runs' (run make-signoff-3).
+  results are the sign-off runs' (run rebudget-1 and the release runs).
