@@ -20,7 +20,7 @@ switch $fault {
     }
     unconstrained {
         # Stub outputs without their output delays
-        regsub -all -line {^set_output_delay .*\$top_outputs$} $sdc "" sdc
+        regsub -all -line {^set_output_delay .*\$stub_outputs$} $sdc "" sdc
     }
     open_supply {
         # One cell's ground pin left open
