@@ -370,5 +370,35 @@ stage does not give.
      - -
      - -
      - -
+   * - ``release-1.0``
+     - ``cdf12ca``
+     - ``spc_slice``
+     - Sign-off release run, SIGNOFF PASS, 297 s
+     - +1.077
+     - 0
+     - +0.089
+     - 0 router violations
+     - 0
+     - 184,501
+   * - ``release-1.0``
+     - ``cdf12ca``
+     - ``spc_top``
+     - Sign-off release run, SIGNOFF PASS, 823 s
+     - +0.115
+     - 0
+     - +0.119
+     - 176 edges
+     - 0
+     - 179,212
+   * - ``make-signoff-4``
+     - ``cdf12ca``
+     - ``both``
+     - make signoff from a clean checkout, SIGNOFF PASS at both levels, own checks PASS, 1,166 s
+     - +0.115 (flat +0.116)
+     - 0
+     - +0.119 (flat +0.114)
+     - -
+     - 0
+     - -
 
 The records of these runs stand beside this table.
