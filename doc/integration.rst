@@ -208,7 +208,11 @@ files hold in all four placed contexts, with no exception for any instance.
 Every budget counts from the mean clock arrival at the slice registers. The
 budgets are given in the specification, section 9.1. They are rebudgeted
 once from flat timing across both levels, and Run rebudget-1 records that
-rebudget with the slack of each slice port group before and after. The end
+rebudget with the slack of each slice port group before and after. After the
+rebuild, the register read data (``cfg_rdata``) of three slices takes up to
+5.08 ns of the cycle outside the slice, more than its 2.7 ns budget, because
+the top closes those paths on the slice's view. They meet timing flat with
+5.9 ns to spare, but only flat timing bounds them. The end
 slices have a tied ``left_in`` (``u_slice0``) or ``right_in`` (``u_slice3``)
 and an open output on their outer edge, so those groups carry no path there.
 
