@@ -411,8 +411,11 @@ requirement is at most 16.
      - Merger FIFO register
    * - 8 to 10
      - Merger selection register, which drives the SRAM address pins
+   * - 8.5 to 10.5
+     - Hit buffer addresses sampled by the hit buffers, at the falling edge
    * - 9 to 11
-     - Bend table and hit buffer addresses sampled by the SRAMs
+     - Bend table addresses sampled by the table, hit words leave the hit
+       buffers
    * - 10 to 12
      - Bend code captured beside the tables, hit words captured beside the
        tagger
@@ -596,9 +599,14 @@ size, the one of ``clkbuf_1`` to ``clkbuf_8`` that leaves the slices nearest
 the mean, so that the spread between the pins stays that of the tree. A
 buffer of one fixed size moved a slice by 0.35 ns at ss_100C_1v60, more than
 twice the target, and sizes chosen slice by slice spread the pins beyond
-their limit. The SRAM clock pins are ordinary sinks of the tree, so
-they are balanced with the top's registers as a whole, including those at
-the band centre that take the hit buffers' read data. The targets are
+their limit. The SRAM clock pins are ordinary sinks of the tree, so they are
+balanced with the top's registers as a whole. Each hit buffer clock pin has a
+clock inverter of its own, since the two pins of a macro lie about 1 mm apart
+on opposite edges. The tree builder treats each inverter as a gate and
+balances the macro pin behind it, so a hit buffer samples half a period after
+the registers' edge. With one inverter for both pins, the builder drove the
+1 mm wire with inverters alone, gave up its clock buffers on the whole tree
+and needed 375 cells in place of 278. The targets are
 listed below.
 
 .. list-table:: Clock distribution targets
@@ -621,7 +629,8 @@ listed below.
    * - Spread of the top's registers on port paths
      - Within 0.3 ns of their mean
      - The port budgets count from the mean
-   * - SRAM clock pins against the top register mean
+   * - SRAM clock pins against the top register mean, the hit buffers' less
+       half a period
      - Within 0.3 ns at ss_100C_1v60
      - The macros' setup and hold times are taken against the registers
        beside them
@@ -795,9 +804,16 @@ routed views carry the slice's clock insertion as their clock tree path.
 8 Memories
 ==========
 
+8.1 Use
+-------
+
 All six memories are dual-port ``sky130_sram_macros`` (port 0 read and write,
-port 1 read) behind ``spc_sram_*`` wrappers. Every macro input is sampled on
-the rising edge, and read data leaves about 0.6 ns after the falling edge.
+port 1 read) behind ``spc_sram_*`` wrappers. A macro samples every input on
+the rising edge of its clock pin, and read data leaves about 0.6 ns after the
+falling edge at tt_025C_1v80. The two tables are clocked by ``clk``. The four
+hit buffers are clocked by ``clk`` inverted, through a clock inverter inside
+``spc_sram_hit``, so they sample at the falling edge of ``clk`` and their read
+data leaves after the next rising edge.
 
 .. list-table:: SRAM use
    :header-rows: 1
@@ -822,6 +838,54 @@ the rising edge, and read data leaves about 0.6 ns after the falling edge.
 A read and a write of one address in the same cycle return undefined data
 from the macro. For the tables this cannot happen (section 5.3). For the hit
 buffers the tagger compares addresses and discards the read (section 3.7).
+
+8.2 Hit buffer clocking
+-----------------------
+
+The hit buffer read data crosses from the SRAM row to the tagger at the band
+centre, up to 1.3 mm, and passes the zone word selection there. Read on the
+rising edge, the macro's clock to read data of about 1.1 ns at ss_100C_1v60
+(section 8.3) leaves that path half a cycle, and it misses by about 0.4 ns.
+With the hit buffers on the inverted clock, the merger selection register
+still launches the address at a rising edge, the macros sample it half a cycle
+later and the read data leaves at the next rising edge, so the tagger captures
+it a full cycle later at the same edge as before. The latency is unchanged
+(section 4). The half cycle moves to the select, address and write data pins
+of the hit buffers, whose paths start at registers of ``spc_tag`` and
+``spc_hit_write``.
+
+.. list-table:: Hit buffer paths at ss_100C_1v60 with the scaling of section 8.3, routed top of release 1.0 (estimate)
+   :header-rows: 1
+
+   * - Path
+     - Time available, rising edge
+     - Slack, rising edge
+     - Time available, inverted clock
+     - Slack, inverted clock
+   * - Select, address and write data into the hit buffers
+     - Full cycle
+     - +7.04 ns
+     - Half cycle
+     - About +0.9 ns
+   * - Read data into the tagger
+     - Half cycle
+     - -0.34 ns
+     - Full cycle
+     - About +5.8 ns
+
+The input paths then hold about 0.9 ns at ss_100C_1v60, which covers a high
+phase of ``clk`` down to about 43% of the period. The clock source must keep
+its duty cycle within that.
+
+Capture registers beside each hit buffer were the alternative. They keep the
+macro clock but add the word selection and the 1.3 mm route to the
+nearest-hit stage, whose placed slack is +1.07 ns at ss_100C_1v60, and they
+need 256 flops in place of 128, so they were not taken.
+
+A read and a write of one hit buffer address still meet in one macro cycle
+only, since both ports move to the inverted clock together. A reset released
+near the falling edge reaches the hit buffer pins only through registers with
+a synchronous reset (section 6.3), as before.
 
 9 Budgets
 =========

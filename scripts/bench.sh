@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # =============================================================================
 # bench.sh
-# Builds the top-level testbench and runs every test
+# Runs every test of the top-level testbench on the RTL
 # =============================================================================
 
 set -euo pipefail
@@ -9,9 +9,9 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
-design=designs/spc_top.json
+design=${BENCH_DESIGN:-designs/spc_top.json}
 work=${BENCH_DIR:-build/bench}
-jobs=${BENCH_JOBS:-4}
+seconds=${BENCH_TIMEOUT:-120}
 
 # ----------------------------------------------------------------------------
 # Sources and runs from the design description
@@ -21,60 +21,47 @@ mapfile -t rtl < <(python3 -c "import json; [print(f) for f in json.load(open('$
 mapfile -t bench < <(python3 -c "import json; [print(f) for f in json.load(open('$design'))['bench']['files']]")
 mapfile -t runs < <(python3 -c "import json; [print(p) for p in json.load(open('$design'))['bench']['plusargs']]")
 top=$(python3 -c "import json; print(json.load(open('$design'))['bench']['top'])")
+dut=$(python3 -c "import json; print(json.load(open('$design'))['top'])")
 period=$(python3 -c "import json; print(json.load(open('$design'))['clocks'][0]['period_ns'])")
 
-# ----------------------------------------------------------------------------
-# Kit cell models
-# ----------------------------------------------------------------------------
-
-# The clock gate is modelled from its Liberty function (a latch open while
-# CLK is low). The kit's gate-level model gates one cycle early in
-# Verilator, where an event-driven simulator and the sign-off build agree.
-mkdir -p "$work"
-cat > "$work/cells.sv" <<'CELLS'
-module sky130_fd_sc_hd__sdlclkp_1 (input wire CLK, input wire GATE, input wire SCE, output wire GCLK);
-  logic enable;
-  always_latch if (!CLK) enable = GATE | SCE;
-  assign GCLK = CLK & enable;
-endmodule
-CELLS
-
-# ----------------------------------------------------------------------------
-# Build
-# ----------------------------------------------------------------------------
-
-verilator --binary --timing --timescale 1ns/1ps -j "$jobs" \
-  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD \
-  --x-initial unique --x-assign unique \
-  --top-module "$top" --Mdir "$work/obj" -o bench \
-  -Itb "$work/cells.sv" \
-  "${rtl[@]}" tb/models/*.sv "${bench[@]}" > "$work/build.log" 2>&1 || {
-    grep -m 5 '%Error' "$work/build.log" || tail -20 "$work/build.log"
-    echo "bench: build failed, see $work/build.log"
-    exit 1
-  }
+[[ ${#runs[@]} -gt 0 ]] || { echo "bench: no runs in $design"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------------
 
+# Every run is built and simulated on its own, with the kit's cell models
+# behind the RTL's clock gates and inverters. A run passes when the
+# simulator ends without error and the testbench's last line is BENCH PASS.
+mkdir -p "$work"
 failed=0
 for plusargs in "${runs[@]}"; do
   name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
   log="$work/${name//[^A-Za-z0-9=,_.-]/_}.log"
   start=$(date +%s%N)
+  status=0
   # shellcheck disable=SC2086
-  timeout 120 "$work/obj/bench" $plusargs "+period_ns=$period" > "$log" 2>&1 || true
+  SIM_CELLS=1 SIM_DUT="$dut" SIM_THREADS="${BENCH_THREADS:-1}" SIM_MESSAGES="${log%.log}.messages" \
+    timeout "$seconds" tools/simulate.sh "$top" "$log" \
+    "${rtl[@]}" tb/models/*.sv "${bench[@]}" $plusargs "+period_ns=$period" > /dev/null || status=$?
   millis=$(( ($(date +%s%N) - start) / 1000000 ))
-  # the verdict is the last line before the simulator's own closing lines
-  last=$(sed -n '/^- .*: Verilog \$finish/q; /^- S i m u l a t i o n/q; /^FIGURE /d; /^ *$/d; p' "$log" | tail -n 1)
-  if [[ "$last" == "BENCH PASS" ]] && ! grep -q "BENCH FAIL\|%Error\|%Fatal" "$log"; then
+
+  last=$(grep -v '^ *$' "$log" | tail -n 1 || true)
+  if [[ $status -eq 0 && "$last" == "BENCH PASS" ]] && ! grep -q '^BENCH FAIL' "$log"; then
     verdict=PASS
   else
     verdict=FAIL
     failed=1
   fi
-  printf '%-40s %s %6d ms  %s\n' "$name" "$verdict" "$millis" "$(grep '^FIGURE' "$log" | grep -v cycles | tr '\n' ' ')"
+  printf '%-52s %s %6d ms  %s\n' "$name" "$verdict" "$millis" \
+    "$(grep '^FIGURE' "$log" | grep -v '^FIGURE cycles ' | cut -d' ' -f2- | tr '\n' ' ' || true)"
+  if [[ $verdict == FAIL ]]; then
+    grep -m 3 '^ERROR\|^BENCH FAIL' "$log" | sed 's/^/    /' || true
+    if [[ $status -ne 0 ]]; then
+      echo "    the simulator ended with status $status, see ${log%.log}.messages"
+    fi
+    echo "    see $log"
+  fi
 done
 
 exit $failed

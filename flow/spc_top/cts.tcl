@@ -185,9 +185,34 @@ foreach name $slice_row {
 set slice_spread [expr {[tcl::mathfunc::max {*}$slice_arrivals] - [tcl::mathfunc::min {*}$slice_arrivals]}]
 puts [format "Slice clock pins lie %.3f ns apart, against %.3f ns allowed" $slice_spread $slice_clock_skew]
 
+# A macro samples at the rising transition on its clock pin. Behind an
+# odd number of inverters that comes from the falling edge of clk, and
+# is compared half a period later.
+proc inversions {pin} {
+    set count 0
+    while 1 {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {![llength $driver]} {
+            return $count
+        }
+        set cell [get_lib_cells -of_objects [get_cells -of_objects $driver]]
+        if {[get_property $cell is_inverter]} {
+            incr count
+        } elseif {![get_property $cell is_buffer]} {
+            error "cts: [get_full_name $driver] drives a clock pin and is neither buffer nor inverter"
+        }
+        set pin [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+    }
+}
+
+set half_period [expr {[get_property [get_clocks clk] period] / 2}]
 foreach name $sram_row {
     foreach pin {clk0 clk1} {
-        set arrival [get_property [get_pins ${name}*/$pin] arrival_max_rise]
+        set sink    [get_pins ${name}*/$pin]
+        set arrival [get_property $sink arrival_max_rise]
+        if {[inversions $sink] % 2} {
+            set arrival [expr {$arrival - $half_period}]
+        }
         puts [format "Clock latency at %s/%s: %.3f ns, %+.3f ns from the register mean" $name $pin $arrival [expr {$arrival - $mean}]]
     }
 }
