@@ -63,6 +63,7 @@ CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
 SLICE_VIEW_LEF := $(B)/spc_slice/abstract/spc_slice.lef
 SLICE_VIEW_LIB  = $(B)/spc_slice/abstract/spc_slice_$(1).lib
+budget_views    = $(foreach corner,$(CORNERS),$(foreach side,max min,$(B)/spc_slice/budget/$(1)_$(corner)_$(side).lib))
 
 # Slice
 RTL_spc_slice         := $(call rtl_files,spc_slice)
@@ -80,7 +81,7 @@ SYNTH_LEFS_spc_top    := $(SLICE_VIEW_LEF) $(SRAM_LEFS)
 SYNTH_BOXES_spc_top   := spc_slice
 SYNTH_RESETS_spc_top  := rst_n sc_rst_n
 VIEWS_spc_top         := $(SLICE_VIEW_LEF) $(foreach corner,$(CORNERS),$(call SLICE_VIEW_LIB,$(corner))) \
-                         $(SRAM_LIBS) $(SRAM_LEFS)
+                         $(SRAM_LIBS) $(SRAM_LEFS) $(call budget_views,abstract)
 SYNTH_PARAMS_spc_top  :=
 
 # ================================================================
@@ -146,7 +147,7 @@ OWN_STAGES_spc_top         := place scan_stitch cts eco
 LEVEL_SCRIPTS_spc_top      := flow/spc_top/macros.tcl flow/repair.tcl
 ROUTED_VIEW_STAGES_spc_top := cts global_route route eco fill final
 stage_script = $(if $(filter $(2),$(OWN_STAGES_$(1))),flow/$(1)/$(2).tcl,flow/$(2).tcl)
-routed_slice = $(if $(filter $(2),$(ROUTED_VIEW_STAGES_$(1))),$(CORNERS:%=$(B)/spc_slice/spc_slice_%.lib))
+routed_slice = $(if $(filter $(2),$(ROUTED_VIEW_STAGES_$(1))),$(CORNERS:%=$(B)/spc_slice/spc_slice_%.lib) $(call budget_views,routed))
 
 stage_sources = flow/setup.tcl flow/$(2).tcl flow/$(1)/settings.tcl $(wildcard flow/$(1)/$(2).tcl) \
                 $(LEVEL_SCRIPTS_$(1)) $(call routed_slice,$(1),$(2)) \
@@ -194,6 +195,33 @@ $(B)/spc_slice/abstract/spc_slice%: $(B)/spc_slice/abstract.hash
 
 .PHONY: abstract-slice
 abstract-slice: $(SLICE_VIEW_LEF) $(foreach corner,$(CORNERS),$(call SLICE_VIEW_LIB,$(corner)))
+
+# ================================================================
+# Slice views held to the port budgets
+# ================================================================
+# The top repairs against copies of the slice views whose port arcs
+# are no looser than the slice's budgets, one copy for setup and one
+# for hold, from the placed abstract before the clock tree and from
+# the routed slice after it. An exchange output's budget is the rest
+# of the cycle after the neighbour's input budget, so the path between
+# two slices is held to the input budget alone and the outputs keep
+# their own arcs. Held to both, the path would get no time for its wire.
+BUDGET_KEPT := 'left_out[*]' 'right_out[*]'
+$(B)/spc_slice/budget/abstract_%_max.lib: $(B)/spc_slice/abstract/spc_slice_%.lib constraints/spc_slice.sdc scripts/budget_view.py
+	@mkdir -p $(dir $@)
+	@python3 scripts/budget_view.py max $< constraints/spc_slice.sdc $@ $(BUDGET_KEPT)
+
+$(B)/spc_slice/budget/abstract_%_min.lib: $(B)/spc_slice/abstract/spc_slice_%.lib constraints/spc_slice.sdc scripts/budget_view.py
+	@mkdir -p $(dir $@)
+	@python3 scripts/budget_view.py min $< constraints/spc_slice.sdc $@ $(BUDGET_KEPT)
+
+$(B)/spc_slice/budget/routed_%_max.lib: $(B)/spc_slice/spc_slice_%.lib constraints/spc_slice.sdc scripts/budget_view.py
+	@mkdir -p $(dir $@)
+	@python3 scripts/budget_view.py max $< constraints/spc_slice.sdc $@ $(BUDGET_KEPT)
+
+$(B)/spc_slice/budget/routed_%_min.lib: $(B)/spc_slice/spc_slice_%.lib constraints/spc_slice.sdc scripts/budget_view.py
+	@mkdir -p $(dir $@)
+	@python3 scripts/budget_view.py min $< constraints/spc_slice.sdc $@ $(BUDGET_KEPT)
 
 # ================================================================
 # Slice layout and hand-off views

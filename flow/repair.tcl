@@ -13,6 +13,11 @@ proc read_repair_corners {} {
                 read_liberty -corner $corner $lib
             }
         }
+        if {[dict exists $::repair_libs $corner]} {
+            foreach {side lib} [dict get $::repair_libs $corner] {
+                read_liberty -corner $corner -$side $lib
+            }
+        }
     }
     set_extraction_rules_file [rc_rules [lindex $::repair_corners 0]]
     set_cut_resistances

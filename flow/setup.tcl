@@ -40,9 +40,11 @@ proc rc_rules {corner} {
     error "unknown corner $corner"
 }
 
-# Views of macros and hardened blocks, set by the level's settings
+# Views of macros and hardened blocks, set by the level's settings.
+# A corner's split views give max and min timing each a file.
 set macro_lefs {}
 set macro_libs {}
+set repair_libs {}
 
 source flow/$level/settings.tcl
 
@@ -63,6 +65,11 @@ proc read_corner {corner} {
     if {[dict exists $::macro_libs $corner]} {
         foreach lib [dict get $::macro_libs $corner] {
             read_liberty $lib
+        }
+    }
+    if {[dict exists $::repair_libs $corner]} {
+        foreach {side lib} [dict get $::repair_libs $corner] {
+            read_liberty -$side $lib
         }
     }
     set_extraction_rules_file [rc_rules $corner]

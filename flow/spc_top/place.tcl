@@ -29,12 +29,16 @@ set slice_mid [expr {($slice_y0 + $slice_y1) / 2}]
 # ================================================================
 # Region boxes
 # ================================================================
+# A strip along the bottom of the slice row holds the registers that
+# capture each slice's register read data, under its pins
+set strip_y0 [expr {$slice_y0 - $halo - round($read_strip_height * $dbu)}]
+
 # Merger and tagger at the centre of the band, above the two tables
 set tables_top [expr {max([$lut yMax], [$offsets yMax])}]
-dict set boxes centre [list [$lut xMin] [expr {$tables_top + $halo}] [$offsets xMax] [expr {$slice_y0 - $halo}]]
+dict set boxes centre [list [$lut xMin] [expr {$tables_top + $halo}] [$offsets xMax] [expr {$strip_y0 - $halo}]]
 
 # Hit writer beside them, over the next hit buffer
-dict set boxes hit_write [list [$offsets xMax] [expr {[$hit yMax] + $halo}] [$hit xMax] [expr {$slice_y0 - $halo}]]
+dict set boxes hit_write [list [$offsets xMax] [expr {[$hit yMax] + $halo}] [$hit xMax] [expr {$strip_y0 - $halo}]]
 
 # Beside the slice row on the right: the hit input registers below,
 # under their pins, and the register port above
@@ -71,11 +75,58 @@ while {[llength $front]} {
     }
 }
 
+# The read data of the slices crosses the die to the register port a
+# cycle after the capture. Placed by its far end, a capture register
+# took up to 5 ns of the 2.7 ns that the slice leaves outside it. Each
+# slice's capture registers are the first flip-flops behind its
+# cfg_rdata pins, through buffers alone.
+proc first_registers {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {__s?e?df} $master]} {
+            lappend found [$inst getName]
+        } elseif {[regexp {__(clk)?(buf|inv)_[0-9]+$} $master]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found {*}[first_registers [$output getNet]]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+foreach name $slice_row {
+    set inst    [macro_instance $name]
+    set region  read_$name
+    set x0      [$core xMax]
+    set x1      [$core xMin]
+    set capture {}
+    foreach iterm [$inst getITerms] {
+        if {![string match {cfg_rdata*} [[$iterm getMTerm] getName]]} continue
+        set pin [$iterm getBBox]
+        set x0  [expr {min($x0, [$pin xMin])}]
+        set x1  [expr {max($x1, [$pin xMax])}]
+        set registers [first_registers [$iterm getNet]]
+        if {[llength $registers] != 1} {
+            error "place: $name/[[$iterm getMTerm] getName] reaches [llength $registers] registers, not one"
+        }
+        lappend capture {*}$registers
+    }
+    set margin [expr {round($read_strip_margin * $dbu)}]
+    dict set boxes   $region [list [expr {$x0 - $margin}] $strip_y0 [expr {$x1 + $margin}] [expr {$slice_y0 - $halo}]]
+    dict set members $region $capture
+}
+
 foreach {region patterns} $band_groups {
     dict set members $region {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[$inst isBlock] || $name in [dict get $members hit_inputs]} continue
+        if {[lsearch -exact [concat {*}[lmap slice $slice_row {dict get $members read_$slice}]] $name] >= 0} continue
         foreach pattern $patterns {
             if {[string match $pattern $name]} {
                 dict lappend members $region $name

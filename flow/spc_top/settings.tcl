@@ -27,10 +27,20 @@ foreach sram $srams {
 
 # The SRAMs have a typical view only, which serves every corner
 foreach {corner role rc} $corners {
-    dict set macro_libs $corner [list $slice_timing_views/spc_slice_$corner.lib]
     foreach sram $srams {
         dict lappend macro_libs $corner $::env(BUILD_ROOT)/kit/$sram.lib
     }
+}
+
+# The slices are timed by their views held to the port budgets, the
+# max copy for setup and the min copy for hold. Timed by its own
+# view, a slice port showed the top all the slack that the slice did
+# not use, and the top took it: up to 5.1 ns of a 2.7 ns budget.
+set budget_kind [expr {$stage in $routed_slice_stages ? "routed" : "abstract"}]
+foreach {corner role rc} $corners {
+    dict set repair_libs $corner [list \
+        max $::env(BUILD_ROOT)/spc_slice/budget/${budget_kind}_${corner}_max.lib \
+        min $::env(BUILD_ROOT)/spc_slice/budget/${budget_kind}_${corner}_min.lib]
 }
 
 # ================================================================
@@ -167,6 +177,11 @@ set nearest_hit_registers {u_tag.s2_*}
 # whose names match. The hit input registers are found from the thit
 # ports.
 #   region          patterns
+# Strip under the slice row for the register read data capture, and
+# how far each slice's box reaches beyond its outer cfg_rdata pins (um)
+set read_strip_height 20.0
+set read_strip_margin 20.0
+
 set band_groups {
     centre          {u_merge* u_tag* u_reset_sync*}
     hit_write       {u_hit_write*}
