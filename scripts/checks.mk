@@ -1,5 +1,5 @@
 # ================================================================
-# checks.mk  Scan shift, four-state, netlist bench, flat timing, clocks
+# checks.mk  Scan shift, four-state, bench, flat timing, clocks, IR
 # ================================================================
 
 CHECKS        := $(B)/checks
@@ -7,7 +7,7 @@ CHECK_TIMEOUT ?= 900
 FLAT_CORNERS  := ss_100C_1v60 ff_n40C_1v95
 FLAT_MODES    := func shift
 
-.PHONY: scan-shift-slice scan-shift-top fourstate bench-final flat-timing clock-report test-own-checks
+.PHONY: scan-shift-slice scan-shift-top fourstate bench-final flat-timing clock-report power-sources-check test-own-checks
 
 # ================================================================
 # Inputs of each level
@@ -172,6 +172,19 @@ clock-report: $(FLAT_SPEFS)
 	$(call clock_report_steps,$(flat_inputs),$(CLOCK_DIR),$(FLAT_CORNERS))
 
 # ================================================================
+# IR feed points
+# ================================================================
+# The feed points in the top's sign-off configuration against those
+# that the final DEF draws
+POWER_DEF    ?= $(B)/spc_top/final.def
+POWER_CONFIG ?= signoff/spc_top.toml
+POWER_CHECK   = python3 scripts/power_sources.py --check
+
+power-sources-check:
+	@test -s $(POWER_DEF) || { echo "FAIL feed points: no DEF $(POWER_DEF)"; exit 1; }
+	@$(POWER_CHECK) $(POWER_DEF) $(POWER_CONFIG)
+
+# ================================================================
 # Hand-off runs
 # ================================================================
 # The hand-off's own run, on the final netlists and parasitics that
@@ -223,7 +236,10 @@ $(HANDOFF_CLOCK_REPORTS) &: $(foreach level,$(HANDOFF_FLAT_LEVELS),$(B)/$(level)
 # unchanged fails the test.
 FAULTS       := $(CHECKS)/faults
 FIRST_CORNER := $(word 1,$(FLAT_CORNERS))
-FAULT_TESTS  := test-chain-cut test-scan-enable test-cfg-ack-reset test-spef-net-missing test-slice-clock-open
+FAULT_TESTS  := test-chain-cut test-scan-enable test-cfg-ack-reset test-spef-net-missing test-slice-clock-open \
+                test-slice-budget-over test-slice-budget-missing test-slice-budget-unread \
+                test-slice-clock-spread test-slice-clock-offset test-port-register-clock test-sram-clock \
+                test-power-strap-removed
 
 .PHONY: $(FAULT_TESTS)
 test-own-checks: $(FAULT_TESTS)
@@ -271,3 +287,49 @@ test-spef-net-missing: $(FLAT_SPEFS)
 test-slice-clock-open: $(FLAT_SPEFS)
 	$(call plant,slice_clock_open,$(FLAT_NETLIST_spc_top),tests/cases/fault_slice_clock_open.sed,$(FAULTS)/slice_clock_open.v)
 	$(call expect_failure,slice_clock_open,$(FLAT_RUN) CHECK_DIR=$(FAULTS)/clock_input $(FLAT_TOOL) scripts/clock_report.tcl,$(FLAT_RUN) TOP_NETLIST=$(FAULTS)/slice_clock_open.v CHECK_DIR=$(FAULTS)/slice_clock_open $(FLAT_TOOL) scripts/clock_report.tcl,^FAIL u_slice2/clk has no clock arrival)
+
+# Slice budgets from a copy of the slice's SDC
+SLICE_SDC_FUNC := constraints/spc_slice.sdc
+
+# $(1) name, $(2) message
+define budget_fault
+	$(call plant,$(1),$(SLICE_SDC_FUNC),tests/cases/fault_$(1).sed,$(FAULTS)/$(1).sdc)
+	$(call expect_failure,$(1),$(FLAT_RUN) CHECK_DIR=$(FAULTS)/$(1)_input $(FLAT_TOOL) scripts/flat_timing.tcl,$(FLAT_RUN) SLICE_SDC=$(FAULTS)/$(1).sdc CHECK_DIR=$(FAULTS)/$(1) $(FLAT_TOOL) scripts/flat_timing.tcl,$(2))
+endef
+
+test-slice-budget-over: $(FLAT_SPEFS)
+	$(call budget_fault,slice_budget_over,^FAIL u_slice[0-9] (left|right) output max use [0-9.]+ ns over the budget of 0\.200 ns)
+
+test-slice-budget-missing: $(FLAT_SPEFS)
+	$(call budget_fault,slice_budget_missing,^FAIL [0-9]+ slice port budgets are missing)
+
+test-slice-budget-unread: $(FLAT_SPEFS)
+	$(call budget_fault,slice_budget_unread,^FAIL the slice SDC .* stops the budget reading: invalid command name "set_false_path")
+
+# Clock targets on a copy of the top's netlist
+# $(1) name, $(2) message
+define clock_fault
+	$(call plant,$(1),$(FLAT_NETLIST_spc_top),tests/cases/fault_$(1).sed,$(FAULTS)/$(1).v)
+	$(call expect_failure,$(1),$(FLAT_RUN) CHECK_DIR=$(FAULTS)/$(1)_input $(FLAT_TOOL) scripts/clock_report.tcl,$(FLAT_RUN) TOP_NETLIST=$(FAULTS)/$(1).v CHECK_DIR=$(FAULTS)/$(1) $(FLAT_TOOL) scripts/clock_report.tcl,$(2))
+endef
+
+test-slice-clock-spread: $(FLAT_SPEFS)
+	$(call clock_fault,slice_clock_root,^FAIL slice clock pins differ by [0-9.]+ ns)
+
+test-slice-clock-offset: $(FLAT_SPEFS)
+	$(call clock_fault,slices_clock_root,^FAIL u_slice[0-9] register mean lies [-+][0-9.]+ ns from the top register mean)
+
+test-port-register-clock: $(FLAT_SPEFS)
+	$(call clock_fault,port_register_clock,^FAIL clk registers on port paths more than [0-9.]+ ns off the top register mean)
+
+test-sram-clock: $(FLAT_SPEFS)
+	$(call clock_fault,sram_clock_root,^FAIL \S+/clk0 \((upright|inverted)\) lies [-+][0-9.]+ ns from the top register mean)
+
+# The feed points are written from the input DEF into a copy of the
+# configuration first, so that the test holds whether or not the
+# committed ones are current.
+test-power-strap-removed:
+	$(call plant,power_strap_removed,$(POWER_DEF),tests/cases/fault_power_strap_removed.sed,$(FAULTS)/power_strap_removed.def)
+	@cp $(POWER_CONFIG) $(FAULTS)/power_sources.toml
+	@python3 scripts/power_sources.py $(POWER_DEF) $(FAULTS)/power_sources.toml > /dev/null
+	$(call expect_failure,power_strap_removed,$(POWER_CHECK) $(POWER_DEF) $(FAULTS)/power_sources.toml,$(POWER_CHECK) $(FAULTS)/power_strap_removed.def $(FAULTS)/power_sources.toml,^FAIL feed points in .* differ)

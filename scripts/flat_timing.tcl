@@ -62,29 +62,53 @@ if {[info exists ::env(SUMMARY)]} {
             set channel [open $file]
             gets $channel
             while {[gets $channel line] >= 0} {
-                lassign [split $line \t] instance group direction late early pins
-                if {$pins eq ""} {
+                set fields [split $line \t]
+                if {[llength $fields] != 8} {
                     puts "FAIL unread line in $file: $line"
                     exit 1
                 }
+                lassign $fields instance group direction late late_budget early early_budget pins
                 if {[lsearch -exact $rows [list $instance $group $direction]] < 0} {
                     lappend rows [list $instance $group $direction]
                 }
-                dict set uses $mode $instance $group $direction $corner [list $late $early]
+                dict set uses $mode $instance $group $direction $corner [list $late $early $late_budget $early_budget]
             }
             close $channel
         }
     }
+
+    # A budget shows once where both corners name the same, else as
+    # ss/ff. A row whose use passes its budget at either corner is
+    # marked over.
+    set format "%-9s %-9s %-6s %8s %8s %8s %8s %10s %10s  %s"
     foreach mode {func shift} {
-        puts $summary "Budget use (ns) at the slice pins from the slice's register mean, $mode mode"
-        puts $summary [format "%-9s %-9s %-6s %10s %10s %10s %10s" instance group pins "max ss" "min ss" "max ff" "min ff"]
+        puts $summary "Budget use (ns) at the slice pins from the slice's register mean, against the slice budgets, $mode mode"
+        puts $summary [string trimright [format $format instance group pins "max ss" "min ss" "max ff" "min ff" "budget max" "budget min" ""]]
         foreach row $rows {
             lassign $row instance group direction
             set values {}
+            set late_budgets {}
+            set early_budgets {}
+            set state ""
             foreach corner $corners {
-                lappend values {*}[dict get $uses $mode $instance $group $direction $corner]
+                lassign [dict get $uses $mode $instance $group $direction $corner] late early late_budget early_budget
+                lappend values $late $early
+                lappend late_budgets $late_budget
+                lappend early_budgets $early_budget
+                if {($late ne "-" && $late > $late_budget) || ($early ne "-" && $early < $early_budget)} {
+                    set state over
+                }
             }
-            puts $summary [format "%-9s %-9s %-6s %10s %10s %10s %10s" $instance $group $direction {*}$values]
+            set shown {}
+            foreach list [list $late_budgets $early_budgets] {
+                set known [lsort -unique [lsearch -all -inline -not -exact $list -]]
+                if {[llength $known] > 1} {
+                    lappend shown [join $list /]
+                } else {
+                    lappend shown [lindex [concat $known -] 0]
+                }
+            }
+            puts $summary [string trimright [format $format $instance $group $direction {*}$values {*}$shown $state]]
         }
         puts $summary ""
     }
@@ -174,8 +198,15 @@ link_design -hier $top
 # Constraints
 # ================================================================
 # The top's SDC holds the scan controls by case analysis only when
-# the mode is named, as sign-off names it.
+# the mode is named, as sign-off names it. The corner's role is named
+# too, so that the SDC scales the SRAM views as sign-off does at this
+# corner.
 set ::env(SIGNOFF_MODE) $mode
+foreach {corner_name corner_role rules} $corners {
+    if {$corner_name eq $corner} {
+        set ::env(SIGNOFF_ROLE) $corner_role
+    }
+}
 if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} {
     set ::clock_tree_built 1
 }
@@ -375,6 +406,184 @@ foreach slice $slices {
 close $table
 
 # ================================================================
+# Slice port budgets
+# ================================================================
+# The slice's SDC runs in a safe interpreter, in which the commands
+# below only record their arguments. Any other command, and any option
+# not listed, stops the reading and fails the check, so that no
+# constraint that could move a budget is passed over. The sign-off
+# helper is not sourced, and at_mean_arrival gives the bare clock,
+# since every use below counts from the slice's register mean.
+set slice_sdc [dict get {func constraints/spc_slice.sdc shift constraints/spc_slice.shift.sdc} $mode]
+if {[info exists ::env(SLICE_SDC)]} {
+    set slice_sdc $::env(SLICE_SDC)
+}
+
+proc sdc_objects {kind args} {
+    if {$kind in {all_inputs all_outputs}} {
+        if {[llength $args]} {
+            error "$kind $args: no options are read"
+        }
+        return [list $kind]
+    }
+    if {[llength $args] != 1 || [string match -* [lindex $args 0]]} {
+        error "$kind $args: only a list of names is read"
+    }
+    return [list $kind {*}[lindex $args 0]]
+}
+
+proc sdc_source {file} {
+    if {$file ne "/opt/signoff/sdc.tcl"} {
+        error "source $file: only the sign-off helper may be sourced"
+    }
+}
+
+proc sdc_reference {clock} {
+    return [list -clock $clock]
+}
+
+proc sdc_ignored {command args} {
+    lappend ::sdc_records [list $command {*}$args]
+}
+
+proc sdc_delay {command args} {
+    set clock ""
+    set sides {}
+    set value ""
+    set objects ""
+    while {[llength $args]} {
+        set args [lassign $args word]
+        if {$word eq "-clock"} {
+            set args [lassign $args clock]
+        } elseif {$word in {-max -min}} {
+            lappend sides [string range $word 1 end]
+        } elseif {[string is double -strict $word] && $value eq ""} {
+            set value $word
+        } elseif {[string match -* $word]} {
+            error "$command: option $word is not read"
+        } elseif {$objects eq "" && [lindex $word 0] in {get_ports all_inputs all_outputs}} {
+            set objects $word
+        } else {
+            error "$command: unread argument $word"
+        }
+    }
+    if {$clock ne "clk" || $value eq "" || $objects eq ""} {
+        error "$command: a delay against clk on ports is read, not '$command $clock $value $objects'"
+    }
+    if {![llength $sides]} {
+        set sides {max min}
+    }
+    lappend ::sdc_records [list $command $sides $value $objects]
+}
+
+proc read_slice_sdc {file mode} {
+    set ::sdc_records {}
+    set reader [interp create -safe]
+    $reader eval [list set ::env(SIGNOFF_MODE) $mode]
+    foreach command {create_clock set_clock_uncertainty set_case_analysis set_timing_derate set_driving_cell set_load} {
+        $reader alias $command sdc_ignored $command
+    }
+    foreach command {set_input_delay set_output_delay} {
+        $reader alias $command sdc_delay $command
+    }
+    foreach command {get_ports get_clocks all_inputs all_outputs} {
+        $reader alias $command sdc_objects $command
+    }
+    $reader alias source sdc_source
+    $reader alias at_mean_arrival sdc_reference
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set status [catch {$reader eval $text} message]
+    interp delete $reader
+    if {$status} {
+        return -code error $message
+    }
+    return $::sdc_records
+}
+
+# Port names as get_ports matches them, with bus brackets taken
+# literally
+proc port_matches {objects port direction} {
+    set kind [lindex $objects 0]
+    if {$kind eq "all_inputs"} {
+        return [expr {$direction eq "input"}]
+    }
+    if {$kind eq "all_outputs"} {
+        return [expr {$direction eq "output"}]
+    }
+    foreach pattern [lrange $objects 1 end] {
+        if {[string match [string map {\\ \\\\ [ \\[ ] \\]} $pattern] $port]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set sdc_records {}
+if {[catch {read_slice_sdc $slice_sdc $mode} message]} {
+    fail "the slice SDC $slice_sdc stops the budget reading: $message"
+} else {
+    set sdc_records $::sdc_records
+}
+
+# Clock, uncertainties and ports held constant by the slice's SDC
+set clock_ports {}
+set constant_ports {}
+foreach record $sdc_records {
+    set args [lassign $record sdc_command]
+    switch -- $sdc_command {
+        create_clock {
+            lappend clock_ports {*}[lrange [lindex $args end] 1 end]
+        }
+        set_clock_uncertainty {
+            lassign $args side value
+            set uncertainty([string range $side 1 end]) $value
+        }
+        set_case_analysis {
+            lappend constant_ports [lindex $args end]
+        }
+    }
+}
+if {[llength $sdc_records] && (![info exists uncertainty(setup)] || ![info exists uncertainty(hold)])} {
+    fail "$slice_sdc sets no setup and hold uncertainty of clk"
+}
+
+# Budget of each slice port, the last delay that names it, as in the
+# SDC. A port without both budgets fails, unless the SDC holds it
+# constant or it is the clock.
+set budget [dict create]
+set unbudgeted {}
+foreach pin [get_pins [lindex $slices 0]/*] {
+    set port [get_property $pin name]
+    set direction [get_property $pin direction]
+    set command [dict get {input set_input_delay output set_output_delay} $direction]
+    foreach record $sdc_records {
+        lassign $record delay_command sides value objects
+        if {$delay_command eq $command && [port_matches $objects $port $direction]} {
+            foreach side $sides {
+                dict set budget $port $side $value
+            }
+        }
+    }
+    set held [expr {$port in $clock_ports}]
+    foreach objects $constant_ports {
+        if {[port_matches $objects $port $direction]} {
+            set held 1
+        }
+    }
+    foreach side {max min} {
+        if {![dict exists $budget $port $side] && !$held && [llength $sdc_records]} {
+            lappend unbudgeted "$port ($side)"
+        }
+    }
+}
+if {[llength $unbudgeted]} {
+    fail "[llength $unbudgeted] slice port budgets are missing from $slice_sdc, such as [lindex $unbudgeted 0]"
+}
+note "slice budgets from $slice_sdc for [dict size $budget] ports"
+
+# ================================================================
 # Budget use at the slice pins
 # ================================================================
 # What each context takes of the slice port budgets, counted like the
@@ -383,15 +592,15 @@ close $table
 # the slice, an output's the time the outside needs from the last cell
 # inside, so both carry the wire on either side of the pin.
 # The outputs count the slice's own uncertainties, from its SDC.
+# An output's min figure is the delay that a set_output_delay -min
+# would need to give the context's hold requirement, since the timer
+# requires the data at the capture edge plus the hold uncertainty less
+# that delay. A context that takes more than the slice allows thus has
+# a max figure above the -max budget or a min figure below the -min
+# budget, at inputs and outputs alike.
 set clock_period [get_property [get_clocks clk] period]
-set slice_sdc [dict get {func constraints/spc_slice.sdc shift constraints/spc_slice.shift.sdc} $mode]
-set channel [open $slice_sdc]
-set sdc_text [read $channel]
-close $channel
-if {![regexp -line {^set_clock_uncertainty -setup +([0-9.]+) } $sdc_text -> setup_margin]
-    || ![regexp -line {^set_clock_uncertainty -hold +([0-9.]+) } $sdc_text -> hold_margin]} {
-    error "flat_timing: no clock uncertainty in $slice_sdc"
-}
+set setup_margin [expr {[info exists uncertainty(setup)] ? $uncertainty(setup) : 0.0}]
+set hold_margin  [expr {[info exists uncertainty(hold)] ? $uncertainty(hold) : 0.0}]
 
 set sinks [::clock_arrival::all_sinks clk]
 if {[dict size $sinks] != 1} {
@@ -445,8 +654,18 @@ proc crossing_times {pin slice direction delay} {
     return [tcl::mathfunc::$pick {*}$times]
 }
 
+proc figure {value} {
+    if {$value eq ""} {
+        return -
+    }
+    format %.3f $value
+}
+
+# Each group shows the use and budget of its pin with the least budget
+# left. A group with no timed pin shows its budget alone.
 set budgets [open $out/$name.budgets.tsv w]
-puts $budgets [join {instance group direction max min pins} \t]
+puts $budgets [join {instance group direction max max_budget min min_budget pins} \t]
+note [format "budget use %-9s %-9s %-6s %8s %8s %8s %8s" instance group pins max budget min budget]
 foreach slice $slices {
     foreach {group pattern} $groups {
         foreach direction {input output} {
@@ -454,33 +673,53 @@ foreach slice $slices {
             if {![llength $pins]} {
                 continue
             }
-            set worst_max ""
-            set worst_min ""
+            array unset worst
+            set limits {}
             foreach pin $pins {
+                set port [get_property $pin name]
+                foreach side {max min} {
+                    if {[dict exists $budget $port $side]} {
+                        dict lappend limits $side [dict get $budget $port $side]
+                    }
+                }
                 set late [crossing_times $pin $slice $direction max]
-                if {$late ne ""} {
+                if {$late ne "" && [dict exists $budget $port max]} {
                     set used [expr {$direction eq "input" ? $late - $reference($slice)
                                     : $reference($slice) + $clock_period - $setup_margin - $late}]
-                    if {$worst_max eq "" || $used > $worst_max} {
-                        set worst_max $used
+                    set limit [dict get $budget $port max]
+                    if {![info exists worst(max)] || $limit - $used < [lindex $worst(max) 0]} {
+                        set worst(max) [list [expr {$limit - $used}] $used $limit $port]
                     }
                 }
                 set early [crossing_times $pin $slice $direction min]
-                if {$early ne ""} {
+                if {$early ne "" && [dict exists $budget $port min]} {
                     set used [expr {$direction eq "input" ? $early - $reference($slice)
                                     : $reference($slice) + $hold_margin - $early}]
-                    if {$worst_min eq "" || $used < $worst_min} {
-                        set worst_min $used
+                    set limit [dict get $budget $port min]
+                    if {![info exists worst(min)] || $used - $limit < [lindex $worst(min) 0]} {
+                        set worst(min) [list [expr {$used - $limit}] $used $limit $port]
                     }
                 }
             }
             set row [list $slice $group $direction]
-            foreach used [list $worst_max $worst_min] {
-                lappend row [if {$used eq ""} {string cat -} {format %.3f $used}]
+            foreach side {max min} {
+                if {[info exists worst($side)]} {
+                    lassign $worst($side) left used limit port
+                    lappend row [figure $used] [figure $limit]
+                    if {$left < 0} {
+                        set relation [dict get {max over min under} $side]
+                        fail [format "%s %s %s %s use %.3f ns %s the budget of %.3f ns at %s in %s (%s)" \
+                                  $slice $group $direction $side $used $relation $limit $corner $mode $port]
+                    }
+                } elseif {[dict exists $limits $side] && [llength [lsort -unique [dict get $limits $side]]] == 1} {
+                    lappend row - [figure [lindex [dict get $limits $side] 0]]
+                } else {
+                    lappend row - -
+                }
             }
             lappend row [llength $pins]
             puts $budgets [join $row \t]
-            note [format "budget use %-9s %-9s %-6s max %7s min %7s" {*}[lrange $row 0 4]]
+            note [format "budget use %-9s %-9s %-6s %8s %8s %8s %8s" {*}[lrange $row 0 6]]
         }
     }
 }

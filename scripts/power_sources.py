@@ -4,11 +4,14 @@
 # ================================================================
 """Rewrite the power.sources lists of a sign-off configuration with a feed
 point at each end of every met5 strap of each supply that runs from the left
-to the right die edge, as the final DEF of the top draws them.
+to the right die edge, as the final DEF of the top draws them. With --check,
+compare the committed lists with the DEF instead, and fail on a difference.
 
-usage: power_sources.py DEF CONFIG
+usage: power_sources.py [--check] DEF CONFIG
 """
 
+import argparse
+import difflib
 import re
 import sys
 
@@ -50,18 +53,48 @@ def block(points):
     return '\n'.join(lines) + '\n'
 
 
-def main():
-    def_path, config = sys.argv[1:3]
-    text = open(config).read()
+def committed(text, config):
+    if text.count(BEGIN) != 1 or text.count(END) != 1 or text.index(BEGIN) > text.index(END):
+        sys.exit(f'FAIL feed points: {config} holds no single generated block between its marker lines')
+    start = text.index(BEGIN)
+    return text[start:text.index(END) + len(END)] + '\n'
+
+
+def check(def_path, config, text):
     generated = block(straps(def_path))
+    current = committed(text, config)
+    count = sum(line.count('["met5"') for line in generated.splitlines())
+    if current == generated:
+        print(f'PASS feed points: the {count} in {config} match {def_path}')
+        return
+    print(f'FAIL feed points in {config} differ from those of {def_path} (make power-sources rewrites them)')
+    for line in difflib.unified_diff(current.splitlines(), generated.splitlines(),
+                                     f'{config} (committed)', f'{def_path} (generated)', lineterm=''):
+        print(f'     {line}')
+    sys.exit(1)
+
+
+def main():
+    parser = argparse.ArgumentParser(description='IR feed points from the top\'s met5 straps')
+    parser.add_argument('--check', action='store_true', help='compare instead of rewriting')
+    parser.add_argument('def_path', metavar='DEF')
+    parser.add_argument('config', metavar='CONFIG')
+    options = parser.parse_args()
+    text = open(options.config).read()
+    if options.check:
+        check(options.def_path, options.config, text)
+        return
+
+    generated = block(straps(options.def_path))
     if BEGIN in text:
         start = text.index(BEGIN)
         stop = text.index(END) + len(END) + 1
     else:
         start = text.index('sources.VPWR = [')
         stop = text.index(']\n', text.index('sources.VGND = [')) + 2
-    open(config, 'w').write(text[:start] + generated + text[stop:])
-    print(f'power_sources: {sum(len(v) for v in straps(def_path).values()) * 2} feed points written to {config}')
+    open(options.config, 'w').write(text[:start] + generated + text[stop:])
+    count = sum(line.count('["met5"') for line in generated.splitlines())
+    print(f'power_sources: {count} feed points written to {options.config}')
 
 
 if __name__ == '__main__':

@@ -13,10 +13,11 @@ signoff-top: gds-top synth-top
 
 # Targets that the sign-off command does not measure: scan shift,
 # unknown outputs after reset, flat timing, skew and insertion across
-# levels, slice outline and utilisation, channel widths and SRAM gaps
+# levels, slice outline and utilisation, channel widths and SRAM gaps.
+# The IR feed points of the top's configuration are held to its DEF.
 own-checks:
 	$(MAKE) -k --no-print-directory scan-shift-slice scan-shift-top fourstate bench-final flat-timing clock-report test-own-checks \
-	    floorplan-check-slice floorplan-check-top floorplan-check-slice-routed test-floorplan-check-routed
+	    floorplan-check-slice floorplan-check-top floorplan-check-slice-routed test-floorplan-check-routed power-sources-check
 
 # Every step runs, and the target fails at the end if any step failed
 signoff:
