@@ -37,23 +37,25 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The SRAMs have a typical view only. Their delays and checks are
-# scaled as the kit's clock-to-output stage scales at each corner, on
-# the side that adds pessimism, and by 10% on the other. The flow
-# times several corners in one session and takes both scalings.
+# The SRAMs have a typical view only. Their delays and setup checks
+# are scaled as the kit's clock-to-output stage scales at each corner,
+# on the side that adds pessimism, and by 10% on the other. The flow
+# times several corners in one session and takes both scalings. Their
+# hold checks keep the typical values: those are negative, so an early
+# factor below 1 would add pessimism, but sign-off takes it for one
+# that helps. The flat check applies it at the fast corner.
 set sram_late  1.10
 set sram_early 0.90
 set sram_role  [expr {[info exists ::env(SIGNOFF_ROLE)] ? $::env(SIGNOFF_ROLE) : "flow"}]
 if {$sram_role in {slow flow}} {
-    set sram_late 2.11
+    set sram_late 2.09
 }
 if {$sram_role in {fast flow}} {
-    set sram_early 0.63
+    set sram_early 0.61
 }
 set srams [get_lib_cells {*/sky130_sram_2kbyte_1rw1r_32x512_8 */sky130_sram_1kbyte_1rw1r_8x1024_8 */sky130_sram_1kbyte_1rw1r_32x256_8}]
 set_timing_derate -early $sram_early -cell_delay $srams
 set_timing_derate -late  $sram_late  -cell_delay $srams
-set_timing_derate -early $sram_early -cell_check $srams
 set_timing_derate -late  $sram_late  -cell_check $srams
 
 # ================================================================

@@ -887,6 +887,244 @@ only, since both ports move to the inverted clock together. A reset released
 near the falling edge reaches the hit buffer pins only through registers with
 a synchronous reset (section 6.3), as before.
 
+8.3 Corner scaling
+------------------
+
+The kit gives the three macros a Liberty view at tt_025C_1v80 only. The top's
+SDC times them at the other corners by derating that view on the macros'
+library cells, for cell delays and for timing checks alike. At ss_100C_1v60
+the late factor follows the kit's standard cells, and at ff_n40C_1v95 the
+early factor does. The other side of each corner, and both sides at
+tt_025C_1v80, take 1.10 late and 0.90 early, the least that sign-off accepts
+on a typical-only instance. Every figure of a path that starts or ends at a
+macro is therefore an estimate.
+
+The factors by corner are listed below. The timer applies the late factor to
+the clock to read data delay of a setup path and to the macros' setup values,
+and the early factor to that delay on a hold path and to the hold values.
+
+.. list-table:: SRAM derates by corner
+   :header-rows: 1
+
+   * - Corner
+     - Side
+     - Cell delay (clock to read data)
+     - Cell check (setup, hold)
+     - Basis
+   * - tt_025C_1v80
+     - Late
+     - 1.10
+     - 1.10
+     - Least accepted
+   * - tt_025C_1v80
+     - Early
+     - 0.90
+     - 1.00
+     - Least accepted
+   * - ss_100C_1v60
+     - Late
+     - 2.09
+     - 2.09
+     - Largest ``dfxtp_1`` clock to output ratio, 2.089
+   * - ss_100C_1v60
+     - Early
+     - 0.90
+     - 1.00
+     - Least accepted
+   * - ff_n40C_1v95
+     - Late
+     - 1.10
+     - 1.10
+     - Least accepted
+   * - ff_n40C_1v95
+     - Early
+     - 0.61
+     - 1.00 in the SDC, 0.61 in the flat check
+     - Smallest ``dfxtp_1`` clock to output ratio, 0.617
+
+At ss_100C_1v60 the clock to read data of the three macros becomes 0.71 ns to
+1.11 ns over their load range, against 0.339 ns to 0.529 ns at tt_025C_1v80.
+The macros' hold values are negative (-0.056 ns). An early factor below 1
+moves them toward zero and therefore adds pessimism, but sign-off's
+constraint check takes any early check factor below 1 for one that helps and
+fails the SDC. The SDC therefore leaves the hold checks at their typical
+values, and the project's flat check applies 0.61 to them at ff_n40C_1v95.
+The difference is 0.022 ns on each hold check of a macro input. The timer warns of a
+derating factor above 2.0, and that warning is expected at ss_100C_1v60.
+
+8.3.1 Derivation
+~~~~~~~~~~~~~~~~
+
+``scripts/sram_scaling.py`` derives the factors from the kit's
+``sky130_fd_sc_hd`` Liberty files at tt_025C_1v80, ss_100C_1v60 and
+ff_n40C_1v95 and prints them as ``FACTOR`` lines. It fails on a missing file,
+cell, arc or table and on any value that it cannot parse.
+
+The basis is the clock to output arc of ``sky130_fd_sc_hd__dfxtp_1`` (CLK to
+Q, rise and fall). A macro read is a clocked path that ends in an output
+driver, and most of its stages are driven by the macro's own internal slews,
+as in a flip-flop. The ratio of a corner's delay to the tt_025C_1v80 delay is
+taken at the same input slew and load, by the bilinear interpolation that the
+timer uses. The ss_100C_1v60 tables are characterized at other slew and load
+points than the tt_025C_1v80 tables (up to 5 ns and 0.35 pF), and their
+entries must not be compared by position.
+
+The ratios are evaluated at the tt_025C_1v80 table points inside a window
+that fits the macros' use, and at the window's edges. The window is listed
+below.
+
+.. list-table:: Window of the ratios
+   :header-rows: 1
+
+   * - Axis
+     - Window
+     - Reason
+   * - Clock slew
+     - 0.01 ns to 0.25 ns
+     - The macros' views are characterized from 1.25 ps to 0.04 ns, and the
+       lowest table point is 0.01 ns. The routed top of release 1.0 gives the
+       macro clock pins 0.03 ns to 0.10 ns at ff_n40C_1v95 and 0.07 ns to
+       0.23 ns at ss_100C_1v60.
+   * - Load
+     - 0.0017 pF to 0.0276 pF
+     - The read data pins' min_capacitance and max_capacitance. The routed top
+       puts 0.003 pF to 0.020 pF on them.
+   * - Data slew (checks only)
+     - 0.01 ns to 0.5 ns
+     - The design's transition limit. The routed top gives the macro inputs up
+       to 0.40 ns.
+
+The largest ratio at ss_100C_1v60 is 2.089 (rise, 0.01 ns, 0.0017 pF), rounded
+up to 2.09. The smallest at ff_n40C_1v95 is 0.617 (rise, 0.25 ns, 0.0017 pF),
+rounded down to 0.61. A window of the macros' own clock slews (up to 0.04 ns)
+gives the same two factors. Taking the load down to the table's 0.0005 pF,
+below the pins' min_capacitance, would give 2.11 at ss_100C_1v60.
+
+The script prints the same ratios for four other cells as a cross-check. They
+are listed below with the basis, over the same window and for every input.
+The single-stage cells spread further, because at a small load their delay is
+mostly the response to the input ramp. They are not used as the basis.
+
+.. list-table:: Corner to tt_025C_1v80 delay ratios over the window
+   :header-rows: 1
+
+   * - Cell
+     - Arcs
+     - ss_100C_1v60
+     - ff_n40C_1v95
+     - tt_100C_1v80
+   * - ``dfxtp_1``
+     - CLK to Q
+     - 1.83 to 2.09
+     - 0.62 to 0.67
+     - 0.98 to 1.04
+   * - ``buf_1``
+     - A to X
+     - 1.48 to 1.87
+     - 0.48 to 0.73
+     - 0.92 to 1.07
+   * - ``nand2_1``
+     - A and B to Y
+     - 1.29 to 2.28
+     - 0.29 to 0.82
+     - 0.83 to 1.16
+   * - ``inv_1``
+     - A to Y
+     - 1.24 to 2.15
+     - 0.25 to 0.82
+     - 0.81 to 1.12
+   * - ``clkbuf_4``
+     - A to X
+     - 1.43 to 1.82
+     - 0.64 to 0.76
+     - 0.92 to 1.03
+
+The setup and hold tables of ``dfxtp_1`` are a second cross-check, since the
+macros register their inputs in flip-flops of their own. At the one point
+characterized at both tt_025C_1v80 and ss_100C_1v60 (0.01 ns on both pins) the
+setup grows 2.42 times (rise) and 2.52 times (fall), more than the clock to
+output arc. At ff_n40C_1v95 the hold values shrink to 0.39 to 0.80 of their
+typical values. On the routed top of release 1.0, check factors of 2.52 and
+0.39 in place of 2.09 and 0.61 lower the worst setup slack into the macros
+from +0.79 ns to +0.75 ns and the worst hold slack from +0.17 ns to
++0.16 ns.
+
+8.3.2 Sources not used
+~~~~~~~~~~~~~~~~~~~~~~
+
+The kit holds an older macro, ``sram_1rw1r_32_256_8_sky130``, with views named
+for other corners. They are not characterized at those corners, and the
+script prints the comparison. Its views against its TT_1p8V_25C view are
+listed below.
+
+.. list-table:: Views of ``sram_1rw1r_32_256_8_sky130``
+   :header-rows: 1
+
+   * - View
+     - Operating conditions in the file
+     - Clock to read data
+     - Ratio to TT_1p8V_25C
+     - Setup and hold
+   * - TT_1p8V_25C
+     - 1.8 V, 25 C
+     - 0.449 ns to 0.595 ns
+     - 1
+     - 0.165 ns, -0.052 ns
+   * - SS_1p8V_25C
+     - 1.8 V, 25 C
+     - 0.494 ns to 0.654 ns
+     - 1.10
+     - Unchanged
+   * - FF_1p8V_25C
+     - 1.8 V, 25 C
+     - 0.404 ns to 0.535 ns
+     - 0.90
+     - Unchanged
+   * - TT_1p8V_100C
+     - 1.8 V, 100 C
+     - 5.919 ns to 7.834 ns
+     - 13.17 to 13.18
+     - Unchanged
+
+The SS and FF views are the TT view multiplied by 1.10 and 0.90 and rounded to
+1 ps, with the headers still at 1.8 V and 25 C. They carry the sign-off floor
+and no corner data. The 100 C view gives 13.2 times the 25 C clock to read
+data, while ``dfxtp_1`` changes by -2.3% to +4.1% and the simple cells by up
+to about 19% between tt_025C_1v80 and tt_100C_1v80. That view is not
+plausible and is not used either. None of these views is at 1.60 V or 1.95 V.
+
+A SPICE run of a read path cut down to one row and one column of the 2 kbyte
+macro (about 19,000 devices) was tried with the kit's models. The simulator
+had not finished reading the netlist after 15 minutes, so no simulated figure
+stands behind the factors.
+
+8.3.3 Not covered by the scaling
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The factors scale the macros as if every part of a read tracked a logic
+flip-flop. The following effects are not covered.
+
+* Wire inside the macro. Word lines, bit lines and the routing to the ports
+  change with the RC corner and temperature, not with the device corner.
+* Output slew. A derate scales delays and checks but not the transition
+  tables (2 ps to 16 ps at the read data pins). The first cell after a macro
+  therefore sees the typical slew. A slew 2.09 times larger would add less
+  than 0.01 ns to that cell at ss_100C_1v60.
+* The bit cell and the sense amplifier. The bit cell is built from the kit's
+  special SRAM devices (``sky130_fd_pr__special_nfet_latch`` and
+  ``sky130_fd_pr__special_pfet_latch``), whose read current sets the bit line
+  swing and follows its own process and temperature models. The periphery
+  is built from the logic devices.
+* The macros' clock pulse width and minimum period (up to 0.978 ns and
+  1.956 ns), which may not be derated as checks. Scaled by 2.09 they would be
+  2.04 ns and 4.09 ns, well inside the half period of 6.24 ns and the period
+  of 12.475 ns.
+* Slews beyond the view. The macros' tables do not depend on the input slew,
+  and the pins see clock slews up to 0.23 ns and data slews up to 0.40 ns
+  against the 0.04 ns of the characterization.
+* Read and write margins at 1.60 V. They are functional limits, not timing,
+  and are outside any timing view.
+
 9 Budgets
 =========
 
@@ -1093,6 +1331,48 @@ placements give. Every other budget left slack that no context used, and
 was brought down to the record plus the margin, or, for the exchange outputs,
 up to the rest of the cycle. The flat timing check shows the share that each
 context takes after the rebuild.
+
+9.2 Budgets at the top
+----------------------
+
+Every one of the four contexts must stay within the budgets, since they are
+the single constraint set's assumptions about its places. The top cannot
+see them in the slice's own timing view, which shows each port with all the
+slack that the slice leaves, and a top closed on that view took 3.37, 2.83
+and 5.08 ns of the 2.7 ns ``cfg_rdata`` budget in three slices at release
+1.0. The top's flow therefore times each slice by two copies of its view
+(``scripts/budget_view.py``), in which no port arc is looser than its budget.
+With ``T`` the period, ``I`` the view's mean clock tree path and ``B`` the
+budget, the arcs are bounded as listed below.
+
+.. list-table:: Port arcs of the budget copies
+   :header-rows: 1
+
+   * - Copy
+     - Arc
+     - At least
+   * - Setup
+     - Input setup
+     - ``T - 0.37 - I - B(max)``
+   * - Setup
+     - Clock to output
+     - ``T - 0.37 + I - B(max)``
+   * - Hold
+     - Input hold
+     - ``I + B(min) - 0.05``
+   * - Hold
+     - Clock to output
+     - At most ``I + 0.05 - B(min)``
+
+The setup copy serves the maximum delays and the hold copy the minimum
+delays, from the placement on. The exchange outputs keep their own arcs,
+because their budget is the rest of the cycle after the neighbour's input
+budget, which then holds the whole path between two slices. Sign-off and the
+flat check time the slices by their own views and netlists. The capture
+registers of each slice's ``cfg_rdata`` are placed in a strip under the
+slice's pins, since the register port at the right edge drew them up to
+1.6 mm away. The flat check fails where any context takes more than a
+budget.
 
 10 Sizing
 =========

@@ -7,7 +7,7 @@ CHECK_TIMEOUT ?= 900
 FLAT_CORNERS  := ss_100C_1v60 ff_n40C_1v95
 FLAT_MODES    := func shift
 
-.PHONY: scan-shift-slice scan-shift-top fourstate bench-final flat-timing clock-report power-sources-check test-own-checks
+.PHONY: scan-shift-slice scan-shift-top fourstate bench-final flat-timing clock-report power-sources-check sram-scaling-check test-own-checks
 
 # ================================================================
 # Inputs of each level
@@ -185,6 +185,32 @@ power-sources-check:
 	@$(POWER_CHECK) $(POWER_DEF) $(POWER_CONFIG)
 
 # ================================================================
+# SRAM corner scaling
+# ================================================================
+# The factors that the top's SDCs give the SRAMs against those that
+# the kit's cells give
+SRAM_SCALING := python3 scripts/sram_scaling.py
+SRAM_SDCS    ?= constraints/spc_top.sdc constraints/spc_top.shift.sdc
+
+# $(1) SDC files
+define sram_factor_steps
+	@$(SRAM_SCALING) $(PDK_ROOT) > $(CHECKS)/sram_scaling.txt || { tail -3 $(CHECKS)/sram_scaling.txt; exit 1; }
+	@late=$$(sed -n 's/^FACTOR ss_100C_1v60 late //p' $(CHECKS)/sram_scaling.txt); \
+	 early=$$(sed -n 's/^FACTOR ff_n40C_1v95 early //p' $(CHECKS)/sram_scaling.txt); \
+	 [ -n "$$late" ] && [ -n "$$early" ] || { echo "FAIL SRAM factors: no FACTOR lines"; exit 1; }; \
+	 failed=0; \
+	 for sdc in $(1); do \
+	     grep -qx "    set sram_late $$late" $$sdc || { failed=1; echo "FAIL SRAM factors: $$sdc has no late factor $$late"; }; \
+	     grep -qx "    set sram_early $$early" $$sdc || { failed=1; echo "FAIL SRAM factors: $$sdc has no early factor $$early"; }; \
+	 done; \
+	 [ $$failed -eq 0 ] && echo "PASS SRAM factors: late $$late, early $$early in $(words $(1)) SDC files"
+endef
+
+sram-scaling-check:
+	@mkdir -p $(CHECKS)
+	$(call sram_factor_steps,$(SRAM_SDCS))
+
+# ================================================================
 # Hand-off runs
 # ================================================================
 # The hand-off's own run, on the final netlists and parasitics that
@@ -239,7 +265,7 @@ FIRST_CORNER := $(word 1,$(FLAT_CORNERS))
 FAULT_TESTS  := test-chain-cut test-scan-enable test-cfg-ack-reset test-spef-net-missing test-slice-clock-open \
                 test-slice-budget-over test-slice-budget-missing test-slice-budget-unread \
                 test-slice-clock-spread test-slice-clock-offset test-port-register-clock test-sram-clock \
-                test-power-strap-removed
+                test-power-strap-removed test-sram-arc-missing test-sram-factor-stale
 
 .PHONY: $(FAULT_TESTS)
 test-own-checks: $(FAULT_TESTS)
@@ -333,3 +359,25 @@ test-power-strap-removed:
 	@cp $(POWER_CONFIG) $(FAULTS)/power_sources.toml
 	@python3 scripts/power_sources.py $(POWER_DEF) $(FAULTS)/power_sources.toml > /dev/null
 	$(call expect_failure,power_strap_removed,$(POWER_CHECK) $(POWER_DEF) $(FAULTS)/power_sources.toml,$(POWER_CHECK) $(FAULTS)/power_strap_removed.def $(FAULTS)/power_sources.toml,^FAIL feed points in .* differ)
+
+# ================================================================
+# SRAM corner scaling faults
+# ================================================================
+# The script reads a kit tree, so the fault goes into a copy of the
+# slow library inside a tree of links to the kit's other files.
+SRAM_KIT     := $(FAULTS)/sram_kit
+SRAM_CELLS   := sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_SLOW    := $(SRAM_CELLS)/sky130_fd_sc_hd__ss_100C_1v60.lib
+
+test-sram-arc-missing:
+	@rm -rf $(SRAM_KIT) && mkdir -p $(SRAM_KIT)/$(SRAM_CELLS) $(SRAM_KIT)/sky130A/libs.ref/sky130_sram_macros
+	@for corner in tt_025C_1v80 ff_n40C_1v95 tt_100C_1v80; do \
+	   ln -s $(PDK_ROOT)/$(SRAM_CELLS)/sky130_fd_sc_hd__$$corner.lib $(SRAM_KIT)/$(SRAM_CELLS)/; \
+	 done
+	@ln -s $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib $(SRAM_KIT)/sky130A/libs.ref/sky130_sram_macros/lib
+	$(call plant,sram_arc_missing,$(PDK_ROOT)/$(SRAM_SLOW),tests/cases/fault_sram_arc_missing.sed,$(SRAM_KIT)/$(SRAM_SLOW))
+	$(call expect_failure,sram_arc_missing,$(SRAM_SCALING) $(PDK_ROOT),$(SRAM_SCALING) $(SRAM_KIT),^FAIL sram_scaling: .*no rising_edge arc CLK to Q)
+
+test-sram-factor-stale:
+	$(call plant,sram_factor_stale,constraints/spc_top.sdc,tests/cases/fault_sram_factor_stale.sed,$(FAULTS)/sram_factor_stale.sdc)
+	$(call expect_failure,sram_factor_stale,$(MAKE) --no-print-directory sram-scaling-check SRAM_SDCS=constraints/spc_top.sdc,$(MAKE) --no-print-directory sram-scaling-check SRAM_SDCS=$(FAULTS)/sram_factor_stale.sdc,^FAIL SRAM factors: .* has no late factor 2\.09)

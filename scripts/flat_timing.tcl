@@ -244,6 +244,16 @@ if {$top_reference_loads == 0} {
 }
 note "port budgets count from the top's own register mean ($top_reference_loads loads)"
 
+# The SDC keeps the SRAMs' hold checks at their typical values, which
+# are negative. At the fast corner they are scaled as the delays are.
+if {$::env(SIGNOFF_ROLE) eq "fast"} {
+    if {![info exists ::sram_early] || ![info exists ::srams] || [llength $::srams] != 3} {
+        error "flat_timing: the SDC left no SRAM scaling to apply to the hold checks"
+    }
+    set_timing_derate -early $::sram_early -cell_check $::srams
+    note "SRAM hold checks scaled by $::sram_early"
+}
+
 if {[info exists ::clock_tree_built]} {
     set_propagated_clock [all_clocks]
 }

@@ -17,7 +17,7 @@ signoff-top: gds-top synth-top
 # The IR feed points of the top's configuration are held to its DEF.
 own-checks:
 	$(MAKE) -k --no-print-directory scan-shift-slice scan-shift-top fourstate bench-final flat-timing clock-report test-own-checks \
-	    floorplan-check-slice floorplan-check-top floorplan-check-slice-routed test-floorplan-check-routed power-sources-check
+	    floorplan-check-slice floorplan-check-top floorplan-check-slice-routed test-floorplan-check-routed power-sources-check sram-scaling-check
 
 # Every step runs, and the target fails at the end if any step failed
 signoff:
