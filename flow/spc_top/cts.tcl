@@ -40,6 +40,34 @@ puts "cts: [llength $port_buffers] cluster port buffers held"
 estimate_parasitics -placement
 clock_tree_synthesis -max_skew $cts_max_skew -max_sink_slew $cts_max_sink_slew \
     -sink_clustering_size $cts_cluster_size
+
+# A leaf buffer that the tree builder placed away from its one register
+# left it 500 um of clock wire and 163 ps of slew at typical. Such a
+# buffer is moved to its register, so the long wire comes before it.
+set block [ord::get_db_block]
+set moved 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set sinks {}
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            lappend sinks [$iterm getInst]
+        }
+    }
+    if {$driver eq "NULL" || [llength $sinks] != 1 || ![string match clkbuf_leaf* [$driver getName]]} continue
+    set sink [lindex $sinks 0]
+    if {[[$sink getMaster] isBlock]} continue
+    lassign [$driver getLocation] x0 y0
+    lassign [$sink getLocation] x1 y1
+    if {abs($x1 - $x0) + abs($y1 - $y0) > $cts_max_wire * [[$block getTech] getDbUnitsPerMicron]} {
+        $driver setLocation $x1 $y1
+        incr moved
+    }
+}
+puts "cts: $moved leaf buffers moved to their lone register"
 connect_supplies
 detailed_placement
 

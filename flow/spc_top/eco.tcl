@@ -759,6 +759,96 @@ for {set round 1} {$round <= $eco_balance_rounds} {incr round} {
 set misses [limit_misses]
 
 # ================================================================
+# Reset bypass in shift
+# ================================================================
+# In shift the reset pin reaches the slices through the test mux of
+# the reset synchronizer, a path that only the shift constraints time
+# and that the flow leaves alone. The slices assume it 0.95 ns after
+# their register mean at the earliest, which the bare path missed by
+# 0.13 ns at ff_n40C_1v95. Delay cells on the mux's pin input hold it
+# there without touching the functional reset. They go in last, on
+# the routed database, so that the stages before stay as they were.
+proc driving_cell {pin} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+        return ""
+    }
+    return [get_cells -of_objects $driver]
+}
+
+proc is_repeater {cell} {
+    set master [get_lib_cells -of_objects $cell]
+    expr {[get_property $master is_buffer]}
+}
+
+proc reaches_port {pin port} {
+    for {set step 0} {$step < 20} {incr step} {
+        set net [get_nets -of_objects $pin]
+        if {[llength [get_ports -quiet -of_objects $net]] && [get_full_name [get_ports -of_objects $net]] eq $port} {
+            return 1
+        }
+        set cell [driving_cell $pin]
+        if {$cell eq "" || ![is_repeater $cell]} {
+            return 0
+        }
+        set pin [get_pins -of_objects $cell -filter "direction == input"]
+    }
+    return 0
+}
+
+set cell [driving_cell [get_pins [lindex $slice_row 0]/rst_n]]
+while {$cell ne "" && [is_repeater $cell]} {
+    set cell [driving_cell [get_pins -of_objects $cell -filter "direction == input"]]
+}
+if {$cell eq "" || ![string match *__mux2_* [get_property $cell ref_name]]} {
+    error "eco: no test mux ahead of the slice reset pins"
+}
+set bypass {}
+foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[reaches_port $pin rst_n]} {
+        lappend bypass $pin
+    }
+}
+if {[llength $bypass] != 1} {
+    error "eco: [llength $bypass] inputs of [get_full_name $cell] come from the rst_n pin, not one"
+}
+set before [cell_states]
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+global_route -start_incremental
+for {set count 0} {$count < $shift_reset_delays} {incr count} {
+    insert_buffer -buffer_cell $shift_reset_delay_cell -load_pins $bypass \
+        -buffer_name shift_reset_delay -net_name shift_reset_delay_net
+}
+connect_supplies
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+detailed_placement
+check_placement
+set touched [changed_nets $before]
+foreach net $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+route_details $build/eco_drc.rpt
+if {[check_antennas] > 0} {
+    repair_antennas $antenna_diode -ratio_margin $antenna_margin
+    connect_supplies
+    detailed_placement
+    route_details $build/eco_drc.rpt
+}
+extract_corners eco
+puts "ECO: $shift_reset_delays delay cells on [get_full_name $bypass], [llength $touched] nets routed again"
+
+# ================================================================
 # Reports
 # ================================================================
 report_corners "After ECO"

@@ -185,7 +185,7 @@ set read_strip_margin 20.0
 set band_groups {
     centre          {u_merge* u_tag* u_reset_sync*}
     hit_write       {u_hit_write*}
-    register_port   {u_cfg*}
+    register_port   {u_cfg* u_sc_reset_sync*}
 }
 
 # Placed utilization of the free core that the floorplan check accepts.
@@ -223,6 +223,11 @@ set repair_corners     {ss_100C_1v60 ff_n40C_1v95}
 
 set cts_max_skew       0.15
 set cts_max_sink_slew  0.20
+set cts_max_wire       150
+
+# Delay cells on the reset pin's path through the test mux
+set shift_reset_delay_cell sky130_fd_sc_hd__dlygate4sd3_1
+set shift_reset_delays     1
 set cts_cluster_size   24
 
 # The slice budgets allow this much skew between slice clock pins
@@ -237,7 +242,11 @@ set level_buffers        {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sk
 # Extra hold slack at the fast corner for the estimated wires, which
 # read shorter than the extracted ones
 set hold_margin        0.12
-set setup_margin       0.05
+
+# Setup slack kept in hand at the slow corner before routing. Routing
+# and the ECO's electrical repair took 0.15 to 0.25 ns off the worst
+# paths of the merger and the slice read data.
+set setup_margin       0.30
 
 # ================================================================
 # Routing
