@@ -265,7 +265,8 @@ FIRST_CORNER := $(word 1,$(FLAT_CORNERS))
 FAULT_TESTS  := test-chain-cut test-scan-enable test-cfg-ack-reset test-spef-net-missing test-slice-clock-open \
                 test-slice-budget-over test-slice-budget-missing test-slice-budget-unread \
                 test-slice-clock-spread test-slice-clock-offset test-port-register-clock test-sram-clock \
-                test-power-strap-removed test-sram-arc-missing test-sram-factor-stale
+                test-power-strap-removed test-sram-arc-missing test-sram-factor-stale \
+                test-budget-view-missing
 
 .PHONY: $(FAULT_TESTS)
 test-own-checks: $(FAULT_TESTS)
@@ -381,3 +382,10 @@ test-sram-arc-missing:
 test-sram-factor-stale:
 	$(call plant,sram_factor_stale,constraints/spc_top.sdc,tests/cases/fault_sram_factor_stale.sed,$(FAULTS)/sram_factor_stale.sdc)
 	$(call expect_failure,sram_factor_stale,$(MAKE) --no-print-directory sram-scaling-check SRAM_SDCS=constraints/spc_top.sdc,$(MAKE) --no-print-directory sram-scaling-check SRAM_SDCS=$(FAULTS)/sram_factor_stale.sdc,^FAIL SRAM factors: .* has no late factor 2\.09)
+
+# The slice view held to budgets, from a slice SDC that lacks some
+BUDGET_VIEW_SOURCE := $(B)/spc_slice/spc_slice_ss_100C_1v60.lib
+
+test-budget-view-missing: $(BUDGET_VIEW_SOURCE)
+	$(call plant,budget_view_missing,constraints/spc_slice.sdc,tests/cases/fault_budget_view_missing.sed,$(FAULTS)/budget_view_missing.sdc)
+	$(call expect_failure,budget_view_missing,python3 scripts/budget_view.py max $(BUDGET_VIEW_SOURCE) constraints/spc_slice.sdc $(FAULTS)/budget_view_input.lib,python3 scripts/budget_view.py max $(BUDGET_VIEW_SOURCE) $(FAULTS)/budget_view_missing.sdc $(FAULTS)/budget_view_missing.lib,pin cfg_rdata\[[0-9]+\] has timing arcs but no max and min output budget)

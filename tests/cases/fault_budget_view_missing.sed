@@ -1,0 +1,4 @@
+# ================================================================
+# fault_budget_view_missing.sed  Register read data budgets removed
+# ================================================================
+/\$config_outputs$/d
