@@ -401,7 +401,9 @@ for {set round 1} {$round <= $eco_repeater_rounds} {incr round} {
             if {[llength $beyond] == [llength $loads]} {
                 set inst [$driver getInst]
                 set master [[$inst getMaster] getName]
-                if {![regexp {^(sky130_fd_sc_hd__clk(?:inv|buf)_)([0-9]+)$} $master -> family size] || $size >= 16} {
+                # The tree builder also uses plain buffers and inverters
+                if {![regexp {^(sky130_fd_sc_hd__(?:clkinv|clkbuf|inv|buf)_)([0-9]+)$} $master -> family size]
+                    || [[ord::get_db] findMaster $family[expr {2 * $size}]] eq "NULL"} {
                     puts [format "ECO: %s, %.0f um routed, all %d loads beyond the cut and %s at its largest size, left as it is" \
                               $name $length [llength $loads] $master]
                     continue
