@@ -69,6 +69,29 @@ for metal in range(68, 73):
         copied += 1
 print(f"gds: {copied} pin shapes copied to datatype 20")
 
+# ================================================================
+# Small holes
+# ================================================================
+# The router can close a U of one net's wire into a hole under the
+# kit's minimum hole area (0.17 um2 of met4 beside a hit buffer pin,
+# against 0.2 um2 of rule m4.7), a rule that it does not check. A hole
+# lies inside one merged shape, so it belongs to one net and is filled.
+# The wires and the vias of the DEF count, the cells do not.
+hole_limits = {68: 0.14, 69: 0.14, 70: 0.2, 71: 0.2, 72: 4.0}
+for metal, limit in hole_limits.items():
+    index = layout.find_layer(metal, 20)
+    if index is None:
+        continue
+    routing = top_cell.begin_shapes_rec(index)
+    routing.unselect_all_cells()
+    routing.select_cells([cell.cell_index() for cell in layout.each_cell() if cell.name.startswith("VIA_")]
+                         + [top_cell.cell_index()])
+    merged = pya.Region(routing).merged()
+    small = [hole for hole in merged.holes().each() if hole.area() * layout.dbu ** 2 < limit]
+    for hole in small:
+        top_cell.shapes(index).insert(hole)
+    print(f"gds: {len(small)} holes under {limit} um2 filled on layer {metal}/20")
+
 # No time stamps, so that a rebuild gives the same file
 save_options = pya.SaveLayoutOptions()
 save_options.gds2_write_timestamps = False
