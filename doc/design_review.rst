@@ -5,8 +5,10 @@ Design review
 The plan was reviewed before design work by working concrete cases through it.
 A second review of the plan added R11 to R14. A third review, of the seed
 width removal, the SRAM gaps and the top clock distribution, added R16 to
-R21. The findings, their fixes and
-the test or run that covers each are listed below.
+R21. A review of the release 1.0 constraints added R22 and R23, and a review
+of the changed hit buffer clocking, by working its cases through as before,
+added R24 to R31. The findings, their fixes and the test or run that covers
+each are listed below.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -73,7 +75,7 @@ the test or run that covers each are listed below.
      - Top global route and its congestion map (runs top-route-1 and
        top-congestion-1). The overflow in the gaps beside the hit buffers'
        port 0 data edges is still open (17 edges at run make-signoff-3, 176
-       after repair at run rebudget-1). It comes from wires that cross the
+       after repair at run rebudget-1, 26 after repair at release 1.1). It comes from wires that cross the
        hit buffers on met5 and rise in the gaps, and from repair buffers on
        the data nets placed in the gaps. Gaps sized from the pins (run
        top-gaps-1, R17) or from the read data (run top-gaps-2), a met5
@@ -170,9 +172,10 @@ the test or run that covers each are listed below.
    * - R19
      - Of the clocking targets, only the slice pin spread is checked.
      - Minor
-     - The clock report prints the level offset and the SRAM pin offsets per
-       corner. They are not failing checks.
-     - Project clock report (open as a check)
+     - The clock report fails on each target of section 6.4 at the corners
+       that it names: slice pin spread, level offset, port registers and
+       SRAM clock pins.
+     - Project clock report and its four planted faults
    * - R20
      - The specification named a routed LEF at the top, where the flow reads
        the placed abstract's LEF in every stage.
@@ -185,3 +188,82 @@ the test or run that covers each are listed below.
      - Minor
      - Refreshed from the closing run.
      - Scan shift check, slice sign-off run
+   * - R22
+     - The SRAMs have a typical view only, derated by 10% at every corner and
+       with their setup and hold unscaled. The kit's clock-to-output stage is
+       2.1 times slower at ss_100C_1v60, and with that scaling the hit
+       buffer read data, captured on the half cycle beside the tagger, misses
+       by 0.34 ns on the release 1.0 layout.
+     - Serious
+     - Delays and checks of the macros scaled per corner from the kit's
+       standard cells (section 8.3). Both ports of the hit buffers sample at
+       the falling edge, so the read data has a full cycle and the half cycle
+       moves to the select, address and write data (section 8.2). RTL change
+       after the freeze, with this finding as its reason. Latency stays 16
+       cycles.
+     - All bench runs (``latency``, ``collide``, ``resets``), mutants and the
+       equivalence proof on the new RTL, top sign-off slack, run record
+       release-1.1
+   * - R23
+     - The top closes its paths into the slices on the slices' timing views,
+       which show each port with the slack that the slice leaves, so
+       ``cfg_rdata`` of three slices took up to 5.08 ns of its 2.7 ns budget.
+     - Serious
+     - The top's flow times the slices by copies of their views held to the
+       port budgets, and the read data capture registers stand under each
+       slice's pins (section 9.1).
+     - Flat check (fails on any budget overrun, planted fault), run record
+       release-1.1
+   * - R24
+     - The quick bench carried only a model of the clock gate, so the RTL
+       with a kit clock inverter did not build.
+     - Serious
+     - The quick bench builds with the kit's cell models.
+     - ``scripts/bench.sh``, all twelve runs
+   * - R25
+     - One inverter for both clock pins of a hit buffer drives a 1 mm wire
+       between the macro's opposite edges, with 1.01 ns of slew at ss, or
+       the tree builder balances the pins and not the inverter.
+     - Minor
+     - One inverter at each clock pin (section 6.4).
+     - Clock report (SRAM pins), sign-off clock and electrical checks
+   * - R26
+     - With one inverter for two pins, the tree builder gave up clock
+       buffers on the whole tree (375 cells, against 278).
+     - Minor
+     - As R25.
+     - Clock tree stage log
+   * - R27
+     - The half-cycle input paths of the hit buffers hold about 0.9 ns at
+       ss_100C_1v60 on the routed estimate, not the 2.0 ns of the placed one,
+       which bounds the high phase of ``clk`` to 43% of the period or more.
+     - Minor
+     - Routed figures in section 8.2, the duty cycle in the integration
+       notes.
+     - Top sign-off slack at ss_100C_1v60
+   * - R28
+     - The scaling of the macros lived only in the constraints.
+     - Minor
+     - Section 8.3 derives it, and the integration notes give it.
+     - Sign-off's constraint check, ``scripts/sram_scaling.py``
+   * - R29
+     - The clock tree stage reported the inverted hit buffer pins half a
+       period late against the register mean.
+     - Minor
+     - Pins behind an odd number of inverters are taken against the falling
+       edge, in the stage and in the clock report.
+     - Clock report planted fault on an SRAM pin
+   * - R30
+     - Synthesis bars clock inverters, so it would not keep the instantiated
+       ones unprotected.
+     - Minor
+     - The instantiated clock inverters are kept like the clock gates.
+     - Synthesis log, equivalence proof
+   * - R31
+     - Scan shift and capture write random words into all six macros, since
+       their select and write pins follow scan flops. The hit buffers recover
+       through the freshness rule, the tables do not.
+     - Minor
+     - The integration notes say that the tables are written again after a
+       scan test.
+     - None beyond the documents

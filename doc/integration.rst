@@ -155,6 +155,11 @@ corners. The files therefore hold only for the final netlists that they were
 written from, and only with propagated clocks. In ``func`` the top's file
 holds ``scan_en`` and ``test_mode`` low by case analysis, as sign-off does.
 The SRAM timing derates name the SRAM libraries by their library names.
+The project's SDC scales the SRAMs per corner (section 5.1), and a hand-off
+file, written from one session that holds both corners, carries the slow
+corner's late factor and the fast corner's early factor together. A timer
+that reads it one corner at a time is therefore more pessimistic than
+sign-off on the corner's other side.
 
 3 Slice
 =======
@@ -208,11 +213,11 @@ files hold in all four placed contexts, with no exception for any instance.
 Every budget counts from the mean clock arrival at the slice registers. The
 budgets are given in the specification, section 9.1. They are rebudgeted
 once from flat timing across both levels, and Run rebudget-1 records that
-rebudget with the slack of each slice port group before and after. After the
-rebuild, the register read data (``cfg_rdata``) of three slices takes up to
-5.08 ns of the cycle outside the slice, more than its 2.7 ns budget, because
-the top closes those paths on the slice's view. They meet timing flat with
-5.9 ns to spare, but only flat timing bounds them. The end
+rebudget with the slack of each slice port group before and after. The top
+repairs its paths to the slices against copies of the slice views held to
+those budgets (specification, section 9.2), and the flat check fails where
+any instance takes more than a budget, so every context stays within them.
+A chip that places the slice elsewhere must hold the same budgets. The end
 slices have a tied ``left_in`` (``u_slice0``) or ``right_in`` (``u_slice3``)
 and an open output on their outer edge, so those groups carry no path there.
 
@@ -275,6 +280,29 @@ lack the 0.04 ns slew limit on address and mask pins that no cell meets, and
 the LEF inputs carry a gate area of 0.06 um2 for antenna repair. The SDC
 holds every pin to 0.5 ns of slew instead.
 
+5.1 SRAM timing
+---------------
+
+The SRAM macros have typical views only. The SDC scales their delays and
+setup checks by 2.09 at ss_100C_1v60 and their delays by 0.61 early at
+ff_n40C_1v95, the ratios of the kit's ``dfxtp_1`` clock to output at those
+corners, and by 10% on the other side of each corner (specification, section
+8.3). Their hold checks keep the typical values in the SDC, and the project's
+flat check scales them at ff_n40C_1v95. These factors rest on standard cells,
+not on a characterization of the macros, so every slack on a path that starts
+or ends at a macro is an estimate. A chip that has corner views of the macros
+from their maker or a SPICE characterization should time the block with those
+and may then remove the derates.
+
+The four hit buffers sample their inputs at the falling edge of ``clk``
+through a clock inverter at each clock pin, and their read data leaves after
+the rising edge. The select, address and write data paths into them have
+half a cycle, the high phase of ``clk``, so the block needs a high phase of
+at least 43% of the period.
+
+5.2 Flat timing
+---------------
+
 The hand-off's flat timing reads both final netlists, the top's parasitics and
 the slice parasitics for each instance, with the top's constraints of each
 mode (section 2.3). The excerpt ``runs/reports/handoff-flat-timing.txt`` gives
@@ -316,6 +344,8 @@ the top and never see the pin.
 
 ``test_mode`` must be held low in functional operation, because it makes
 each reset pin drive its domain's reset directly, around the synchronizers.
+In ``shift`` the ``rst_n`` pin reaches the slices through a delay cell on
+that bypass, which keeps the slices' minimum budget for it.
 
 8 Scan
 ======
@@ -346,14 +376,21 @@ into its chains 0 to 6 in order along the slice row.
      - The ``sc_clk`` registers
      - 87
 
+The select, write, address and data pins of all six SRAM macros follow scan
+flops, so shift and capture write random words into them. The hit buffers
+recover through their freshness rule after the next reset. The bend and
+offset tables must be written again through the register port after a scan
+test.
+
 9 Estimates and unchecked items
 ===============================
 
 The items below rest on an estimate or were not checked.
 
-* The SRAMs have typical views only, which every corner uses with a 10%
-  derate on their arcs. Slack on paths through the SRAMs, the worst flat
-  setup path among them, and the top's power are estimates.
+* The SRAMs have typical views only, scaled per corner by factors derived
+  from the kit's standard cells (section 5.1). Slack on paths through the
+  SRAMs and the top's power are estimates, and no SPICE run confirms the
+  factors.
 * The IR figures of the top rest on 8 mW for each SRAM macro, which the
   specification sets for the analysis, and are estimates.
 * The hand-off parasitics and its flat timing come from the flow's own

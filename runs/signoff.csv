@@ -21,16 +21,16 @@ spc_top,bench_latency_cycles,16
 spc_top,bench_saturated_from_ns,35441
 spc_top,bench_saturated_to_ns,60990
 spc_top,bench_stub_rate_pct,98
-spc_top,cell_area_um2,179212
+spc_top,cell_area_um2,185522
 spc_top,core_area_um2,5.46754e+06
 spc_top,die_area_um2,5.46754e+06
 spc_top,excepted_endpoints,408
 spc_top,exceptions,12
-spc_top,hold_slack_ns,0.119017
+spc_top,hold_slack_ns,0.105204
 spc_top,max_delays_ns,12
 spc_top,period_ns,12.475
-spc_top,power_mw,200.332
-spc_top,setup_slack_ns,0.115222
-spc_top,synth_cells,8054
+spc_top,power_mw,200.723
+spc_top,setup_slack_ns,0.247773
+spc_top,synth_cells,7990
 spc_top,timed_endpoints,10984
-spc_top,wire_length_um,2.04229e+06
+spc_top,wire_length_um,2.03263e+06
