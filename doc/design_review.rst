@@ -193,7 +193,7 @@ each are listed below.
        with their setup and hold unscaled. The kit's clock-to-output stage is
        2.1 times slower at ss_100C_1v60, and with that scaling the hit
        buffer read data, captured on the half cycle beside the tagger, misses
-       by 0.34 ns on the release 1.0 layout.
+       by 0.32 ns on the release 1.0 layout.
      - Serious
      - Delays and checks of the macros scaled per corner from the kit's
        standard cells (section 8.3). Both ports of the hit buffers sample at
@@ -236,7 +236,8 @@ each are listed below.
    * - R27
      - The half-cycle input paths of the hit buffers hold about 0.9 ns at
        ss_100C_1v60 on the routed estimate, not the 2.0 ns of the placed one,
-       which bounds the high phase of ``clk`` to 43% of the period or more.
+       which bounds the high phase of ``clk`` to about 43% of the period or
+       more (44% on the release 1.1 layout).
      - Minor
      - Routed figures in section 8.2, the duty cycle in the integration
        notes.

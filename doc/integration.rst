@@ -228,7 +228,7 @@ and an open output on their outer edge, so those groups carry no path there.
 each slice clock pin ahead of the top's registers by about the slice's own
 insertion. The slice's own insertion, from its clock pin to its registers, is
 carried by each slice Liberty view as the clock tree path of ``clk``. The
-figures of the hand-off build of commit ``50c8dc2`` are listed below, in ns.
+figures of the hand-off build of release 1.1 are listed below, in ns.
 The view figures are those of the rising edge at zero input transition. The
 other figures come from ``clock_report/<corner>.txt``, timed flat with OCV and
 the hand-off parasitics.
@@ -244,26 +244,26 @@ the hand-off parasitics.
    * - ss_100C_1v60
      - 1.972 to 2.143
      - 2.17, 2.25, 2.35
-     - 1.589 to 1.659
-     - 3.755
+     - 2.472 to 2.541
+     - 4.812
    * - tt_025C_1v80
      - 1.051 to 1.142
      - 1.14, 1.19, 1.24
-     - 0.886 to 0.916
-     - 2.042
+     - 1.319 to 1.361
+     - 2.585
    * - ff_n40C_1v95
      - 0.688 to 0.745
      - 0.74, 0.78, 0.80
-     - 0.596 to 0.611
-     - 1.351
+     - 0.869 to 0.896
+     - 1.705
 
 The flat figures carry the transition that the top's tree gives the slice
 pin and the 5% late derate of the SDC, which the view figures at zero
-transition leave out. The four slice clock pins lie within 70 ps of each
-other at ss_100C_1v60 and 14 ps at ff_n40C_1v95, inside the 150 ps that the
+transition leave out. The four slice clock pins lie within 69 ps of each
+other at ss_100C_1v60 and 27 ps at ff_n40C_1v95, inside the 150 ps that the
 slice's minimum input budgets allow (specification, section 6.4), and the
-mean of each slice's registers lies within 0.16 ns of the top's register
-mean at ss_100C_1v60 and 0.04 ns at ff_n40C_1v95.
+mean of each slice's registers lies within 0.09 ns of the top's register
+mean at ss_100C_1v60 and 0.06 ns at ff_n40C_1v95.
 
 5 Top
 =====
@@ -298,7 +298,7 @@ The four hit buffers sample their inputs at the falling edge of ``clk``
 through a clock inverter at each clock pin, and their read data leaves after
 the rising edge. The select, address and write data paths into them have
 half a cycle, the high phase of ``clk``, so the block needs a high phase of
-at least 43% of the period.
+at least 44% of the period.
 
 5.2 Flat timing
 ---------------
@@ -307,10 +307,11 @@ The hand-off's flat timing reads both final netlists, the top's parasitics and
 the slice parasitics for each instance, with the top's constraints of each
 mode (section 2.3). The excerpt ``runs/reports/handoff-flat-timing.txt`` gives
 its summary by slice port group and its worst paths. At the hand-off build of
-commit ``50c8dc2`` the flat setup slack at ss_100C_1v60 is +0.102 ns in
-``func`` and +8.853 ns in ``shift``, and the flat hold slack at ff_n40C_1v95
-is +0.104 ns in both modes. The worst setup path starts at the read data of
-``u_hit_buf3``, so its slack is an estimate (section 9).
+release 1.1 the flat setup slack at ss_100C_1v60 is +0.057 ns in ``func`` and
++8.728 ns in ``shift``, and the flat hold slack at ff_n40C_1v95 is +0.104 ns
+in both modes. The worst setup path runs inside the merger. The flow's
+extraction reads it 0.19 ns slower than sign-off's, which gives +0.247 ns
+(run release-1.1).
 
 6 Power
 =======

@@ -845,7 +845,7 @@ buffers the tagger compares addresses and discards the read (section 3.7).
 The hit buffer read data crosses from the SRAM row to the tagger at the band
 centre, up to 1.3 mm, and passes the zone word selection there. Read on the
 rising edge, the macro's clock to read data of about 1.1 ns at ss_100C_1v60
-(section 8.3) leaves that path half a cycle, and it misses by about 0.4 ns.
+(section 8.3) leaves that path half a cycle, and it misses by 0.32 ns.
 With the hit buffers on the inverted clock, the merger selection register
 still launches the address at a rising edge, the macros sample it half a cycle
 later and the read data leaves at the next rising edge, so the tagger captures
@@ -869,13 +869,14 @@ of the hit buffers, whose paths start at registers of ``spc_tag`` and
      - About +0.9 ns
    * - Read data into the tagger
      - Half cycle
-     - -0.34 ns
+     - -0.32 ns
      - Full cycle
      - About +5.8 ns
 
-The input paths then hold about 0.9 ns at ss_100C_1v60, which covers a high
-phase of ``clk`` down to about 43% of the period. The clock source must keep
-its duty cycle within that.
+On the routed top of release 1.1 the input paths hold +0.82 ns at
+ss_100C_1v60 in sign-off's extraction, which covers a high phase of ``clk``
+down to 44% of the period. The clock source must keep its high phase at that
+or longer.
 
 Capture registers beside each hit buffer were the alternative. They keep the
 macro clock but add the word selection and the 1.3 mm route to the
