@@ -400,5 +400,45 @@ stage does not give.
      - -
      - 0
      - -
+   * - ``mutants-1``
+     - working tree after ``4112e20``
+     - ``both``
+     - Mutant checks and proofs of the release 1.0 survivors
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``make-signoff-5``
+     - ``6b38401``
+     - ``both``
+     - make signoff from a clean checkout, SIGNOFF PASS at both levels, own checks PASS, 1,466 s
+     - +0.248 (flat +0.247)
+     - 0
+     - +0.105 (flat +0.105)
+     - 26 edges
+     - 0
+     - -
+   * - ``release-1.1``
+     - ``6b38401``
+     - ``spc_slice``
+     - Sign-off release run, SIGNOFF PASS, 309 s
+     - +1.077
+     - 0
+     - +0.089
+     - 0 router violations
+     - 0
+     - 184,501
+   * - ``release-1.1``
+     - ``6b38401``
+     - ``spc_top``
+     - Sign-off release run, SIGNOFF PASS, 1,013 s
+     - +0.248
+     - 0
+     - +0.105
+     - 26 edges
+     - 0
+     - 185,522
 
 The records of these runs stand beside this table.
