@@ -119,50 +119,6 @@ $(B)/spc_slice/lanes/%/counts.txt: $(RTL_spc_slice) constraints/spc_slice.sdc to
 	 $(call SYNTH_RUN,$(dir $@)synth.log) || { tail -40 $(dir $@)synth.log; exit 1; }
 
 # ================================================================
-# ECO of the top
-# ================================================================
-# The frozen design's RTL, testbench and scripts stay as they are, so
-# that the flow rebuilds the base layout. The ECO's RTL and test
-# changes are patches that apply to a copy, which its resynthesis, its
-# sign-off configuration and the checks of the final layout read.
-ECO_DIR     := $(B)/eco
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_BASE    := $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(wildcard tb/models/*.sv)
-RTL_spc_top_eco = $(call design_files,spc_top_eco)
-
-$(ECO_DIR)/source.hash: $(ECO_BASE) $(ECO_PATCHES) FORCE
-	$(call write_hash,$@,$(ECO_BASE) $(ECO_PATCHES),)
-
-$(ECO_DIR)/source/patched: $(ECO_DIR)/source.hash
-	@rm -rf $(ECO_DIR)/source && mkdir -p $(ECO_DIR)/source
-	@cp -r rtl tb $(ECO_DIR)/source/
-	@for patch in $(ECO_PATCHES); do \
-	     patch -p1 -s -N -d $(ECO_DIR)/source < $$patch || { echo "FAIL $$patch does not apply to rtl/ and tb/"; exit 1; }; \
-	 done
-	@touch $@
-
-$(ECO_DIR)/synth.hash: $(ECO_DIR)/source/patched constraints/spc_top.sdc tools/synth.tcl $(SYNTH_LIBS_spc_top) $(SYNTH_LEFS_spc_top) FORCE
-	$(call write_hash,$@,$(RTL_spc_top_eco) constraints/spc_top.sdc tools/synth.tcl $(SYNTH_LIBS_spc_top) $(SYNTH_LEFS_spc_top),$(TOOL_VERSIONS) $(THREADS) $(SYNTH_RESETS_spc_top))
-
-$(ECO_DIR)/synth.v: $(ECO_DIR)/synth.hash
-	@echo "== spc_top synth of the ECO's RTL"
-	@SYNTH_TOP=spc_top SYNTH_DIR=$(ECO_DIR)/synth SYNTH_OUT=$@ SYNTH_SDC=constraints/spc_top.sdc \
-	 SYNTH_FILES="$(RTL_spc_top_eco)" SYNTH_PARAMS= SYNTH_BLACKBOXES="$(SYNTH_BOXES_spc_top)" SYNTH_RESETS="$(SYNTH_RESETS_spc_top)" \
-	 SYNTH_MACRO_LIBS="$(SYNTH_LIBS_spc_top)" SYNTH_MACRO_LEFS="$(SYNTH_LEFS_spc_top)" \
-	 $(call SYNTH_RUN,$(ECO_DIR)/synth.log) || { tail -40 $(ECO_DIR)/synth.log; exit 1; }
-	@cat $(ECO_DIR)/synth/counts.txt
-
-# The quick bench of the ECO's RTL, with the run of its change
-.PHONY: bench-eco
-bench-eco: $(ECO_DIR)/source/patched
-	@BENCH_DESIGN=designs/spc_top_eco.json BENCH_MODELS=$(ECO_DIR)/source/tb/models BENCH_EXTRA_RUNS=+test=scan_hold \
-	 BENCH_DIR=$(ECO_DIR)/bench scripts/bench.sh
-
-.PHONY: eco-source synth-eco
-eco-source: $(ECO_DIR)/source/patched
-synth-eco: $(ECO_DIR)/synth.v
-
-# ================================================================
 # Stages
 # ================================================================
 STAGES := floorplan scan_swap pins pdn taps place \
@@ -181,20 +137,17 @@ previous_route        := global_route.odb
 previous_eco          := route.odb
 previous_fill         := eco.odb
 previous_final        := fill.odb
-previous_spare_eco    := fill.odb
 
-# The top's metal-only ECO stands between fill and final
-previous_final_spc_top := spare_eco.odb
 previous = $(or $(previous_$(2)_$(1)),$(previous_$(2)))
 
 # Stages after placement time both repair corners against the SDC
-REPAIR_STAGES := scan_stitch cts global_route route eco spare_eco final
+REPAIR_STAGES := scan_stitch cts global_route route eco final
 
 # Stages whose level script replaces the generic one, scripts that a
 # level's stage scripts source, and stages that time the routed slice
-OWN_STAGES_spc_top         := place scan_stitch cts eco spare_eco
+OWN_STAGES_spc_top         := place scan_stitch cts eco
 LEVEL_SCRIPTS_spc_top      := flow/spc_top/macros.tcl flow/repair.tcl
-ROUTED_VIEW_STAGES_spc_top := cts global_route route eco fill spare_eco final
+ROUTED_VIEW_STAGES_spc_top := cts global_route route eco fill final
 stage_script = $(if $(filter $(2),$(OWN_STAGES_$(1))),flow/$(1)/$(2).tcl,flow/$(2).tcl)
 routed_slice = $(if $(filter $(2),$(ROUTED_VIEW_STAGES_$(1))),$(CORNERS:%=$(B)/spc_slice/spc_slice_%.lib) $(call budget_views,routed))
 
@@ -215,10 +168,8 @@ $(B)/$(1)/$(2).odb: $(B)/$(1)/$(2).hash
 endef
 
 $(foreach level,spc_slice spc_top,$(foreach stage,$(STAGES),$(eval $(call stage_rule,$(level),$(stage)))))
-$(eval $(call stage_rule,spc_top,spare_eco))
 
-.PHONY: $(foreach stage,$(STAGES),$(stage)-slice $(stage)-top) spare_eco-top
-spare_eco-top: $(B)/spc_top/spare_eco.odb
+.PHONY: $(foreach stage,$(STAGES),$(stage)-slice $(stage)-top)
 $(foreach stage,$(STAGES),$(eval $(stage)-slice: $(B)/spc_slice/$(stage).odb))
 $(foreach stage,$(STAGES),$(eval $(stage)-top: $(B)/spc_top/$(stage).odb))
 
@@ -357,16 +308,13 @@ layout-picture: $(B)/spc_top/final.gds
 	@klayout -zz -r scripts/picture.py -rd gds=$< -rd lyp=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp -rd out=runs/top-layout.png
 
 # Where the spare cells stand at each level, free ones green and used
-# ones red, for the run records: the top's base before its ECO and the
-# final top after it
+# ones red, for the run records
 SPARE_PICTURE = klayout -zz -r scripts/spare_picture.py
 .PHONY: spare-pictures
 spare-pictures: $(B)/spc_slice/final.odb $(B)/spc_top/final.odb
 	@$(SPARE_PICTURE) -rd def_file=$(B)/spc_slice/final.def -rd lefs="" -rd out=runs/spares-slice.png \
 	    -rd width=300 -rd height=570 -rd mark=4
-	@$(SPARE_PICTURE) -rd def_file=$(B)/spc_top/fill.def -rd lefs="$(SLICE_VIEW_LEF) $(SRAM_LEFS)" -rd out=runs/spares-top.png \
-	    -rd mark=12
-	@$(SPARE_PICTURE) -rd def_file=$(B)/spc_top/final.def -rd lefs="$(SLICE_VIEW_LEF) $(SRAM_LEFS)" -rd out=runs/spares-top-eco.png \
+	@$(SPARE_PICTURE) -rd def_file=$(B)/spc_top/final.def -rd lefs="$(SLICE_VIEW_LEF) $(SRAM_LEFS)" -rd out=runs/spares-top.png \
 	    -rd mark=12
 
 # ================================================================
@@ -471,24 +419,30 @@ test-equiv: $(B)/spc_slice/place.odb $(B)/spc_slice/synth.v
 	@tail -2 $(B)/spc_slice/faults/gate_changed.log
 	@echo "PASS the proof failed on a changed gate"
 
-# The ECO's final netlist against its RTL with test_mode free, since
-# sign-off compares them with test_mode held low. The base netlist,
-# which the ECO stage writes before its change, must fail the proof.
-ECO_EQUIV = EQUIV_WORK=$(abspath $(ECO_DIR))/$(1) EQUIV_STAGES=$(ECO_DIR)/synth/stages EQUIV_RTL="$(RTL_spc_top_eco)" \
-            EQUIV_BLACKBOXES="$(SYNTH_BOXES_spc_top)" EQUIV_MACRO_LIBS="$(SYNTH_LIBS_spc_top)"
+# The final netlist of the top against its RTL with test_mode free,
+# since sign-off compares them with test_mode held low and so does not
+# see the SRAM selects held off in test mode (R31). The same netlist
+# must fail against a copy of the RTL whose offset SRAM wrapper lacks
+# that gating.
+FINAL_EQUIV = EQUIV_WORK=$(abspath $(B))/spc_top/$(1) EQUIV_RTL="$(2)" \
+              EQUIV_BLACKBOXES="$(SYNTH_BOXES_spc_top)" EQUIV_MACRO_LIBS="$(SYNTH_LIBS_spc_top)"
+R31_FAULT = $(B)/spc_top/faults/r31/spc_sram_ofs.sv
 
-.PHONY: equiv-eco test-equiv-eco
-equiv-eco: $(B)/spc_top/final.odb $(ECO_DIR)/synth.v
-	@EQUIV_NETLIST=$(B)/spc_top/final.v $(call ECO_EQUIV,equiv) $(call EQUIV_RUN,spc_top)
+.PHONY: equiv-final-top test-equiv-final-top
+equiv-final-top: $(B)/spc_top/final.odb $(B)/spc_top/synth.v
+	@EQUIV_NETLIST=$(B)/spc_top/final.v $(call FINAL_EQUIV,equiv_final,$(RTL_spc_top)) $(call EQUIV_RUN,spc_top)
 
-test-equiv-eco: $(B)/spc_top/spare_eco.odb $(ECO_DIR)/synth.v
-	@if EQUIV_NETLIST=$(B)/spc_top/spare_eco_base.v $(call ECO_EQUIV,equiv_base) $(call EQUIV_RUN,spc_top) \
-	    > $(ECO_DIR)/equiv_base.log 2>&1; then \
-	    echo "FAIL the proof passed the base netlist against the ECO's RTL"; exit 1; \
+test-equiv-final-top: $(B)/spc_top/final.odb $(B)/spc_top/synth.v
+	@mkdir -p $(dir $(R31_FAULT))
+	@sed 's/(!sel1 || test_mode)/(!sel1)/' rtl/spc_sram_ofs.sv > $(R31_FAULT)
+	@! cmp -s rtl/spc_sram_ofs.sv $(R31_FAULT) || { echo "FAIL the R31 fault was not planted"; exit 1; }
+	@if EQUIV_NETLIST=$(B)/spc_top/final.v $(call FINAL_EQUIV,equiv_r31,$(patsubst rtl/spc_sram_ofs.sv,$(R31_FAULT),$(RTL_spc_top))) \
+	    $(call EQUIV_RUN,spc_top) > $(B)/spc_top/faults/r31.log 2>&1; then \
+	    echo "FAIL the proof passed the final netlist against RTL without the R31 gating"; exit 1; \
 	 fi
-	@grep -m 1 'differ.*csb' $(ECO_DIR)/equiv_base/run.log \
-	 || { echo "FAIL the proof of the base netlist found no select pin that differs"; exit 1; }
-	@echo "PASS the proof failed on the base netlist at the SRAM selects"
+	@grep -m 1 'differ.*csb' $(B)/spc_top/equiv_r31/run.log \
+	 || { echo "FAIL the proof against RTL without the R31 gating found no select pin that differs"; exit 1; }
+	@echo "PASS the proof failed against RTL without the R31 gating, at an SRAM select"
 
 # ================================================================
 # CI

@@ -319,11 +319,11 @@ release-1.2).
 
 Both levels carry clusters of spare cells (specification, section 7.4), 210
 in each slice and 420 at the top, with their inputs tied low through a tie
-cell of their own and their outputs open. The top's release 1.2 layout uses
-11 of them and two tie outputs for the test-mode gating of the SRAM selects,
-made in metal alone on the base layout. A later metal fix can use the rest:
-``runs/spares-top-eco.png`` shows where they stand and which are used, and
-``runs/reports/spare-eco-release-1.2.txt`` lists the used ones.
+cell of their own and their outputs open. All of them are free, since the
+test-mode gating of the SRAM selects, which release 1.2 made from 11 spares
+in metal alone, is part of the RTL from release 1.3 on. A later metal fix
+can use them: ``runs/spares-slice.png`` and ``runs/spares-top.png`` show
+where they stand.
 
 6 Power
 =======

@@ -881,8 +881,11 @@ the ports and the tables are driven.
 
 A change after the base masks is made on the routed and filled top, before
 the final stage, from spare cells alone. No cell is added, removed, moved or
-resized, and only wires and vias change. The change of release 1.2 gates
-the twelve SRAM select pins with ``test_mode`` (section 8.4).
+resized, and only wires and vias change. The method is described with its
+one use as the example. Release 1.2 gated the twelve SRAM select pins with
+``test_mode`` (section 8.4) in this way, and is built from its own commit
+(tag ``v1.2``). From release 1.3 on the gating is part of the RTL, and a
+later change after the base masks would take a stage of its own again.
 
 Repair has split each select into a tree of buffers and inverters. The stage
 traces each select pin back through them to the root of the part of the tree
@@ -1260,9 +1263,8 @@ The gate adds its own delay to each select path in ``func``. In
 ``shift`` the selects are constant, so the address and data pins of the
 macros are timed against an idle macro only.
 
-Release 1.2 adds this gating to the base layout as a metal-only change
-(section 7.5). The frozen RTL of release 1.1 builds the base, and the
-change is a patch to a copy of it.
+Release 1.2 added this gating to the base layout as a metal-only change
+(section 7.5). From release 1.3 on it is part of the wrappers' RTL.
 
 9 Budgets
 =========

@@ -4,7 +4,7 @@
 source flow/setup.tcl
 source flow/repair.tcl
 
-open_stage $::env(PREVIOUS)
+open_stage fill
 read_repair_corners
 read_built_sdc
 

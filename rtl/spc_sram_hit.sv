@@ -4,6 +4,7 @@
 
 module spc_sram_hit (
   input  logic        clk,
+  input  logic        test_mode,
 
   input  logic        sel0,
   input  logic        write0,
@@ -32,16 +33,18 @@ module spc_sram_hit (
     .Y (clk1_n)
   );
 
+  // Neither port is selected while test_mode is high, so that scan shift
+  // and capture leave the contents as they were.
   sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
     .clk0   (clk0_n),
-    .csb0   (!sel0),
+    .csb0   (!sel0 || test_mode),
     .web0   (!write0),
     .wmask0 (4'hF),
     .addr0  (addr0),
     .din0   (wdata0),
     .dout0  (rdata0),
     .clk1   (clk1_n),
-    .csb1   (!sel1),
+    .csb1   (!sel1 || test_mode),
     .addr1  (addr1),
     .dout1  (rdata1)
   );

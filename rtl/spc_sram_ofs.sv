@@ -4,6 +4,7 @@
 
 module spc_sram_ofs (
   input  logic        clk,
+  input  logic        test_mode,
 
   input  logic        sel0,
   input  logic        write0,
@@ -16,16 +17,18 @@ module spc_sram_ofs (
   output logic [31:0] rdata1
 );
 
+  // Neither port is selected while test_mode is high, so that scan shift
+  // and capture leave the contents as they were.
   sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
     .clk0   (clk),
-    .csb0   (!sel0),
+    .csb0   (!sel0 || test_mode),
     .web0   (!write0),
     .wmask0 (4'hF),
     .addr0  (addr0),
     .din0   (wdata0),
     .dout0  (rdata0),
     .clk1   (clk),
-    .csb1   (!sel1),
+    .csb1   (!sel1 || test_mode),
     .addr1  (addr1),
     .dout1  (rdata1)
   );

@@ -398,7 +398,8 @@ module spc_top #(
   );
 
   spc_sram_hit u_hit_buf0 (
-    .clk    (clk),
+    .clk       (clk),
+    .test_mode (test_mode),
     .sel0   (hit_sel0),
     .write0 (hit_write0),
     .addr0  (hit_addr0),
@@ -410,7 +411,8 @@ module spc_top #(
   );
 
   spc_sram_hit u_hit_buf1 (
-    .clk    (clk),
+    .clk       (clk),
+    .test_mode (test_mode),
     .sel0   (hit_sel0),
     .write0 (hit_write0),
     .addr0  (hit_addr0),
@@ -422,7 +424,8 @@ module spc_top #(
   );
 
   spc_sram_hit u_hit_buf2 (
-    .clk    (clk),
+    .clk       (clk),
+    .test_mode (test_mode),
     .sel0   (hit_sel0),
     .write0 (hit_write0),
     .addr0  (hit_addr0),
@@ -434,7 +437,8 @@ module spc_top #(
   );
 
   spc_sram_hit u_hit_buf3 (
-    .clk    (clk),
+    .clk       (clk),
+    .test_mode (test_mode),
     .sel0   (hit_sel0),
     .write0 (hit_write0),
     .addr0  (hit_addr0),
@@ -446,7 +450,8 @@ module spc_top #(
   );
 
   spc_sram_bend u_bend_lut (
-    .clk    (clk),
+    .clk       (clk),
+    .test_mode (test_mode),
     .sel0   (bend_sel0),
     .write0 (bend_write0),
     .addr0  (bend_addr0),
@@ -458,7 +463,8 @@ module spc_top #(
   );
 
   spc_sram_ofs u_time_ofs (
-    .clk    (clk),
+    .clk       (clk),
+    .test_mode (test_mode),
     .sel0   (offset_sel0),
     .write0 (offset_write0),
     .addr0  (offset_addr0),

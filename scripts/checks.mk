@@ -56,7 +56,7 @@ define scan_shift_steps
 	 [ $$status -eq 0 ] || { echo "FAIL scan trace of $(1) ended with status $$status ($(4)/trace.log)"; exit 1; }
 	@SIM_CELLS=1 SIM_THREADS=$(THREADS) SIM_INCDIRS=$(4) SIM_DEFINES="$(5)" \
 	 timeout $(CHECK_TIMEOUT) tools/simulate.sh scan_shift_tb $(4)/shift.log scripts/scan_shift.sv $(2) $(3) \
-	 $(if $(3),$(ECO_DIR)/source/tb/models/*.sv) > /dev/null; \
+	 $(if $(3),tb/models/*.sv) > /dev/null; \
 	 status=$$?; grep -E '^(FAIL|PASS|     )' $(4)/shift.log; \
 	 [ $$status -eq 0 ] && grep -q '^PASS scan shift' $(4)/shift.log \
 	 || { echo "FAIL scan shift of $(1) ended with status $$status ($(4)/shift.log)"; exit 1; }
@@ -74,14 +74,14 @@ scan-shift-top:
 # ================================================================
 # Four-state simulation
 # ================================================================
-FOURSTATE_RTL ?= $(RTL_spc_top_eco)
+FOURSTATE_RTL ?= $(RTL_spc_top)
 FOURSTATE_DIR ?= $(CHECKS)/fourstate
 
-fourstate: $(ECO_DIR)/source/patched
+fourstate:
 	@rm -rf $(FOURSTATE_DIR) && mkdir -p $(FOURSTATE_DIR)
 	@SIM_CELLS=1 SIM_THREADS=$(THREADS) \
 	 timeout $(CHECK_TIMEOUT) tools/simulate.sh fourstate_tb $(FOURSTATE_DIR)/sim.log \
-	 $(FOURSTATE_RTL) $(ECO_DIR)/source/tb/models/*.sv tests/fourstate/fourstate_tb.sv > /dev/null; \
+	 $(FOURSTATE_RTL) tb/models/*.sv tests/fourstate/fourstate_tb.sv > /dev/null; \
 	 status=$$?; grep -E '^(FAIL|PASS|ERROR|     )' $(FOURSTATE_DIR)/sim.log; \
 	 [ $$status -eq 0 ] && grep -q '^PASS four-state' $(FOURSTATE_DIR)/sim.log \
 	 || { echo "FAIL four-state simulation ended with status $$status ($(FOURSTATE_DIR)/sim.log)"; exit 1; }
@@ -95,10 +95,10 @@ fourstate: $(ECO_DIR)/source/patched
 BENCH_FINAL_DIR     ?= $(CHECKS)/bench_final
 BENCH_FINAL_TOP     ?= $(B)/spc_top/final.v
 BENCH_FINAL_SLICE   ?= $(B)/spc_slice/final.v
-BENCH_FINAL_TESTS   ?= $(shell python3 -c 'import json; print(" ".join(run.split()[0][6:] for run in json.load(open("designs/spc_top_eco.json"))["bench"]["plusargs"]))') scan_hold
+BENCH_FINAL_TESTS   ?= $(shell python3 -c 'import json; print(" ".join(run.split()[0][6:] for run in json.load(open("designs/spc_top.json"))["bench"]["plusargs"]))') scan_hold
 BENCH_FINAL_TIMEOUT ?= 3600
 
-bench-final: $(ECO_DIR)/source/patched
+bench-final:
 	@rm -rf $(BENCH_FINAL_DIR) && mkdir -p $(BENCH_FINAL_DIR)
 	@for netlist in $(BENCH_FINAL_TOP) $(BENCH_FINAL_SLICE); do \
 	     [ -s $$netlist ] || { echo "FAIL no netlist $$netlist"; exit 1; }; \
@@ -109,7 +109,7 @@ bench-final: $(ECO_DIR)/source/patched
 	     log=$(BENCH_FINAL_DIR)/$$test.log; start=$$(date +%s); \
 	     SIM_CELLS=1 SIM_THREADS=$(THREADS) \
 	         timeout $(BENCH_FINAL_TIMEOUT) tools/simulate.sh spc_tb $$log \
-	         $(ECO_DIR)/source/tb/spc_tb.sv $(BENCH_FINAL_TOP) $(BENCH_FINAL_SLICE) $(ECO_DIR)/source/tb/models/*.sv +test=$$test > /dev/null; \
+	         tb/spc_tb.sv $(BENCH_FINAL_TOP) $(BENCH_FINAL_SLICE) tb/models/*.sv +test=$$test > /dev/null; \
 	     status=$$?; seconds=$$(( $$(date +%s) - start )); \
 	     grep -E '^(ERROR|BENCH FAIL)' $$log | head -5; \
 	     if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log; then \
@@ -300,9 +300,9 @@ test-scan-enable:
 
 FOURSTATE_RUN = $(MAKE) --no-print-directory fourstate
 
-test-cfg-ack-reset: $(ECO_DIR)/source/patched
-	$(call plant,cfg_ack_reset,$(ECO_DIR)/source/rtl/spc_cfg.sv,tests/cases/fault_cfg_ack_reset.sed,$(FAULTS)/cfg_ack_reset/spc_cfg.sv)
-	$(call expect_failure,cfg_ack_reset,$(FOURSTATE_RUN) FOURSTATE_DIR=$(FAULTS)/cfg_ack_reset/input,$(FOURSTATE_RUN) FOURSTATE_RTL="$(patsubst $(ECO_DIR)/source/rtl/spc_cfg.sv,$(FAULTS)/cfg_ack_reset/spc_cfg.sv,$(RTL_spc_top_eco))" FOURSTATE_DIR=$(FAULTS)/cfg_ack_reset/sim,^FAIL cfg_ack is)
+test-cfg-ack-reset:
+	$(call plant,cfg_ack_reset,rtl/spc_cfg.sv,tests/cases/fault_cfg_ack_reset.sed,$(FAULTS)/cfg_ack_reset/spc_cfg.sv)
+	$(call expect_failure,cfg_ack_reset,$(FOURSTATE_RUN) FOURSTATE_DIR=$(FAULTS)/cfg_ack_reset/input,$(FOURSTATE_RUN) FOURSTATE_RTL="$(patsubst rtl/spc_cfg.sv,$(FAULTS)/cfg_ack_reset/spc_cfg.sv,$(RTL_spc_top))" FOURSTATE_DIR=$(FAULTS)/cfg_ack_reset/sim,^FAIL cfg_ack is)
 
 FLAT_RUN  = env $(flat_inputs) CORNER=$(FIRST_CORNER) MODE=func
 FLAT_TOOL = timeout $(CHECK_TIMEOUT) $(PNR_SCRIPT)

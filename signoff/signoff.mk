@@ -8,16 +8,17 @@
 signoff-slice: gds-slice views-slice synth-slice
 	signoff run signoff/spc_slice.toml
 
-signoff-top: gds-top synth-top synth-eco
+signoff-top: gds-top synth-top
 	signoff run signoff/spc_top.toml
 
 # Targets that the sign-off command does not measure: scan shift,
 # unknown outputs after reset, flat timing, skew and insertion across
 # levels, slice outline and utilisation, channel widths and SRAM gaps.
 # The IR feed points of the top's configuration are held to its DEF,
-# and the ECO's netlist is proved against its RTL with test_mode free.
+# and the top's final netlist is proved against its RTL with test_mode
+# free.
 own-checks:
-	$(MAKE) -k --no-print-directory scan-shift-slice scan-shift-top fourstate bench-final flat-timing clock-report test-own-checks equiv-eco test-equiv-eco \
+	$(MAKE) -k --no-print-directory scan-shift-slice scan-shift-top fourstate bench-final flat-timing clock-report test-own-checks equiv-final-top test-equiv-final-top \
 	    floorplan-check-slice floorplan-check-top floorplan-check-slice-routed test-floorplan-check-routed power-sources-check sram-scaling-check
 
 # Every step runs, and the target fails at the end if any step failed

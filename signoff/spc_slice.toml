@@ -226,15 +226,15 @@ reason = "scan flops are swapped in and stitched after placement"
 # ================================================================
 [[macro]]
 name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
-model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
+model = ["tb/models/macro_access_pkg.sv", "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 
 [[macro]]
 name  = "sky130_sram_1kbyte_1rw1r_8x1024_8"
-model = ["tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.sv"]
+model = ["tb/models/macro_access_pkg.sv", "tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.sv"]
 
 [[macro]]
 name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
-model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
+model = ["tb/models/macro_access_pkg.sv", "tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
 
 # ================================================================
 # Structure

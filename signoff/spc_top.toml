@@ -1,12 +1,12 @@
 # ----------------------------------------------------------------
-# spc_top.toml  Sign-off configuration of the top after its ECO
+# spc_top.toml  Sign-off configuration of the correlator top
 # ----------------------------------------------------------------
 include = "signoff/spc_top.limits.toml"
-design  = "designs/spc_top_eco.json"
+design  = "designs/spc_top.json"
 patience = 3
 
 [files]
-synth = "build/eco/synth.v"
+synth = "build/spc_top/synth.v"
 def   = "build/spc_top/final.def"
 gds   = "build/spc_top/final.gds"
 
@@ -22,42 +22,14 @@ name = "shift"
 sdc  = ["constraints/spc_top.shift.sdc"]
 
 # ================================================================
-# Metal-only ECO
+# Bench beyond its twelve runs
 # ================================================================
-# The SRAM selects are held off in test mode by spare cells of the
-# routed base, rewired in metal alone
-[frozen]
-start  = "build/spc_top/fill.def"
-keep   = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "the R31 change is made in metal on the base masks of release 1.2, from spare cells placed in the base"
-
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-# The bench holds twelve runs, so the run of the ECO's own change
-# stands beside it
+# The bench holds twelve runs, so the run of the SRAM selects in test
+# mode (R31) stands beside it
 [[extra_bench]]
 top      = "spc_tb"
-files    = ["build/eco/source/tb/spc_tb.sv"]
+files    = ["tb/spc_tb.sv"]
 plusargs = ["+test=scan_hold"]
-
-[[fault]]
-name  = "spare_replaced_by_new_cell"
-build = "python3 tests/faults/spare_replaced.py build/spc_top/final.def"
-fails = "frozen"
 
 # ================================================================
 # Hardened slice and memories
@@ -71,17 +43,17 @@ lib  = { slow = "build/spc_slice/spc_slice_ss_100C_1v60.lib", typical = "build/s
 [[macro]]
 name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef   = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
-model = ["build/eco/source/tb/models/macro_access_pkg.sv", "build/eco/source/tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
+model = ["tb/models/macro_access_pkg.sv", "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 
 [[macro]]
 name  = "sky130_sram_1kbyte_1rw1r_8x1024_8"
 lef   = "build/kit/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
-model = ["build/eco/source/tb/models/macro_access_pkg.sv", "build/eco/source/tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.sv"]
+model = ["tb/models/macro_access_pkg.sv", "tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.sv"]
 
 [[macro]]
 name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef   = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
-model = ["build/eco/source/tb/models/macro_access_pkg.sv", "build/eco/source/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
+model = ["tb/models/macro_access_pkg.sv", "tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
 
 # ================================================================
 # SRAM pins with a slew limit that no cell meets

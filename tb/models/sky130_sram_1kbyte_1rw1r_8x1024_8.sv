@@ -51,6 +51,16 @@ module sky130_sram_1kbyte_1rw1r_8x1024_8 (
     address1 <= addr1;
   end
 
+  // Selected edges for the testbench
+  // An unknown select counts, because the macro may act on it.
+  always @(posedge clk0) begin
+    if (csb0 !== 1'b1) macro_access_pkg::selects[macro_access_pkg::BEND][0]++;
+  end
+
+  always @(posedge clk1) begin
+    if (csb1 !== 1'b1) macro_access_pkg::selects[macro_access_pkg::BEND][1]++;
+  end
+
   // Word after a masked write of port 0
   logic [BITS-1:0]  merged;
 
