@@ -445,6 +445,20 @@ test-equiv-final-top: $(B)/spc_top/final.odb $(B)/spc_top/synth.v
 	@echo "PASS the proof failed against RTL without the R31 gating, at an SRAM select"
 
 # ================================================================
+# Power
+# ================================================================
+# Power of each level's sign-off analysis by cell group, unit, clock
+# gate and clock tree (runs power-1 and power-2)
+.PHONY: power-breakdown test-power-breakdown
+power-breakdown:
+	python3 scripts/power_breakdown.py $(B)/signoff/spc_slice --section 1
+	python3 scripts/power_breakdown.py $(B)/signoff/spc_top --section 2
+
+# The breakdown must pass on good data and fail on damaged copies of it
+test-power-breakdown:
+	@sh tests/power_breakdown/run.sh $(B)/signoff/spc_slice $(B)/power-test
+
+# ================================================================
 # CI
 # ================================================================
 .PHONY: ci-slice
