@@ -9,7 +9,8 @@ R21. A review of the release 1.0 constraints added R22 and R23, and a review
 of the changed hit buffer clocking, by working its cases through as before,
 added R24 to R31. A review of the release 1.2 plan (spare cells, the gating
 of the SRAM selects in test mode and the metal-only change that applies it)
-added R32 to R38. The findings, their fixes and the test or run that covers
+added R32 to R38, and a review of the release 1.3 power plan (section 11 of
+the specification) and its RTL added R39 to R47. The findings, their fixes and the test or run that covers
 each are listed below.
 
 .. list-table:: Review findings
@@ -340,3 +341,74 @@ each are listed below.
        and any other plain flip-flop as a fault. Flat timing and the clock
        report run on the ECO layout.
      - Floorplan check, flat check and clock report of release 1.2
+   * - R39
+     - Once P1 stops the lane stage registers in idle cycles, P2 saves only
+       in busy ones, about 0.75 mW a slice and not 1.5 mW, and the plan then
+       falls 0.7 mW short of the slice target. A lane without a seed still
+       loads ``lane_position``, ``lane_low`` and ``lane_high`` in every
+       cycle, which power-1 had set aside as new data.
+     - Serious
+     - P2 restated. A measure P6 gates those registers per lane on the
+       seed's presence (six clock gates a slice).
+     - Slice power run of release 1.3 (run power-2), bench runs
+   * - R40
+     - P3 and P4 give about 1 mW of the 3.62 mW that the top's own cells
+       must lose, and P5 has no estimate. 76% of the repair buffers' power
+       is the switching of the wires that they drive, which stays without
+       them, so removing every repair buffer saves at most about 2.7 mW.
+     - Serious
+     - P5 is tried as one of several attempts at the top, each measured by
+       the power run, and the target is recorded as at risk (section 11.2).
+     - Run power-2, ``signoff/pending``
+   * - R41
+     - P2 takes about 11,000 um2 of cells out of the slice, which would put
+       the routed slice near 51%, outside its band of 53.5% to 54.5%, and
+       call for a new outline.
+     - Serious
+     - The routed utilization is measured on the new layout before any
+       outline change. It came to 53.6% with the repair of the new netlist,
+       inside the band, so the outline and the budgets stay.
+     - Routed floorplan check (``make floorplan-check-slice-routed``)
+   * - R42
+     - One gate each way for the register port bus registers of all four
+       slices would drive flip-flops 1.4 mm apart, on port paths with
+       0.10 ns of clock margin.
+     - Minor
+     - One gate each way for each slice, enabled by that slice's strobe and
+       its own two-cycle copy of the read strobe.
+     - Clock report against section 6.4, flat check of the register port
+       groups
+   * - R43
+     - P5's "four times" compares the rules' met1 and met2 values with the
+       routed average, not with the met2 and met3 values proposed, and the
+       plan does not say that the setting is for the top alone.
+     - Minor
+     - P5 is set in the top's settings alone and judged at global route.
+     - Run power-2
+   * - R44
+     - ``bufbuf_8`` takes about 1.7 times the switching energy of a
+       ``clkbuf_8`` in the kit's typical view, not three times.
+     - Note
+     - Ratio corrected in section 11.2.
+     - Top power run, run power-2
+   * - R45
+     - The 3.2 ns of stage 1 setup slack that P2 spends is in no record.
+     - Note
+     - The stage 1 paths before and after are recorded with the release.
+     - Run record release-1.3
+   * - R46
+     - A new clock gate stuck open changes no port, so only the power run
+       sees it, and the sign-off command's mutants of such gates survive.
+     - Minor
+     - The power record gives each new gate's open share against its
+       enable's duty, and such survivors are listed as equal in function.
+     - Run power-2, mutant record of release 1.3
+   * - R47
+     - The synthesis script held clock gates and clock inverters but not
+       the reset synchronizer's mux cell, which layout's shift reset step
+       looks for.
+     - Note
+     - The synthesis script holds instantiated ``mux2`` cells too, and the
+       layout step follows inverter pairs as well as buffers to the mux.
+     - Top flow (stage ``eco``), bench runs ``resets`` and ``scan_hold``
+       on the final netlists

@@ -1564,3 +1564,158 @@ RTL freeze, which bound the die areas, are listed below.
      - 2943.08 by 1879.52
      - 5,531,578
      - the whole die
+
+11 Power
+========
+
+11.1 Workload and figures
+-------------------------
+
+Power is the sign-off analysis at tt_025C_1v80 of the final layout with its
+extracted parasitics, on the activity of the testbench run ``workload`` in
+its saturated window (2,048 cycles, 35,441 ns to 60,990 ns). The run is
+simulated without cell delays, so glitch power is not counted. The top's
+figure is its own instances, the six SRAMs at their Liberty power plus the
+8 mW a macro of section 9, and the four slices at the slice's own figure.
+Release 1.2 (run power-1) is the starting point, and its figures and the
+targets of release 1.3 are listed below.
+
+.. list-table:: Power at release 1.2 and targets of release 1.3
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (mW)
+     - Target (mW)
+   * - ``spc_slice``
+     - 25.98
+     - at most 22.08
+   * - Top's own standard cells
+     - 24.17
+     - at most 20.55
+   * - SRAMs, Liberty power and 8 mW a macro
+     - 71.97
+     - no target
+   * - ``spc_top``, all of the above and four slices
+     - 200.08
+     - at most 180.9
+
+In the slice, the flip-flops take 37% of the power, and the pair lanes 47%.
+The three stage registers of each lane, 182 bits, load in every cycle
+although their lane's ``seed_valid`` is high in only 25% to 51% of the
+cycles. At the top, repair buffers take 47% of the own cells' power, almost
+all of it in switching the long nets between the ports, the slices, the
+SRAM row and the logic band. The 148 register port bus registers load in
+every cycle and carry new data only for an access. The workload is
+saturated, so a clock gate that closes only in idle cycles saves little in
+it. The registers of ``u_tag``, whose stages are valid in 97% to 100% of
+the cycles, and the input beat register of the slice (``clu_valid`` high in
+98% of the cycles) are left as they are for that reason.
+
+11.2 Measures
+-------------
+
+Every measure keeps the latency, the data flow, the function, the
+floorplan rules and every target of the earlier sections. Each new clock
+gate is an instance of the clock gate wrapper, with ``scan_en`` as its test
+enable, so that shift clocks every register and the scan and clock checks
+cover it. A register behind a new gate holds its last word in the cycles
+that it does not load, which no port shows. A gate stuck open changes no
+port either, so such a fault shows only in the power run, and the power
+record gives each new gate's open share against the duty of its enable. The
+measures are listed below with their reason in run power-1, the saving
+expected, their cost and their test.
+
+.. list-table:: Power measures
+   :header-rows: 1
+   :widths: 5 25 20 25 25
+
+   * - Item
+     - Measure and reason
+     - Saving expected
+     - Cost
+     - Test
+   * - P1
+     - Each lane stage register loads behind a clock gate on the valid bit
+       of the stage before it (``seed_valid``, ``stage1_valid``,
+       ``stage2_valid``). The valid bits stay on the free clock. The stub
+       queue takes a lane's stub only with its valid bit. Power-1 bounds the
+       saving at 3.23 mW a slice.
+     - About 2.5 mW a slice, with the gated branches of the clock tree
+     - 18 clock gates a slice
+     - The testbench's twelve runs and ``scan_hold`` on the RTL and on the
+       final netlists, the sign-off command's clock gate and equivalence
+       checks, scan shift through the gated registers
+   * - P2
+     - Stage 1 takes the minimum of each pair of candidate keys before its
+       register, so that it holds 10 keys (60 bits) in place of 20
+       (120 bits). Stage 2 reduces the ten to three keys (18 bits in place
+       of 30), and stage 3 takes the minimum of three. The minimum of keys
+       is the same in any grouping, since equal keys carry the same bend.
+       ``stage1_key`` is the largest register of the slice in power-1
+       (3.34 mW).
+     - About 0.7 mW a slice beyond P1, which already stops these registers
+       in idle cycles
+     - 432 flip-flops fewer a slice, and 60 comparators a slice that now
+       switch ahead of the gated register. One more comparison level in
+       stage 1 and one less in stage 3.
+     - As P1, and the bench runs ``pairing`` and ``boundary`` for the
+       choice among equal bends
+   * - P3
+     - The top's register port bus registers of each slice load behind
+       clock gates of that slice: address and write data with the strobe,
+       read data two cycles after it, when the slice's read data has
+       reached the top. They loaded in every cycle (148 flip-flops,
+       0.47 mW in power-1). A gate for each slice keeps each gated branch
+       at its slice.
+     - About 0.5 mW of the top's own cells
+     - Eight clock gates and eight flip-flops
+     - The bench runs ``tables`` and ``resets`` and the register accesses
+       of every run, the flat check of the register port groups and the
+       clock report
+   * - P4
+     - The top's clock tree is built from the kit's clock buffers
+       (``clkbuf_2`` to ``clkbuf_16``). The tree builder otherwise chose
+       ``bufbuf_8`` for 113 of its cells, whose switching energy is about
+       1.7 times that of a ``clkbuf_8``.
+     - About 0.5 mW of the top's own cells
+     - None expected on the clock targets of section 6.4
+     - The clock report against section 6.4, sign-off's clock checks
+   * - P6
+     - A lane's seed position and bounds (``lane_position``, ``lane_low``,
+       ``lane_high``) load behind a clock gate of that lane on its seed's
+       presence. A lane without a seed loaded them in every cycle
+       although nothing used them (1.60 mW in power-1, review finding R39).
+       Steady bounds also keep the lane's stage 1 comparators still.
+     - About 1 mW a slice, more with the comparators
+     - Six clock gates a slice
+     - As P1
+
+The slice measures reach the slice's target. At the top, P3 and P4 give
+about 1 mW of the 3.62 mW needed. Repair buffers take 47% of the top's own
+power, but 76% of theirs is the switching of the long wires that they
+drive, which stays when a buffer goes. Removing every repair buffer would
+save at most their internal power and input load, about 2.7 mW. The
+attempts at the rest that were run and not adopted are listed below.
+
+.. list-table:: Attempts not adopted at the top
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Attempt
+     - Result
+     - Run
+   * - Estimates before global routing from the met2 and met3 wire values
+       in place of the rules' met1 and met2, so that placement repair puts
+       fewer repeaters on long nets
+     - 366 buffers at placement in place of about 4,000, but setup
+       -0.43 ns after the global route's repair, 2,384 hold buffers, and
+       the routed repair stopped on a clock net
+     - power-2
+   * - Setup repair that gives slack beyond its margin back for area and
+       power
+     - Own cells 24.36 mW, setup -0.99 ns at the final stage
+     - power-2
+   * - Repair without the router's own buffering against crosstalk, which
+       no limit of the design asks for
+     - Own cells 24.65 mW, setup -0.52 ns at the final stage
+     - power-2
