@@ -4,6 +4,7 @@
 module spc_pair_lane (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic [219:0]       candidate_position,
   input  logic [19:0]        candidate_valid,
   input  logic               seed_valid,
@@ -18,7 +19,7 @@ module spc_pair_lane (
     return (second < first) ? second : first;
   endfunction
 
-  // -- Stage 1, window test and bend ------------------------------
+  // -- Stage 1, window test, bend and minimum of each pair ---------
 
   // A key holds the bend in zigzag order (0, -1, +1, -2, +2, ...), so
   // the plain minimum prefers the negative bend on equal magnitude.
@@ -36,30 +37,61 @@ module spc_pair_lane (
     assign candidate_key[c] = {!in_window, bend[3:0] ^ {4{bend[4]}}, bend[4]};
   end
 
-  logic [19:0][5:0] stage1_key;
-  logic             stage1_valid;
-  logic [8:0]       stage1_position;
-
-  always_ff @(posedge clk) begin
-    stage1_key      <= candidate_key;
-    stage1_position <= seed_position;
-  end
-
-  // -- Stage 2, minimum of each group of four ----------------------
-
-  logic [4:0][5:0] group_key;
+  // The minimum is taken over the pairs before the stage register, so
+  // that the register holds ten keys rather than twenty (power-1).
+  logic [9:0][5:0] pair_key;
 
   always_comb begin
-    for (int g = 0; g < 5; g++) begin
-      group_key[g] = smaller(smaller(stage1_key[4*g], stage1_key[4*g+1]), smaller(stage1_key[4*g+2], stage1_key[4*g+3]));
+    for (int p = 0; p < 10; p++) begin
+      pair_key[p] = smaller(candidate_key[2*p], candidate_key[2*p+1]);
     end
   end
 
-  logic [4:0][5:0] stage2_key;
-  logic            stage2_valid;
+  // Each stage register loads only with a valid seed in its stage
+  // (power-1). The valid bits run on the free clock.
+  logic       stage1_clk;
+  logic       stage2_clk;
+  logic       stage3_clk;
+  logic       stage1_valid;
+  logic       stage2_valid;
+  logic       stage3_valid;
+
+  spc_clock_gate u_gate_stage1 (
+    .clk         (clk),
+    .enable      (seed_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage1_clk)
+  );
+
+  logic [9:0][5:0] stage1_key;
+  logic [8:0]      stage1_position;
+
+  always_ff @(posedge stage1_clk) begin
+    stage1_key      <= pair_key;
+    stage1_position <= seed_position;
+  end
+
+  // -- Stage 2, minimum down to three keys -------------------------
+
+  logic [2:0][5:0] group_key;
+
+  always_comb begin
+    group_key[0] = smaller(smaller(stage1_key[0], stage1_key[1]), smaller(stage1_key[2], stage1_key[3]));
+    group_key[1] = smaller(smaller(stage1_key[4], stage1_key[5]), smaller(stage1_key[6], stage1_key[7]));
+    group_key[2] = smaller(stage1_key[8], stage1_key[9]);
+  end
+
+  spc_clock_gate u_gate_stage2 (
+    .clk         (clk),
+    .enable      (stage1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage2_clk)
+  );
+
+  logic [2:0][5:0] stage2_key;
   logic [8:0]      stage2_position;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage2_clk) begin
     stage2_key      <= group_key;
     stage2_position <= stage1_position;
   end
@@ -69,14 +101,20 @@ module spc_pair_lane (
   logic [5:0] best_key;
   logic [4:0] best_bend;
 
-  assign best_key = smaller(smaller(smaller(stage2_key[0], stage2_key[1]), smaller(stage2_key[2], stage2_key[3])), stage2_key[4]);
+  assign best_key = smaller(smaller(stage2_key[0], stage2_key[1]), stage2_key[2]);
   assign best_bend = {best_key[0], best_key[4:1] ^ {4{best_key[0]}}};
 
-  logic       stage3_valid;
+  spc_clock_gate u_gate_stage3 (
+    .clk         (clk),
+    .enable      (stage2_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage3_clk)
+  );
+
   logic [4:0] stage3_bend;
   logic [8:0] stage3_position;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage3_clk) begin
     stage3_bend     <= best_bend;
     stage3_position <= stage2_position;
   end

@@ -20,7 +20,14 @@ module spc_reset_sync (
   end
 
   // In test mode the pin drives the reset directly, so that shifting
-  // through these two flops never resets the chains.
-  assign rst_n_out = test_mode ? rst_n_in : synced;
+  // through these two flops never resets the chains. The mux is a cell,
+  // so that synthesis cannot merge it into gates whose pin input the
+  // func mode's case analysis would leave timed.
+  sky130_fd_sc_hd__mux2_1 u_test_mux (
+    .A0 (synced),
+    .A1 (rst_n_in),
+    .S  (test_mode),
+    .X  (rst_n_out)
+  );
 
 endmodule

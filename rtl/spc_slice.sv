@@ -87,6 +87,7 @@ module spc_slice #(
     spc_pair_lane u_lane (
       .clk                (clk),
       .rst_n              (rst_n),
+      .scan_en            (scan_en),
       .candidate_position (candidate_position),
       .candidate_valid    (candidate_valid),
       .seed_valid         (seed_valid[j]),

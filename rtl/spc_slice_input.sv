@@ -203,7 +203,23 @@ module spc_slice_input #(
 
   always_ff @(posedge seed_clk) begin
     for (int j = 0; j < LANES; j++) begin
-      lane_ok[j]       <= source_ok[j];
+      lane_ok[j] <= source_ok[j];
+    end
+  end
+
+  // A lane's seed and bounds load only with a seed for it, since an idle
+  // lane's stage 1 does not load (power-1).
+  for (genvar j = 0; j < LANES; j++) begin : g_lane_seed
+    logic lane_clk;
+
+    spc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((crossing_start || group_b) && source_ok[j]),
+      .test_enable (scan_en),
+      .gated_clk   (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
       lane_position[j] <= source_position[j];
       lane_low[j]      <= {2'b00, source_position[j]} + {{6{source_window[j][4]}}, source_window[j][4:0]};
       lane_high[j]     <= {2'b00, source_position[j]} + {{6{source_window[j][9]}}, source_window[j][9:5]};

@@ -498,10 +498,43 @@ module spc_top #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
-      bus_addr[k]    <= slice_addr;
-      bus_wdata[k]   <= slice_wdata;
+  // The bus registers load only for an access (power-1). Address and
+  // write data load with the strobe, and read data in the cycle that the
+  // slice's read data has reached the top, two after its strobe. Each
+  // slice has its own gates, which stand with its registers under it.
+  for (genvar k = 0; k < 4; k++) begin : g_bus
+    logic       bus_clk;
+    logic       rdata_clk;
+    logic [1:0] rdata_pending;
+
+    always_ff @(posedge clk or negedge rst_sync_n) begin
+      if (!rst_sync_n) begin
+        rdata_pending <= 2'b00;
+      end else begin
+        rdata_pending <= {rdata_pending[0], bus_rd[k]};
+      end
+    end
+
+    spc_clock_gate u_gate_bus (
+      .clk         (clk),
+      .enable      (slice_wr[k] || slice_rd[k]),
+      .test_enable (scan_en),
+      .gated_clk   (bus_clk)
+    );
+
+    spc_clock_gate u_gate_rdata (
+      .clk         (clk),
+      .enable      (rdata_pending[1]),
+      .test_enable (scan_en),
+      .gated_clk   (rdata_clk)
+    );
+
+    always_ff @(posedge bus_clk) begin
+      bus_addr[k]  <= slice_addr;
+      bus_wdata[k] <= slice_wdata;
+    end
+
+    always_ff @(posedge rdata_clk) begin
       slice_rdata[k] <= bus_rdata[k];
     end
   end
