@@ -896,9 +896,10 @@ proc driving_cell {pin} {
     return [get_cells -of_objects $driver]
 }
 
+# Repair may put inverter pairs as well as buffers on the reset net
 proc is_repeater {cell} {
     set master [get_lib_cells -of_objects $cell]
-    expr {[get_property $master is_buffer]}
+    expr {[get_property $master is_buffer] || [get_property $master is_inverter]}
 }
 
 proc reaches_port {pin port} {
