@@ -67,14 +67,15 @@ read_rtl {*}$options {*}$::env(SYNTH_FILES)
 
 read_sdc -read_dir /opt/signoff $sdc
 
-# Instantiated clock gates and clock inverters stay, also where the
-# enable is constant. Registers have no cell before synthesis and are
-# passed over.
+# Instantiated clock gates, clock inverters and reset test muxes stay,
+# also where the enable is constant. Registers have no cell before
+# synthesis and are passed over.
 set gates {}
 foreach cell [get_cells -hierarchical *] {
     if {[string match {*$_*} [get_full_name $cell]]} continue
     if {[string match sky130_fd_sc_hd__sdlclkp* [get_property $cell ref_name]]
-        || [string match sky130_fd_sc_hd__clkinv* [get_property $cell ref_name]]} {
+        || [string match sky130_fd_sc_hd__clkinv* [get_property $cell ref_name]]
+        || [string match sky130_fd_sc_hd__mux2_* [get_property $cell ref_name]]} {
         lappend gates $cell
     }
 }
