@@ -451,8 +451,10 @@ test-equiv-final-top: $(B)/spc_top/final.odb $(B)/spc_top/synth.v
 # gate and clock tree (runs power-1 and power-2)
 .PHONY: power-breakdown test-power-breakdown
 power-breakdown:
-	python3 scripts/power_breakdown.py $(B)/signoff/spc_slice --section 1
-	python3 scripts/power_breakdown.py $(B)/signoff/spc_top --section 2
+	@mkdir -p $(B)/power
+	@python3 scripts/power_breakdown.py $(B)/signoff/spc_slice --section 1 > $(B)/power/spc_slice.rst
+	@python3 scripts/power_breakdown.py $(B)/signoff/spc_top --section 2 > $(B)/power/spc_top.rst
+	@echo "PASS power breakdown of both levels in $(B)/power"
 
 # The breakdown must pass on good data and fail on damaged copies of it
 test-power-breakdown:

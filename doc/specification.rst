@@ -1672,14 +1672,6 @@ expected, their cost and their test.
      - The bench runs ``tables`` and ``resets`` and the register accesses
        of every run, the flat check of the register port groups and the
        clock report
-   * - P4
-     - The top's clock tree is built from the kit's clock buffers
-       (``clkbuf_2`` to ``clkbuf_16``). The tree builder otherwise chose
-       ``bufbuf_8`` for 113 of its cells, whose switching energy is about
-       1.7 times that of a ``clkbuf_8``.
-     - About 0.5 mW of the top's own cells
-     - None expected on the clock targets of section 6.4
-     - The clock report against section 6.4, sign-off's clock checks
    * - P6
      - A lane's seed position and bounds (``lane_position``, ``lane_low``,
        ``lane_high``) load behind a clock gate of that lane on its seed's
@@ -1690,8 +1682,8 @@ expected, their cost and their test.
      - Six clock gates a slice
      - As P1
 
-The slice measures reach the slice's target. At the top, P3 and P4 give
-about 1 mW of the 3.62 mW needed. Repair buffers take 47% of the top's own
+The slice measures reach the slice's target. At the top, P3 gives about
+0.5 mW of the 3.62 mW needed. Repair buffers take 47% of the top's own
 power, but 76% of theirs is the switching of the long wires that they
 drive, which stays when a buffer goes. Removing every repair buffer would
 save at most their internal power and input load, about 2.7 mW. The
@@ -1704,6 +1696,14 @@ attempts at the rest that were run and not adopted are listed below.
    * - Attempt
      - Result
      - Run
+   * - P4, a clock tree of the kit's clock buffers (``clkbuf_2`` to
+       ``clkbuf_16``) in place of the builder's own choice of ``bufbuf_8``
+       for 113 of its cells, which takes about 1.7 times the switching
+       energy of a ``clkbuf_8``
+     - Own cells 23.75 mW against 23.72 mW without it in the same RTL, and
+       setup -0.12 ns at sign-off through 0.53 ns of skew between two
+       gated branches of the merger FIFO
+     - power-2
    * - Estimates before global routing from the met2 and met3 wire values
        in place of the rules' met1 and met2, so that placement repair puts
        fewer repeaters on long nets
@@ -1718,4 +1718,9 @@ attempts at the rest that were run and not adopted are listed below.
    * - Repair without the router's own buffering against crosstalk, which
        no limit of the design asks for
      - Own cells 24.65 mW, setup -0.52 ns at the final stage
+     - power-2
+   * - Placement that draws registers together and keeps other wires off
+       their clock strips, for clock power
+     - The clock tree left the slice clock pins 0.229 ns apart, over the
+       0.15 ns of section 6.4, and the flow stopped
      - power-2

@@ -15,11 +15,12 @@ signoff-top: gds-top synth-top
 # unknown outputs after reset, flat timing, skew and insertion across
 # levels, slice outline and utilisation, channel widths and SRAM gaps.
 # The IR feed points of the top's configuration are held to its DEF,
-# and the top's final netlist is proved against its RTL with test_mode
-# free.
+# the top's final netlist is proved against its RTL with test_mode free,
+# and the power of both levels is broken down by group and unit.
 own-checks:
 	$(MAKE) -k --no-print-directory scan-shift-slice scan-shift-top fourstate bench-final flat-timing clock-report test-own-checks equiv-final-top test-equiv-final-top \
-	    floorplan-check-slice floorplan-check-top floorplan-check-slice-routed test-floorplan-check-routed power-sources-check sram-scaling-check
+	    floorplan-check-slice floorplan-check-top floorplan-check-slice-routed test-floorplan-check-routed power-sources-check sram-scaling-check \
+	    power-breakdown test-power-breakdown
 
 # Every step runs, and the target fails at the end if any step failed
 signoff:

@@ -39,7 +39,7 @@ puts "cts: [llength $port_buffers] cluster port buffers held"
 # have none and are balanced with the registers.
 estimate_parasitics -placement
 clock_tree_synthesis -max_skew $cts_max_skew -max_sink_slew $cts_max_sink_slew \
-    -sink_clustering_size $cts_cluster_size -buf_list $cts_buffers -root_buf $cts_root_buffer
+    -sink_clustering_size $cts_cluster_size
 
 # A leaf buffer that the tree builder placed away from its one register
 # left it 500 um of clock wire and 163 ps of slew at typical. Such a

@@ -234,12 +234,6 @@ set shift_reset_delay_cell sky130_fd_sc_hd__dlygate4sd3_1
 set shift_reset_delays     0
 set cts_cluster_size   24
 
-# The tree takes the kit's clock buffers. Left to choose, the builder
-# took bufbuf_8 for a third of its cells, which draw about 1.7 times the
-# internal power of a clkbuf_8 (power-1, P4).
-set cts_buffers        {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set cts_root_buffer    sky130_fd_sc_hd__clkbuf_16
-
 # The slice budgets allow this much skew between slice clock pins
 set slice_clock_skew   0.15
 
