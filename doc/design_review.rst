@@ -78,7 +78,9 @@ each are listed below.
      - Top global route and its congestion map (runs top-route-1 and
        top-congestion-1). The overflow in the gaps beside the hit buffers'
        port 0 data edges is still open (17 edges at run make-signoff-3, 176
-       after repair at run rebudget-1, 26 after repair at release 1.1). It comes from wires that cross the
+       after repair at run rebudget-1, 26 after repair at release 1.1, 11 at
+       release 1.2 and 9 at release 1.3, by 10 tracks, all with free
+       tracks). It comes from wires that cross the
        hit buffers on met5 and rise in the gaps, and from repair buffers on
        the data nets placed in the gaps. Gaps sized from the pins (run
        top-gaps-1, R17) or from the read data (run top-gaps-2), a met5

@@ -1532,22 +1532,45 @@ slices.
 10.2 Outlines
 -------------
 
-The slice core is sized from the synthesized area of 146,259 um2 plus
-16,274 um2 for the scan flops, 11.2% for placement repair and scan stitching
-and 4.0% for the clock tree, its repair and routing, growth measured per stage
-on the routed slice with the port budgets of section 9.1. That gives about
-184,800 um2 of cells, and at 54% less the 1.6% share of the taps about
-352,900 um2 of core. The outline is the 1:2 grid point nearest that area, a
-core of 417.22 um by 845.92 um and a die of 428.26 um by 856.80 um, and the
-routed slice takes 53.9% of the core.
+The slice core is sized from the synthesized area plus the scan flops,
+11.2% for placement repair and scan stitching and 4.0% for the clock tree,
+its repair and routing, growth measured per stage on the routed slice with
+the port budgets of section 9.1. The outline is the 1:2 grid point nearest
+the area that this takes at 54%, less the 1.6% share of the taps. The
+floorplan stage derives it from each synthesis, and the outlines of the
+releases are listed below.
+
+.. list-table:: Slice outlines
+   :header-rows: 1
+
+   * - Release
+     - Synthesized and scan area (um2)
+     - Core (um)
+     - Die (um)
+     - Routed utilization
+   * - 1.0 to 1.2
+     - 146,259 and 16,274
+     - 417.22 by 845.92
+     - 428.26 by 856.80
+     - 53.9%
+   * - 1.3
+     - 137,312 and 13,574
+     - 402.04 by 816.00
+     - 413.08 by 826.88
+     - 53.6%
+
+The 1.3 outline follows from the power measures of section 11, which take
+432 flip-flops out of each slice. The top's slice row closes up around the
+narrower slices, with channels of 39.56 um.
 
 The top's width is the SRAM row: four turned hit buffers of 416.54 um, the
 two tables of 455.30 um and 479.78 um, five gaps of 60 um and two strips of
 20 um, 2943.08 um in all. Its height is the 25 um strip below the row, the
 turned hit buffers (683.10 um), the band of rows (774 wires counted in the
-netlist at three tracks per um, 258 um), the slice row (856.80 um) and the
-30 um port band, 1857.76 um after snapping to the row grid. The outlines at
-RTL freeze, which bound the die areas, are listed below.
+netlist at three tracks per um, 258 um), the slice row (826.88 um at
+release 1.3, 856.80 um before) and the 30 um port band, 1827.84 um after
+snapping to the row grid (1857.76 um before). The outlines at RTL freeze,
+which bound the die areas, are listed below.
 
 .. list-table:: Outlines at RTL freeze
    :header-rows: 1

@@ -191,7 +191,6 @@ sources.VPWR = [
   ["met5", 0.8, 1772.2], ["met5", 2942.28, 1772.2],
   ["met5", 0.8, 1799.4], ["met5", 2942.28, 1799.4],
   ["met5", 0.8, 1826.6], ["met5", 2942.28, 1826.6],
-  ["met5", 0.8, 1853.8], ["met5", 2942.28, 1853.8],
 ]
 sources.VGND = [
   ["met5", 0.8, 18.7], ["met5", 2942.28, 18.7],
@@ -262,6 +261,5 @@ sources.VGND = [
   ["met5", 0.8, 1758.6], ["met5", 2942.28, 1758.6],
   ["met5", 0.8, 1785.8], ["met5", 2942.28, 1785.8],
   ["met5", 0.8, 1813], ["met5", 2942.28, 1813],
-  ["met5", 0.8, 1840.2], ["met5", 2942.28, 1840.2],
 ]
 # End of the generated feed points
