@@ -781,14 +781,15 @@ proc inversions {pin} {
     }
 }
 
+# The mean of the registers of clk alone, as the clock report takes it.
+# With the sc_clk registers in, it lay 0.08 ns early.
 proc register_mean {} {
     set times {}
-    foreach pin [get_pins -hierarchical */CLK] {
-        if {[regexp {__s?e?df} [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]]} {
-            set arrival [get_property $pin arrival_max_rise]
-            if {abs($arrival) < 1e6} {
-                lappend times $arrival
-            }
+    foreach pin [all_registers -clock_pins -rise_clock [get_clocks clk] -edge_triggered] {
+        if {[get_property [get_cells -of_objects $pin] is_memory]} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {abs($arrival) < 1e6} {
+            lappend times $arrival
         }
     }
     expr {[tcl::mathop::+ {*}$times] / [llength $times]}

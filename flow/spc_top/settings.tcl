@@ -313,10 +313,12 @@ set eco_skew_buffers   {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky1
 
 # SRAM clock pins are brought within this much of the register mean,
 # against the specification's 0.3 ns, by the size of their inverter
-# and of a leaf buffer that drives it alone
+# and of a leaf buffer that drives it alone. The clock delay cells let
+# an early pin of a hit buffer's port 0 come later than the slowest
+# buffer would.
 set eco_sram_clock_target 0.20
 set eco_clock_inverters   {sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8}
-set eco_clock_leaf_buffers {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set eco_clock_leaf_buffers {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_1}
 
 # Ports that the SDC holds at 0 by case analysis, whose nets sign-off
 # still checks for slew
