@@ -20,7 +20,7 @@ signoff-top: gds-top synth-top
 own-checks:
 	$(MAKE) -k --no-print-directory scan-shift-slice scan-shift-top fourstate bench-final flat-timing clock-report test-own-checks equiv-final-top test-equiv-final-top \
 	    floorplan-check-slice floorplan-check-top floorplan-check-slice-routed test-floorplan-check-routed power-sources-check sram-scaling-check \
-	    power-breakdown test-power-breakdown
+	    power-breakdown test-power-breakdown lane-stage-slack
 
 # Every step runs, and the target fails at the end if any step failed
 signoff:
