@@ -6,9 +6,9 @@ Stub-pair correlator integration notes
 ========
 
 The stub-pair correlator (``spc_top``) is a hard block in sky130hd, clocked at
-80.16 MHz, 2943.08 um wide and 1857.76 um tall, routed on met1 to met5. It
-holds four instances of one hardened slice (``spc_slice``, 428.26 um by
-856.80 um, routed on met1 to met4) in a row above six SRAM macros. Both
+80.16 MHz, 2943.08 um wide and 1827.84 um tall, routed on met1 to met5. It
+holds four instances of one hardened slice (``spc_slice``, 413.08 um by
+826.88 um, routed on met1 to met4) in a row above six SRAM macros. Both
 levels are handed to chip integration as layout, abstract, timing,
 netlist, parasitic and constraint views, together with flat timing reports
 of the top with its slices. Every view is rebuilt by ``make handoff`` from
@@ -330,17 +330,21 @@ where they stand.
 
 The slice is signed off with its supply fed over its met4 pins along their
 whole length, which gives a static drop of about 0.01% against its share of
-1.0% per rail (run rebudget-1). At the top, met5 straps 1.60 um wide,
+1.0% per rail (run release-1.3). At the top, met5 straps 1.60 um wide,
 each net at a pitch of 27.20 um, cross the slices and join their met4 straps,
 so each slice strap is fed once every 27.20 um along its height. The top's
-own analysis feeds each rail at both ends of its 69 met5 straps, on the left
+own analysis feeds each rail at both ends of its met5 straps, on the left
 and right die edges, and gives a static drop of about 1.2% against its share
-of 2.0% per rail (run rebudget-1). The chip grid must feed the met5
+of 2.0% per rail (run release-1.3). The chip grid must feed the met5
 straps at those die edges, or more densely, for the sum to stay within 3% per
 rail.
 
 The top's power includes 8 mW for each SRAM macro, a figure that the
-specification sets for the analysis.
+specification sets for the analysis. At the workload of the sign-off
+analysis (tt_025C_1v80, the saturated window of the testbench run
+``workload``), a slice takes 16.39 mW and the top 161.27 mW, of
+which 23.74 mW is its own standard cells, 71.97 mW the SRAMs and the
+rest the four slices (run release-1.3). Glitch power is not counted.
 
 7 Clocks and resets
 ===================
@@ -379,11 +383,11 @@ into its chains 0 to 6 in order along the slice row.
    * - 0 to 4
      - ``clk``
      - Two slice chains and a share of the top's ``clk`` registers
-     - 1,668 to 1,669
+     - 1,454 to 1,455
    * - 5 and 6
      - ``clk``
      - Three slice chains
-     - 1,945
+     - 1,621
    * - 7
      - ``sc_clk``
      - The ``sc_clk`` registers

@@ -490,5 +490,25 @@ stage does not give.
      - 11 edges
      - 0
      - 193,576
+   * - ``power-1``
+     - ``c6453de``
+     - ``both``
+     - Power breakdown of the release 1.2 sign-off runs: slice 25.98 mW, top 200.08 mW, top's own cells 24.17 mW
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``power-2``
+     - ``86aa656``
+     - ``both``
+     - Sign-off power checks of the builds of the power measures: slice 16.39 mW, top's own cells 23.72 mW (build b8)
+     - +0.386 (b8, sign-off)
+     - 0
+     - +0.109
+     - 9 edges
+     - -
+     - 196,740
 
 The records of these runs stand beside this table.
