@@ -308,11 +308,11 @@ The hand-off's flat timing reads both final netlists, the top's parasitics and
 the slice parasitics for each instance, with the top's constraints of each
 mode (section 2.3). The excerpt ``runs/reports/handoff-flat-timing.txt`` gives
 its summary by slice port group and its worst paths. At the hand-off build of
-release 1.2 the flat setup slack at ss_100C_1v60 is +0.284 ns in ``func`` and
-+8.839 ns in ``shift``, and the flat hold slack at ff_n40C_1v95 is +0.105 ns
+release 1.3 the flat setup slack at ss_100C_1v60 is +0.227 ns in ``func`` and
++8.865 ns in ``shift``, and the flat hold slack at ff_n40C_1v95 is +0.104 ns
 in both modes. The worst setup path runs inside the merger. The flow's
-extraction reads it slower than sign-off's, which gives +0.505 ns (run
-release-1.2).
+extraction reads it slower than sign-off's, which gives +0.384 ns (run
+release-1.3).
 
 5.3 Spare cells and metal-only changes
 --------------------------------------
