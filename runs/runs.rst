@@ -509,6 +509,36 @@ stage does not give.
      - +0.109
      - 9 edges
      - -
-     - 196,740
+     - 196,737
+   * - ``release-1.3``
+     - ``4dc345e``
+     - ``both``
+     - make signoff from a clean clone, SIGNOFF PASS at both levels, own checks PASS, 1,556 s
+     - +0.386 (flat +0.384)
+     - 0
+     - +0.109 (flat +0.102)
+     - 9 edges
+     - 0
+     - -
+   * - ``release-1.3``
+     - ``4dc345e``
+     - ``spc_slice``
+     - Sign-off release run, SIGNOFF PASS, 271 s
+     - +0.824
+     - 0
+     - +0.094
+     - 0 router violations
+     - 0
+     - 170,365
+   * - ``release-1.3``
+     - ``4dc345e``
+     - ``spc_top``
+     - Sign-off release run, SIGNOFF PASS, 1,001 s
+     - +0.386
+     - 0
+     - +0.109
+     - 9 edges
+     - 0
+     - 196,737
 
 The records of these runs stand beside this table.
