@@ -509,7 +509,7 @@ stage does not give.
      - +0.109
      - 9 edges
      - -
-     - 196,737
+     - -
    * - ``release-1.3``
      - ``4dc345e``
      - ``both``
