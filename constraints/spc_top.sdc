@@ -116,18 +116,17 @@ set_input_delay  {*}$sc_clk_outside -min 0.0  $cfg_inputs
 set_output_delay {*}$sc_clk_outside -max 50.0 $cfg_outputs
 set_output_delay {*}$sc_clk_outside -min 0.0  $cfg_outputs
 
-# Resets and scan, 40% of their clock. Chain 7 holds the sc_clk
-# registers.
+# Resets and scan, 40% of their clock. Chain 7 starts in the clk
+# domain and ends in the sc_clk domain.
 set clk_budget    [expr {0.4 * $clk_period}]
 set sc_clk_budget [expr {0.4 * $sc_clk_period}]
 
-set clk_controls [get_ports {rst_n scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set clk_controls [get_ports {rst_n scan_en test_mode scan_in[*]}]
 set_input_delay {*}$clk_outside -max $clk_budget $clk_controls
 set_input_delay {*}$clk_outside -min 0.0         $clk_controls
 
-set sc_clk_controls [get_ports {sc_rst_n scan_in[7]}]
-set_input_delay {*}$sc_clk_outside -max $sc_clk_budget $sc_clk_controls
-set_input_delay {*}$sc_clk_outside -min 0.0            $sc_clk_controls
+set_input_delay {*}$sc_clk_outside -max $sc_clk_budget [get_ports sc_rst_n]
+set_input_delay {*}$sc_clk_outside -min 0.0            [get_ports sc_rst_n]
 
 set clk_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_output_delay {*}$clk_outside -max $clk_budget $clk_scan_outputs

@@ -67,12 +67,15 @@ set_max_transition 0.5 [current_design]
 # ================================================================
 # Clock crossings
 # ================================================================
-# Every chain stays within one clock, and the two shift clocks are not
-# related. The register port crossings are bounded as in the
-# functional mode, and their hold checks do not apply.
-set_max_delay 12.0 -ignore_clock_latency -from [get_clocks clk]    -to [get_clocks sc_clk]
+# The tester drives both shift clocks from one edge. Chain 7 passes
+# from clk to sc_clk through a lockup latch, and that crossing is timed
+# as any path between the two clocks. The register port crossings keep
+# their bound from the clk flip-flops, and their hold checks do not
+# apply.
+set clk_flops [all_registers -clock clk -edge_triggered]
+set_max_delay 12.0 -ignore_clock_latency -from $clk_flops              -to [get_clocks sc_clk]
 set_max_delay 12.0 -ignore_clock_latency -from [get_clocks sc_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk]    -to [get_clocks sc_clk]
+set_false_path -hold -from $clk_flops              -to [get_clocks sc_clk]
 set_false_path -hold -from [get_clocks sc_clk] -to [get_clocks clk]
 
 # ================================================================
@@ -84,7 +87,7 @@ set clk_outside    [at_mean_arrival clk]
 set sc_clk_outside [at_mean_arrival sc_clk]
 set shift_budget   [expr {0.4 * $shift_period}]
 
-set sc_clk_inputs  [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*] sc_rst_n scan_in[7]}]
+set sc_clk_inputs  [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*] sc_rst_n}]
 set sc_clk_outputs [get_ports {cfg_ack cfg_rdata[*] scan_out[7]}]
 set clk_inputs     [delete_from_list [all_inputs -no_clocks] [concat $sc_clk_inputs [get_ports {scan_en test_mode}]]]
 set clk_outputs    [delete_from_list [all_outputs] $sc_clk_outputs]

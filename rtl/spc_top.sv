@@ -211,10 +211,11 @@ module spc_top #(
   // ----------------------------------------------------------------
   // Scan chains
   // ----------------------------------------------------------------
-  // The sixteen slice chains are joined in order along the row, two
-  // for each of chains 0 to 4 and three for chains 5 and 6, so that the
-  // top's own registers can follow them on chains 0 to 4 in layout and
-  // the chains come out balanced. Chain 7 takes the sc_clk registers.
+  // Each chain takes two slice chains in order along the row, and the
+  // layout appends a share of the top's own registers to every chain.
+  // Chain 7 ends in the sc_clk domain, so its slice chains end unread
+  // here and its output is tied low. The layout joins them to the own
+  // registers and drives the port from the last sc_clk register.
   assign slice_scan_in[0]  = scan_in[0];
   assign slice_scan_in[1]  = slice_scan_out[0];
   assign slice_scan_in[2]  = scan_in[1];
@@ -227,9 +228,9 @@ module spc_top #(
   assign slice_scan_in[9]  = slice_scan_out[8];
   assign slice_scan_in[10] = scan_in[5];
   assign slice_scan_in[11] = slice_scan_out[10];
-  assign slice_scan_in[12] = slice_scan_out[11];
-  assign slice_scan_in[13] = scan_in[6];
-  assign slice_scan_in[14] = slice_scan_out[13];
+  assign slice_scan_in[12] = scan_in[6];
+  assign slice_scan_in[13] = slice_scan_out[12];
+  assign slice_scan_in[14] = scan_in[7];
   assign slice_scan_in[15] = slice_scan_out[14];
 
   assign scan_out[0] = slice_scan_out[1];
@@ -237,8 +238,8 @@ module spc_top #(
   assign scan_out[2] = slice_scan_out[5];
   assign scan_out[3] = slice_scan_out[7];
   assign scan_out[4] = slice_scan_out[9];
-  assign scan_out[5] = slice_scan_out[12];
-  assign scan_out[6] = slice_scan_out[15];
+  assign scan_out[5] = slice_scan_out[11];
+  assign scan_out[6] = slice_scan_out[13];
   assign scan_out[7] = 1'b0;
 
   // ----------------------------------------------------------------

@@ -54,6 +54,7 @@ define scan_shift_steps
 	 timeout $(CHECK_TIMEOUT) $(PNR_SCRIPT) scripts/scan_shift.tcl > $(4)/trace.log 2>&1; \
 	 status=$$?; grep -E '^(FAIL|     |Scan trace)' $(4)/trace.log; \
 	 [ $$status -eq 0 ] || { echo "FAIL scan trace of $(1) ended with status $$status ($(4)/trace.log)"; exit 1; }
+	@$(SCAN_BALANCE) $(4)/chains.svh $(SCAN_BALANCE_LIMIT)
 	@SIM_CELLS=1 SIM_THREADS=$(THREADS) SIM_INCDIRS=$(4) SIM_DEFINES="$(5)" \
 	 timeout $(CHECK_TIMEOUT) tools/simulate.sh scan_shift_tb $(4)/shift.log scripts/scan_shift.sv $(2) $(3) \
 	 $(if $(3),tb/models/*.sv) > /dev/null; \
@@ -61,6 +62,10 @@ define scan_shift_steps
 	 [ $$status -eq 0 ] && grep -q '^PASS scan shift' $(4)/shift.log \
 	 || { echo "FAIL scan shift of $(1) ended with status $$status ($(4)/shift.log)"; exit 1; }
 endef
+
+# The longest chain sets the shift cycles of every pattern
+SCAN_BALANCE       := python3 scripts/scan_balance.py
+SCAN_BALANCE_LIMIT := 1.0
 
 SCAN_DIR_spc_slice ?= $(CHECKS)/scan/spc_slice
 SCAN_DIR_spc_top   ?= $(CHECKS)/scan/spc_top
@@ -262,7 +267,7 @@ $(HANDOFF_CLOCK_REPORTS) &: $(foreach level,$(HANDOFF_FLAT_LEVELS),$(B)/$(level)
 # unchanged fails the test.
 FAULTS       := $(CHECKS)/faults
 FIRST_CORNER := $(word 1,$(FLAT_CORNERS))
-FAULT_TESTS  := test-chain-cut test-scan-enable test-cfg-ack-reset test-spef-net-missing test-slice-clock-open \
+FAULT_TESTS  := test-chain-cut test-scan-balance test-scan-enable test-cfg-ack-reset test-spef-net-missing test-slice-clock-open \
                 test-slice-budget-over test-slice-budget-missing test-slice-budget-unread \
                 test-slice-clock-spread test-slice-clock-offset test-port-register-clock test-sram-clock \
                 test-power-strap-removed test-sram-arc-missing test-sram-factor-stale \
@@ -293,6 +298,10 @@ SCAN_SLICE_RUN = $(MAKE) --no-print-directory scan-shift-slice
 test-chain-cut:
 	$(call plant,chain_cut,$(SCAN_NETLIST_spc_slice),tests/cases/fault_chain_cut.sed,$(FAULTS)/chain_cut.v)
 	$(call expect_failure,chain_cut,$(SCAN_SLICE_RUN) SCAN_DIR_spc_slice=$(FAULTS)/chain_cut_input,$(SCAN_SLICE_RUN) SCAN_NETLIST_spc_slice=$(FAULTS)/chain_cut.v SCAN_DIR_spc_slice=$(FAULTS)/chain_cut,^FAIL chain [0-9]+ breaks)
+
+test-scan-balance:
+	$(call plant,scan_balance,$(SCAN_DIR_spc_top)/chains.svh,tests/cases/fault_scan_balance.sed,$(FAULTS)/scan_balance.svh)
+	$(call expect_failure,scan_balance,$(SCAN_BALANCE) $(SCAN_DIR_spc_top)/chains.svh $(SCAN_BALANCE_LIMIT),$(SCAN_BALANCE) $(FAULTS)/scan_balance.svh $(SCAN_BALANCE_LIMIT),^FAIL scan balance: .* above it)
 
 test-scan-enable:
 	$(call plant,scan_enable,$(SCAN_NETLIST_spc_slice),tests/cases/fault_scan_enable.sed,$(FAULTS)/scan_enable.v)

@@ -77,6 +77,11 @@ reason = "scan flops are swapped in and stitched after placement"
 # Structure
 # ================================================================
 [[allow]]
+what   = "latch"
+names  = ["scan_lockup_7"]
+reason = "lockup latch where chain 7 passes from clk to sc_clk; it holds the last clk flop's bit for the low phase of clk, and only scan data passes it"
+
+[[allow]]
 what   = "unread_input"
 names  = [
           "thit_data[9]", "thit_data[10]", "thit_data[11]", "thit_data[12]", "thit_data[13]", "thit_data[20]",

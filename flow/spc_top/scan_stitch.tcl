@@ -69,6 +69,30 @@ proc port_net {name} {
     return $net
 }
 
+# The one slice scan output that the netlist leaves unread, where a
+# chain whose port is tied continues
+proc unread_slice_chain {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $::slice_master} continue
+        foreach iterm [$inst getITerms] {
+            if {![string match scan_out* [[$iterm getMTerm] getName]]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_end"]
+                $iterm connect $net
+            }
+            if {[$net getITermCount] == 1 && [$net getBTermCount] == 0} {
+                lappend found $net
+            }
+        }
+    }
+    if {[llength $found] != 1} {
+        error "scan_stitch: [llength $found] slice scan outputs are unread, one expected"
+    }
+    return [lindex $found 0]
+}
+
 # What drives a scan output port through buffers and inverters: a tie
 # cell, a slice's scan output, or other logic
 proc chain_source {net} {
@@ -104,89 +128,158 @@ foreach inst [$block getInsts] {
 }
 
 # ================================================================
+# Chain shares
+# ================================================================
+# Every chain already holds two slice chains, so the own flops are
+# shared out equally. A clock with one chain puts all its flops there
+# first, and the other clock's strips fill what each chain has left.
+set numbers {}
+set total   0
+foreach {clock chain_list} $scan_groups {
+    foreach number $chain_list {
+        if {$number ni $numbers} { lappend numbers $number }
+    }
+    incr total [llength [dict get $flops $clock]]
+}
+set numbers [lsort -integer $numbers]
+set share   [dict create]
+foreach number $numbers index [lsearch -all $numbers *] {
+    dict set share $number [expr {($index + 1) * $total / [llength $numbers] - $index * $total / [llength $numbers]}]
+}
+
+set groups {}
+foreach {clock chain_list} $scan_groups {
+    lappend groups [list $clock $chain_list]
+}
+set groups [lsort -command {apply {{a b} {expr {[llength [lindex $a 1]] - [llength [lindex $b 1]]}}}} $groups]
+
+set strips [dict create]
+foreach group $groups {
+    lassign $group clock chain_list
+    set by_x  [lsort -integer -index 1 [dict get $flops $clock]]
+    set first 0
+    foreach number $chain_list {
+        set count [dict get $share $number]
+        if {[llength $chain_list] == 1} {
+            set count [llength $by_x]
+        }
+        if {$count < 1 || $count > [dict get $share $number]} {
+            error "scan_stitch: chain $number has room for [dict get $share $number] own flops, not $count of $clock"
+        }
+        dict set share $number [expr {[dict get $share $number] - $count}]
+        dict lappend strips $number [list $clock [lrange $by_x $first [expr {$first + $count - 1}]]]
+        incr first $count
+    }
+    if {$first != [llength $by_x]} {
+        error "scan_stitch: $first of [llength $by_x] $clock flops shared out"
+    }
+}
+
+# ================================================================
 # Chain order
 # ================================================================
-# Each clock's flops are cut into vertical strips of equal count, one
-# chain a strip. Each chain climbs the left half of its strip and comes
-# back down the right half, row by row, so that it starts and ends
-# near the scan pins at the bottom edge.
+# Each strip climbs its left half and comes back down its right half,
+# row by row, so that a chain starts and ends near the scan pins at
+# the bottom edge. The chain's main clock comes first, after the slice
+# chains, and the strip of a clock with one chain follows it.
 set row_pitch [expr {round($row_height * $dbu)}]
-set chains    {}
-foreach {clock numbers} $scan_groups {
-    set by_x  [lsort -integer -index 1 [dict get $flops $clock]]
-    set count [llength $by_x]
-    set strips [llength $numbers]
-    if {$count < $strips} {
-        error "scan_stitch: $count $clock flops for $strips chains"
-    }
-    foreach number $numbers index [lsearch -all $numbers *] {
-        set first [expr {$index * $count / $strips}]
-        set last  [expr {($index + 1) * $count / $strips - 1}]
-        set strip [lrange $by_x $first $last]
-        set half  [expr {[llength $strip] / 2}]
 
-        set up {}
-        foreach entry [lrange $strip 0 $half-1] {
-            set row [expr {[lindex $entry 2] / $row_pitch}]
-            set x   [expr {$row % 2 ? -[lindex $entry 1] : [lindex $entry 1]}]
-            lappend up [list [lindex $entry 0] $row $x]
-        }
-        set down {}
-        foreach entry [lrange $strip $half end] {
-            set row [expr {[lindex $entry 2] / $row_pitch}]
-            set x   [expr {$row % 2 ? [lindex $entry 1] : -[lindex $entry 1]}]
-            lappend down [list [lindex $entry 0] $row $x]
-        }
-        set order [concat \
-            [lsort -integer -index 1 -increasing [lsort -integer -index 2 $up]] \
-            [lsort -integer -index 1 -decreasing [lsort -integer -index 2 $down]]]
-        set order [lmap entry $order { lindex $entry 0 }]
-
-        # A chain that ends on a synchronizer's first stage would make
-        # that stage a second path into the scan output
-        set end [expr {[llength $order] - 1}]
-        while {$end > 0 && [regexp $sync_first_stage [[lindex $order $end] getName]]} {
-            incr end -1
-        }
-        if {$end < [llength $order] - 1} {
-            set moved [lindex $order $end]
-            set order [concat [lreplace $order $end $end] [list $moved]]
-        }
-        if {[regexp $sync_first_stage [[lindex $order end] getName]]} {
-            error "scan_stitch: chain $number has only synchronizer first stages"
-        }
-        lappend chains $number $order
+proc strip_order {strip} {
+    set half [expr {[llength $strip] / 2}]
+    set up {}
+    foreach entry [lrange $strip 0 $half-1] {
+        set row [expr {[lindex $entry 2] / $::row_pitch}]
+        set x   [expr {$row % 2 ? -[lindex $entry 1] : [lindex $entry 1]}]
+        lappend up [list [lindex $entry 0] $row $x]
     }
+    set down {}
+    foreach entry [lrange $strip $half end] {
+        set row [expr {[lindex $entry 2] / $::row_pitch}]
+        set x   [expr {$row % 2 ? [lindex $entry 1] : -[lindex $entry 1]}]
+        lappend down [list [lindex $entry 0] $row $x]
+    }
+    set order [concat \
+        [lsort -integer -index 1 -increasing [lsort -integer -index 2 $up]] \
+        [lsort -integer -index 1 -decreasing [lsort -integer -index 2 $down]]]
+    set order [lmap entry $order { lindex $entry 0 }]
+
+    # A strip that ends on a synchronizer's first stage would make that
+    # stage drive a scan output or a lockup latch as well as its second
+    # stage
+    set end [expr {[llength $order] - 1}]
+    while {$end > 0 && [regexp $::sync_first_stage [[lindex $order $end] getName]]} {
+        incr end -1
+    }
+    if {$end < [llength $order] - 1} {
+        set moved [lindex $order $end]
+        set order [concat [lreplace $order $end $end] [list $moved]]
+    }
+    if {[regexp $::sync_first_stage [[lindex $order end] getName]]} {
+        error "scan_stitch: a strip holds only synchronizer first stages"
+    }
+    return $order
+}
+
+set chains {}
+foreach number $numbers {
+    set segments {}
+    # Strips were handed out from the clock with fewest chains upward
+    foreach strip [lreverse [dict get $strips $number]] {
+        lappend segments [list [lindex $strip 0] [strip_order [lindex $strip 1]]]
+    }
+    lappend chains $number $segments
 }
 
 # ================================================================
 # Stitching
 # ================================================================
-# The RTL ties the scan output of chain 7 low, and drives those of
-# chains 0 to 6 from their last slice chain. A chain of own flops starts
-# at its scan input where the port is tied, and follows the slice
-# chains where it is not. Repair may have buffered the port's net, so
-# each port is traced back to its source before the chain's last flop
-# takes it over.
-foreach {number order} $chains {
+# The RTL drives every scan output from its last slice chain, and the
+# own flops follow. Repair may have buffered the port's net, so each
+# port is traced back to the slice before the chain's last flop takes
+# it over. Where a chain passes to another clock, a lockup latch that
+# opens while the last flop's clock is low holds the bit for half a
+# cycle, so the next clock's first flop takes it safely.
+set lockup [[ord::get_db] findMaster $lockup_master]
+if {$lockup eq "NULL"} {
+    error "scan_stitch: no lockup latch $lockup_master"
+}
+foreach {number segments} $chains {
     set port  "$scan_out_port\[$number\]"
     set bterm [$block findBTerm $port]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
         error "scan_stitch: $port has no net"
     }
-    set source [chain_source [$bterm getNet]]
-    switch -- $source {
-        tie   { set previous [port_net "$scan_in_port\[$number\]"] }
-        slice { set previous [$bterm getNet] }
+    switch -- [chain_source [$bterm getNet]] {
+        slice   { set previous [$bterm getNet] }
+        tie     { set previous [unread_slice_chain] }
         default { error "scan_stitch: $port is driven by logic in the netlist" }
     }
+    set last     {}
+    set counts   {}
 
-    foreach inst $order {
-        set scan_data [$inst findITerm SCD]
-        $scan_data disconnect
-        $scan_data connect $previous
-        set previous [output_net $inst]
+    foreach segment $segments {
+        lassign $segment clock order
+        if {$last ne {}} {
+            set latch [odb::dbInst_create $block $lockup "scan_lockup_$number"]
+            lassign [$last getLocation] x y
+            $latch setLocation $x $y
+            $latch setPlacementStatus PLACED
+            [$latch findITerm D] connect $previous
+            [$latch findITerm GATE_N] connect [[$last findITerm CLK] getNet]
+            set previous [odb::dbNet_create $block "scan_lockup_${number}_q"]
+            [$latch findITerm Q] connect $previous
+            puts "Scan chain $number: lockup latch [$latch getName] after [$last getName]"
+        }
+        foreach inst $order {
+            set scan_data [$inst findITerm SCD]
+            $scan_data disconnect
+            $scan_data connect $previous
+            set previous [output_net $inst]
+        }
+        set last [lindex $order end]
+        lappend counts "[llength $order] $clock"
     }
+
     # The net left behind keeps the port's name, which the netlist writer
     # would then give two drivers
     set left [$bterm getNet]
@@ -195,9 +288,7 @@ foreach {number order} $chains {
         $left rename "scan_link_$number"
     }
     $bterm connect $previous
-    puts [format "Scan chain %d: %d flops after the %s, %s to %s" $number [llength $order] \
-              [expr {$source eq "tie" ? "scan input" : "slice chains"}] \
-              [[lindex $order 0] getName] [[lindex $order end] getName]]
+    puts [format "Scan chain %d: %s flops after the slice chains, to %s" $number [join $counts " and "] [$last getName]]
 }
 
 # Tie cells, and buffers and inverters behind them, left without

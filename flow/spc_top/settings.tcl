@@ -196,16 +196,15 @@ set utilization_band {0.06 0.12}
 # ================================================================
 # Scan stitching
 # ================================================================
-# The RTL joins the sixteen slice chains into chains 0 to 6, two each
-# for chains 0 to 4 and three for chains 5 and 6. The top's own clk
-# flops follow the slice chains on chains 0 to 4, so that the longest
-# chain holds three slice chains, and the sc_clk flops have chain 7
-# alone.
+# The RTL puts two slice chains on each chain. The top's own flops are
+# shared out so that every chain holds the same number, and chain 7
+# ends with the sc_clk flops behind a lockup latch.
 #   clock     chains
 set scan_groups {
-    clk       {0 1 2 3 4}
+    clk       {0 1 2 3 4 5 6 7}
     sc_clk    {7}
 }
+set lockup_master      sky130_fd_sc_hd__dlxtn_1
 set slice_master       spc_slice
 set scan_in_port       scan_in
 set scan_out_port      scan_out
