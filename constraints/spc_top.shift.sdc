@@ -13,6 +13,16 @@ create_clock -name sc_clk -period $shift_period [get_ports sc_clk]
 set_clock_uncertainty -setup 0.37 [all_clocks]
 set_clock_uncertainty -hold  0.05 [all_clocks]
 
+# The hit buffers sample at the falling edge of clk, and the table
+# read data leaves at it. The high phase of clk may lie anywhere from
+# 45% to 55% of the period, so each check between the two edges of
+# clk takes the worse end of that range on top of its uncertainty.
+set duty_margin [expr {0.05 * $shift_period}]
+foreach {from to} {-rise_from -fall_to -fall_from -rise_to} {
+    set_clock_uncertainty -setup [expr {0.37 + $duty_margin}] $from [get_clocks clk] $to [get_clocks clk]
+    set_clock_uncertainty -hold  [expr {0.05 + $duty_margin}] $from [get_clocks clk] $to [get_clocks clk]
+}
+
 # ================================================================
 # Mode
 # ================================================================
@@ -31,10 +41,7 @@ set_timing_derate -late  1.05 -net_delay
 # The SRAMs have a typical view only. Their delays and setup checks
 # are scaled as the kit's clock-to-output stage scales at each corner,
 # on the side that adds pessimism, and by 10% on the other. The flow
-# times several corners in one session and takes both scalings. Their
-# hold checks keep the typical values: those are negative, so an early
-# factor below 1 would add pessimism, but sign-off takes it for one
-# that helps. The flat check applies it at the fast corner.
+# times several corners in one session and takes both scalings.
 set sram_late  1.10
 set sram_early 0.90
 set sram_role  [expr {[info exists ::env(SIGNOFF_ROLE)] ? $::env(SIGNOFF_ROLE) : "flow"}]
@@ -48,6 +55,16 @@ set srams [get_lib_cells {*/sky130_sram_2kbyte_1rw1r_32x512_8 */sky130_sram_1kby
 set_timing_derate -early $sram_early -cell_delay $srams
 set_timing_derate -late  $sram_late  -cell_delay $srams
 set_timing_derate -late  $sram_late  -cell_check $srams
+
+# The macros' hold values are -0.056 ns, and the early factor would
+# bring them to -0.034 ns. Sign-off's constraint check takes an early
+# check derate below 1 for one that helps, so the same 0.022 ns is
+# added to the hold uncertainty at the macro clock pins instead.
+if {$sram_role in {fast flow}} {
+    set sram_hold_margin 0.022
+    set sram_clock_pins  [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"] -filter "direction == input && name =~ clk*"]
+    set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin}] $sram_clock_pins
+}
 
 # ================================================================
 # Drive and load

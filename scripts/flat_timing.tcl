@@ -244,14 +244,13 @@ if {$top_reference_loads == 0} {
 }
 note "port budgets count from the top's own register mean ($top_reference_loads loads)"
 
-# The SDC keeps the SRAMs' hold checks at their typical values, which
-# are negative. At the fast corner they are scaled as the delays are.
+# The SDC adds the SRAMs' hold margin to the uncertainty at their
+# clock pins at the fast corner, one pin for each port of the six
 if {$::env(SIGNOFF_ROLE) eq "fast"} {
-    if {![info exists ::sram_early] || ![info exists ::srams] || [llength $::srams] != 3} {
-        error "flat_timing: the SDC left no SRAM scaling to apply to the hold checks"
+    if {![info exists ::sram_hold_margin] || ![info exists ::sram_clock_pins] || [llength $::sram_clock_pins] != 12} {
+        error "flat_timing: the SDC left no SRAM hold margin on the twelve macro clock pins"
     }
-    set_timing_derate -early $::sram_early -cell_check $::srams
-    note "SRAM hold checks scaled by $::sram_early"
+    note "SRAM hold checks take $::sram_hold_margin ns more uncertainty at [llength $::sram_clock_pins] clock pins"
 }
 
 if {[info exists ::clock_tree_built]} {
