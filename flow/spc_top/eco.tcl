@@ -484,12 +484,14 @@ for {set round 1} {$round <= $eco_repeater_rounds} {incr round} {
 # a stronger size in its family is sized up, one a round, on the
 # extracted wires, and only the nets of the resized cells are routed
 # again.
+# Sizes that the repair may not use are skipped here too
+set eco_barred [barred_cells]
 proc stronger_size {master} {
     if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+_)([0-9]+)$} $master -> family size]} {
         return ""
     }
     foreach larger {2 3 4 6 8 12 16} {
-        if {$larger > $size && [[ord::get_db] findMaster $family$larger] ne "NULL"} {
+        if {$larger > $size && "$family$larger" ni $::eco_barred && [[ord::get_db] findMaster $family$larger] ne "NULL"} {
             return $family$larger
         }
     }
