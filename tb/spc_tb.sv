@@ -695,6 +695,26 @@ module spc_tb;
       end
       return x;
     endfunction
+
+    // One seed in the middle of every region of every slice, with one
+    // partner at a bend from -16 to 15. No other word is within reach, so
+    // the region's window alone decides the stub.
+    function Crossing region_crossing();
+      Crossing x = new();
+      for (int s = 0; s < 4; s++) begin
+        for (int i = 0; i < 12; i++) begin
+          x.set_corr(s, i, pick(0, 511), 0);
+          x.set_seed(s, i, pick(0, 511), 0);
+        end
+        for (int r = 0; r < 8; r++) begin
+          int pos = 64 * r + pick(24, 39);
+          int bend = pick(-16, 15);
+          x.set_seed(s, r, pos, pick(1, 7));
+          x.set_corr(s, r, pos + bend, pick(1, 7));
+        end
+      end
+      return x;
+    endfunction
   endclass
 
   // gen serves the test's own thread, side_gen the one process that some
@@ -2932,6 +2952,7 @@ module spc_tb;
     end
     cfg_read('h80, value);
     register_sweep();
+    window_reads();
   endtask
 
   // Every window and width cut gets its own value, and across the slices
@@ -2977,6 +2998,56 @@ module spc_tb;
       for (int r = 0; r <= 8; r++) cfg_read('h20 * s + r, value);
     end
     foreach (tables[k]) cfg_read(tables[k], value);
+  endtask
+
+  function automatic logic [31:0] random_window();
+    int low = rnd_range(-12, 0);
+    int high = rnd_range(0, 12);
+    return {19'h0, 5'(high), 3'h0, 5'(low)};
+  endfunction
+
+  // Every window is read right after a write of other data to its slice,
+  // with the complement of its value on cfg_wdata, which a read must
+  // ignore. Crossings with a seed in every region then show each window at
+  // work, and every window is read once more.
+  task automatic window_reads();
+    logic [31:0] value;
+    logic [31:0] expected;
+    bit          done;
+    int          stubs = 0;
+    int          seen = stubs_seen;
+    drops_allowed = 0;
+    for (int s = 0; s < 4; s++) begin
+      cfg_write('h20 * s + 8, 32'h7);
+      for (int r = 0; r < 8; r++) cfg_write('h20 * s + r, random_window());
+    end
+
+    // Reads after writes of other data. An even window is read after a
+    // write to the next one, which is read next and not written again. An
+    // odd one is read after a write that keeps the width cut at 7 and
+    // differs from the window in every other bit.
+    for (int s = 0; s < 4; s++) begin
+      for (int r = 0; r < 8; r++) begin
+        expected = win_now.read('h20 * s + r);
+        if (r % 2 == 0) cfg_write('h20 * s + r + 1, random_window());
+        else cfg_write('h20 * s + 8, ~expected | 32'h7);
+        cfg_do(0, 'h20 * s + r, ~expected, value, done);
+      end
+    end
+
+    // Windows at work
+    for (int n = 0; n < 24; n++) begin
+      Crossing x = gen.region_crossing();
+      send_slot(x, idle_after(stubs));
+      stubs = x.stubs0.size();
+    end
+    check_counters("window reads");
+    $display("window reads: %0d stubs checked", stubs_seen - seen);
+
+    // Windows read again
+    for (int s = 0; s < 4; s++) begin
+      for (int r = 0; r <= 8; r++) cfg_read('h20 * s + r, value);
+    end
   endtask
 
   // ---------------------------------------------------------------------------
