@@ -114,7 +114,9 @@ proc top_register_mean {} {
 # that their spread stays the tree's. A clkbuf_4 alone moved a slice
 # 0.35 ns at ss and put it 0.23 ns late, and sizes chosen slice by
 # slice spread the pins beyond their limit. Buffers that leave the
-# slices no nearer are taken out.
+# slices no nearer are taken out. A size that leaves the slice pins a
+# slower edge than the tree's sinks is not taken, since the slice's own
+# tree then runs later than its view gives.
 proc slice_offsets {top_mean} {
     lmap name $::slice_row {
         expr {[get_property [get_pins $name/clk] arrival_max_rise] + $::slice_insertion - $top_mean}
@@ -157,10 +159,20 @@ for {set round 1} {$round <= $level_balance_rounds} {incr round} {
         }
         estimate_parasitics -placement
         set trial [largest_offset [slice_offsets $top_mean]]
+        set slew [tcl::mathfunc::max {*}[lmap name $slice_row {get_property [get_pins $name/clk] slew_max_rise}]]
+        if {$slew > $cts_max_sink_slew} {
+            puts [format "Level balance %d: %s leaves %.3f ns of slew at a slice clock pin" $round $size $slew]
+            continue
+        }
         if {$best eq "" || $trial < $best_offset} {
             set best $size
             set best_offset $trial
         }
+    }
+    if {$best eq ""} {
+        remove_buffers {*}$buffers
+        puts [format "Level balance %d: slices left as they are, no size keeps the slew" $round]
+        break
     }
     if {$best_offset >= [largest_offset $offsets]} {
         remove_buffers {*}$buffers

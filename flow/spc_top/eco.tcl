@@ -558,10 +558,81 @@ proc chained_buffers {tried} {
     return $chained
 }
 
+# Setup endpoints below the sizing target, worst first
+proc setup_misses {} {
+    set ends {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
+                      -slack_max $::eco_sizing_target -sort_by_slack] {
+        lappend ends [get_full_name [get_property $path endpoint]]
+    }
+    return $ends
+}
+
+proc endpoint_pin {name} {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+        set pin [get_ports $name]
+    }
+    return $pin
+}
+
+proc delay_cells_before {end} {
+    set cells {}
+    set path [lindex [find_timing_paths -to [endpoint_pin $end] -path_delay max -group_path_count 1] 0]
+    foreach point [get_property $path points] {
+        if {[catch {get_property $point pin} pin]} continue
+        if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+        set cell [get_cells -of_objects $pin]
+        if {[string match *dly* [get_property $cell ref_name]]} {
+            lappend cells [get_full_name $cell]
+        }
+    }
+    return $cells
+}
+
 # A size that loads its driver more than it gains is taken back, and
 # the cell is not tried again.
+# scan_en is free in the flow's SDC, so that the shift paths get hold
+# repair, but sign-off holds it low in func and times it at the shift
+# period. It is held low while setup is sized, or the worst path would
+# be one from scan_en at the functional period, which no check times.
+set_case_analysis 0 [get_ports $scan_enable_port]
 if {[worst_slack -max] < $eco_sizing_target} {
     set before [cell_states]
+
+    # Hold repair placed its delay cells on estimated wires. On the
+    # routed paths into the slice pins and the slice read data registers
+    # such a cell can hold far more than the hold check needs and take
+    # up to 0.9 ns of setup. Each delay cell on a path below the target
+    # takes the size that gains the most setup at its endpoint while the
+    # hold slack through it stays above the trade margin.
+    set traded {}
+    foreach end [setup_misses] {
+        foreach name [delay_cells_before $end] {
+            if {$name in $traded} continue
+            lappend traded $name
+            set master [[[$block findInst $name] getMaster] getName]
+            set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+            set best $master
+            set best_setup [get_property [endpoint_pin $end] slack_max]
+            set setup_before $best_setup
+            foreach candidate $eco_delay_cells {
+                if {$candidate eq $master || $candidate in $eco_barred} continue
+                replace_cell $name $candidate
+                set hold [get_property $output slack_min]
+                set setup [get_property [endpoint_pin $end] slack_max]
+                if {$hold >= $eco_delay_hold_margin && $setup > $best_setup + 0.001} {
+                    set best $candidate
+                    set best_setup $setup
+                }
+            }
+            replace_cell $name $best
+            if {$best ne $master} {
+                puts [format "ECO: delay cell %s from %s to %s, %s setup %.3f to %.3f ns, hold %.3f ns" $name \
+                          $master $best $end $setup_before $best_setup [get_property $output slack_min]]
+            }
+        }
+    }
 
     # A chained buffer is taken out where that gains, else put back
     set tried {}
@@ -615,8 +686,13 @@ if {[worst_slack -max] < $eco_sizing_target} {
             $inst setPlacementStatus LOCKED
         }
     }
+    # The repair pads every endpoint that it finds narrow, the traded
+    # ones too, so it runs only where hold is missed
+    unset_case_analysis [get_ports $scan_enable_port]
     global_route -start_incremental
-    repair_timing -hold -hold_margin $eco_hold_margin
+    if {[worst_slack -min] < $eco_hold_margin} {
+        repair_timing -hold -hold_margin $eco_hold_margin
+    }
     connect_supplies
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -647,6 +723,8 @@ if {[worst_slack -max] < $eco_sizing_target} {
 
     extract_corners eco
     report_corners "Setup sizing"
+} else {
+    unset_case_analysis [get_ports $scan_enable_port]
 }
 
 # ================================================================
@@ -667,15 +745,28 @@ proc slice_spread {} {
     return [list $spread [lindex [lsort -real -stride 2 -index 1 $arrivals] 0]]
 }
 
+# A slow edge at a slice clock pin delays the slice's own tree beyond
+# what its timing view gives at the pin, so the slice registers run
+# late against the top and the slice's input budgets are missed. A
+# clkbuf_1 left 0.42 ns at u_slice3 and 0.11 ns of early input there.
+# The pins are held to the tree's own sink slew.
+proc slice_clock_slew {} {
+    set worst 0.0
+    foreach name $::slice_row {
+        set worst [expr {max($worst, [get_property [get_pins $name/clk] slew_max_rise])}]
+    }
+    return $worst
+}
+
 # Sizes of a cell's own family, by drive, that leave the pin spread
-# smallest; the cell is left at the best of them
+# smallest within the slew limit; the cell is left at the best of them
 proc best_size {inst sizes} {
     set best [[$inst getMaster] getName]
     set best_spread [lindex [slice_spread] 0]
     foreach master $sizes {
         replace_cell [$inst getName] $master
         set spread [lindex [slice_spread] 0]
-        if {$spread < $best_spread - 0.001} {
+        if {$spread < $best_spread - 0.001 && [slice_clock_slew] <= $::cts_max_sink_slew} {
             set best $master
             set best_spread $spread
         }
@@ -722,9 +813,15 @@ for {set round 1} {$round <= $eco_balance_rounds} {incr round} {
         puts "ECO: $earliest/clk driver [$driver getName] at $master"
     }
 
+    # A driver of this pin alone gets the buffer at its input, so that
+    # it keeps the edge at the pin sharp
     lassign [slice_spread] spread next
     if {$next eq $earliest && $spread > $slice_clock_skew - $eco_skew_margin} {
-        insert_buffer -buffer_cell [lindex $eco_skew_buffers end] -load_pins [get_pins $earliest/clk] \
+        set loads [get_pins $earliest/clk]
+        if {[llength [$net getITerms]] == 2} {
+            set loads [get_pins -of_objects [get_cells [$driver getName]] -filter "direction == input"]
+        }
+        insert_buffer -buffer_cell [lindex $eco_skew_buffers end] -load_pins $loads \
             -location [lmap value [$driver getLocation] { expr {$value / 1000.0} }] \
             -buffer_name eco_skew -net_name eco_skew_net
         set added [lindex [lsort -dictionary [lmap inst [$block getInsts] { expr {[string match eco_skew* [$inst getName]] ? [$inst getName] : [continue]} }]] end]
@@ -971,6 +1068,54 @@ if {[check_antennas] > 0} {
 }
 extract_corners eco
 puts "ECO: $shift_reset_delays delay cells on [get_full_name $bypass], [llength $touched] nets routed again"
+
+# ================================================================
+# Hold at the slice inputs
+# ================================================================
+# The slice budget views put the slice registers at the pin arrival
+# plus the view's own tree path. At ss_100C_1v60 the registers of the
+# routed slice, timed flat, lie up to 0.11 ns later, and the balancing
+# above moves the slice pins after the hold repair. The slice clock
+# pins take that much more hold uncertainty for one more repair, whose
+# margin just under zero keeps it from padding any other endpoint.
+set slice_clock_pins [get_pins [lmap name $slice_row {string cat $name/clk}]]
+set_clock_uncertainty -hold [expr {0.05 + $slice_hold_margin}] $slice_clock_pins
+if {[worst_slack -min] < 0} {
+    set before [cell_states]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    global_route -start_incremental
+    repair_timing -hold -hold_margin -0.001
+    connect_supplies
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    detailed_placement
+    check_placement
+    set touched [changed_nets $before]
+    foreach net $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    route_details $build/eco_drc.rpt
+    if {[check_antennas] > 0} {
+        repair_antennas $antenna_diode -ratio_margin $antenna_margin
+        connect_supplies
+        detailed_placement
+        route_details $build/eco_drc.rpt
+    }
+    extract_corners eco
+    puts [format "ECO: slice input hold with %.2f ns more margin, %d nets routed again, hold %.3f ns" \
+              $slice_hold_margin [llength $touched] [worst_slack -min]]
+}
+set_clock_uncertainty -hold 0.05 $slice_clock_pins
 
 # ================================================================
 # Reports

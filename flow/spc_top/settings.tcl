@@ -303,6 +303,25 @@ set eco_repeater       sky130_fd_sc_hd__buf_8
 # can read the long read paths slower than the flow's
 set eco_sizing_rounds  60
 set eco_sizing_target  0.10
+# Hold margin at the slice clock pins for the last repair, the most
+# that the flat timing of the routed slice put its registers behind the
+# budget views at ss_100C_1v60
+set slice_hold_margin  0.10
+# Delay cells that a setup-critical hold fix may be traded among,
+# slowest first, and the hold slack that each trade must leave at the
+# fast corner, above the repair's own margin for the difference
+# between the flow's extraction and sign-off's
+set eco_delay_cells {
+    sky130_fd_sc_hd__dlygate4sd3_1
+    sky130_fd_sc_hd__clkdlybuf4s50_1
+    sky130_fd_sc_hd__dlygate4sd2_1
+    sky130_fd_sc_hd__clkdlybuf4s25_1
+    sky130_fd_sc_hd__dlygate4sd1_1
+    sky130_fd_sc_hd__clkdlybuf4s18_1
+    sky130_fd_sc_hd__clkdlybuf4s15_1
+    sky130_fd_sc_hd__buf_1
+}
+set eco_delay_hold_margin 0.10
 
 # Slice clock pins are brought within the slice budget less this margin,
 # since sign-off's extraction reads the trunk a little differently
