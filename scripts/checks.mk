@@ -271,7 +271,7 @@ FAULT_TESTS  := test-chain-cut test-scan-balance test-scan-enable test-cfg-ack-r
                 test-slice-budget-over test-slice-budget-missing test-slice-budget-unread \
                 test-slice-clock-spread test-slice-clock-offset test-port-register-clock test-sram-clock \
                 test-power-strap-removed test-sram-arc-missing test-sram-factor-stale \
-                test-budget-view-missing
+                test-budget-view-missing test-duty-bound
 
 .PHONY: $(FAULT_TESTS)
 test-own-checks: $(FAULT_TESTS)
@@ -342,7 +342,11 @@ test-slice-budget-missing: $(FLAT_SPEFS)
 test-slice-budget-unread: $(FLAT_SPEFS)
 	$(call budget_fault,slice_budget_unread,^FAIL the slice SDC .* stops the budget reading: invalid command name "set_false_path")
 
-# Clock targets on a copy of the top's netlist
+# Half-cycle paths timed with a high phase of 25%
+test-duty-bound: $(FLAT_SPEFS)
+	$(call plant,duty_bound,constraints/spc_top.sdc,tests/cases/fault_duty_bound.sed,$(FAULTS)/duty_bound.sdc)
+	$(call expect_failure,duty_bound,$(FLAT_RUN) CHECK_DIR=$(FAULTS)/duty_bound_input $(FLAT_TOOL) scripts/flat_timing.tcl,$(FLAT_RUN) TOP_SDC=$(FAULTS)/duty_bound.sdc CHECK_DIR=$(FAULTS)/duty_bound $(FLAT_TOOL) scripts/flat_timing.tcl,^FAIL setup slack -[0-9.]+ ns from the (rise to the fall|fall to the rise) edge of clk)
+
 # $(1) name, $(2) message
 define clock_fault
 	$(call plant,$(1),$(FLAT_NETLIST_spc_top),tests/cases/fault_$(1).sed,$(FAULTS)/$(1).v)

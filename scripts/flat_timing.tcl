@@ -112,6 +112,38 @@ if {[info exists ::env(SUMMARY)]} {
         }
         puts $summary ""
     }
+    # Half-cycle paths
+    set format "%-5s %-4s %-4s %-5s %8s  %s"
+    foreach mode {func shift} {
+        puts $summary "Worst paths between the two edges of clk, $mode mode"
+        puts $summary [format $format corner from to check "slack" path]
+        foreach corner $corners {
+            set file $out/${corner}_$mode.half.tsv
+            if {![file readable $file]} {
+                puts "FAIL no half-cycle table $file"
+                exit 1
+            }
+            set channel [open $file]
+            gets $channel
+            set found 0
+            while {[gets $channel line] >= 0} {
+                set fields [split $line \t]
+                if {[llength $fields] != 6} {
+                    puts "FAIL unread line in $file: $line"
+                    exit 1
+                }
+                lassign $fields launch capture check slack start end
+                puts $summary [format $format [string range $corner 0 1] $launch $capture $check $slack "$start to $end"]
+                incr found
+            }
+            close $channel
+            if {$found != 4} {
+                puts "FAIL $file holds $found half-cycle paths, not 4"
+                exit 1
+            }
+        }
+        puts $summary ""
+    }
     close $summary
     set channel [open $out/summary.txt]
     puts -nonewline [read $channel]
@@ -164,6 +196,9 @@ set slice_netlist $::env(SLICE_NETLIST)
 set top_spef      [string map [list % $corner] $::env(TOP_SPEF)]
 set slice_spef    [string map [list % $corner] $::env(SLICE_SPEF)]
 set sdc           [dict get {func constraints/spc_top.sdc shift constraints/spc_top.shift.sdc} $mode]
+if {[info exists ::env(TOP_SDC)]} {
+    set sdc $::env(TOP_SDC)
+}
 foreach file [list $top_netlist $slice_netlist $top_spef $slice_spef $sdc] {
     if {![file readable $file]} {
         error "flat_timing: no file $file"
@@ -346,6 +381,39 @@ if {$hold < 0} {
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 3 > $out/$name.setup.txt
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 3 > $out/$name.hold.txt
 check_setup -unconstrained_endpoints -verbose > $out/$name.unconstrained.txt
+
+# ================================================================
+# Half-cycle paths
+# ================================================================
+# Paths between the two edges of clk, at the hit buffers and the
+# tables, carry the high phase bound in their uncertainty. Both
+# directions exist in both modes, so a missing one fails.
+set half [open $out/$name.half.tsv w]
+puts $half [join {launch capture check slack startpoint endpoint} \t]
+set half_report [open $out/$name.half.txt w]
+close $half_report
+foreach {launch capture} {rise fall fall rise} {
+    foreach {check delay} {setup max hold min} {
+        set ends [find_timing_paths -${launch}_from [get_clocks clk] -${capture}_to [get_clocks clk] \
+                      -path_delay $delay -group_path_count 1 -sort_by_slack]
+        if {![llength $ends]} {
+            fail "no $check path from the $launch to the $capture edge of clk"
+            continue
+        }
+        set end [lindex $ends 0]
+        set slack [get_property $end slack]
+        set start_pin [get_full_name [get_property $end startpoint]]
+        set end_pin [get_full_name [get_property $end endpoint]]
+        puts $half [join [list $launch $capture $check [format %.3f $slack] $start_pin $end_pin] \t]
+        note [format "half cycle %-4s to %-4s %-5s %7.3f ns %s to %s" $launch $capture $check $slack $start_pin $end_pin]
+        if {$slack < 0} {
+            fail [format "%s slack %.3f ns from the %s to the %s edge of clk at %s in %s" $check $slack $launch $capture $corner $mode]
+        }
+        report_checks -${launch}_from [get_clocks clk] -${capture}_to [get_clocks clk] -path_delay $delay \
+            -format full_clock_expanded -digits 3 >> $out/$name.half.txt
+    }
+}
+close $half
 
 # ================================================================
 # Slice port groups
