@@ -477,6 +477,7 @@ test-power-breakdown:
 ci-slice: check-slice floorplan-check-slice equiv-slice test-check test-floorplan-check-slice test-equiv
 
 include scripts/checks.mk
+include scripts/cold.mk
 include signoff/signoff.mk
 
 # ================================================================

@@ -19,6 +19,9 @@ SLOW = 'ss_100C_1v60'
 FAST = 'ff_n40C_1v95'
 HOT_TYPICAL = 'tt_100C_1v80'
 
+# Cold slow corners, at which only setup is analysed
+COLD = ('ss_n40C_1v60', 'ss_n40C_1v76')
+
 # Least derate on a typical-only instance, each way
 FLOOR_LATE = 1.10
 FLOOR_EARLY = 0.90
@@ -406,6 +409,26 @@ def main():
     print(f'FACTOR {SLOW} early {FLOOR_EARLY:.2f}')
     print(f'FACTOR {FAST} late {FLOOR_LATE:.2f}')
     print(f'FACTOR {FAST} early {early:.2f}')
+
+    # Cold slow corners, read last, so that the lines above come out
+    # as before whether or not the kit holds these views
+    print()
+    for corner in COLD:
+        path = os.path.join(kit, 'sky130_fd_sc_hd', 'lib', f'sky130_fd_sc_hd__{corner}.lib')
+        libraries[corner] = Library(path, [cell])
+    cold_late = {}
+    for corner in COLD:
+        found = []
+        for kind, typical, other in arc_tables(libraries, corner, cell, pin, clock, 'rising_edge',
+                                               ('cell_rise', 'cell_fall'), DELAY_AXES):
+            low, high = ratios(typical, other, CLOCK_SLEW, LOAD)
+            found.append(high[0])
+            print(f'BASIS {corner:13s} {short(cell):10s} {clock}->{pin} {kind[5:]:4s}'
+                  f' min {low[0]:6.3f} at {low[1]:.4f} ns {low[2]:.5f} pF,'
+                  f' max {high[0]:6.3f} at {high[1]:.4f} ns {high[2]:.5f} pF')
+        cold_late[corner] = max(FLOOR_LATE, round_up(max(found)))
+    for corner in COLD:
+        print(f'FACTOR {corner} late {cold_late[corner]:.2f}')
 
 
 if __name__ == '__main__':
