@@ -478,6 +478,7 @@ ci-slice: check-slice floorplan-check-slice equiv-slice test-check test-floorpla
 
 include scripts/checks.mk
 include scripts/cold.mk
+include scripts/proof.mk
 include signoff/signoff.mk
 
 # ================================================================
