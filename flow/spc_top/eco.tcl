@@ -976,6 +976,204 @@ if {[llength $late]} {
     extract_corners eco
     puts "ECO: [llength $late] SRAM clock pins beyond [format %.2f $eco_sram_clock_target] ns, [llength $touched] nets routed again"
 }
+
+# ================================================================
+# Clock pins left beyond the targets
+# ================================================================
+# Sizing the inverter and its leaf cannot bring an SRAM pin forward
+# whose branch the tree builder made of clkbuf_1 cells, which feed
+# those inverters alone. Each buffer of that branch, from the pin up,
+# takes the size that brings the pin nearest the register mean. A leaf
+# left shallow, a buffer or an inverter of a gated branch, puts its port
+# registers early, against port budgets that count from the mean, so a
+# clock buffer goes ahead of such a leaf, sized likewise. No size may add a pin over a slew or load limit.
+proc clock_driver {pin} {
+    get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+}
+
+proc port_registers {} {
+    set sources [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+    set inputs [lmap port [all_inputs] {expr {[get_full_name $port] in $sources ? [continue] : $port}}]
+    set cells [dict create]
+    foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+        dict set cells [get_full_name [get_cells -quiet -of_objects [get_property $path endpoint]]] 1
+    }
+    foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+                      -endpoint_path_count 100 -unique_paths_to_endpoint] {
+        dict set cells [get_full_name [get_cells -quiet -of_objects [get_property $path startpoint]]] 1
+    }
+    set registers {}
+    foreach pin [all_registers -clock_pins -rise_clock [get_clocks clk] -edge_triggered] {
+        set cell [get_cells -of_objects $pin]
+        if {[dict exists $cells [get_full_name $cell]] && ![get_property $cell is_memory]
+            && ![string match u_slice* [get_full_name $cell]]} {
+            lappend registers $pin
+        }
+    }
+    return $registers
+}
+
+proc leaf_spread {pins mean} {
+    set worst 0.0
+    foreach pin $pins {
+        set worst [expr {max($worst, abs([get_property $pin arrival_max_rise] - $mean))}]
+    }
+    return $worst
+}
+
+set mean [register_mean]
+set before [cell_states]
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+global_route -start_incremental
+
+# Clock buffers that feed SRAM clock inverters alone, from the pin up
+proc sram_branch {pin} {
+    set branch {}
+    set cell [clock_driver $pin]
+    while 1 {
+        set input [get_pins -of_objects $cell -filter "direction == input"]
+        set driver [clock_driver $input]
+        if {![llength $driver] || ![get_property [get_lib_cells -of_objects $driver] is_buffer]} break
+        set output [get_pins -of_objects $driver -filter "direction == output"]
+        foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+            set load_cell [get_cells -of_objects $load]
+            if {[get_full_name $load_cell] in $branch || [get_full_name $load_cell] eq [get_full_name $cell]} continue
+            if {![get_property [get_lib_cells -of_objects $load_cell] is_inverter]} {
+                return $branch
+            }
+            set inverter_output [get_pins -of_objects $load_cell -filter "direction == output"]
+            set fed [get_pins -of_objects [get_nets -of_objects $inverter_output] -filter "direction == input"]
+            if {[llength $fed] != 1 || ![get_property [get_cells -of_objects $fed] is_memory]} {
+                return $branch
+            }
+        }
+        lappend branch [get_full_name $driver]
+        set cell $driver
+    }
+    return $branch
+}
+
+set sram_pins [concat {*}[lmap name $sram_row {get_pins ${name}*/clk*}]]
+proc sram_worst {mean} {
+    set worst 0.0
+    foreach pin $::sram_pins {
+        set worst [expr {max($worst, abs([sram_offset $pin $mean]))}]
+    }
+    return $worst
+}
+
+foreach name $sram_row {
+    foreach pin [get_pins ${name}*/clk*] {
+        set offset [sram_offset $pin $mean]
+        if {$offset <= $eco_sram_clock_target} continue
+        foreach buffer [sram_branch $pin] {
+            set best [get_property [get_cells $buffer] ref_name]
+            set best_offset [sram_offset $pin $mean]
+            set worst_before [sram_worst $mean]
+            set misses_before [limit_misses]
+            foreach master $eco_clock_branch_buffers {
+                replace_cell $buffer $master
+                set trial [sram_offset $pin $mean]
+                if {abs($trial) < abs($best_offset) - 0.001 && [sram_worst $mean] <= max($worst_before, abs($trial))
+                    && [limit_misses] <= $misses_before} {
+                    set best $master
+                    set best_offset $trial
+                }
+            }
+            replace_cell $buffer $best
+            [$block findInst $buffer] setPlacementStatus PLACED
+            puts [format "ECO: %s branch buffer %s at %s, %+.3f ns from the register mean, was %+.3f ns" \
+                      [get_full_name $pin] $buffer $best $best_offset $offset]
+            if {$best_offset <= $eco_sram_clock_target} break
+        }
+
+        # A stage of the branch is taken out where sizing fell short
+        foreach buffer [sram_branch $pin] {
+            set offset_before [sram_offset $pin $mean]
+            if {$offset_before <= $eco_sram_clock_target} break
+            set master [get_property [get_cells $buffer] ref_name]
+            set location [lmap value [[$block findInst $buffer] getLocation] { expr {$value / 1000.0} }]
+            set output [get_pins -of_objects [get_cells $buffer] -filter "direction == output"]
+            set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+            set worst_before [sram_worst $mean]
+            set misses_before [limit_misses]
+            remove_buffers $buffer
+            set trial [sram_offset $pin $mean]
+            if {$trial < $offset_before - 0.001 && abs($trial) < $offset_before
+                && [sram_worst $mean] <= max($worst_before, abs($trial)) && [limit_misses] <= $misses_before} {
+                puts [format "ECO: %s branch buffer %s taken out, %+.3f ns from the register mean, was %+.3f ns" \
+                          [get_full_name $pin] $buffer $trial $offset_before]
+                continue
+            }
+            insert_buffer -buffer_cell $master -load_pins $loads -location $location \
+                -buffer_name eco_branch -net_name eco_branch_net
+            puts [format "ECO: %s branch buffer %s kept, taking it out gave %+.3f ns" [get_full_name $pin] $buffer $trial]
+        }
+    }
+}
+
+set leaves [dict create]
+foreach pin [port_registers] {
+    if {abs([get_property $pin arrival_max_rise] - $mean) > $eco_sram_clock_target} {
+        dict lappend leaves [get_full_name [clock_driver $pin]] $pin
+    }
+}
+dict for {leaf_name pins} $leaves {
+    set leaf [get_cells $leaf_name]
+    set leaf_master [get_lib_cells -of_objects $leaf]
+    if {![get_property $leaf_master is_buffer] && ![get_property $leaf_master is_inverter]} continue
+    set spread_before [leaf_spread $pins $mean]
+    set early [expr {[tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_max_rise}]] < $mean}]
+    if {!$early} continue
+    set input [get_pins -of_objects $leaf -filter "direction == input"]
+    set misses_before [limit_misses]
+    set location [lmap value [[$block findInst $leaf_name] getLocation] { expr {$value / 1000.0} }]
+    insert_buffer -buffer_cell [lindex $eco_port_delay_buffers 0] -load_pins $input -location $location \
+        -buffer_name eco_port_delay -net_name eco_port_delay_net
+    set added [get_full_name [clock_driver $input]]
+    set best ""
+    set best_spread $spread_before
+    foreach master $eco_port_delay_buffers {
+        replace_cell $added $master
+        set leaf_worst [leaf_spread $pins $mean]
+        if {$leaf_worst < $best_spread - 0.001 && [limit_misses] <= $misses_before} {
+            set best $master
+            set best_spread $leaf_worst
+        }
+    }
+    if {$best eq ""} {
+        remove_buffers $added
+        puts [format "ECO: leaf %s of %d port registers left, worst %.3f ns from the register mean" \
+                  $leaf_name [llength $pins] $spread_before]
+        continue
+    }
+    replace_cell $added $best
+    puts [format "ECO: leaf %s of %d port registers behind %s at %s, worst %.3f ns from the register mean, was %.3f ns" \
+              $leaf_name [llength $pins] $added $best $best_spread $spread_before]
+}
+
+connect_supplies
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+detailed_placement
+check_placement
+set touched [changed_nets $before]
+foreach net $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+route_details $build/eco_drc.rpt
+extract_corners eco
+puts "ECO: clock pins beyond the targets, [llength $touched] nets routed again"
 set misses [limit_misses]
 
 # ================================================================
@@ -1075,10 +1273,13 @@ puts "ECO: $shift_reset_delays delay cells on [get_full_name $bypass], [llength 
 # The slice budget views put the slice registers at the pin arrival
 # plus the view's own tree path. At ss_100C_1v60 the registers of the
 # routed slice, timed flat, lie up to 0.11 ns later, and the balancing
-# above moves the slice pins after the hold repair. The slice clock
-# pins take that much more hold uncertainty for one more repair, whose
-# margin just under zero keeps it from padding any other endpoint.
+# above moves the slice pins after the hold repair, as the clock pin
+# steps move port registers. The slice clock pins take that much more
+# hold uncertainty, and every other clock pin the repair's own margin,
+# for one more repair, whose margin just under zero keeps it from
+# padding endpoints that already meet.
 set slice_clock_pins [get_pins [lmap name $slice_row {string cat $name/clk}]]
+set_clock_uncertainty -hold [expr {0.05 + $eco_hold_margin}] [all_clocks]
 set_clock_uncertainty -hold [expr {0.05 + $slice_hold_margin}] $slice_clock_pins
 if {[worst_slack -min] < 0} {
     set before [cell_states]
@@ -1112,9 +1313,10 @@ if {[worst_slack -min] < 0} {
         route_details $build/eco_drc.rpt
     }
     extract_corners eco
-    puts [format "ECO: slice input hold with %.2f ns more margin, %d nets routed again, hold %.3f ns" \
-              $slice_hold_margin [llength $touched] [worst_slack -min]]
+    puts [format "ECO: hold with %.2f ns more margin at the slices, %d nets routed again" \
+              $slice_hold_margin [llength $touched]]
 }
+set_clock_uncertainty -hold 0.05 [all_clocks]
 set_clock_uncertainty -hold 0.05 $slice_clock_pins
 
 # ================================================================
