@@ -10,7 +10,8 @@ of the changed hit buffer clocking, by working its cases through as before,
 added R24 to R31. A review of the release 1.2 plan (spare cells, the gating
 of the SRAM selects in test mode and the metal-only change that applies it)
 added R32 to R38, and a review of the release 1.3 power plan (section 11 of
-the specification) and its RTL added R39 to R47. The findings, their fixes and the test or run that covers
+the specification) and its RTL added R39 to R47. A review of release 1.3 as
+an integrator reads it added R48 to R55. The findings, their fixes and the test or run that covers
 each are listed below.
 
 .. list-table:: Review findings
@@ -414,3 +415,70 @@ each are listed below.
        layout step follows inverter pairs as well as buffers to the mux.
      - Top flow (stage ``eco``), bench runs ``resets`` and ``scan_hold``
        on the final netlists
+   * - R48
+     - The SDC timed the paths between the two edges of ``clk`` against an
+       ideal 50% high phase, and the integration notes asked the clock source
+       for whatever the layout's slack left (44% at release 1.1).
+     - Serious
+     - The block's clock requirement is a high phase of 45% to 55% at the
+       ``clk`` port. The top's SDCs add 5% of the period to the setup and
+       hold uncertainty between the two edges (specification, section 6.1).
+     - Sign-off timing of the top in both modes, flat check, run duty-1
+   * - R49
+     - The SDC left the macros' hold checks at their typical values, 22 ps
+       kinder than the specification's derivation at ff_n40C_1v95, because
+       sign-off rejects an early check derate below 1.
+     - Minor
+     - The SDC adds 0.022 ns to the hold uncertainty at the twelve macro
+       clock pins at ff_n40C_1v95 alone (specification, section 8.3).
+     - Sign-off timing of the top, flat check
+   * - R50
+     - Setup was analysed at ss_100C_1v60 only, although the kit's cells are
+       slower at ss_n40C_1v60 at the same voltage.
+     - Minor
+     - Setup is analysed at ss_n40C_1v60 and ss_n40C_1v76 at both levels and
+       flat, and the conditions for 80.16 MHz are stated: met at
+       ss_n40C_1v76, 70.05 MHz at ss_n40C_1v60. Closing there is not a
+       target.
+     - ``make cold-corner``, run cold-corner-1
+   * - R51
+     - Top mutant survivor 91 (the write strobe of window register 7 stuck
+       at 1) lived because no run read the windows after a write of other
+       data.
+     - Minor
+     - The testbench reads every window register after writes of other data
+       and checks it against the model.
+     - Top mutant draw of release 1.4
+   * - R52
+     - Top mutant survivor 107 (a lane's ``stage3_valid`` without its reset)
+       was left undecided by the equivalence checker.
+     - Note
+     - Decided by an inductive proof from reset: every register of slice 1
+       and the merger equals its mutated twin, except that valid bit while
+       the synchronised reset is asserted and the stub queue's data while
+       the slice sends nothing and the merger FIFO is empty. The mutant
+       changes no port in functional mode.
+     - ``make proof-lane-reset``, ``make test-proof-lane-reset``
+   * - R53
+     - Chain 7 held the 87 ``sc_clk`` registers alone and chains 5 and 6
+       three slice chains each, so the longest chain was 22% above the mean
+       and set the shift cycles of every pattern.
+     - Minor
+     - Two slice chains a chain and an equal share of the own registers,
+       with the ``sc_clk`` registers at the end of chain 7 behind a lockup
+       latch. The longest chain is 0.07% above the mean.
+     - Scan shift check, bench run ``scan_hold``, sign-off timing in
+       ``shift``
+   * - R54
+     - The README gave the top's die area as 5,379,521 um2, which is not the
+       figure of the sign-off run that it named (5,379,479 um2).
+     - Note
+     - The README gives 5,379,479 um2, and each of its figures is that of
+       the sign-off report of the run that it names.
+     - README, section 1
+   * - R55
+     - The README told how to build release 1.2 by its tag alone, and a tag
+       may not travel with a copy of the repository.
+     - Note
+     - Each release is named by its commit as well as its tag.
+     - README, section 3

@@ -157,7 +157,8 @@ holds ``scan_en`` and ``test_mode`` low by case analysis, as sign-off does.
 The SRAM timing derates name the SRAM libraries by their library names.
 The project's SDC scales the SRAMs per corner (section 5.1), and a hand-off
 file, written from one session that holds both corners, carries the slow
-corner's late factor and the fast corner's early factor together. A timer
+corner's late factor, the fast corner's early factor and the fast corner's
+added hold uncertainty at the macro clock pins together. A timer
 that reads it one corner at a time is therefore more pessimistic than
 sign-off on the corner's other side.
 
@@ -288,18 +289,25 @@ The SRAM macros have typical views only. The SDC scales their delays and
 setup checks by 2.09 at ss_100C_1v60 and their delays by 0.61 early at
 ff_n40C_1v95, the ratios of the kit's ``dfxtp_1`` clock to output at those
 corners, and by 10% on the other side of each corner (specification, section
-8.3). Their hold checks keep the typical values in the SDC, and the project's
-flat check scales them at ff_n40C_1v95. These factors rest on standard cells,
-not on a characterization of the macros, so every slack on a path that starts
-or ends at a macro is an estimate. A chip that has corner views of the macros
+8.3). The same factor would bring the macros' hold values from -0.056 ns to
+-0.034 ns at ff_n40C_1v95. The SDC states that pessimism as 0.022 ns of added
+hold uncertainty at the twelve macro clock pins at ff_n40C_1v95 alone, because
+the sign-off command's constraint check rejects an early check derate below 1
+as one that helps. A timer that reads the SDC therefore gets the derived hold
+margin on every macro hold check. These factors rest on standard cells, not
+on a characterization of the macros, so every slack on a path that starts or
+ends at a macro is an estimate. A chip that has corner views of the macros
 from their maker or a SPICE characterization should time the block with those
-and may then remove the derates.
+and may then remove the derates and the added hold uncertainty.
 
 The four hit buffers sample their inputs at the falling edge of ``clk``
 through a clock inverter at each clock pin, and their read data leaves after
-the rising edge. The select, address and write data paths into them have
-half a cycle, the high phase of ``clk``, so the block needs a high phase of
-at least 44% of the period.
+the rising edge. The tables' read data leaves after the falling edge. The
+block is signed off for a high phase of ``clk`` from 45% to 55% of the period
+at the ``clk`` port, in both modes. The SDC adds 5% of the period to the setup
+and hold uncertainty of every check between the two edges of ``clk``
+(specification, section 6.1), so each such path is timed at the worse end of
+that range. The clock source must keep the high phase within it.
 
 5.2 Flat timing
 ---------------
@@ -308,11 +316,26 @@ The hand-off's flat timing reads both final netlists, the top's parasitics and
 the slice parasitics for each instance, with the top's constraints of each
 mode (section 2.3). The excerpt ``runs/reports/handoff-flat-timing.txt`` gives
 its summary by slice port group and its worst paths. At the hand-off build of
-release 1.3 the flat setup slack at ss_100C_1v60 is +0.227 ns in ``func`` and
-+8.865 ns in ``shift``, and the flat hold slack at ff_n40C_1v95 is +0.104 ns
-in both modes. The worst setup path runs inside the merger. The flow's
-extraction reads it slower than sign-off's, which gives +0.384 ns (run
-release-1.3).
+release 1.4 the flat setup slack at ss_100C_1v60 is +0.027 ns in ``func`` and
++8.626 ns in ``shift``, and the flat hold slack at ff_n40C_1v95 is +0.089 ns
+in both modes (run top-eco-4). With sign-off's extraction the same layout
+gives +0.090 ns and +0.079 ns. The summary also lists the worst paths between
+the two edges of ``clk``, which are the tightest at ss_100C_1v60 (+0.090 ns
+into ``u_hit_buf0`` with sign-off's extraction).
+
+5.4 Operating conditions
+------------------------
+
+The block is signed off at 80.16 MHz for setup at ss_100C_1v60 and hold at
+ff_n40C_1v95. Setup was also analysed at the kit's cold slow corners with
+sign-off's slow extraction (run cold-corner-1). At ss_n40C_1v76 both levels
+meet 80.16 MHz, with +0.705 ns at the top and +0.908 ns in the slice. At
+ss_n40C_1v60 they do not, since the kit's cells are slower cold than hot at
+1.60 V: the top meets a period of 14.275 ns (70.05 MHz) and the slice
+13.336 ns. The block therefore meets 80.16 MHz on the slow process at 1.60 V
+and 100 C and at 1.76 V and -40 C. A chip that runs it cold at 1.60 V must
+lower the clock to 70 MHz or raise the supply. Temperatures between the
+corners were not analysed, since the kit has no views there.
 
 5.3 Spare cells and metal-only changes
 --------------------------------------
@@ -335,22 +358,24 @@ each net at a pitch of 27.20 um, cross the slices and join their met4 straps,
 so each slice strap is fed once every 27.20 um along its height. The top's
 own analysis feeds each rail at both ends of its met5 straps, on the left
 and right die edges, and gives a static drop of about 1.2% against its share
-of 2.0% per rail (run release-1.3). The chip grid must feed the met5
+of 2.0% per rail (1.205% in run top-eco-4). The chip grid must feed the met5
 straps at those die edges, or more densely, for the sum to stay within 3% per
 rail.
 
 The top's power includes 8 mW for each SRAM macro, a figure that the
 specification sets for the analysis. At the workload of the sign-off
 analysis (tt_025C_1v80, the saturated window of the testbench run
-``workload``), a slice takes 16.39 mW and the top 161.27 mW, of
-which 23.74 mW is its own standard cells, 71.97 mW the SRAMs and the
-rest the four slices (run release-1.3). Glitch power is not counted.
+``workload``), a slice takes 16.39 mW and the top 163.12 mW, of
+which 25.61 mW is its own standard cells, 71.96 mW the SRAMs and the
+rest the four slices (run top-eco-4). Glitch power is not counted.
 
 7 Clocks and resets
 ===================
 
-``clk`` (80.16 MHz) and ``sc_clk`` (10 MHz) are asynchronous to each other
-and meet only in the register port's handshake synchronizers. Both resets
+``clk`` (80.16 MHz, high phase 45% to 55% of the period) and ``sc_clk``
+(10 MHz) are asynchronous to each other in functional operation and meet only
+in the register port's handshake synchronizers. In ``shift`` they must come
+from one tester edge (section 8). Both resets
 are active low and may be asserted at any time. Each passes through its own
 synchronizer inside the block, which passes assertion and release on the
 second rising edge of its clock after the pin changes. Each reset must stay
@@ -368,30 +393,31 @@ that bypass, which keeps the slices' minimum budget for it.
 ======
 
 In ``shift`` both clocks run at 20 MHz, with ``scan_en`` and ``test_mode``
-high. The clock gates take ``scan_en`` as their test enable. The top has
-eight chains (``scan_in[7:0]``, ``scan_out[7:0]``), each within one clock,
-as listed below. Each slice has four chains of its own, which the top joins
-into its chains 0 to 6 in order along the slice row.
+high, and must be driven from the same tester edge. The clock gates take
+``scan_en`` as their test enable. The top has eight chains (``scan_in[7:0]``,
+``scan_out[7:0]``). Each slice has four chains of its own, and the top puts
+two of them on each of its chains, in order along the slice row, followed by
+an equal share of the top's own registers. Chain 7 ends with the ``sc_clk``
+registers behind a lockup latch that is clocked by ``clk``, so it starts in
+the ``clk`` domain and ends in the ``sc_clk`` domain. The latch leaves about
+half a shift period for any skew between the two clock pins, and the shift
+SDC times the crossing with the clocks in phase. The chains are listed below.
 
 .. list-table:: Top scan chains
    :header-rows: 1
 
    * - Chains
-     - Clock
-     - Contents
+     - Scan-in clock
+     - Scan-out clock
      - Registers a chain
-   * - 0 to 4
+   * - 0 to 6
      - ``clk``
-     - Two slice chains and a share of the top's ``clk`` registers
-     - 1,454 to 1,455
-   * - 5 and 6
      - ``clk``
-     - Three slice chains
-     - 1,621
+     - 1,324 to 1,326
    * - 7
+     - ``clk``
      - ``sc_clk``
-     - The ``sc_clk`` registers
-     - 87
+     - 1,326
 
 While ``test_mode`` is high, no port of any of the six SRAM macros is
 selected, so shift and capture neither read nor write them and draw no
@@ -418,7 +444,9 @@ The items below rest on an estimate or were not checked.
   (run slice-views-1), and flat hold at the top's ports read 17 ps less than
   sign-off's (run make-signoff-3, not measured again).
 * Sign-off times ss_100C_1v60 and ff_n40C_1v95 only. The tt_025C_1v80 views
-  and parasitics are not judged by any timing check.
+  and parasitics are not judged by any timing check. The cold corners of
+  section 5.4 use the slow extraction at 100 C, whose wires are slower than
+  cold ones, and no hold analysis was made there.
 * The drop along a slice's met4 straps between two met5 crossings was not
   analysed at either level, since the slice's analysis feeds the straps
   along their whole length.

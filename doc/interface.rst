@@ -107,6 +107,12 @@ are listed below. Formats are those of the specification, section 2.
      -
      - Scan chains
 
+``clk`` runs at 80.16 MHz (12.475 ns) in functional operation and
+``sc_clk`` at 10 MHz. The high phase of ``clk`` must lie between 45%
+and 55% of its period, since the hit buffers sample at its falling edge. In
+scan shift both clocks run at 20 MHz from the same tester edge, with the same
+bound on the high phase of ``clk``.
+
 2 Crossing timing
 =================
 
@@ -210,7 +216,8 @@ ports of ``spc_slice`` are listed below.
 
 Every address is a 32-bit word address on ``cfg_addr``. Unused data bits read
 as zero. An address that is not listed reads as zero and ignores writes, and
-is acknowledged like any other.
+is acknowledged like any other. A read changes no register, and ``cfg_wdata``
+is ignored in a read.
 
 .. list-table:: Address map
    :header-rows: 1

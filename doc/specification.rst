@@ -500,23 +500,81 @@ with the marker.
      - 50 ns
      - Register port side of ``spc_cfg``
 
+The high phase of ``clk`` may lie anywhere from 45% to 55% of the period at
+the ``clk`` port, in both modes. The hit buffers sample at the falling edge of
+``clk`` and the tables' read data leaves after it (section 8), so some paths
+run between the two edges. A path from the rising to the falling edge has the
+least time for setup at a high phase of 45% and the least margin for hold at
+55%, and a path from the falling to the rising edge the reverse. No single
+waveform gives every check its worse end, so the top's SDCs and the flat
+check keep the ideal 50% waveform and add 5% of the period (0.624 ns in
+``func``, 2.5 ns in ``shift``) to the setup and hold uncertainty of every
+check between the two edges of ``clk``.
+
 Registers with an enable are clock-gated through ``spc_clock_gate``
-(``sky130_fd_sc_hd__sdlclkp``), whose test enable is ``scan_en``. The two
-clocks are related only through the handshake synchronisers.
+(``sky130_fd_sc_hd__sdlclkp``), whose test enable is ``scan_en``. In
+``func`` the two clocks are related only through the handshake
+synchronisers. In ``shift`` they are driven from one tester edge (section
+6.2).
 
 6.2 Modes
 ---------
 
 In ``func`` both clocks run at their own rates, and ``scan_en`` and
-``test_mode`` are low. In ``shift`` both clocks run at 20 MHz, ``scan_en`` and
-``test_mode`` are high, and every scan chain stays within one clock domain.
-The slice has four chains (``scan_in[3:0]``, ``scan_out[3:0]``). The top has
-eight. Chains 0 to 6 are clocked by ``clk``. The RTL joins the sixteen slice
-chains to them in order along the slice row, two each for chains 0 to 4 and
-three each for chains 5 and 6. The top's own ``clk`` registers follow the
-slice chains on chains 0 to 4, so that the longest chain is three slice
-chains long (1,945 registers, against 1,668 to 1,669 in chains 0 to 4).
-Chain 7 holds the ``sc_clk`` registers alone.
+``test_mode`` are low. In ``shift`` both clocks run at 20 MHz from one tester
+edge, and ``scan_en`` and ``test_mode`` are high. The slice has four chains
+(``scan_in[3:0]``, ``scan_out[3:0]``), which its layout balances to within
+one register. The top has eight, and the longest chain sets the shift cycles
+of every pattern, so they are balanced too. The RTL puts two slice chains on
+each top chain, in order along the slice row, and the top's layout shares its
+own registers out over the eight chains in equal numbers, by placement, after
+the slice chains. Chains 0 to 6 are clocked by ``clk`` alone. Chain 7 takes
+the 87 ``sc_clk`` registers at its end, behind a lockup latch
+(``sky130_fd_sc_hd__dlxtn_1``) that is clocked by ``clk`` and open while it
+is low. The latch passes the last ``clk`` register's bit half a cycle after
+that register launches it and holds it through the next rising edge, so the
+first ``sc_clk`` register takes it with half a shift period of margin on
+either side. The shift SDC times this crossing as an ordinary path between
+the two clocks. The chain lengths are listed below.
+
+.. list-table:: Top scan chains
+   :header-rows: 1
+
+   * - Chain
+     - Slice chains
+     - Own ``clk`` registers
+     - ``sc_clk`` registers
+     - Length
+   * - 0, 2
+     - 1,080
+     - 244
+     - 0
+     - 1,324
+   * - 1, 3
+     - 1,081
+     - 245
+     - 0
+     - 1,326
+   * - 4, 6
+     - 1,080
+     - 245
+     - 0
+     - 1,325
+   * - 5
+     - 1,081
+     - 244
+     - 0
+     - 1,325
+   * - 7
+     - 1,081
+     - 158
+     - 87
+     - 1,326
+
+The mean is 1,325.1 registers and the longest chain is 0.07% above it. At
+release 1.3 chain 7 held the ``sc_clk`` registers alone and chains 5 and 6
+three slice chains each, so the longest chain was 1,621 registers, 22% above
+the mean.
 
 While ``test_mode`` is high, in shift and in capture, neither port of any of
 the six SRAMs is selected (section 8.4).
@@ -994,10 +1052,33 @@ of the hit buffers, whose paths start at registers of ``spc_tag`` and
      - Full cycle
      - About +5.8 ns
 
-On the routed top of release 1.1 the input paths hold +0.82 ns at
-ss_100C_1v60 in sign-off's extraction, which covers a high phase of ``clk``
-down to 44% of the period. The clock source must keep its high phase at that
-or longer.
+The paths between the two edges of ``clk`` are timed at the worse end of
+the bound on the high phase (section 6.1). Their worst slack on the release
+1.4 layout, with sign-off's parasitics, is listed below, against the release
+1.3 layout timed with the flow's parasitics at 50% and at the bound (run
+duty-1).
+
+.. list-table:: Half-cycle paths, worst slack
+   :header-rows: 1
+
+   * - Path
+     - Release 1.3, 50%
+     - Release 1.3, bound
+     - Release 1.4, bound
+   * - Select, address and write data into the hit buffers, setup at
+       ss_100C_1v60
+     - +1.580 ns
+     - +0.956 ns
+     - +0.090 ns
+   * - Table read data into the register port and the tagger, setup at
+       ss_100C_1v60
+     - +1.501 ns
+     - +0.877 ns
+     - +0.385 ns
+   * - Either direction, hold at ff_n40C_1v95
+     - +6.498 ns
+     - +5.874 ns
+     - +5.834 ns
 
 Capture registers beside each hit buffer were the alternative. They keep the
 macro clock but add the word selection and the 1.3 mm route to the
@@ -1023,7 +1104,8 @@ macro is therefore an estimate.
 
 The factors by corner are listed below. The timer applies the late factor to
 the clock to read data delay of a setup path and to the macros' setup values,
-and the early factor to that delay on a hold path and to the hold values.
+and the early factor to that delay on a hold path. The hold values take the
+early factor's effect as added uncertainty (below).
 
 .. list-table:: SRAM derates by corner
    :header-rows: 1
@@ -1061,17 +1143,23 @@ and the early factor to that delay on a hold path and to the hold values.
    * - ff_n40C_1v95
      - Early
      - 0.61
-     - 1.00 in the SDC, 0.61 in the flat check
+     - 1.00, with 0.022 ns added to the hold uncertainty at the macro clock
+       pins
      - Smallest ``dfxtp_1`` clock to output ratio, 0.617
 
 At ss_100C_1v60 the clock to read data of the three macros becomes 0.71 ns to
 1.11 ns over their load range, against 0.339 ns to 0.529 ns at tt_025C_1v80.
-The macros' hold values are negative (-0.056 ns). An early factor below 1
-moves them toward zero and therefore adds pessimism, but sign-off's
-constraint check takes any early check factor below 1 for one that helps and
-fails the SDC. The SDC therefore leaves the hold checks at their typical
-values, and the project's flat check applies 0.61 to them at ff_n40C_1v95.
-The difference is 0.022 ns on each hold check of a macro input. The timer warns of a
+The macros' hold values are all -0.056 ns. An early factor of 0.61 moves
+them to -0.034 ns and therefore adds 0.022 ns of pessimism to each hold check
+of a macro input. Sign-off's constraint check takes any early check factor
+below 1 for one that helps and fails the SDC (``derate/func: ... -early
+-cell_check ...: the derate helps, by 39%``), since it does not weigh the sign
+of the check value. The SDC therefore states the same pessimism in another
+form: at ff_n40C_1v95 it raises the hold uncertainty at the twelve macro clock
+pins from 0.05 ns to 0.072 ns, and at the other corners it leaves them alone.
+At the hit buffers the uncertainty between the two edges of ``clk`` (section
+6.1), 0.674 ns for hold, takes precedence over the pin's and covers it. The
+flat check reads the same SDC. The timer warns of a
 derating factor above 2.0, and that warning is expected at ss_100C_1v60.
 
 8.3.1 Derivation

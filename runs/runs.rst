@@ -540,5 +540,46 @@ stage does not give.
      - 9 edges
      - 0
      - 196,737
+   * - ``scan-balance-1``
+     - ``ff516c7``
+     - ``spc_top``
+     - Sign-off timing, chains balanced, before the ECO changes
+     - +0.042
+     - 0
+     - +0.109
+     - 9 edges
+     - 0
+     - -
+   * - ``duty-1``
+     - ``18277a8``
+     - ``spc_top``
+     - Flat check of the half-cycle paths at the high phase bound, release
+       1.3 and 1.4 layouts
+     - +0.090 (half cycle)
+     - 0
+     - +5.834 (half cycle)
+     - -
+     - -
+     - -
+   * - ``top-eco-4``
+     - ``24dd74c``
+     - ``spc_top``
+     - Sign-off after the ECO changes, SIGNOFF PASS
+     - +0.092
+     - 0
+     - +0.079
+     - 8 edges
+     - 0
+     - 200,159
+   * - ``cold-corner-1``
+     - ``24dd74c``
+     - both
+     - Setup at ss_n40C_1v60 (top, slice) and ss_n40C_1v76 (top, slice)
+     - -1.800, -0.861; +0.705, +0.908
+     - -867.0, -52.0; 0
+     - -
+     - -
+     - -
+     - -
 
 The records of these runs stand beside this table.

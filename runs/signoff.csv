@@ -24,13 +24,13 @@ spc_top,bench_stub_rate_pct,98
 spc_top,cell_area_um2,196737
 spc_top,core_area_um2,5.37948e+06
 spc_top,die_area_um2,5.37948e+06
-spc_top,excepted_endpoints,408
+spc_top,excepted_endpoints,410
 spc_top,exceptions,12
-spc_top,hold_slack_ns,0.109369
+spc_top,hold_slack_ns,0.079384
 spc_top,max_delays_ns,12
 spc_top,period_ns,12.475
-spc_top,power_mw,161.269
-spc_top,setup_slack_ns,0.386047
-spc_top,synth_cells,7680
+spc_top,power_mw,163.115
+spc_top,setup_slack_ns,0.091819
+spc_top,synth_cells,7852
 spc_top,timed_endpoints,11036
-spc_top,wire_length_um,2.06556e+06
+spc_top,wire_length_um,2.13935e+06
