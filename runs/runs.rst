@@ -582,4 +582,35 @@ stage does not give.
      - -
      - -
 
+   * - ``make-signoff-8``
+     - ``af6cad6``
+     - both
+     - make signoff from a clean clone, SIGNOFF PASS at both levels, own checks PASS, 2,291 s
+     - +0.092 (flat +0.090)
+     - 0
+     - +0.079 (flat +0.079)
+     - 8 edges
+     - 0
+     - -
+   * - ``release-1.4``
+     - ``af6cad6``
+     - ``spc_slice``
+     - Sign-off release run, SIGNOFF PASS, 303 s
+     - +0.824
+     - 0
+     - +0.094
+     - 0 router violations
+     - 0
+     - 170,365
+   * - ``release-1.4``
+     - ``af6cad6``
+     - ``spc_top``
+     - Sign-off release run, SIGNOFF PASS, 991 s
+     - +0.092
+     - 0
+     - +0.079
+     - 8 edges
+     - 0
+     - 200,159
+
 The records of these runs stand beside this table.
