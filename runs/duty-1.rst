@@ -88,3 +88,17 @@ adds pessimism, which the check does not weigh. The SDC therefore states the
 same 0.022 ns as hold uncertainty at the macro clock pins at ff_n40C_1v95,
 and sign-off's constraint check passes that form. The flat check confirms
 that the SDC leaves the margin on all twelve pins.
+
+The derate form was tried again on 2026-12-25 with sign-off 1.6d: a copy of
+the top's ``func`` SDC with ``set_timing_derate -early 0.61 -cell_check`` on
+the three macro kinds at ff_n40C_1v95, in place of the pin uncertainty, run
+through the ``sdc`` check alone on the release 1.4 layout, failed with the
+same line::
+
+    fail derate/func: sky130_sram_1kbyte_1rw1r_8x1024_8 -early -cell_check,
+    sky130_sram_1kbyte_1rw1r_32x256_8 -early -cell_check,
+    sky130_sram_2kbyte_1rw1r_32x512_8 -early -cell_check: the derate helps,
+    by 39%
+
+The committed SDC keeps the pin uncertainty form, which passes. The copy was
+scratch and is not part of the repository.
