@@ -59,7 +59,7 @@ $(B)/kit/%.lef: $(SRAM_DIR)/lef/%.lef
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json 2>/dev/null)
 rtl_files    = $(or $(call design_files,$(1)),$(wildcard rtl/*.sv))
 
-CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+CORNERS := ss_100C_1v60 ss_n40C_1v60 ss_n40C_1v76 tt_025C_1v80 ff_n40C_1v95
 
 SLICE_VIEW_LEF := $(B)/spc_slice/abstract/spc_slice.lef
 SLICE_VIEW_LIB  = $(B)/spc_slice/abstract/spc_slice_$(1).lib
@@ -495,8 +495,8 @@ power-sources: $(B)/spc_top/final.odb
 HANDOFF_DIR    := $(B)/handoff
 LEVELS         := spc_slice spc_top
 MODES          := func shift
-FINAL_CORNERS  := ss_100C_1v60 ff_n40C_1v95
-TYPICAL_CORNER := tt_025C_1v80
+FINAL_CORNERS  := ss_n40C_1v60 ss_100C_1v60 ff_n40C_1v95
+OTHER_CORNERS  := $(filter-out $(FINAL_CORNERS),$(CORNERS))
 
 mode_sdc     = constraints/$(1)$(if $(filter shift,$(2)),.shift).sdc
 final_files  = $(B)/$(1)/final.v $(FINAL_CORNERS:%=$(B)/$(1)/final_%.spef)
@@ -513,14 +513,18 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call final_files_rule,$(level))))
 
-# Parasitics of the typical corner, which the final stage does not
-# extract. The sessions take the final stage's name, so that the top
-# reads the routed slice views as that stage did.
-$(B)/%/final_$(TYPICAL_CORNER).spef: $(B)/%/final.odb flow/spef.tcl flow/setup.tcl $(ROUTED_VIEW_LIBS)
-	@echo "== $* spef $(TYPICAL_CORNER)"
-	@LEVEL=$* STAGE=final CORNER=$(TYPICAL_CORNER) $(call PNR_RUN,flow/spef.tcl,$(B)/$*/spef_$(TYPICAL_CORNER).log) \
-	 || { tail -40 $(B)/$*/spef_$(TYPICAL_CORNER).log; exit 1; }
-	@test -s $@ || { echo "FAIL hand-off: the extraction wrote no $@"; exit 1; }
+# Parasitics of the corners that the final stage does not extract.
+# The sessions take the final stage's name, so that the top reads the
+# routed slice views as that stage did.
+define other_spef_rule
+$(B)/%/final_$(1).spef: $(B)/%/final.odb flow/spef.tcl flow/setup.tcl $(ROUTED_VIEW_LIBS)
+	@echo "== $$* spef $(1)"
+	@LEVEL=$$* STAGE=final CORNER=$(1) $$(call PNR_RUN,flow/spef.tcl,$(B)/$$*/spef_$(1).log) \
+	 || { tail -40 $(B)/$$*/spef_$(1).log; exit 1; }
+	@test -s $$@ || { echo "FAIL hand-off: the extraction wrote no $$@"; exit 1; }
+endef
+
+$(foreach corner,$(OTHER_CORNERS),$(eval $(call other_spef_rule,$(corner))))
 
 # Constraints of each mode, resolved on the final netlist with its
 # parasitics, so that they no longer source the sign-off helper
@@ -584,12 +588,13 @@ handoff-excerpts: $(HANDOFF_DIR)/manifest.txt
 	   cat $(HANDOFF_DIR)/liberty.txt; } > runs/reports/handoff-liberty.txt
 	@ls -l runs/reports/handoff-*.txt
 
-# The three worst setup paths at ss_100C_1v60 and hold paths at
+# The three worst setup paths at each slow corner and hold paths at
 # ff_n40C_1v95 in func of each level and of the flat check, from the
 # last sign-off runs and own checks, for the release record
-PATH_REPORTS = $(B)/signoff/spc_slice/timing/func/ss_100C_1v60/setup.rpt $(B)/signoff/spc_slice/timing/func/ff_n40C_1v95/hold.rpt \
-               $(B)/signoff/spc_top/timing/func/ss_100C_1v60/setup.rpt $(B)/signoff/spc_top/timing/func/ff_n40C_1v95/hold.rpt \
-               $(B)/checks/flat_timing/ss_100C_1v60_func.setup.txt $(B)/checks/flat_timing/ff_n40C_1v95_func.hold.txt
+SLOW_CORNERS := ss_100C_1v60 ss_n40C_1v60 ss_n40C_1v76
+PATH_REPORTS = $(foreach level,spc_slice spc_top,\
+                   $(SLOW_CORNERS:%=$(B)/signoff/$(level)/timing/func/%/setup.rpt) $(B)/signoff/$(level)/timing/func/ff_n40C_1v95/hold.rpt) \
+               $(SLOW_CORNERS:%=$(B)/checks/flat_timing/%_func.setup.txt) $(B)/checks/flat_timing/ff_n40C_1v95_func.hold.txt
 .PHONY: path-excerpts
 path-excerpts:
 	@commit=$$(git rev-parse --short HEAD 2>/dev/null || echo unknown); \

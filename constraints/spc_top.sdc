@@ -33,6 +33,14 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
+# The shift SDC times scan_en's setup at the shift period. In the flow
+# its input budget counts from the mean clock arrival, over 6 ns at
+# ss_n40C_1v60, so the crossing bound into the sc_clk registers below
+# would hold the repair on paths that no mode times against it.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+    set_false_path -setup -from [get_ports scan_en]
+}
+
 # test_mode only selects the reset pins over the reset synchronizers,
 # which happens in shift mode alone, at the shift period. It is held
 # low in the flow too, so that the path from rst_n into the slices is
@@ -48,17 +56,33 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
 # The SRAMs have a typical view only. Their delays and setup checks
-# are scaled as the kit's clock-to-output stage scales at each corner,
-# on the side that adds pessimism, and by 10% on the other. The flow
-# times several corners in one session and takes both scalings.
-set sram_late  1.10
-set sram_early 0.90
-set sram_role  [expr {[info exists ::env(SIGNOFF_ROLE)] ? $::env(SIGNOFF_ROLE) : "flow"}]
-if {$sram_role in {slow flow}} {
-    set sram_late 2.09
+# are scaled as the kit's clock-to-output stage scales at each corner
+# (specification, section 8.3.1), on the side that adds pessimism, and
+# by 10% on the other. Three slow corners share one role, so the
+# factors are chosen by corner name. The flow times several corners in
+# one session and takes the largest late and the smallest early factor.
+#   corner        late  early
+set sram_factors {
+    tt_025C_1v80  1.10  0.90
+    ss_100C_1v60  2.09  0.90
+    ss_n40C_1v60  2.27  0.90
+    ss_n40C_1v76  1.64  0.90
+    ff_n40C_1v95  1.10  0.61
 }
-if {$sram_role in {fast flow}} {
-    set sram_early 0.61
+set sram_corner [expr {[info exists ::env(SIGNOFF_CORNER)] ? $::env(SIGNOFF_CORNER) : "flow"}]
+set sram_late  ""
+set sram_early ""
+foreach {sram_row_corner sram_row_late sram_row_early} $sram_factors {
+    if {$sram_corner eq "flow"} {
+        set sram_late  [expr {$sram_late  eq "" ? $sram_row_late  : max($sram_late, $sram_row_late)}]
+        set sram_early [expr {$sram_early eq "" ? $sram_row_early : min($sram_early, $sram_row_early)}]
+    } elseif {$sram_row_corner eq $sram_corner} {
+        set sram_late  $sram_row_late
+        set sram_early $sram_row_early
+    }
+}
+if {$sram_late eq ""} {
+    error "no SRAM factors for corner $sram_corner"
 }
 set srams [get_lib_cells {*/sky130_sram_2kbyte_1rw1r_32x512_8 */sky130_sram_1kbyte_1rw1r_8x1024_8 */sky130_sram_1kbyte_1rw1r_32x256_8}]
 set_timing_derate -early $sram_early -cell_delay $srams
@@ -69,7 +93,7 @@ set_timing_derate -late  $sram_late  -cell_check $srams
 # bring them to -0.034 ns. Sign-off's constraint check takes an early
 # check derate below 1 for one that helps, so the same 0.022 ns is
 # added to the hold uncertainty at the macro clock pins instead.
-if {$sram_role in {fast flow}} {
+if {$sram_corner in {ff_n40C_1v95 flow}} {
     set sram_hold_margin 0.022
     set sram_clock_pins  [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"] -filter "direction == input && name =~ clk*"]
     set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin}] $sram_clock_pins

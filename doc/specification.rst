@@ -1102,7 +1102,10 @@ tt_025C_1v80, take 1.10 late and 0.90 early, the least that sign-off accepts
 on a typical-only instance. Every figure of a path that starts or ends at a
 macro is therefore an estimate.
 
-The factors by corner are listed below. The timer applies the late factor to
+The SDC picks the factors by corner name, since three slow corners share the
+slow role, and the flow, which times several corners in one session, takes
+the largest late and the smallest early factor of the table. The factors by
+corner are listed below. The timer applies the late factor to
 the clock to read data delay of a setup path and to the macros' setup values,
 and the early factor to that delay on a hold path. The hold values take the
 early factor's effect as added uncertainty (below).
@@ -1131,6 +1134,26 @@ early factor's effect as added uncertainty (below).
      - 2.09
      - Largest ``dfxtp_1`` clock to output ratio, 2.089
    * - ss_100C_1v60
+     - Early
+     - 0.90
+     - 1.00
+     - Least accepted
+   * - ss_n40C_1v60
+     - Late
+     - 2.27
+     - 2.27
+     - Largest ``dfxtp_1`` clock to output ratio
+   * - ss_n40C_1v60
+     - Early
+     - 0.90
+     - 1.00
+     - Least accepted
+   * - ss_n40C_1v76
+     - Late
+     - 1.64
+     - 1.64
+     - Largest ``dfxtp_1`` clock to output ratio
+   * - ss_n40C_1v76
      - Early
      - 0.90
      - 1.00
@@ -1205,7 +1228,8 @@ below.
        to 0.40 ns.
 
 The largest ratio at ss_100C_1v60 is 2.089 (rise, 0.01 ns, 0.0017 pF), rounded
-up to 2.09. The smallest at ff_n40C_1v95 is 0.617 (rise, 0.25 ns, 0.0017 pF),
+up to 2.09. The same method gives 2.27 at ss_n40C_1v60 and 1.64 at
+ss_n40C_1v76, where the early side takes the least accepted 0.90. The smallest at ff_n40C_1v95 is 0.617 (rise, 0.25 ns, 0.0017 pF),
 rounded down to 0.61. A window of the macros' own clock slews (up to 0.04 ns)
 gives the same two factors. Taking the load down to the table's 0.0005 pF,
 below the pins' min_capacitance, would give 2.11 at ss_100C_1v60.

@@ -20,9 +20,12 @@ set cell_lef $platform/lef/sky130_fd_sc_hd_merged.lef
 set site     unithd
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 
-# Corner name, role and extraction rules
+# Corner name, role and extraction rules. At 1.60 V the cells are
+# slowest cold, so the slow role has a corner at each end of the range.
 set corners {
     ss_100C_1v60 slow    max
+    ss_n40C_1v60 slow    max
+    ss_n40C_1v76 slow    max
     tt_025C_1v80 typical nom
     ff_n40C_1v95 fast    min
 }

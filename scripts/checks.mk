@@ -4,7 +4,9 @@
 
 CHECKS        := $(B)/checks
 CHECK_TIMEOUT ?= 900
-FLAT_CORNERS  := ss_100C_1v60 ff_n40C_1v95
+# Setup at every slow corner, hold at the fast one. The first corner
+# is the one that the planted faults are timed at.
+FLAT_CORNERS  := ss_100C_1v60 ss_n40C_1v60 ss_n40C_1v76 ff_n40C_1v95
 FLAT_MODES    := func shift
 
 .PHONY: scan-shift-slice scan-shift-top fourstate bench-final flat-timing clock-report power-sources-check sram-scaling-check test-own-checks
@@ -134,11 +136,14 @@ bench-final:
 FLAT_DIR  ?= $(CHECKS)/flat_timing
 CLOCK_DIR ?= $(CHECKS)/clock_report
 
+FLAT_SPEF_spc_slice ?= $(call flat_spef,spc_slice)
+FLAT_SPEF_spc_top   ?= $(call flat_spef,spc_top)
+
 flat_inputs = TOP_NETLIST=$(FLAT_NETLIST_spc_top) SLICE_NETLIST=$(FLAT_NETLIST_spc_slice) \
-              TOP_SPEF=$(call flat_spef,spc_top) SLICE_SPEF=$(call flat_spef,spc_slice) \
+              TOP_SPEF=$(FLAT_SPEF_spc_top) SLICE_SPEF=$(FLAT_SPEF_spc_slice) \
               CLOCK_TREE_BUILT=$(FLAT_TREE)
 
-FLAT_SPEFS := $(if $(ROUTED),,$(foreach corner,$(FLAT_CORNERS),$(subst %,$(corner),$(call flat_spef,spc_slice) $(call flat_spef,spc_top))))
+FLAT_SPEFS := $(if $(ROUTED),,$(foreach corner,$(FLAT_CORNERS),$(subst %,$(corner),$(FLAT_SPEF_spc_slice) $(FLAT_SPEF_spc_top))))
 
 # Every corner and mode runs in a session of its own, and all run
 # before the verdict, so that the summary covers them all.
@@ -153,7 +158,7 @@ define flat_timing_steps
 	     status=$$?; grep -E '^(FAIL|Flat timing)' $(2)/$${corner}_$$mode.log; \
 	     [ $$status -eq 0 ] || { failed=1; echo "FAIL flat timing $$corner $$mode ended with status $$status"; }; \
 	 done; done; \
-	 SUMMARY=1 CHECK_DIR=$(2) tclsh scripts/flat_timing.tcl || failed=1; \
+	 SUMMARY=1 FLAT_CORNERS="$(FLAT_CORNERS)" CHECK_DIR=$(2) tclsh scripts/flat_timing.tcl || failed=1; \
 	 [ $$failed -eq 0 ]
 endef
 
@@ -200,15 +205,19 @@ SRAM_SDCS    ?= constraints/spc_top.sdc constraints/spc_top.shift.sdc
 # $(1) SDC files
 define sram_factor_steps
 	@$(SRAM_SCALING) $(PDK_ROOT) > $(CHECKS)/sram_scaling.txt || { tail -3 $(CHECKS)/sram_scaling.txt; exit 1; }
-	@late=$$(sed -n 's/^FACTOR ss_100C_1v60 late //p' $(CHECKS)/sram_scaling.txt); \
-	 early=$$(sed -n 's/^FACTOR ff_n40C_1v95 early //p' $(CHECKS)/sram_scaling.txt); \
-	 [ -n "$$late" ] && [ -n "$$early" ] || { echo "FAIL SRAM factors: no FACTOR lines"; exit 1; }; \
+	@corners=$$(sed -n 's/^FACTOR \([^ ]*\) late .*/\1/p' $(CHECKS)/sram_scaling.txt); \
+	 [ $$(echo $$corners | wc -w) -eq 5 ] || { echo "FAIL SRAM factors: expected late factors of five corners, found: $$corners"; exit 1; }; \
 	 failed=0; \
-	 for sdc in $(1); do \
-	     grep -qx "    set sram_late $$late" $$sdc || { failed=1; echo "FAIL SRAM factors: $$sdc has no late factor $$late"; }; \
-	     grep -qx "    set sram_early $$early" $$sdc || { failed=1; echo "FAIL SRAM factors: $$sdc has no early factor $$early"; }; \
+	 for corner in $$corners; do \
+	     late=$$(sed -n "s/^FACTOR $$corner late //p" $(CHECKS)/sram_scaling.txt); \
+	     early=$$(sed -n "s/^FACTOR $$corner early //p" $(CHECKS)/sram_scaling.txt); \
+	     [ -n "$$early" ] || { failed=1; echo "FAIL SRAM factors: no early factor of $$corner"; continue; }; \
+	     for sdc in $(1); do \
+	         grep -qE "^    $$corner +$$late +$$early$$" $$sdc \
+	             || { failed=1; echo "FAIL SRAM factors: $$sdc has no row $$corner late $$late early $$early"; }; \
+	     done; \
 	 done; \
-	 [ $$failed -eq 0 ] && echo "PASS SRAM factors: late $$late, early $$early in $(words $(1)) SDC files"
+	 [ $$failed -eq 0 ] && echo "PASS SRAM factors: late and early factors of" $$corners "in $(words $(1)) SDC files"
 endef
 
 sram-scaling-check:
@@ -244,7 +253,7 @@ $(HANDOFF_FLAT_DIR)/summary.txt: $(HANDOFF_FLAT_FILES) $(SRAM_LIBS) $(SRAM_LEFS)
 # Clock arrival at the slice pins and registers at every corner of the
 # hand-off parasitics
 HANDOFF_CLOCK_DIR     ?= $(B)/handoff/clock_report
-HANDOFF_CLOCK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_CLOCK_CORNERS := ss_100C_1v60 ss_n40C_1v60 ss_n40C_1v76 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_CLOCK_REPORTS := $(HANDOFF_CLOCK_CORNERS:%=$(HANDOFF_CLOCK_DIR)/%.txt)
 
 .PHONY: clock-report-handoff
@@ -268,7 +277,7 @@ $(HANDOFF_CLOCK_REPORTS) &: $(foreach level,$(HANDOFF_FLAT_LEVELS),$(B)/$(level)
 FAULTS       := $(CHECKS)/faults
 FIRST_CORNER := $(word 1,$(FLAT_CORNERS))
 FAULT_TESTS  := test-chain-cut test-scan-balance test-scan-enable test-cfg-ack-reset test-spef-net-missing test-slice-clock-open \
-                test-slice-budget-over test-slice-budget-missing test-slice-budget-unread \
+                test-slice-budget-over test-slice-budget-missing test-slice-budget-unread test-slice-budget-cold \
                 test-slice-clock-spread test-slice-clock-offset test-port-register-clock test-sram-clock \
                 test-power-strap-removed test-sram-arc-missing test-sram-factor-stale \
                 test-budget-view-missing test-duty-bound
@@ -317,7 +326,7 @@ FLAT_RUN  = env $(flat_inputs) CORNER=$(FIRST_CORNER) MODE=func
 FLAT_TOOL = timeout $(CHECK_TIMEOUT) $(PNR_SCRIPT)
 
 test-spef-net-missing: $(FLAT_SPEFS)
-	$(call plant,spef_net_missing,$(subst %,$(FIRST_CORNER),$(call flat_spef,spc_slice)),tests/cases/fault_spef_net_missing.sed,$(FAULTS)/spef_net_missing.spef)
+	$(call plant,spef_net_missing,$(subst %,$(FIRST_CORNER),$(FLAT_SPEF_spc_slice)),tests/cases/fault_spef_net_missing.sed,$(FAULTS)/spef_net_missing.spef)
 	$(call expect_failure,spef_net_missing,$(FLAT_RUN) CHECK_DIR=$(FAULTS)/spef_input $(FLAT_TOOL) scripts/flat_timing.tcl,$(FLAT_RUN) SLICE_SPEF=$(FAULTS)/spef_net_missing.spef CHECK_DIR=$(FAULTS)/spef_net_missing $(FLAT_TOOL) scripts/flat_timing.tcl,^FAIL .*drivers have no or partial parasitics)
 
 test-slice-clock-open: $(FLAT_SPEFS)
@@ -341,6 +350,20 @@ test-slice-budget-missing: $(FLAT_SPEFS)
 
 test-slice-budget-unread: $(FLAT_SPEFS)
 	$(call budget_fault,slice_budget_unread,^FAIL the slice SDC .* stops the budget reading: invalid command name "set_false_path")
+
+# A budget that the stub inputs meet at ss_100C_1v60 and pass at the
+# cold corner, so that the check must fail there and only there
+FLAT_COLD_CORNER := ss_n40C_1v60
+FLAT_COLD_RUN    = env $(flat_inputs) CORNER=$(FLAT_COLD_CORNER) MODE=func
+FLAT_COLD_BUDGET = ^FAIL u_slice[0-9] stub input max use [0-9.]+ ns over the budget of 2\.150 ns at $(FLAT_COLD_CORNER)
+
+test-slice-budget-cold: $(FLAT_SPEFS)
+	$(call plant,slice_budget_cold,$(SLICE_SDC_FUNC),tests/cases/fault_slice_budget_cold.sed,$(FAULTS)/slice_budget_cold.sdc)
+	@$(FLAT_RUN) SLICE_SDC=$(FAULTS)/slice_budget_cold.sdc CHECK_DIR=$(FAULTS)/slice_budget_cold_warm $(FLAT_TOOL) scripts/flat_timing.tcl \
+	     > $(FAULTS)/slice_budget_cold.warm.log 2>&1 || true
+	@! grep -E 'stub input max use .* over the budget' $(FAULTS)/slice_budget_cold.warm.log \
+	 || { echo "FAIL the planted stub budget is already passed at $(FIRST_CORNER) ($(FAULTS)/slice_budget_cold.warm.log)"; exit 1; }
+	$(call expect_failure,slice_budget_cold,$(FLAT_COLD_RUN) CHECK_DIR=$(FAULTS)/slice_budget_cold_input $(FLAT_TOOL) scripts/flat_timing.tcl,$(FLAT_COLD_RUN) SLICE_SDC=$(FAULTS)/slice_budget_cold.sdc CHECK_DIR=$(FAULTS)/slice_budget_cold $(FLAT_TOOL) scripts/flat_timing.tcl,$(FLAT_COLD_BUDGET))
 
 # Half-cycle paths timed with a high phase of 25%
 test-duty-bound: $(FLAT_SPEFS)
@@ -394,7 +417,7 @@ test-sram-arc-missing:
 
 test-sram-factor-stale:
 	$(call plant,sram_factor_stale,constraints/spc_top.sdc,tests/cases/fault_sram_factor_stale.sed,$(FAULTS)/sram_factor_stale.sdc)
-	$(call expect_failure,sram_factor_stale,$(MAKE) --no-print-directory sram-scaling-check SRAM_SDCS=constraints/spc_top.sdc,$(MAKE) --no-print-directory sram-scaling-check SRAM_SDCS=$(FAULTS)/sram_factor_stale.sdc,^FAIL SRAM factors: .* has no late factor 2\.09)
+	$(call expect_failure,sram_factor_stale,$(MAKE) --no-print-directory sram-scaling-check SRAM_SDCS=constraints/spc_top.sdc,$(MAKE) --no-print-directory sram-scaling-check SRAM_SDCS=$(FAULTS)/sram_factor_stale.sdc,^FAIL SRAM factors: .* has no row ss_100C_1v60 late 2\.09)
 
 # The slice view held to budgets, from a slice SDC that lacks some
 BUDGET_VIEW_SOURCE := $(B)/spc_slice/spc_slice_ss_100C_1v60.lib

@@ -72,6 +72,7 @@ read_verilog $top_netlist
 link_design -hier $top
 
 set ::env(SIGNOFF_MODE) func
+set ::env(SIGNOFF_CORNER) $corner
 foreach {name role rc} $corners {
     if {$name eq $corner} {
         set ::env(SIGNOFF_ROLE) $role

@@ -183,21 +183,21 @@ if {[info exists ::env(SUMMARY)]} {
         set details {}
         foreach level $levels {
             foreach mode $modes {
-                set name ${corner}_${level}_$mode
-                set table [figures $out/$name.period.tsv]
-                set found [paths $out/$name.setup.txt]
+                set session ${corner}_${level}_$mode
+                set table [figures $out/$session.period.tsv]
+                set found [paths $out/$session.setup.txt]
                 lassign [dict get $table worst] worst tns failing
                 if {[llength $found] < 3} {
-                    stop "$out/$name.setup.txt holds [llength $found] paths, not three or more"
+                    stop "$out/$session.setup.txt holds [llength $found] paths, not three or more"
                 }
                 set first [dict get [lindex $found 0] slack]
                 if {abs($first - $worst) > 0.0015} {
-                    stop "$out/$name.setup.txt starts at slack $first, the session found $worst"
+                    stop "$out/$session.setup.txt starts at slack $first, the session found $worst"
                 }
                 set last -1e9
                 foreach path $found {
                     if {[dict get $path slack] < $last} {
-                        stop "$out/$name.setup.txt is not sorted by slack"
+                        stop "$out/$session.setup.txt is not sorted by slack"
                     }
                     set last [dict get $path slack]
                 }
@@ -372,7 +372,7 @@ if {$level_name eq "view"} {
 # Design
 # ================================================================
 set mode $::env(MODE)
-set name ${corner}_${level_name}_$mode
+set session ${corner}_${level_name}_$mode
 if {$mode ni {func shift}} {
     stop "unknown mode $mode"
 }
@@ -454,6 +454,7 @@ readable $sdc
 # every derate, uncertainty and budget stays as signed off.
 set ::env(SIGNOFF_MODE) $mode
 set ::env(SIGNOFF_ROLE) slow
+set ::env(SIGNOFF_CORNER) $corner
 set ::clock_tree_built 1
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
@@ -488,7 +489,39 @@ if {$level_name eq "flat"} {
     read_spef $spef
 }
 
+# Output budgets against a reference pin
+# Sign-off's timer takes the reference pin's clock arrival on the data
+# path's side, the late one for setup, while this timer takes the early
+# one with reconvergence credit, which cost every budgeted output about
+# 0.14 ns at the slice. The pin is therefore kept out of the timer and
+# its arrival is taken off the delay once the parasitics are read.
+set referenced_outputs {}
+rename set_output_delay ::cold_output_delay
+proc set_output_delay {args} {
+    set at [lsearch -exact $args -reference_pin]
+    if {$at < 0} {
+        return [uplevel 1 [list ::cold_output_delay {*}$args]]
+    }
+    set pin [lindex $args $at+1]
+    set args [lreplace $args $at $at+1]
+    if {"-add_delay" in $args || "-clock_fall" in $args || [string is double -strict [lindex $args end]]
+        || ![string is double -strict [lindex $args end-1]]} {
+        stop "set_output_delay $args: only a delay and ports after the options are read with a reference pin"
+    }
+    set sides [lmap side {max min} {if {"-$side" in $args} {set side} else continue}]
+    if {![llength $sides]} {
+        set sides {max min}
+    }
+    foreach side $sides {
+        set options [lsearch -all -inline -not -regexp [lrange $args 0 end-2] {^-(max|min)$}]
+        lappend ::referenced_outputs [list $options -$side [lindex $args end-1] [lindex $args end] $pin]
+        uplevel 1 [list ::cold_output_delay {*}$options -$side [lindex $args end-1] [lindex $args end]]
+    }
+}
+
 read_sdc $sdc
+rename set_output_delay {}
+rename ::cold_output_delay set_output_delay
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 
@@ -499,9 +532,9 @@ if {$level_name eq "flat"} {
     note "port budgets count from the top's own register mean"
 }
 
-# The SDC gives the SRAMs the late factor of ss_100C_1v60 at role slow.
-# It is replaced by the factor of this corner, on delays and checks
-# alike, and the early side stays as the SDC gives it.
+# The SDC picks the SRAM factors by corner name. Its late factor must
+# be the one that the kit's cells give this corner, on delays and
+# checks alike.
 if {$level_name ne "slice"} {
     set factors [dict create]
     set channel [open [input SRAM_FACTORS]]
@@ -511,21 +544,17 @@ if {$level_name ne "slice"} {
         }
     }
     close $channel
-    foreach needed [list $slow_corner $corner] {
-        if {![dict exists $factors $needed]} {
-            stop "$::env(SRAM_FACTORS) has no late factor for $needed"
-        }
+    if {![dict exists $factors $corner]} {
+        stop "$::env(SRAM_FACTORS) has no late factor for $corner"
     }
     if {![info exists ::sram_late] || ![info exists ::srams] || [llength $::srams] != 3} {
-        stop "$sdc left no SRAM late factor to replace"
-    }
-    if {abs($::sram_late - [dict get $factors $slow_corner]) > 1e-6} {
-        stop "$sdc gives the SRAMs $::sram_late at role slow, not the [dict get $factors $slow_corner] of $slow_corner"
+        stop "$sdc left no SRAM late factor"
     }
     set sram_factor [dict get $factors $corner]
-    set_timing_derate -late $sram_factor -cell_delay $::srams
-    set_timing_derate -late $sram_factor -cell_check $::srams
-    note "SRAM late factor $sram_factor in place of $::sram_late"
+    if {abs($::sram_late - $sram_factor) > 1e-6} {
+        stop "$sdc gives the SRAMs $::sram_late at $corner, not the $sram_factor that the kit's cells give"
+    }
+    note "SRAM late factor $sram_factor"
 }
 
 # ================================================================
@@ -539,7 +568,23 @@ if {$level_name eq "flat"} {
 } else {
     read_spef $spef
 }
-check_parasitics $name
+check_parasitics $session
+
+# Reference pin arrivals off the output delays, late for -max and
+# early for -min
+set shifted 0
+foreach record $referenced_outputs {
+    lassign $record options side delay ports pin
+    set arrival [get_property $pin arrival_[string range $side 1 end]_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+        stop "reference pin [get_full_name $pin] of an output delay has no clock arrival"
+    }
+    set_output_delay {*}$options $side [expr {$delay - $arrival}] $ports
+    incr shifted
+}
+if {$shifted} {
+    note "$shifted output delays count from their reference pin's arrival, as in sign-off"
+}
 
 # ================================================================
 # Worst paths
@@ -593,11 +638,24 @@ proc change {before after} {
 
 set signed_slacks [slacks]
 if {![dict size $signed_slacks]} {
-    stop "no setup path in $name"
+    stop "no setup path in $session"
 }
 lassign [summary_of $signed_slacks] worst total failing
-report_checks -path_delay max -group_path_count 3 -sort_by_slack -format full_clock_expanded -digits 3 > $out/$name.setup.txt
-readable $out/$name.setup.txt
+
+# Every failing endpoint with the start of its worst path, for the
+# grouping of the misses by cause
+set channel [open $out/$session.endpoints.tsv w]
+puts $channel "slack\tgroup\tstartpoint\tendpoint"
+foreach end [setup_ends] {
+    set slack [get_property $end slack]
+    if {$slack < 0} {
+        puts $channel [format "%.3f\t%s\t%s\t%s" $slack [$end path_group_name] \
+            [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+    }
+}
+close $channel
+report_checks -path_delay max -group_path_count 3 -sort_by_slack -format full_clock_expanded -digits 3 > $out/$session.setup.txt
+readable $out/$session.setup.txt
 
 # ================================================================
 # Period met
@@ -654,7 +712,7 @@ proc set_period {period} {
 set_period $signed_period
 set moved [change $signed_slacks [slacks]]
 if {$moved ne ""} {
-    stop "clk defined anew at its own period changes the timing of $name: $moved"
+    stop "clk defined anew at its own period changes the timing of $session: $moved"
 }
 
 # Pins of the SRAMs, where a path's figures rest on the derated
@@ -718,7 +776,7 @@ proc search {kind} {
         set period [lindex $needed 0]
         set_period $period
     }
-    stop "the period of $::name did not settle in 12 rounds"
+    stop "the period of $::session did not settle in 12 rounds"
 }
 
 # Paths that do not scale, and the half-cycle paths, at the signed
@@ -745,10 +803,10 @@ set searches [list [search all] [search without_sram]]
 # The signed-off period again, which must give every slack back
 set moved [change $signed_slacks [slacks]]
 if {$moved ne ""} {
-    stop "clk back at its own period after the search changes the timing of $name: $moved"
+    stop "clk back at its own period after the search changes the timing of $session: $moved"
 }
 
-set table [open $out/$name.period.tsv w]
+set table [open $out/$session.period.tsv w]
 puts $table [join [list worst [format %.3f $worst] [format %.3f $total] $failing] \t]
 foreach group {fixed half} {
     set held [dict get $groups $group]
@@ -772,4 +830,4 @@ if {[llength $fixed] && [lindex $fixed 0] < 0} {
 }
 close $table
 
-puts [format "Cold corner %s: worst setup %.3f ns, %s" $name $worst $result]
+puts [format "Cold corner %s: worst setup %.3f ns, %s" $session $worst $result]

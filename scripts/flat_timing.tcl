@@ -7,8 +7,12 @@
 # ================================================================
 # Run in plain Tcl after the sessions, it joins their group tables.
 if {[info exists ::env(SUMMARY)]} {
-    set out     $::env(CHECK_DIR)
-    set corners {ss_100C_1v60 ff_n40C_1v95}
+    set out $::env(CHECK_DIR)
+    if {![info exists ::env(FLAT_CORNERS)] || ![llength $::env(FLAT_CORNERS)]} {
+        puts "FAIL no corners named in FLAT_CORNERS for the summary"
+        exit 1
+    }
+    set corners $::env(FLAT_CORNERS)
     set slacks  [dict create]
     set rows    {}
     foreach mode {func shift} {
@@ -34,17 +38,40 @@ if {[info exists ::env(SUMMARY)]} {
             close $channel
         }
     }
+
+    # Each corner heads a pair of columns
+    proc heading {names width} {
+        set text ""
+        foreach name $names {
+            append text [format " %${width}s" $name]
+        }
+        return $text
+    }
+
+    proc figures {values width} {
+        set text ""
+        foreach value $values {
+            append text [format " %${width}s" $value]
+        }
+        return $text
+    }
+
     set summary [open $out/summary.txt w]
     foreach mode {func shift} {
         puts $summary "Worst slack (ns) through each slice port group, $mode mode"
-        puts $summary [format "%-9s %-9s %10s %10s %10s %10s" instance group "setup ss" "hold ss" "setup ff" "hold ff"]
+        puts $summary [format "%-9s %-9s" "" ""][heading $corners 21]
+        puts $summary [format "%-9s %-9s" instance group][figures [lrepeat [llength $corners] setup hold] 10]
         foreach row $rows {
             lassign $row instance group
             set values {}
             foreach corner $corners {
+                if {![dict exists $slacks $mode $instance $group $corner]} {
+                    puts "FAIL no $mode slack of $instance $group at $corner"
+                    exit 1
+                }
                 lappend values {*}[dict get $slacks $mode $instance $group $corner]
             }
-            puts $summary [format "%-9s %-9s %10s %10s %10s %10s" $instance $group {*}$values]
+            puts $summary [format "%-9s %-9s" $instance $group][figures $values 10]
         }
         puts $summary ""
     }
@@ -77,13 +104,13 @@ if {[info exists ::env(SUMMARY)]} {
         }
     }
 
-    # A budget shows once where both corners name the same, else as
-    # ss/ff. A row whose use passes its budget at either corner is
-    # marked over.
-    set format "%-9s %-9s %-6s %8s %8s %8s %8s %10s %10s  %s"
+    # A budget shows once where every corner names the same, else one
+    # a corner, joined by a slash. A row whose use passes its budget at
+    # any corner is marked over.
     foreach mode {func shift} {
         puts $summary "Budget use (ns) at the slice pins from the slice's register mean, against the slice budgets, $mode mode"
-        puts $summary [string trimright [format $format instance group pins "max ss" "min ss" "max ff" "min ff" "budget max" "budget min" ""]]
+        puts $summary [format "%-9s %-9s %-6s" "" "" ""][heading $corners 17]
+        puts $summary [format "%-9s %-9s %-6s" instance group pins][figures [lrepeat [llength $corners] max min] 8][format " %10s %10s" "budget max" "budget min"]
         foreach row $rows {
             lassign $row instance group direction
             set values {}
@@ -91,6 +118,10 @@ if {[info exists ::env(SUMMARY)]} {
             set early_budgets {}
             set state ""
             foreach corner $corners {
+                if {![dict exists $uses $mode $instance $group $direction $corner]} {
+                    puts "FAIL no $mode budget use of $instance $group $direction at $corner"
+                    exit 1
+                }
                 lassign [dict get $uses $mode $instance $group $direction $corner] late early late_budget early_budget
                 lappend values $late $early
                 lappend late_budgets $late_budget
@@ -108,12 +139,14 @@ if {[info exists ::env(SUMMARY)]} {
                     lappend shown [lindex [concat $known -] 0]
                 }
             }
-            puts $summary [string trimright [format $format $instance $group $direction {*}$values {*}$shown $state]]
+            set line [format "%-9s %-9s %-6s" $instance $group $direction][figures $values 8][format " %10s %10s  %s" {*}$shown $state]
+            puts $summary [string trimright $line]
         }
         puts $summary ""
     }
+
     # Half-cycle paths
-    set format "%-5s %-4s %-4s %-5s %8s  %s"
+    set format "%-12s %-4s %-4s %-5s %8s  %s"
     foreach mode {func shift} {
         puts $summary "Worst paths between the two edges of clk, $mode mode"
         puts $summary [format $format corner from to check "slack" path]
@@ -133,7 +166,7 @@ if {[info exists ::env(SUMMARY)]} {
                     exit 1
                 }
                 lassign $fields launch capture check slack start end
-                puts $summary [format $format [string range $corner 0 1] $launch $capture $check $slack "$start to $end"]
+                puts $summary [format $format $corner $launch $capture $check $slack "$start to $end"]
                 incr found
             }
             close $channel
@@ -161,7 +194,7 @@ source flow/setup.tcl
 set corner $::env(CORNER)
 set mode   $::env(MODE)
 set out    $::env(CHECK_DIR)
-set name   ${corner}_$mode
+set session ${corner}_$mode
 set failures {}
 
 proc fail {text} {
@@ -234,9 +267,10 @@ link_design -hier $top
 # ================================================================
 # The top's SDC holds the scan controls by case analysis only when
 # the mode is named, as sign-off names it. The corner's role is named
-# too, so that the SDC scales the SRAM views as sign-off does at this
-# corner.
+# too, with the corner's name, by which the SDC scales the SRAM views
+# as sign-off does at this corner.
 set ::env(SIGNOFF_MODE) $mode
+set ::env(SIGNOFF_CORNER) $corner
 foreach {corner_name corner_role rules} $corners {
     if {$corner_name eq $corner} {
         set ::env(SIGNOFF_ROLE) $corner_role
@@ -301,7 +335,7 @@ foreach slice $slices {
 }
 
 with_output_to_variable text {report_parasitic_annotation -report_unannotated}
-set annotation [open $out/$name.annotation.txt w]
+set annotation [open $out/$session.annotation.txt w]
 puts $annotation $text
 close $annotation
 # Constants, from a tie cell or through buffers and inverters from
@@ -378,9 +412,9 @@ if {$setup < 0} {
 if {$hold < 0} {
     fail [format "hold slack %.3f ns at %s in %s" $hold $corner $mode]
 }
-report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 3 > $out/$name.setup.txt
-report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 3 > $out/$name.hold.txt
-check_setup -unconstrained_endpoints -verbose > $out/$name.unconstrained.txt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 3 > $out/$session.setup.txt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 3 > $out/$session.hold.txt
+check_setup -unconstrained_endpoints -verbose > $out/$session.unconstrained.txt
 
 # ================================================================
 # Half-cycle paths
@@ -388,9 +422,9 @@ check_setup -unconstrained_endpoints -verbose > $out/$name.unconstrained.txt
 # Paths between the two edges of clk, at the hit buffers and the
 # tables, carry the high phase bound in their uncertainty. Both
 # directions exist in both modes, so a missing one fails.
-set half [open $out/$name.half.tsv w]
+set half [open $out/$session.half.tsv w]
 puts $half [join {launch capture check slack startpoint endpoint} \t]
-set half_report [open $out/$name.half.txt w]
+set half_report [open $out/$session.half.txt w]
 close $half_report
 foreach {launch capture} {rise fall fall rise} {
     foreach {check delay} {setup max hold min} {
@@ -410,7 +444,7 @@ foreach {launch capture} {rise fall fall rise} {
             fail [format "%s slack %.3f ns from the %s to the %s edge of clk at %s in %s" $check $slack $launch $capture $corner $mode]
         }
         report_checks -${launch}_from [get_clocks clk] -${capture}_to [get_clocks clk] -path_delay $delay \
-            -format full_clock_expanded -digits 3 >> $out/$name.half.txt
+            -format full_clock_expanded -digits 3 >> $out/$session.half.txt
     }
 }
 close $half
@@ -446,7 +480,7 @@ proc worst {pins delay} {
     return $worst
 }
 
-set table [open $out/$name.groups.tsv w]
+set table [open $out/$session.groups.tsv w]
 puts $table [join {instance group setup hold} \t]
 puts [format "     %-9s %-9s %9s %9s" instance group setup hold]
 foreach slice $slices {
@@ -740,7 +774,7 @@ proc figure {value} {
 
 # Each group shows the use and budget of its pin with the least budget
 # left. A group with no timed pin shows its budget alone.
-set budgets [open $out/$name.budgets.tsv w]
+set budgets [open $out/$session.budgets.tsv w]
 puts $budgets [join {instance group direction max max_budget min min_budget pins} \t]
 note [format "budget use %-9s %-9s %-6s %8s %8s %8s %8s" instance group pins max budget min budget]
 foreach slice $slices {
@@ -803,7 +837,7 @@ foreach slice $slices {
 close $budgets
 
 if {[llength $failures]} {
-    puts "Flat timing $name: [llength $failures] failures"
+    puts "Flat timing $session: [llength $failures] failures"
     exit 1
 }
-puts "Flat timing $name: met"
+puts "Flat timing $session: met"

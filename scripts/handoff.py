@@ -9,7 +9,7 @@ import sys
 
 folder = sys.argv[1]
 entries = [entry.split("=", 1) for entry in sys.argv[2:]]
-corners = ("ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95")
+corners = ("ss_100C_1v60", "ss_n40C_1v60", "ss_n40C_1v76", "tt_025C_1v80", "ff_n40C_1v95")
 failures = []
 
 
@@ -40,7 +40,7 @@ for path, target in entries:
     if kind is None:
         fail(f"no view kind for {path}")
         continue
-    found = re.search(r"(ss_100C_1v60|tt_025C_1v80|ff_n40C_1v95)|\.(func|shift)\.sdc$", name)
+    found = re.search(r"(" + "|".join(corners) + r")|\.(func|shift)\.sdc$", name)
     if kind in ("timing", "parasitics") and not (found and found.group(1)):
         fail(f"{path} names no corner")
     if kind == "constraints" and not (found and found.group(2)):

@@ -429,6 +429,7 @@ def main():
         cold_late[corner] = max(FLOOR_LATE, round_up(max(found)))
     for corner in COLD:
         print(f'FACTOR {corner} late {cold_late[corner]:.2f}')
+        print(f'FACTOR {corner} early {FLOOR_EARLY:.2f}')
 
 
 if __name__ == '__main__':

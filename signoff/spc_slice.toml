@@ -10,6 +10,21 @@ def   = "build/spc_slice/final.def"
 gds   = "build/spc_slice/final.gds"
 
 # ================================================================
+# Corners beyond the locked three
+# ================================================================
+# At 1.60 V the kit's cells are slowest cold, so setup is timed at
+# both ends of the temperature range, with the slow extraction
+[[corner]]
+name = "ss_n40C_1v60"
+role = "slow"
+rc   = "max"
+
+[[corner]]
+name = "ss_n40C_1v76"
+role = "slow"
+rc   = "max"
+
+# ================================================================
 # Modes
 # ================================================================
 [[mode]]

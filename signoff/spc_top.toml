@@ -11,6 +11,21 @@ def   = "build/spc_top/final.def"
 gds   = "build/spc_top/final.gds"
 
 # ================================================================
+# Corners beyond the locked three
+# ================================================================
+# At 1.60 V the kit's cells are slowest cold, so setup is timed at
+# both ends of the temperature range, with the slow extraction
+[[corner]]
+name = "ss_n40C_1v60"
+role = "slow"
+rc   = "max"
+
+[[corner]]
+name = "ss_n40C_1v76"
+role = "slow"
+rc   = "max"
+
+# ================================================================
 # Modes
 # ================================================================
 [[mode]]
@@ -34,11 +49,12 @@ plusargs = ["+test=scan_hold"]
 # ================================================================
 # Hardened slice and memories
 # ================================================================
+# Each corner takes the slice view written at that corner, by name
 [[macro]]
 name = "spc_slice"
 lef  = "build/spc_slice/spc_slice.lef"
 gds  = "build/spc_slice/final.gds"
-lib  = { slow = "build/spc_slice/spc_slice_ss_100C_1v60.lib", typical = "build/spc_slice/spc_slice_tt_025C_1v80.lib", fast = "build/spc_slice/spc_slice_ff_n40C_1v95.lib" }
+lib  = { ss_100C_1v60 = "build/spc_slice/spc_slice_ss_100C_1v60.lib", ss_n40C_1v60 = "build/spc_slice/spc_slice_ss_n40C_1v60.lib", ss_n40C_1v76 = "build/spc_slice/spc_slice_ss_n40C_1v76.lib", tt_025C_1v80 = "build/spc_slice/spc_slice_tt_025C_1v80.lib", ff_n40C_1v95 = "build/spc_slice/spc_slice_ff_n40C_1v95.lib" }
 
 [[macro]]
 name  = "sky130_sram_2kbyte_1rw1r_32x512_8"

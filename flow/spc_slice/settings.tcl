@@ -11,12 +11,12 @@ set utilization        0.54
 set height_per_width   2.0
 
 # Growth over the synthesized area up to the routed slice, measured
-# on the routed slice with the rebudgeted ports: placement repair
-# 10.0% and scan stitching 1.2%, the clock tree with its repair 3.7%
-# and routing 0.3%. The scan swap and the taps are counted exactly in
-# the floorplan stage.
-set repair_growth      0.112
-set clock_tree_growth  0.040
+# on the routed slice repaired at ss_n40C_1v60 as well: placement
+# repair 14.6% and scan stitching 1.2%, the clock tree with its repair
+# 5.5% and routing 0.3%. The scan swap and the taps are counted exactly
+# in the floorplan stage.
+set repair_growth      0.158
+set clock_tree_growth  0.058
 
 # Die margin around the core, in sites and rows
 set margin_sites       12
@@ -72,7 +72,7 @@ set top_supply_layer   met4
 # Placement
 # ================================================================
 set place_density      0.62
-set timing_corner      ss_100C_1v60
+set timing_corner      ss_n40C_1v60
 
 # Lane columns and the candidate band, found by instance name. The
 # first group of each lane pattern's match is the lane index.
@@ -105,9 +105,10 @@ set sync_first_stage   {\.stage(\[[0-9]+\])?\$}
 # ================================================================
 # Clock tree and repair
 # ================================================================
-# Setup is repaired at the slow corner and hold at the fast one, both
-# loaded in one session
-set repair_corners     {ss_100C_1v60 ff_n40C_1v95}
+# Setup is repaired at both ends of the slow corners' temperature range
+# and hold at the fast corner, all loaded in one session. The cold corner
+# comes first, since it is the slowest and its rules give the estimates.
+set repair_corners     {ss_n40C_1v60 ss_100C_1v60 ff_n40C_1v95}
 
 set cts_max_skew       0.15
 set cts_max_sink_slew  0.20

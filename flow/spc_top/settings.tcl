@@ -159,7 +159,7 @@ set top_supply_layer met5
 # Placement
 # ================================================================
 set place_density    0.55
-set timing_corner    ss_100C_1v60
+set timing_corner    ss_n40C_1v60
 
 # Placed slack that the stage accepts at the slow corner
 set worst_slack_floor -0.62
@@ -216,9 +216,10 @@ set sync_first_stage   {\.stage(\[[0-9]+\])?\$}
 # ================================================================
 # Clock tree and repair
 # ================================================================
-# Setup is repaired at the slow corner and hold at the fast one, both
-# loaded in one session
-set repair_corners     {ss_100C_1v60 ff_n40C_1v95}
+# Setup is repaired at both ends of the slow corners' temperature range
+# and hold at the fast corner, all loaded in one session. The cold corner
+# comes first, since it is the slowest and its rules give the estimates.
+set repair_corners     {ss_n40C_1v60 ss_100C_1v60 ff_n40C_1v95}
 
 set cts_max_skew       0.15
 set cts_max_sink_slew  0.20
