@@ -1859,3 +1859,235 @@ attempts at the rest that were run and not adopted are listed below.
      - The clock tree left the slice clock pins 0.229 ns apart, over the
        0.15 ns of section 6.4, and the flow stopped
      - power-2
+
+12 Timing over temperature
+==========================
+
+At 1.60 V the kit's cells are slower cold than hot (the clock to output of
+``dfxtp_1`` is 0.721 ns at ss_n40C_1v60 against 0.665 ns at ss_100C_1v60),
+so the slow process is timed at both ends of its temperature range. The block
+meets 80.16 MHz at ss_100C_1v60, ss_n40C_1v60 and ss_n40C_1v76 in ``func``
+and ``shift``, with the same OCV derates, the 0.37 ns setup uncertainty, the
+high phase bound of section 6.1 and the SRAM factors of section 8.3, and holds
+at ff_n40C_1v95 as before. Its operating conditions are therefore the slow
+process at 1.60 V from -40 C to 100 C, and at 1.76 V and -40 C. The three slow
+corners take the slow extraction (max RC), whose rules hold at 100 C, so the
+cold figures carry the warm metal resistance. The latency, the data flow, the
+function, the floorplan rules and the slice's port budgets are those of the
+earlier sections.
+
+12.1 Misses at ss_n40C_1v60
+---------------------------
+
+The release 1.4 layout, signed off at ss_100C_1v60 alone, missed at
+ss_n40C_1v60 by up to 1.800 ns at the top (913 endpoints) and 0.861 ns in
+the slice (128 endpoints), as run cold-corner-1 records. The failing
+endpoints group by cause as listed below. Slack is in ns, and figures of
+paths that touch an SRAM are estimates.
+
+.. list-table:: Failing groups at ss_n40C_1v60 on the release 1.4 layout
+   :header-rows: 1
+
+   * - Group
+     - Endpoints
+     - Worst
+     - Cause
+   * - T1, merger FIFOs, count, drop and credit registers from ``bx_number``
+     - 802
+     - -1.625
+     - The stub age is formed on the read side as a 9-bit difference from
+       ``bx_number``, and ranking, lane assignment, removal count and entry
+       selects follow it in one cycle: 61 cells and 11.2 ns of cell delay,
+       then 0.93 ns of clock to output of the loaded register, which sits
+       behind a clock gate and launches 0.6 ns after the FIFO entries
+   * - T2, tagger stage 0 and selection registers from ``bx_number``
+     - 63
+     - -1.627
+     - The same merger path, ending in the lane mux into the selection
+       register (``hit_addr0``, ``bend_addr0``, ``s0_*``)
+   * - T3, offset table address and ``s3_time`` from ``u_tag.s2_module``
+     - 34
+     - -1.800
+     - The nearest-hit choice forms each channel distance with a subtract,
+       an absolute value and a wrap term, then compares the distances: four
+       full-adder carries and a majority cell, 4.7 ns in five cells
+   * - T4, hit freshness ``s1_hit_ok``
+     - 1
+     - -1.315
+     - The crossing distance to ``hit_first`` and ``hit_last`` is formed and
+       then compared, with seven full-adder carries in one chain
+   * - T5, hit writer ``covered``, ``span`` and ``missing_count``
+     - 6
+     - -1.142
+     - ``crossing - last`` and ``span + distance`` are two carry chains in
+       series
+   * - T6, hit buffer write data (half cycle)
+     - 1
+     - -0.898
+     - The write data registers sit in the hit writer region, up to 1.3 mm
+       from the outer hit buffers
+   * - T7, table read data into ``u_cfg.result`` (half cycle)
+     - 1
+     - -0.175
+     - Table read data through the register port's read mux
+   * - S1, slice edge selection from ``beat_word``
+     - 70
+     - -0.861
+     - Position compares, a rank count and a 12-way select in one cycle
+   * - S2, lane bounds from ``crossing_start`` and ``beat_word``
+     - 30
+     - -0.813
+     - The group select fans out to 120 selects, and the window lookup and
+       an 11-bit add follow it
+   * - S3, slice drop counter
+     - 14
+     - -0.549
+     - The queue arithmetic and a 16-bit saturating add in one cycle
+   * - S4, candidates into the lanes and lanes into the queue
+     - 13
+     - -0.193
+     - Candidate fanout across the slice and the queue's keep test
+
+Two further groups are not setup paths of either level. The flat check at
+ss_n40C_1v60 finds the exchange inputs taking up to 3.584 ns of their 3.3 ns
+budget, the crossing inputs 4.941 ns of 4.4 ns and the cluster inputs
+-0.273 ns against their -0.2 ns minimum. The exchange budgets add up to the
+cycle (section 9.1), so the sending slice's path to its pin, about 3.39 ns
+cold against 2.62 ns at ss_100C_1v60, leaves the channel nothing. The kit's
+transitions at ss_n40C_1v60 are 1.27 to 1.37 times those at ss_100C_1v60
+and its capacitance limits 21% to 28% lower, so pins that sat near the 0.5 ns
+limit at 100 C pass it cold: the slice's exchange outputs behind ``buf_1``
+port buffers reached 0.5 ns to 2.0 ns of slew at the top, and the top's
+clock nets and macro clock pins its slew targets.
+
+12.2 Changes
+------------
+
+The changes are listed below, each with its gain at ss_n40C_1v60 from placed
+or routed timing before the ECO, its cost, and the reason that the latency
+and the function stay as they are. The flow changes apply to both levels
+unless the table names one.
+
+.. list-table:: Changes for ss_n40C_1v60
+   :header-rows: 1
+
+   * - Change
+     - Groups
+     - Gain
+     - Cost
+     - Latency and function
+   * - F1, placement timed at ss_n40C_1v60, and every repair stage repairing
+       setup at ss_n40C_1v60 and ss_100C_1v60 and hold at ff_n40C_1v95
+     - S1 to S4, and every top group in part
+     - Slice: the routed slice meets ss_n40C_1v60 with +0.33 ns in the flow
+       and +0.58 ns at sign-off, with no RTL change. Top: -0.66 ns placed,
+       against -1.80 ns
+     - Slice cells 4.4% more, so the outline is derived again (F2)
+     - Cell sizes and buffers only
+   * - F2, slice outline from the growth measured with F1: placement repair
+       14.6%, scan stitching 1.2%, clock tree with its repair 5.5%
+     - Utilization
+     - The routed slice at 54.0%, within its band, at 1:2
+     - Slice die 357,988 um2 (estimate from the F1 runs), against 341,568
+     - None
+   * - F3, slice output port buffers of ``buf_4``, kept by the repair stages
+     - Exchange and stub output slew, exchange budget shares
+     - Exchange output slew at the top from up to 2.0 ns to within the limit
+     - 164 buffers of 7.5 um2 in place of 3.75 um2
+     - None
+   * - F4, top clock tree built at ss_100C_1v60, slices balanced at
+       ss_n40C_1v60 and trimmed one by one
+     - Every top group, through clock latency and derate
+     - Mean register latency 5.15 ns at ss_n40C_1v60, against 6.02 ns with
+       the tree built cold; slice clock pins 0.06 ns apart, against 0.23 ns
+     - None
+     - None
+   * - R1, merger ages on the write side (``spc_merge``)
+     - T1, T2
+     - Routed before the ECO: merger entries from -0.709 ns to +0.215 ns,
+       selection registers from -0.552 ns to +0.584 ns
+     - 9-bit crossing copy and 36 age bits, on the free-running clock
+     - See section 12.3
+   * - R2, FIFO removals picked last, with ``count != 0`` and ``count > 1``
+       registered beside ``count`` (``spc_merge``)
+     - T1
+     - Included in R1's figures: placed worst from -0.47 ns to -0.07 ns
+       with R1 and R4
+     - 8 registers
+     - The same decisions, formed for zero, one and two removals and picked
+       by them
+   * - R3, nearest hit without distances (``spc_tag``)
+     - T3
+     - Offset table address from -1.113 ns to +0.447 ns, ``s3_time`` from
+       -0.442 ns to +0.611 ns
+     - No register
+     - Combinational in the same stage
+   * - R4, freshness from window bounds registered in the hit writer
+       (``spc_hit_write``, ``spc_tag``)
+     - T4
+     - ``s1_hit_ok`` from -0.272 ns to +2.395 ns
+     - 11 registers
+     - See section 12.3
+   * - R5, hit distance registered at beat 1 (``spc_hit_write``)
+     - T5
+     - ``covered`` from -0.382 ns to +0.448 ns
+     - 9 registers
+     - See section 12.3
+
+Together the RTL changes add 294 cells (3.8%) and 73 registers to the top's
+own logic, 45 of them on the free-running clock. T6 and T7 pass once F1 and
+F4 are in (+0.65 ns and +0.61 ns before the ECO), so they are left as they
+are. Capture registers beside the hit buffers, and read addresses launched
+beside the macros, were not taken: with no spare edge in the pipeline of
+section 4 either one costs a cycle, and the latency would become 17.
+
+The slice's own RTL was not changed. Six changes to the edge selection, the
+lane bounds, the drop counter and the queue's keep test gained 0.54 ns placed
+at ss_n40C_1v60 for 823 cells (5.5%) and 198 registers, and F1 alone closes
+the slice.
+
+12.3 Latency and function
+-------------------------
+
+No change adds a register to a stub's path, so every stage of section 4
+keeps its edge, and the worst case stays 16 cycles. The new registers each
+hold, after every edge, a value that the earlier design formed from other
+registers in the following cycle, as listed below.
+
+.. list-table:: New registers and what they hold
+   :header-rows: 1
+
+   * - Register
+     - Holds after each edge
+     - Why it is the same value
+   * - ``u_merge.crossing``
+     - ``bx_number``
+     - It loads ``bx_id`` when ``bx_valid`` is high, as ``bx_number`` does
+   * - ``u_merge`` ``head_age``, ``head_old``, ``next_age``
+     - The age of FIFO entries 0 and 1 against ``bx_number``, and whether
+       entry 0 is more than 10 crossings old
+     - The age is formed for every entry that can move to entry 0 or 1 at
+       the edge, against ``bx_valid ? bx_id : crossing``, and picked by the
+       same shift and load terms that pick the entry. The expiry flag uses a
+       4-bit difference and an equality of the upper five bits, exact for
+       every pair of 9-bit values
+   * - ``u_merge`` ``nonempty``, ``several``
+     - ``count != 0`` and ``count > 1``
+     - Formed with the count and reset with it
+   * - ``u_hit_write`` window bounds and wrap flags
+     - ``crossing - 411``, ``crossing < 411`` and ``first > crossing``
+     - Loaded at the edge that loads ``last``. While ``covered`` is low,
+       ``span`` equals ``last - first`` and never wraps, so the freshness
+       test of section 3.7 is the same as bound compares
+   * - ``u_hit_write`` hit distance
+     - ``crossing - last`` of the transfer cycle
+     - Loaded at beat 1. Neither ``crossing`` nor ``last`` can load at that
+       edge, since beats 0 and 1 are exclusive and ``last`` loads only after
+       a transfer
+
+The new registers without a reset shadow registers that have none
+(``bx_number``, the FIFO entries, ``last``), and every use of them is
+behind ``nonempty``, ``transfer`` or ``started``, which reset clears. In
+``shift`` they are scan flops like the others. ``bx_number``'s clock gate
+opens on ``scan_en`` while the crossing copy follows ``bx_valid``, and the
+two differ only while both hold shift data.
