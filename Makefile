@@ -479,6 +479,7 @@ ci-slice: check-slice floorplan-check-slice equiv-slice test-check test-floorpla
 include scripts/checks.mk
 include scripts/cold.mk
 include scripts/proof.mk
+include scripts/lockstep.mk
 include signoff/signoff.mk
 
 # ================================================================

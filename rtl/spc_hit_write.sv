@@ -19,7 +19,9 @@ module spc_hit_write (
   output logic         covered,
   output logic [8:0]   first,
   output logic [8:0]   last,
-  output logic [8:0]   span,
+  output logic [8:0]   oldest,
+  output logic         oldest_wrap,
+  output logic         first_wrap,
 
   input  logic         clear_missing,
   input  logic         clear_repeat,
@@ -96,13 +98,12 @@ module spc_hit_write (
   // Transfer class
   // ----------------------------------------------------------------
 
+  logic [8:0] step;
   logic [8:0] distance;
   logic       ahead;
   logic       same;
 
-  assign distance = crossing - last;
-  assign ahead    = !distance[8];
-  assign same     = distance == 9'd0;
+  assign step = crossing - last;
 
   // The write request is registered two edges before the buffers sample
   // it, so the merger knows from a register which selections meet a write.
@@ -110,9 +111,18 @@ module spc_hit_write (
     if (!rst_n) begin
       write_en <= 1'b0;
     end else begin
-      write_en <= accept && (!started || ahead);
+      write_en <= accept && (!started || !step[8]);
     end
   end
+
+  // Neither crossing nor last changes at the edge that samples beat 1, so
+  // the distance is registered there for the transfer cycle that uses it.
+  always_ff @(posedge clk_transfer) begin
+    distance <= step;
+  end
+
+  assign ahead = !distance[8];
+  assign same  = distance == 9'd0;
 
   logic transfer;
 
@@ -133,6 +143,7 @@ module spc_hit_write (
   // ----------------------------------------------------------------
 
   logic       advance;
+  logic [8:0] span;
   logic [9:0] span_sum;
 
   assign advance  = transfer && started && ahead && !same;
@@ -176,6 +187,18 @@ module spc_hit_write (
   always_ff @(posedge clk_last) begin
     last <= crossing;
     span <= started ? span_sum[8:0] : 9'd0;
+  end
+
+  // Bounds of the fresh crossings, so that the tagger compares without a
+  // subtraction. The oldest fresh crossing lies above last when last is
+  // below the limit, and the window from first to last wraps when first
+  // lies above last.
+  localparam int FRESH_LIMIT = 411;
+
+  always_ff @(posedge clk_last) begin
+    oldest      <= crossing - 9'(FRESH_LIMIT);
+    oldest_wrap <= crossing < 9'(FRESH_LIMIT);
+    first_wrap  <= started && first > crossing;
   end
 
   // ----------------------------------------------------------------

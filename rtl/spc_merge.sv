@@ -7,7 +7,8 @@ module spc_merge (
   input  logic                  rst_n,
   input  logic                  scan_en,
 
-  input  logic [8:0]            crossing_now,
+  input  logic                  crossing_valid,
+  input  logic [8:0]            crossing_id,
   input  logic                  write_cycle,
   input  logic                  table_access,
 
@@ -32,6 +33,33 @@ module spc_merge (
   // Entry: crossing [22:14], seed position [13:5], raw bend [4:0]
   logic [SLICES-1:0][DEPTH-1:0][22:0] entry;
   logic [SLICES-1:0][3:0]             count;
+  logic [SLICES-1:0]                  nonempty;
+  logic [SLICES-1:0]                  several;
+
+  // ----------------------------------------------------------------
+  // Crossing reference
+  // ----------------------------------------------------------------
+
+  // Own copy of the top's crossing counter, loaded in the same cycles.
+  // The ages below are formed for the value that it holds after the
+  // next edge.
+  logic [8:0] crossing;
+  logic [8:0] crossing_next;
+
+  assign crossing_next = crossing_valid ? crossing_id : crossing;
+
+  logic clk_crossing;
+
+  spc_clock_gate u_gate_crossing (
+    .clk         (clk),
+    .enable      (crossing_valid),
+    .test_enable (scan_en),
+    .gated_clk   (clk_crossing)
+  );
+
+  always_ff @(posedge clk_crossing) begin
+    crossing <= crossing_id;
+  end
 
   // ----------------------------------------------------------------
   // Offered entries and their age
@@ -39,7 +67,12 @@ module spc_merge (
 
   // An offered entry is at most 10 crossings old, so four bits of the age
   // order the entries. The second entry of a FIFO is never older than the
-  // head, because a slice sends its crossings in order.
+  // head, because a slice sends its crossings in order. The ages of the
+  // first two entries are held in registers beside them, written at the
+  // edge that loads the entries, so the selection starts from registers.
+  logic [SLICES-1:0][3:0]     head_age;
+  logic [SLICES-1:0]          head_old;
+  logic [SLICES-1:0][3:0]     next_age;
   logic [SLICES-1:0]          expired;
   logic [SLOTS-1:0]           offered;
   logic [SLOTS-1:0][3:0]      age;
@@ -49,13 +82,11 @@ module spc_merge (
   always_comb begin
     present = '0;
     for (int k = 0; k < SLICES; k++) begin
-      logic [8:0] head_age;
-      head_age       = crossing_now - entry[k][0][22:14];
-      age[2*k]       = head_age[3:0];
-      age[2*k+1]     = crossing_now[3:0] - entry[k][1][17:14];
-      expired[k]     = count[k] != 4'd0 && head_age > 9'(AGE_LIMIT);
-      offered[2*k]   = count[k] != 4'd0 && !expired[k];
-      offered[2*k+1] = count[k] > 4'd1 && !expired[k];
+      age[2*k]       = head_age[k];
+      age[2*k+1]     = next_age[k];
+      expired[k]     = nonempty[k] && head_old[k];
+      offered[2*k]   = nonempty[k] && !head_old[k];
+      offered[2*k+1] = several[k] && !head_old[k];
     end
     for (int j = 0; j < SLOTS; j++) begin
       for (int v = 0; v < AGES; v++) begin
@@ -175,25 +206,51 @@ module spc_merge (
   // ----------------------------------------------------------------
 
   for (genvar k = 0; k < SLICES; k++) begin : g_fifo
-    logic        remove_head;
-    logic        remove_next;
-    logic        double;
-    logic [3:0]  kept;
-    logic [22:0] new0;
-    logic [22:0] new1;
+    logic                  remove_head;
+    logic                  remove_next;
+    logic                  double;
+    logic                  single;
+    logic [2:0][5:0]       filled;
+    logic [2:0][DEPTH-1:0] stays;
+    logic [2:0][DEPTH-1:0] lands0;
+    logic [2:0][DEPTH-1:0] lands1;
+    logic [22:0]           new0;
+    logic [22:0]           new1;
+    logic [DEPTH-1:0]      shift;
+    logic [DEPTH-1:0]      load0;
+    logic [DEPTH-1:0]      load1;
 
     assign remove_head = pick0[2*k] || pick1[2*k] || expired[k];
     assign remove_next = pick0[2*k+1] || pick1[2*k+1];
     assign double      = remove_head && remove_next;
-    assign kept        = count[k] - 4'(remove_head) - 4'(remove_next);
+    assign single      = remove_head != remove_next;
     assign new0        = stub_data[k][22:0];
     assign new1        = stub_data[k][45:23];
 
+    // The removals are known last, so every count and entry decision is
+    // formed for zero, one and two removals and picked by them.
+    always_comb begin
+      for (int removed = 0; removed < 3; removed++) begin
+        logic [3:0] total;
+        total           = count[k] - 4'(removed) + 4'(stub_valid[k][0]) + 4'(stub_valid[k][1]);
+        filled[removed] = {total > 4'd1, total != 4'd0, total};
+        for (int i = 0; i < DEPTH; i++) begin
+          stays[removed][i]  = 4'(i) < count[k] - 4'(removed);
+          lands0[removed][i] = 4'(i) == count[k] - 4'(removed);
+          lands1[removed][i] = 4'(i) == count[k] - 4'(removed) + 4'd1;
+        end
+      end
+    end
+
+    // Two flags of the count are kept beside it, so that the offers start
+    // from registers.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        count[k] <= 4'd0;
+        count[k]    <= 4'd0;
+        nonempty[k] <= 1'b0;
+        several[k]  <= 1'b0;
       end else begin
-        count[k] <= kept + 4'(stub_valid[k][0]) + 4'(stub_valid[k][1]);
+        {several[k], nonempty[k], count[k]} <= double ? filled[2] : single ? filled[1] : filled[0];
       end
     end
 
@@ -209,17 +266,21 @@ module spc_merge (
     // the kept ones. When the second entry leaves alone, the head stays
     // and the rest move up by one.
     for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-      logic        shift;
-      logic        load0;
-      logic        load1;
       logic        gated_clk;
       logic [22:0] value;
       logic [22:0] step1;
       logic [22:0] step2;
 
-      assign shift = 4'(i) < kept && (remove_head || (remove_next && i > 0));
-      assign load0 = stub_valid[k][0] && 4'(i) == kept;
-      assign load1 = stub_valid[k][1] && 4'(i) == kept + 4'd1;
+      logic stay;
+      logic land0;
+      logic land1;
+
+      assign stay     = double ? stays[2][i] : single ? stays[1][i] : stays[0][i];
+      assign land0    = double ? lands0[2][i] : single ? lands0[1][i] : lands0[0][i];
+      assign land1    = double ? lands1[2][i] : single ? lands1[1][i] : lands1[0][i];
+      assign shift[i] = stay && (remove_head || (remove_next && i > 0));
+      assign load0[i] = stub_valid[k][0] && land0;
+      assign load1[i] = stub_valid[k][1] && land1;
 
       // Shifts never reach past the last entry, so those sources are free
       if (i + 1 < DEPTH) begin : g_step1
@@ -236,15 +297,15 @@ module spc_merge (
 
       spc_clock_gate u_gate (
         .clk         (clk),
-        .enable      (shift || load0 || load1),
+        .enable      (shift[i] || load0[i] || load1[i]),
         .test_enable (scan_en),
         .gated_clk   (gated_clk)
       );
 
       always_ff @(posedge gated_clk) begin
-        if (shift) begin
+        if (shift[i]) begin
           value <= double ? step2 : step1;
-        end else if (load0) begin
+        end else if (load0[i]) begin
           value <= new0;
         end else begin
           value <= new1;
@@ -252,6 +313,59 @@ module spc_merge (
       end
 
       assign entry[k][i] = value;
+    end
+
+    // Ages of the first two entries after the next edge, formed for every
+    // entry that can move there and picked as the entry itself is. The
+    // second new stub never lands at the head, since it comes only with
+    // the first.
+    logic [3:0][8:0] head_source;
+    logic [3:0][4:0] head_ahead;
+    logic [4:0][3:0] next_source;
+    logic [4:0][3:0] next_ahead;
+
+    assign head_source = {new0[22:14], entry[k][2][22:14], entry[k][1][22:14], entry[k][0][22:14]};
+    assign next_source = {new1[17:14], new0[17:14], entry[k][3][17:14], entry[k][2][17:14], entry[k][1][17:14]};
+
+    // The age limit is applied before the pick, and the flag travels with
+    // the four age bits, so that no compare follows the late selects. The
+    // crossing comes from the port, so the age is formed from a 4-bit
+    // difference and an equality of the upper bits, without a 9-bit carry.
+    always_comb begin
+      for (int m = 0; m < 4; m++) begin
+        logic [4:0] low;
+        logic [4:0] high_next;
+        logic       near;
+        low           = {1'b0, crossing_next[3:0]} - {1'b0, head_source[m][3:0]};
+        high_next     = head_source[m][8:4] + 5'd1;
+        near          = low[4] ? crossing_next[8:4] == high_next : crossing_next[8:4] == head_source[m][8:4];
+        head_ahead[m] = {!near || low[3:0] > 4'(AGE_LIMIT), low[3:0]};
+      end
+      for (int m = 0; m < 5; m++) begin
+        next_ahead[m] = crossing_next[3:0] - next_source[m];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (shift[0]) begin
+        {head_old[k], head_age[k]} <= double ? head_ahead[2] : head_ahead[1];
+      end else if (load0[0]) begin
+        {head_old[k], head_age[k]} <= head_ahead[3];
+      end else begin
+        {head_old[k], head_age[k]} <= head_ahead[0];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (shift[1]) begin
+        next_age[k] <= double ? next_ahead[2] : next_ahead[1];
+      end else if (load0[1]) begin
+        next_age[k] <= next_ahead[3];
+      end else if (load1[1]) begin
+        next_age[k] <= next_ahead[4];
+      end else begin
+        next_age[k] <= next_ahead[0];
+      end
     end
   end
 

@@ -17,7 +17,9 @@ module spc_tag (
   input  logic                  hit_covered,
   input  logic [8:0]            hit_first,
   input  logic [8:0]            hit_last,
-  input  logic [8:0]            hit_span,
+  input  logic [8:0]            hit_oldest,
+  input  logic                  hit_oldest_wrap,
+  input  logic                  hit_first_wrap,
 
   input  logic                  table_access,
   input  logic                  table_offset,
@@ -59,8 +61,6 @@ module spc_tag (
   input  logic                  clear_collisions,
   output logic [15:0]           collision_count
 );
-
-  localparam int HIT_AGE_LIMIT = 411;
 
   // ----------------------------------------------------------------
   // Selection register
@@ -124,18 +124,36 @@ module spc_tag (
   assign bend_wdata0 = table_wdata[7:0];
 
   // Freshness of the word that the buffers read at the next edge, and a
-  // write of the same word at that edge
+  // write of the same word at that edge. The crossing is placed against
+  // the bounds of the fresh window, which may wrap past 511. The compares
+  // are written bit by bit, because an arithmetic compare is built as a
+  // ripple chain that is too slow at the cold corner.
+  function automatic logic at_least(input logic [8:0] left, input logic [8:0] right);
+    logic result;
+    result = 1'b1;
+    for (int i = 0; i < 9; i++) begin
+      result = (left[i] && !right[i]) || (left[i] == right[i] && result);
+    end
+    return result;
+  endfunction
+
   logic [1:0] hit_ok;
   logic [1:0] collision;
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      logic [8:0] behind;
-      logic [8:0] since;
-      logic       fresh;
-      behind          = hit_last - s0_crossing[lane];
-      since           = s0_crossing[lane] - hit_first;
-      fresh           = hit_started && behind <= 9'(HIT_AGE_LIMIT) && (hit_covered || since <= hit_span);
+      logic after_oldest;
+      logic after_first;
+      logic before_last;
+      logic recent;
+      logic written_since;
+      logic fresh;
+      after_oldest    = at_least(s0_crossing[lane], hit_oldest);
+      after_first     = at_least(s0_crossing[lane], hit_first);
+      before_last     = at_least(hit_last, s0_crossing[lane]);
+      recent          = hit_oldest_wrap ? after_oldest || before_last : after_oldest && before_last;
+      written_since   = hit_first_wrap ? after_first || before_last : after_first && before_last;
+      fresh           = hit_started && recent && (hit_covered || written_since);
       collision[lane] = hit_written && s0_crossing[lane] == hit_last;
       hit_ok[lane]    = fresh && !collision[lane];
     end
@@ -237,10 +255,13 @@ module spc_tag (
   // ----------------------------------------------------------------
 
   // Own and adjacent slots are compared in pairs, then the two winners.
+  // No distance is formed. For a stub channel s, hit channel b is nearer
+  // than hit channel a exactly when 2s lies beyond a + b on the side of b.
   // An adjacent hit lies 64 channels plus its offset into that zone away,
-  // so the adjacent pair is ordered by channel alone. The final compare is
-  // made for all four pairings beside the pair compares and picked by
-  // their results, which keeps it off the longest path.
+  // so it is nearer than an own hit only when the sum of the two channels
+  // lies below 2s - 64 (upper half) or above 2s + 64 (lower half). Every
+  // compare starts from registers, and the final one is made for all four
+  // pairings beside the pair compares and picked by their results.
   logic [1:0]      found;
   logic [1:0][7:0] chosen_channel;
   logic [1:0][8:0] chosen_time;
@@ -254,8 +275,9 @@ module spc_tag (
       logic [1:0]       zone;
       logic [1:0]       adjacent_zone;
       logic             upper;
-      logic [1:0][5:0]  own_distance;
-      logic [3:2][6:0]  adjacent_distance;
+      logic [6:0]       twice;
+      logic [6:0]       own_sum;
+      logic             own_nearer;
       logic             take_slot1;
       logic             take_slot3;
       logic [3:2][1:0]  nearer;
@@ -269,30 +291,18 @@ module spc_tag (
       zone          = s2_module[lane][10:9];
       upper         = s2_module[lane][8];
       adjacent_zone = upper ? zone + 2'd1 : zone - 2'd1;
+      twice         = {stub_channel, 1'b0};
 
       for (int h = 0; h < 4; h++) begin
         valid[h]   = half[h][15];
         channel[h] = half[h][14:9];
       end
 
-      // Distances
-      for (int h = 0; h < 2; h++) begin
-        logic [6:0] below;
-        logic [5:0] above;
-        below           = {1'b0, stub_channel} - {1'b0, channel[h]};
-        above           = channel[h] - stub_channel;
-        own_distance[h] = below[6] ? above : below[5:0];
-      end
-      for (int h = 2; h < 4; h++) begin
-        if (upper) begin
-          adjacent_distance[h] = 7'd64 + {1'b0, channel[h]} - {1'b0, stub_channel};
-        end else begin
-          adjacent_distance[h] = 7'd64 + {1'b0, stub_channel} - {1'b0, channel[h]};
-        end
-      end
-
       // Pair winners
-      take_slot1 = valid[1] && (!valid[0] || own_distance[1] < own_distance[0]);
+      own_sum    = {1'b0, channel[0]} + {1'b0, channel[1]};
+      own_nearer = (channel[1] < channel[0] && twice < own_sum) ||
+                   (channel[1] > channel[0] && twice > own_sum);
+      take_slot1 = valid[1] && (!valid[0] || own_nearer);
       if (upper) begin
         take_slot3 = valid[3] && (!valid[2] || channel[3] < channel[2]);
       end else begin
@@ -302,7 +312,13 @@ module spc_tag (
       // Adjacent against own, every pairing
       for (int a = 2; a < 4; a++) begin
         for (int o = 0; o < 2; o++) begin
-          nearer[a][o] = adjacent_distance[a] < {1'b0, own_distance[o]};
+          logic [6:0] pair_sum;
+          pair_sum = {1'b0, channel[a]} + {1'b0, channel[o]};
+          if (upper) begin
+            nearer[a][o] = pair_sum < {1'b0, stub_channel[4:0], 1'b0};
+          end else begin
+            nearer[a][o] = pair_sum > {1'b1, stub_channel[4:0], 1'b0};
+          end
         end
       end
       adjacent_nearer = nearer[take_slot3 ? 3 : 2][take_slot1 ? 1 : 0];

@@ -84,7 +84,8 @@ module spc_top #(
     .gated_clk   (clk_bx)
   );
 
-  // Held until the next crossing, as the merger's reference for stub age
+  // Held until the next crossing, as the slices' crossing number. The
+  // merger keeps its own copy, loaded in the same cycles.
   always_ff @(posedge clk_bx) begin
     bx_number <= bx_id;
   end
@@ -255,20 +256,21 @@ module spc_top #(
   logic [15:0]      drop_count;
 
   spc_merge u_merge (
-    .clk          (clk),
-    .rst_n        (rst_sync_n),
-    .scan_en      (scan_en),
-    .crossing_now (bx_number),
-    .write_cycle  (hit_write),
-    .table_access (table_access),
-    .stub_valid   (slice_stub_valid),
-    .stub_data    (slice_stub_data),
-    .stub_credit  (slice_credit),
-    .lane_valid   (lane_valid),
-    .lane_slice   (lane_slice),
-    .lane_stub    (lane_stub),
-    .clear_drops  (clear_drops),
-    .drop_count   (drop_count)
+    .clk            (clk),
+    .rst_n          (rst_sync_n),
+    .scan_en        (scan_en),
+    .crossing_valid (bx_valid),
+    .crossing_id    (bx_id),
+    .write_cycle    (hit_write),
+    .table_access   (table_access),
+    .stub_valid     (slice_stub_valid),
+    .stub_data      (slice_stub_data),
+    .stub_credit    (slice_credit),
+    .lane_valid     (lane_valid),
+    .lane_slice     (lane_slice),
+    .lane_stub      (lane_stub),
+    .clear_drops    (clear_drops),
+    .drop_count     (drop_count)
   );
 
   // ----------------------------------------------------------------
@@ -282,7 +284,9 @@ module spc_top #(
   logic             hit_covered;
   logic [8:0]       hit_first;
   logic [8:0]       hit_last;
-  logic [8:0]       hit_span;
+  logic [8:0]       hit_oldest;
+  logic             hit_oldest_wrap;
+  logic             hit_first_wrap;
   logic             clear_missing;
   logic             clear_repeat;
   logic [15:0]      missing_count;
@@ -302,7 +306,9 @@ module spc_top #(
     .covered       (hit_covered),
     .first         (hit_first),
     .last          (hit_last),
-    .span          (hit_span),
+    .oldest        (hit_oldest),
+    .oldest_wrap   (hit_oldest_wrap),
+    .first_wrap    (hit_first_wrap),
     .clear_missing (clear_missing),
     .clear_repeat  (clear_repeat),
     .missing_count (missing_count),
@@ -361,7 +367,9 @@ module spc_top #(
     .hit_covered      (hit_covered),
     .hit_first        (hit_first),
     .hit_last         (hit_last),
-    .hit_span         (hit_span),
+    .hit_oldest       (hit_oldest),
+    .hit_oldest_wrap  (hit_oldest_wrap),
+    .hit_first_wrap   (hit_first_wrap),
     .table_access     (table_access),
     .table_offset     (table_offset),
     .table_write      (table_write),

@@ -18,11 +18,12 @@ signoff-top: gds-top synth-top
 # the top's final netlist is proved against its RTL with test_mode free,
 # the power of both levels is broken down by group and unit, setup is
 # analysed at the cold slow corners, and the reset mutant of a lane's
-# stage 3 valid bit is proved equal by induction.
+# stage 3 valid bit is proved equal by induction, and the merger and hit
+# writer are run in lockstep with their release 1.4 versions.
 own-checks:
 	$(MAKE) -k --no-print-directory scan-shift-slice scan-shift-top fourstate bench-final flat-timing clock-report test-own-checks equiv-final-top test-equiv-final-top \
 	    floorplan-check-slice floorplan-check-top floorplan-check-slice-routed test-floorplan-check-routed power-sources-check sram-scaling-check cold-corner test-cold-corner proof-lane-reset test-proof-lane-reset \
-	    power-breakdown test-power-breakdown lane-stage-slack
+	    power-breakdown test-power-breakdown lane-stage-slack lockstep test-lockstep
 
 # Every step runs, and the target fails at the end if any step failed
 signoff:
