@@ -209,7 +209,26 @@ if {$enable_loads} {
 # ================================================================
 # Port buffers and legalization
 # ================================================================
-buffer_ports -inputs -outputs
+buffer_ports -inputs
+if {[info exists output_buffer]} {
+    buffer_ports -outputs -buffer_cell $output_buffer
+    # Repair sizes the port buffers for the SDC's load alone and took
+    # them back to buf_1, so they are kept at the size chosen here
+    set kept 0
+    foreach port [get_ports -filter "direction == output"] {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == output"]
+        if {[llength $driver] == 1} {
+            set cell [get_cells -of_objects $driver]
+            if {[get_property [get_lib_cells -of_objects $cell] name] eq $output_buffer} {
+                set_dont_touch $cell
+                incr kept
+            }
+        }
+    }
+    puts "scan_stitch: $kept output buffers kept at $output_buffer"
+} else {
+    buffer_ports -outputs
+}
 
 set_placement_padding -masters $padded_masters -left 1 -right 1
 estimate_parasitics -placement

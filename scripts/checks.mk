@@ -279,7 +279,7 @@ FIRST_CORNER := $(word 1,$(FLAT_CORNERS))
 FAULT_TESTS  := test-chain-cut test-scan-balance test-scan-enable test-cfg-ack-reset test-spef-net-missing test-slice-clock-open \
                 test-slice-budget-over test-slice-budget-missing test-slice-budget-unread test-slice-budget-cold \
                 test-slice-clock-spread test-slice-clock-offset test-port-register-clock test-sram-clock \
-                test-power-strap-removed test-sram-arc-missing test-sram-factor-stale \
+                test-power-strap-removed test-sram-arc-missing test-sram-factor-stale test-sram-factor-cold \
                 test-budget-view-missing test-duty-bound
 
 .PHONY: $(FAULT_TESTS)
@@ -418,6 +418,12 @@ test-sram-arc-missing:
 test-sram-factor-stale:
 	$(call plant,sram_factor_stale,constraints/spc_top.sdc,tests/cases/fault_sram_factor_stale.sed,$(FAULTS)/sram_factor_stale.sdc)
 	$(call expect_failure,sram_factor_stale,$(MAKE) --no-print-directory sram-scaling-check SRAM_SDCS=constraints/spc_top.sdc,$(MAKE) --no-print-directory sram-scaling-check SRAM_SDCS=$(FAULTS)/sram_factor_stale.sdc,^FAIL SRAM factors: .* has no row ss_100C_1v60 late 2\.09)
+
+# The cold corner given the factor of ss_100C_1v60, as a choice by role
+# would give it
+test-sram-factor-cold:
+	$(call plant,sram_factor_cold,constraints/spc_top.sdc,tests/cases/fault_sram_factor_cold.sed,$(FAULTS)/sram_factor_cold.sdc)
+	$(call expect_failure,sram_factor_cold,$(MAKE) --no-print-directory sram-scaling-check SRAM_SDCS=constraints/spc_top.sdc,$(MAKE) --no-print-directory sram-scaling-check SRAM_SDCS=$(FAULTS)/sram_factor_cold.sdc,^FAIL SRAM factors: .* has no row ss_n40C_1v60 late 2\.27)
 
 # The slice view held to budgets, from a slice SDC that lacks some
 BUDGET_VIEW_SOURCE := $(B)/spc_slice/spc_slice_ss_100C_1v60.lib

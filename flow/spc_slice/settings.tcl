@@ -99,6 +99,11 @@ set scan_in_port       scan_in
 set scan_out_port      scan_out
 set scan_enable_port   scan_en
 
+# Output ports drive the top's wires and the neighbour's pins. Behind
+# buf_1 the exchange outputs reached 2.0 ns of slew at ss_n40C_1v60,
+# and the top's repeaters, placed away from the pins, cost 1.6 ns.
+set output_buffer      sky130_fd_sc_hd__buf_4
+
 # First stage of a two-flop synchronizer, which no chain may end on
 set sync_first_stage   {\.stage(\[[0-9]+\])?\$}
 

@@ -123,6 +123,20 @@ proc slice_offsets {top_mean} {
     }
 }
 
+# The buffer goes just below the slice's clock pin, so that it drives a
+# short wire. Left where it was inserted, a clkbuf_8 gave the pin 0.30 ns
+# of slew at ss_n40C_1v60, over the tree's sink slew, and no size was
+# taken.
+proc place_below_pin {buffer slice} {
+    set block [ord::get_db_block]
+    set pin   [[[$block findInst $slice] findITerm clk] getBBox]
+    set inst  [$block findInst $buffer]
+    set x     [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y     [expr {[$pin yMin] - round(($::macro_halo + $::row_height) * [$block getDbUnitsPerMicron])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
 proc largest_offset {offsets} {
     tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]
 }
@@ -132,7 +146,7 @@ proc clock_pin_driver {name} {
     get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]
 }
 
-set slice_insertion [view_insertion [lindex $repair_corners 0]]
+set slice_insertion [view_insertion $timing_corner]
 for {set round 1} {$round <= $level_balance_rounds} {incr round} {
     estimate_parasitics -placement
     set top_mean [top_register_mean]
@@ -142,6 +156,9 @@ for {set round 1} {$round <= $level_balance_rounds} {incr round} {
     }
     if {[tcl::mathfunc::min {*}$offsets] >= -$level_offset_target} break
 
+    # The slew that the tree itself leaves at the slice pins, which at
+    # ss_n40C_1v60 is above the sink slew that it was built for
+    set tree_slew [tcl::mathfunc::max {*}[lmap name $slice_row {get_property [get_pins $name/clk] slew_max_rise}]]
     set buffers {}
     foreach name $slice_row {
         insert_buffer -buffer_cell [lindex $level_buffers 0] -load_pins [get_pins $name/clk] \
@@ -150,6 +167,7 @@ for {set round 1} {$round <= $level_balance_rounds} {incr round} {
         if {![string match level_delay* $buffer]} {
             error "cts: no delay buffer ahead of $name/clk"
         }
+        place_below_pin $buffer $name
         lappend buffers $buffer
     }
     set best ""
@@ -160,7 +178,7 @@ for {set round 1} {$round <= $level_balance_rounds} {incr round} {
         estimate_parasitics -placement
         set trial [largest_offset [slice_offsets $top_mean]]
         set slew [tcl::mathfunc::max {*}[lmap name $slice_row {get_property [get_pins $name/clk] slew_max_rise}]]
-        if {$slew > $cts_max_sink_slew} {
+        if {$slew > max($cts_max_sink_slew, $tree_slew)} {
             puts [format "Level balance %d: %s leaves %.3f ns of slew at a slice clock pin" $round $size $slew]
             continue
         }
@@ -190,7 +208,10 @@ for {set round 1} {$round <= $level_balance_rounds} {incr round} {
 # Slice by slice trim. At ss_n40C_1v60 one size moved the slices by
 # 0.22 to 0.34 ns and left them 0.24 ns apart, so each slice's delay
 # buffer is sized again alone, to the size that leaves the slices
-# closest together.
+# closest together. A slice without one gets one too, so that each
+# slice pin has a driver of its own that the ECO can size. Slice pins
+# on shared leaves could only take a whole buffer there, which moved
+# them past each other.
 proc offset_spread {offsets} {
     expr {[tcl::mathfunc::max {*}$offsets] - [tcl::mathfunc::min {*}$offsets]}
 }
@@ -199,8 +220,15 @@ estimate_parasitics -placement
 set top_mean [top_register_mean]
 foreach name $slice_row {
     set buffer [get_full_name [clock_pin_driver $name]]
-    if {![string match level_delay* $buffer]} continue
+    if {![string match level_delay* $buffer]} {
+        insert_buffer -buffer_cell [lindex $level_buffers end] -load_pins [get_pins $name/clk] \
+            -buffer_name level_delay -net_name level_delay_net
+        set buffer [get_full_name [clock_pin_driver $name]]
+        place_below_pin $buffer $name
+        estimate_parasitics -placement
+    }
     set kept  [get_property [get_lib_cells -of_objects [get_cells $buffer]] name]
+    set trim_slew [get_property [get_pins $name/clk] slew_max_rise]
     set best  $kept
     set best_spread [offset_spread [slice_offsets $top_mean]]
     foreach size $level_buffers {
@@ -208,7 +236,7 @@ foreach name $slice_row {
         estimate_parasitics -placement
         set slew [get_property [get_pins $name/clk] slew_max_rise]
         set spread [offset_spread [slice_offsets $top_mean]]
-        if {$slew <= $cts_max_sink_slew && $spread < $best_spread - 0.005} {
+        if {$slew <= max($cts_max_sink_slew, $trim_slew) && $spread < $best_spread - 0.005} {
             set best $size
             set best_spread $spread
         }

@@ -402,10 +402,22 @@ for {set round 1} {$round <= $eco_repeater_rounds} {incr round} {
                 set inst [$driver getInst]
                 set master [[$inst getMaster] getName]
                 # The tree builder also uses plain buffers and inverters
-                if {![regexp {^(sky130_fd_sc_hd__(?:clkinv|clkbuf|inv|buf)_)([0-9]+)$} $master -> family size]
+                if {![regexp {^(sky130_fd_sc_hd__(?:clkinv|clkbuf|inv|buf|bufinv)_)([0-9]+)$} $master -> family size]
                     || [[ord::get_db] findMaster $family[expr {2 * $size}]] eq "NULL"} {
-                    puts [format "ECO: %s, %.0f um routed, all %d loads beyond the cut and %s at its largest size, left as it is" \
-                              $name $length [llength $loads] $master]
+                    # At its largest size the driver gets a clock buffer
+                    # halfway along the wire. Every load lies beyond it, so
+                    # the whole branch moves by one buffer and its own skew
+                    # stays. At ss_n40C_1v60 the roots of clk and sc_clk,
+                    # 1.0 mm and 1.3 mm long, were over the limit this way.
+                    set load_pins [lmap term $loads {
+                        expr {[$term getTypeName] eq "dbBTerm" ? [get_ports [$term getName]] : [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]}
+                    }]
+                    insert_buffer -buffer_cell $eco_clock_repeater -load_pins $load_pins -location $location \
+                        -buffer_name eco_clock_repeater -net_name eco_clock_repeater_net
+                    [[lindex $loads 0] getNet] setSigType CLOCK
+                    puts [format "ECO: %s, %.0f um routed, all %d loads beyond the cut and %s at its largest size, clock repeater at %.1f %.1f" \
+                              $name $length [llength $loads] $master {*}$location]
+                    incr count
                     continue
                 }
                 set stronger $family[expr {2 * $size}]
@@ -498,29 +510,47 @@ proc stronger_size {master} {
     return ""
 }
 
+# The slowest stage with a stronger size on the worst path that still
+# has one, among the worst paths of the design. At ss_n40C_1v60 the
+# worst path ran out of cells to size at -0.044 ns while the next paths
+# still had weak repeaters.
 proc slowest_stage {tried} {
-    set end [worst_path]
-    set slowest ""
-    set slowest_delay 0.0
-    set previous ""
-    foreach point [get_property $end points] {
-        if {[catch {get_property $point pin} pin]} {
-            set previous ""
-            continue
-        }
-        set arrival [get_property $point arrival]
-        if {$previous ne "" && [get_property $pin direction] eq "output" && ![get_property $pin is_port]
-            && [get_full_name [get_cells -of_objects $pin]] ni $tried} {
-            set cell [get_cells -of_objects $pin]
-            set stronger [stronger_size [get_property $cell ref_name]]
-            if {$stronger ne "" && $arrival - $previous > $slowest_delay} {
-                set slowest [list [get_full_name $cell] $stronger]
-                set slowest_delay [expr {$arrival - $previous}]
+    foreach end [worst_paths] {
+        set slowest ""
+        set slowest_delay 0.0
+        set previous ""
+        foreach point [get_property $end points] {
+            if {[catch {get_property $point pin} pin]} {
+                set previous ""
+                continue
             }
+            set arrival [get_property $point arrival]
+            if {$previous ne "" && [get_property $pin direction] eq "output" && ![get_property $pin is_port]
+                && [get_full_name [get_cells -of_objects $pin]] ni $tried} {
+                set cell [get_cells -of_objects $pin]
+                set stronger [stronger_size [get_property $cell ref_name]]
+                if {$stronger ne "" && $arrival - $previous > $slowest_delay} {
+                    set slowest [list [get_full_name $cell] $stronger [get_property $end endpoint]]
+                    set slowest_delay [expr {$arrival - $previous}]
+                }
+            }
+            set previous $arrival
         }
-        set previous $arrival
+        if {$slowest ne ""} {
+            return $slowest
+        }
     }
-    return $slowest
+    return ""
+}
+
+proc worst_paths {} {
+    set ends {}
+    foreach path [find_timing_paths -path_delay max -group_path_count $::eco_sizing_paths -endpoint_path_count 1 -sort_by_slack] {
+        if {[get_property $path slack] < $::eco_sizing_target} {
+            lappend ends [list [get_property $path slack] $path]
+        }
+    }
+    lmap entry [lsort -real -index 0 $ends] { lindex $entry 1 }
 }
 
 # Buffers on the worst path that drive only the next buffer. The
@@ -666,18 +696,23 @@ if {[worst_slack -max] < $eco_sizing_target} {
             puts "ECO: no untried cell on the worst path has a stronger size"
             break
         }
-        lassign $slowest cell_name stronger
+        lassign $slowest cell_name stronger end_pin
         set master [[[$block findInst $cell_name] getMaster] getName]
         set slack_before [worst_slack -max]
+        set end_before [get_property $end_pin slack_max]
+        set misses_before [limit_misses]
         replace_cell $cell_name $stronger
         set slack_after [worst_slack -max]
-        if {$slack_after <= $slack_before} {
+        set end_after [get_property $end_pin slack_max]
+        # A larger input can pass its driver's slew limit, as an xor2_2
+        # did at ss_n40C_1v60
+        if {$end_after <= $end_before || $slack_after < $slack_before || [limit_misses] > $misses_before} {
             replace_cell $cell_name $master
             lappend tried $cell_name
-            puts [format "ECO: %s kept at %s, %s gave setup %.3f ns" $cell_name $master $stronger $slack_after]
+            puts [format "ECO: %s kept at %s, %s gave setup %.3f ns at %s" $cell_name $master $stronger $end_after [get_full_name $end_pin]]
             continue
         }
-        puts [format "ECO: %s from %s to %s, setup %.3f ns" $cell_name $master $stronger $slack_after]
+        puts [format "ECO: %s from %s to %s, setup %.3f ns at %s, worst %.3f ns" $cell_name $master $stronger $end_after [get_full_name $end_pin] $slack_after]
     }
 
     foreach inst [$block getInsts] {
@@ -745,6 +780,14 @@ proc slice_spread {} {
     return [list $spread [lindex [lsort -real -stride 2 -index 1 $arrivals] 0]]
 }
 
+proc slice_latest {} {
+    set arrivals {}
+    foreach name $::slice_row {
+        lappend arrivals $name [get_property [get_pins $name/clk] arrival_max_rise]
+    }
+    return [lindex [lsort -real -decreasing -stride 2 -index 1 $arrivals] 0]
+}
+
 # A slow edge at a slice clock pin delays the slice's own tree beyond
 # what its timing view gives at the pin, so the slice registers run
 # late against the top and the slice's input budgets are missed. A
@@ -760,13 +803,17 @@ proc slice_clock_slew {} {
 
 # Sizes of a cell's own family, by drive, that leave the pin spread
 # smallest within the slew limit; the cell is left at the best of them
+# At ss_n40C_1v60 the tree's own edges at the slice pins are already
+# slower than the sink slew that it was built for at ss_100C_1v60, so a
+# size may keep the worst slice pin slew as it stands.
 proc best_size {inst sizes} {
     set best [[$inst getMaster] getName]
     set best_spread [lindex [slice_spread] 0]
+    set slew_limit [expr {max($::cts_max_sink_slew, [slice_clock_slew])}]
     foreach master $sizes {
         replace_cell [$inst getName] $master
         set spread [lindex [slice_spread] 0]
-        if {$spread < $best_spread - 0.001 && [slice_clock_slew] <= $::cts_max_sink_slew} {
+        if {$spread < $best_spread - 0.001 && [slice_clock_slew] <= $slew_limit} {
             set best $master
             set best_spread $spread
         }
@@ -775,14 +822,15 @@ proc best_size {inst sizes} {
     return $best
 }
 
-proc family_sizes {master} {
+proc family_sizes {master {side weaker}} {
     if {![regexp {^(sky130_fd_sc_hd__[a-z]+)_([0-9]+)$} $master -> family size]} {
         return {}
     }
     set sizes {}
     foreach lib [[ord::get_db] getLibs] {
         foreach cell [$lib getMasters] {
-            if {[regexp "^${family}_(\[0-9\]+)\$" [$cell getName] -> drive] && $drive <= $size} {
+            if {[regexp "^${family}_(\[0-9\]+)\$" [$cell getName] -> drive]
+                && (($side eq "weaker" && $drive <= $size) || ($side eq "stronger" && $drive >= $size))} {
                 lappend sizes [$cell getName]
             }
         }
@@ -813,20 +861,46 @@ for {set round 1} {$round <= $eco_balance_rounds} {incr round} {
         puts "ECO: $earliest/clk driver [$driver getName] at $master"
     }
 
+    # The latest slice's driver, where it drives that pin alone, may
+    # take a stronger size instead
+    set latest [slice_latest]
+    set late_net [[[$block findInst $latest] findITerm clk] getNet]
+    if {[llength [$late_net getITerms]] == 2} {
+        set late_driver [lindex [lmap term [$late_net getITerms] { expr {[$term isOutputSignal] ? [$term getInst] : [continue]} }] 0]
+        set sizes [family_sizes [[$late_driver getMaster] getName] stronger]
+        if {[llength $sizes] > 1} {
+            set master [best_size $late_driver $sizes]
+            $late_driver setPlacementStatus PLACED
+            puts "ECO: $latest/clk driver [$late_driver getName] at $master"
+        }
+    }
+
     # A driver of this pin alone gets the buffer at its input, so that
     # it keeps the edge at the pin sharp
     lassign [slice_spread] spread next
     if {$next eq $earliest && $spread > $slice_clock_skew - $eco_skew_margin} {
+        # A buffer on a shared net goes just below the slice pin, where it
+        # adds the least delay, since the smallest steps are needed cold
         set loads [get_pins $earliest/clk]
+        set pin_box [$pin getBBox]
+        set location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2000.0}] \
+                           [expr {[$pin_box yMin] / 1000.0 - $macro_halo - $row_height}]]
         if {[llength [$net getITerms]] == 2} {
             set loads [get_pins -of_objects [get_cells [$driver getName]] -filter "direction == input"]
+            set location [lmap value [$driver getLocation] { expr {$value / 1000.0} }]
         }
         insert_buffer -buffer_cell [lindex $eco_skew_buffers end] -load_pins $loads \
-            -location [lmap value [$driver getLocation] { expr {$value / 1000.0} }] \
-            -buffer_name eco_skew -net_name eco_skew_net
+            -location $location -buffer_name eco_skew -net_name eco_skew_net
         set added [lindex [lsort -dictionary [lmap inst [$block getInsts] { expr {[string match eco_skew* [$inst getName]] ? [$inst getName] : [continue]} }]] end]
         set master [best_size [$block findInst $added] $eco_skew_buffers]
-        puts "ECO: $earliest/clk behind $added, $master"
+        # At ss_n40C_1v60 even the smallest buffer can move the pin past
+        # the others, and the rounds then swung between 0.15 and 0.28 ns
+        if {[lindex [slice_spread] 0] >= $spread} {
+            remove_buffers $added
+            puts "ECO: $earliest/clk left without a buffer, none brings the pins closer"
+        } else {
+            puts "ECO: $earliest/clk behind $added, $master"
+        }
     }
     connect_supplies
 
@@ -856,6 +930,7 @@ for {set round 1} {$round <= $eco_balance_rounds} {incr round} {
     extract_corners eco
     lassign [slice_spread] spread earliest
     puts [format "ECO: balance round %d routes %d nets again, slice clock pins %.3f ns apart" $round [llength $touched] $spread]
+    if {![llength $touched]} break
 }
 set misses [limit_misses]
 
@@ -902,6 +977,50 @@ proc sram_offset {pin mean} {
     expr {$arrival - $mean}
 }
 
+# The clock pins that a size drives keep the tree's slew target at
+# every corner. A delay cell as the leaf of u_hit_buf1's clock inverter
+# gave it 0.51 ns at ss_n40C_1v60.
+proc clock_edges_sharp {pins} {
+    foreach pin $pins {
+        if {[get_property $pin slew_max_rise] > $::eco_clock_slew_target || [get_property $pin slew_max_fall] > $::eco_clock_slew_target} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# An early pin of a table, whose clock comes from a tree leaf with no
+# inverter of its own, gets a clock buffer just ahead of it, of the size
+# that brings it nearest the register mean. At ss_n40C_1v60 the leaf of
+# the bend table's port 1 left it 0.41 ns early.
+proc delay_sram_pin {pin mean} {
+    set before [sram_offset $pin $mean]
+    set misses [limit_misses]
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    set box  [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+    insert_buffer -buffer_cell [lindex $::eco_port_delay_buffers 0] -load_pins $pin -location $location \
+        -buffer_name eco_sram_delay -net_name eco_sram_delay_net
+    set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    set best ""
+    set best_offset $before
+    foreach master $::eco_port_delay_buffers {
+        replace_cell [get_full_name $buffer] $master
+        set offset [sram_offset $pin $mean]
+        if {abs($offset) < abs($best_offset) - 0.001 && [limit_misses] <= $misses && [clock_edges_sharp [list $pin]]} {
+            set best $master
+            set best_offset $offset
+        }
+    }
+    if {$best eq ""} {
+        remove_buffers [get_full_name $buffer]
+        puts [format "ECO: %s left %+.3f ns from the register mean, no clock buffer brings it nearer" [get_full_name $pin] $before]
+        return
+    }
+    replace_cell [get_full_name $buffer] $best
+    puts [format "ECO: %s behind %s %s, %+.3f ns from the register mean" [get_full_name $pin] [get_full_name $buffer] $best $best_offset]
+}
+
 set mean [register_mean]
 set late {}
 foreach name $sram_row {
@@ -923,13 +1042,19 @@ if {[llength $late]} {
     global_route -start_incremental
     foreach pin $late {
         set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
-        if {![get_property [get_lib_cells -of_objects $driver] is_inverter]} continue
+        if {![get_property [get_lib_cells -of_objects $driver] is_inverter]} {
+            if {[sram_offset $pin $mean] < 0} {
+                delay_sram_pin $pin $mean
+            }
+            continue
+        }
         set best [get_property $driver ref_name]
         set best_offset [sram_offset $pin $mean]
+        set driver_input [get_pins -of_objects $driver -filter "direction == input"]
         foreach master $eco_clock_inverters {
             replace_cell [get_full_name $driver] $master
             set offset [sram_offset $pin $mean]
-            if {abs($offset) < abs($best_offset) - 0.001} {
+            if {abs($offset) < abs($best_offset) - 0.001 && [clock_edges_sharp [list $pin $driver_input]]} {
                 set best $master
                 set best_offset $offset
             }
@@ -945,10 +1070,11 @@ if {[llength $late]} {
         set leaf [get_cells -of_objects [get_pins -of_objects $leaf_net -filter "direction == output"]]
         if {![get_property [get_lib_cells -of_objects $leaf] is_buffer]} continue
         set best [get_property $leaf ref_name]
+        set leaf_input [get_pins -of_objects $leaf -filter "direction == input"]
         foreach master $eco_clock_leaf_buffers {
             replace_cell [get_full_name $leaf] $master
             set offset [sram_offset $pin $mean]
-            if {abs($offset) < abs($best_offset) - 0.001} {
+            if {abs($offset) < abs($best_offset) - 0.001 && [clock_edges_sharp [list $pin $input $leaf_input]]} {
                 set best $master
                 set best_offset $offset
             }
@@ -1201,7 +1327,7 @@ proc is_repeater {cell} {
 }
 
 proc reaches_port {pin port} {
-    for {set step 0} {$step < 20} {incr step} {
+    for {set step 0} {$step < 64} {incr step} {
         set net [get_nets -of_objects $pin]
         if {[llength [get_ports -quiet -of_objects $net]] && [get_full_name [get_ports -of_objects $net]] eq $port} {
             return 1

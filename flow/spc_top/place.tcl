@@ -37,13 +37,50 @@ set strip_y0 [expr {$slice_y0 - $halo - round($read_strip_height * $dbu)}]
 set tables_top [expr {max([$lut yMax], [$offsets yMax])}]
 dict set boxes centre [list [$lut xMin] [expr {$tables_top + $halo}] [$offsets xMax] [expr {$strip_y0 - $halo}]]
 
-# Hit writer beside them, over the next hit buffer
-dict set boxes hit_write [list [$offsets xMax] [expr {[$hit yMax] + $halo}] [$hit xMax] [expr {$strip_y0 - $halo}]]
+# Hit writer beside them, over the next hit buffer and clear of the
+# write data strips along the SRAM row (below)
+set write_top [expr {[$hit yMax] + 2 * $halo + round($write_strip_height * $dbu)}]
+dict set boxes hit_write [list [$offsets xMax] $write_top [$hit xMax] [expr {$strip_y0 - $halo}]]
 
 # Beside the slice row on the right: the hit input registers below,
 # under their pins, and the register port above
 dict set boxes hit_inputs [list [expr {$slice_x1 + $halo}] $slice_y0 [$core xMax] $slice_mid]
 dict set boxes register_port [list [expr {$slice_x1 + $halo}] $slice_mid [$core xMax] $slice_y1]
+
+# Write data registers of each hit buffer above the gap that its din0
+# pins face, since the gaps are kept clear of cells for routing. The
+# macros sample them at the falling edge, so the wire from the hit
+# writer region, up to 1.7 mm, missed that half cycle by 0.19 ns at
+# ss_n40C_1v60. Here it lies on the full cycle from the timing-hit pins
+# instead.
+set write_members {}
+foreach name $sram_row {
+    if {![string match $turned_srams $name]} continue
+    set macro [macro_instance $name]
+    set box   [$macro getBBox]
+    set side  ""
+    set registers {}
+    foreach iterm [$macro getITerms] {
+        if {![string match {din0*} [[$iterm getMTerm] getName]]} continue
+        set pin  [$iterm getBBox]
+        set side [expr {abs([$pin xMax] - [$box xMax]) < abs([$pin xMin] - [$box xMin]) ? "right" : "left"}]
+        set driver ""
+        foreach term [[$iterm getNet] getITerms] {
+            if {[$term isOutputSignal]} { set driver [$term getInst] }
+        }
+        if {$driver eq "" || ![regexp {__s?e?df} [[$driver getMaster] getName]]} {
+            error "place: $name/[[$iterm getMTerm] getName] is not driven by a register"
+        }
+        lappend registers [$driver getName]
+    }
+    set width  [expr {round($write_strip_width * $dbu)}]
+    set height [expr {round($write_strip_height * $dbu)}]
+    set edge   [expr {$side eq "right" ? [$box xMax] : [$box xMin]}]
+    set y0     [expr {[$box yMax] + $halo}]
+    dict set boxes write_$name [list [expr {$edge - $width / 2}] $y0 [expr {$edge + $width / 2}] [expr {$y0 + $height}]]
+    dict set members write_$name $registers
+    lappend write_members {*}$registers
+}
 
 # ================================================================
 # Region members
@@ -52,7 +89,7 @@ dict set boxes register_port [list [expr {$slice_x1 + $halo}] $slice_mid [$core 
 # ports, found by walking forward through the logic
 set front [lmap port [get_ports {thit_*}] { $block findNet [get_name $port] }]
 set seen  {}
-set members [dict create hit_inputs {}]
+dict set members hit_inputs {}
 while {[llength $front]} {
     set net   [lindex $front end]
     set front [lrange $front 0 end-1]
@@ -62,7 +99,7 @@ while {[llength $front]} {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         if {[regexp {__s?e?df} [[$inst getMaster] getName]]} {
-            if {[$inst getName] ni [dict get $members hit_inputs]} {
+            if {[$inst getName] ni [dict get $members hit_inputs] && [$inst getName] ni $write_members} {
                 dict lappend members hit_inputs [$inst getName]
             }
         } elseif {![[$inst getMaster] isSequential] && ![$inst isBlock]} {
@@ -127,6 +164,7 @@ foreach {region patterns} $band_groups {
         set name [$inst getName]
         if {[$inst isBlock] || $name in [dict get $members hit_inputs]} continue
         if {[lsearch -exact [concat {*}[lmap slice $slice_row {dict get $members read_$slice}]] $name] >= 0} continue
+        if {$name in $write_members} continue
         foreach pattern $patterns {
             if {[string match $pattern $name]} {
                 dict lappend members $region $name
@@ -193,6 +231,8 @@ repair_timing -setup -setup_margin $place_setup_margin
 # whose box, widened by the halo, holds it, or else none.
 set region_boxes {}
 foreach group [$block getGroups] {
+    # The write data strips are sized for their registers alone
+    if {[string match write_* [$group getName]]} continue
     foreach box [[$group getRegion] getBoundaries] {
         lappend region_boxes [list $group [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
                                           [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]

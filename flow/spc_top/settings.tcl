@@ -182,6 +182,11 @@ set nearest_hit_registers {u_tag.s2_*}
 set read_strip_height 20.0
 set read_strip_margin 20.0
 
+# Strip above the SRAM gap that each hit buffer's din0 pins face, for
+# its write data registers (um)
+set write_strip_width  80.0
+set write_strip_height 20.0
+
 set band_groups {
     centre          {u_merge* u_tag* u_reset_sync*}
     hit_write       {u_hit_write*}
@@ -217,9 +222,11 @@ set sync_first_stage   {\.stage(\[[0-9]+\])?\$}
 # Clock tree and repair
 # ================================================================
 # Setup is repaired at both ends of the slow corners' temperature range
-# and hold at the fast corner, all loaded in one session. The cold corner
-# comes first, since it is the slowest and its rules give the estimates.
-set repair_corners     {ss_n40C_1v60 ss_100C_1v60 ff_n40C_1v95}
+# and hold at the fast corner, all loaded in one session. The clock tree
+# is built at the first corner. Built at ss_n40C_1v60, it came out two
+# levels deeper, 6.0 ns in place of 5.2 ns at that corner, and the
+# routed top lost 0.67 ns of setup there.
+set repair_corners     {ss_100C_1v60 ss_n40C_1v60 ff_n40C_1v95}
 
 set cts_max_skew       0.15
 set cts_max_sink_slew  0.20
@@ -241,7 +248,7 @@ set slice_clock_skew   0.15
 # at the slow corner, by clock buffers ahead of an early slice's pin
 set level_offset_target  0.10
 set level_balance_rounds 6
-set level_buffers        {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+set level_buffers        {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 
 # Extra hold slack at the fast corner for the estimated wires, which
 # read shorter than the extracted ones
@@ -298,12 +305,17 @@ set eco_slew_target    0.45
 set eco_clock_slew_target 0.38
 set eco_repeater_rounds 5
 set eco_repeater       sky130_fd_sc_hd__buf_8
+set eco_clock_repeater sky130_fd_sc_hd__clkbuf_16
 
-# Cells sized up, one a round, on the worst path after the repeaters,
+# Cells sized up, one a round, on the worst paths after the repeaters,
 # until setup reaches the target, kept because sign-off's extraction
 # can read the long read paths slower than the flow's
-set eco_sizing_rounds  60
+set eco_sizing_rounds  150
 set eco_sizing_target  0.10
+
+# Worst paths, one an endpoint, whose stages the sizing rounds take in
+# turn, worst first
+set eco_sizing_paths   50
 # Hold margin at the slice clock pins for the last repair, the most
 # that the flat timing of the routed slice put its registers behind the
 # budget views at ss_100C_1v60
@@ -327,8 +339,8 @@ set eco_delay_hold_margin 0.10
 # Slice clock pins are brought within the slice budget less this margin,
 # since sign-off's extraction reads the trunk a little differently
 set eco_skew_margin    0.04
-set eco_balance_rounds 4
-set eco_skew_buffers   {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4}
+set eco_balance_rounds 8
+set eco_skew_buffers   {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 
 # SRAM clock pins are brought within this much of the register mean,
 # against the specification's 0.3 ns, by the size of their inverter
