@@ -11,7 +11,9 @@ added R24 to R31. A review of the release 1.2 plan (spare cells, the gating
 of the SRAM selects in test mode and the metal-only change that applies it)
 added R32 to R38, and a review of the release 1.3 power plan (section 11 of
 the specification) and its RTL added R39 to R47. A review of release 1.3 as
-an integrator reads it added R48 to R55. The findings, their fixes and the test or run that covers
+an integrator reads it added R48 to R55, and a review of the release 2.0
+plan for ss_n40C_1v60 (section 12 of the specification, its RTL and flow)
+added R56 to R72, five of them for cases that the plan named. The findings, their fixes and the test or run that covers
 each are listed below.
 
 .. list-table:: Review findings
@@ -482,3 +484,153 @@ each are listed below.
      - Note
      - Each release is named by its commit as well as its tag.
      - README, section 3
+   * - R56
+     - Slew and capacitance at ss_n40C_1v60: the slice's exchange outputs,
+       behind ``buf_1`` port buffers that repair had sized for the SDC's
+       10 fF, reached 1.6 ns to 2.3 ns of slew and 0.09 pF at the top, over
+       their 0.5 ns and 0.06 pF limits, and the ECO's repeaters on them lost
+       1.6 ns of setup. The roots of ``clk`` and ``sc_clk``, 1.0 mm and
+       1.3 mm long behind cells at their largest size, were over the slew
+       target.
+     - Serious
+     - Output port buffers of ``buf_4`` kept by the repair stages (F3); a
+       clock buffer halfway along a clock root at its largest size, and
+       no ECO size that adds a slew or capacitance miss (F6)
+     - Sign-off electrical at every corner, run cold-closure-1 and
+       release-2.0
+   * - R57
+     - Exchange budget shares at ss_n40C_1v60: the exchange budgets add up
+       to the cycle, and with the sending slice's path to its pin at about
+       3.39 ns cold the neighbours' inputs took up to 3.584 ns of 3.3 ns on
+       the release 1.4 layout, and 5.29 ns on a prototype build behind
+       ``buf_1`` with repeaters.
+     - Serious
+     - F3 puts the port buffers at the pins with ``buf_4``, so the channel
+       needs no repeater. The flat check times every budget of all four
+       slices at the three slow corners and fails on a miss at any of
+       them.
+     - Flat check at each slow corner (planted fault
+       ``tests/cases/fault_slice_budget_cold.sed`` fails it at
+       ss_n40C_1v60 only), run release-2.0
+   * - R58
+     - The cluster inputs' minimum use reached -0.288 ns against the
+       -0.200 ns budget at ss_n40C_1v60 on a prototype build, with the
+       slices 0.53 ns to 0.71 ns later than the top's registers there.
+       The level balance could only delay early slices.
+     - Serious
+     - The tree is built at ss_100C_1v60 and the slices are balanced at
+       ss_n40C_1v60, each slice pin behind a buffer of its own that the
+       clock tree stage trims slice by slice and the ECO can size (F4).
+       Slices within 0.03 ns of the top's register mean after the clock
+       tree.
+     - Flat check and clock report at each corner, run release-2.0
+   * - R59
+     - The slice outline at 54% and 1:2 had to be derived again for the
+       larger cells of the cold repair, within the die-area goals, and
+       section 10.2 still gave the 1.4 growth.
+     - Minor
+     - Growth of 15.8% and 5.8% (F2), outline 423.20 um by 845.92 um
+       (357,993 um2) and top die 5,435,516 um2, both within the freeze
+       outlines. Section 10.2 gives them.
+     - Routed floorplan check of the slice, sign-off goals, run
+       release-2.0
+   * - R60
+     - The two measures that cost a cycle: section 8.2 says capture
+       registers beside the hit buffers keep the macro edge, while section
+       12.2 says they cost a cycle, and the half-cycle paths had zero-cycle
+       fixes that the plan did not record.
+     - Minor
+     - Section 12.2 says that capture registers keep the edge only by
+       moving the 1.3 mm route into the nearest-hit stage (T3), so they
+       need an edge of their own here, and records F5 for the write data.
+       No multicycle path is used.
+     - Specification, section 12.2
+   * - R61
+     - The slice timing view by corner: each corner's view is written in a
+       session of its own, and the top must take the view of ss_n40C_1v60
+       by corner name, not the ss_100C_1v60 view by role. No own fault case
+       tested the cold choice.
+     - Minor
+     - The sign-off configuration keys the slice views by corner name; the
+       SDC picks the SRAM factors by corner name, and a planted fault that
+       gives ss_n40C_1v60 the factor of ss_100C_1v60 fails the SRAM factor
+       check.
+     - ``make test-sram-factor-cold``, sign-off timing at ss_n40C_1v60
+   * - R62
+     - The merger's head age arm for the second new stub can never be taken,
+       since that stub comes only with the first; a mutant there survived.
+     - Note
+     - The arm is removed.
+     - ``make lockstep``
+   * - R63
+     - The merger's crossing copy has an enable but no clock gate, and the
+       hit distance loads every cycle, against section 6.1; section 12.2
+       counted 45 free-running registers.
+     - Minor
+     - The crossing copy is behind its own clock gate on ``bx_valid`` and the
+       distance on the transfer clock; 44 new registers run on the free
+       clock.
+     - ``make lockstep``, bench, power of run release-2.0
+   * - R64
+     - The half-cycle paths at the duty bound: section 12.2 quoted margins
+       before the ECO, and the write data into ``u_hit_buf0`` missed by
+       0.187 ns at sign-off after it.
+     - Serious
+     - The write data registers stand above the gap that their buffer's
+       ``din0`` pins face (F5).
+     - Sign-off timing and the flat check's half-cycle table at each slow
+       corner, run release-2.0
+   * - R65
+     - Hold at ff_n40C_1v95 of the new short paths (``bx_id`` into the
+       crossing copy and the age registers, the window bounds) rested on
+       the flow's figures only.
+     - Minor
+     - Timed by sign-off and the flat check at ff_n40C_1v95.
+     - Sign-off timing, run release-2.0
+   * - R66
+     - Scan: the 73 new registers go on the ``clk`` chains, and the chain
+       table of section 6.2 no longer matches.
+     - Minor
+     - The chains are stitched again within 1% of their mean, and section
+       6.2 gives the new lengths.
+     - Scan balance check, scan shift check, run release-2.0
+   * - R67
+     - The crossing inputs at ss_n40C_1v60 had no figure in section 12.2.
+     - Note
+     - The flat check gives their use at each slow corner.
+     - Flat check, run release-2.0
+   * - R68
+     - ss_n40C_1v76 was claimed to meet but had not been timed on the
+       changed design.
+     - Minor
+     - Sign-off times ss_n40C_1v76 as a corner of its own at both levels.
+     - Sign-off timing, run release-2.0
+   * - R69
+     - Latency and function of the merger and hit writer changes: bx_valid
+       in every cycle, rare and random, bx_id jumps, repeats and wraps, ages
+       10 and 11, full FIFOs, double removals, resets mid-stream, every
+       crossing's freshness and full coverage of the 512 addresses.
+     - None
+     - Equal cycle for cycle to the release 1.4 units at their ports.
+     - ``make lockstep`` (planted faults fail it), bench ``latency``
+   * - R70
+     - The nearest-hit compares without distances, ties included.
+     - None
+     - Exhaustively equal over every stub and hit channel triple; a
+       tagger-level lockstep is not kept.
+     - Review run, bench ``hits``
+   * - R71
+     - Unknown values before the first ``bx_valid`` and the unreset copies
+       after a reset or a scan shift.
+     - None
+     - Every use is behind ``nonempty``, ``transfer`` or ``started``, which
+       reset clears.
+     - ``make fourstate``, bench ``resets``
+   * - R72
+     - At ss_n40C_1v60 the ECO left the bend table's port 1 clock pin
+       0.33 ns before the register mean at ss_100C_1v60, since it sized only
+       inverters ahead of early SRAM pins and the tables have none.
+     - Minor
+     - An early table pin gets a clock buffer of the size that brings it
+       nearest the mean.
+     - Clock report at each corner, run release-2.0

@@ -1645,9 +1645,10 @@ slices.
 -------------
 
 The slice core is sized from the synthesized area plus the scan flops,
-11.2% for placement repair and scan stitching and 4.0% for the clock tree,
+15.8% for placement repair and scan stitching and 5.8% for the clock tree,
 its repair and routing, growth measured per stage on the routed slice with
-the port budgets of section 9.1. The outline is the 1:2 grid point nearest
+the port budgets of section 9.1 and the repair at ss_n40C_1v60 of section
+12 (11.2% and 4.0% before release 2.0). The outline is the 1:2 grid point nearest
 the area that this takes at 54%, less the 1.6% share of the taps. The
 floorplan stage derives it from each synthesis, and the outlines of the
 releases are listed below.
@@ -1665,23 +1666,32 @@ releases are listed below.
      - 417.22 by 845.92
      - 428.26 by 856.80
      - 53.9%
-   * - 1.3
+   * - 1.3 and 1.4
      - 137,312 and 13,574
      - 402.04 by 816.00
      - 413.08 by 826.88
      - 53.6%
+   * - 2.0
+     - 137,312 and 13,574
+     - 412.16 by 835.04
+     - 423.20 by 845.92
+     - 53.9%
 
 The 1.3 outline follows from the power measures of section 11, which take
 432 flip-flops out of each slice. The top's slice row closes up around the
-narrower slices, with channels of 39.56 um.
+narrower slices, with channels of 39.56 um. The 2.0 outline follows from the
+larger cells that the repair at ss_n40C_1v60 takes (section 12), with the
+same synthesized slice, and is 357,993 um2, within the freeze outline.
 
 The top's width is the SRAM row: four turned hit buffers of 416.54 um, the
 two tables of 455.30 um and 479.78 um, five gaps of 60 um and two strips of
 20 um, 2943.08 um in all. Its height is the 25 um strip below the row, the
 turned hit buffers (683.10 um), the band of rows (774 wires counted in the
-netlist at three tracks per um, 258 um), the slice row (826.88 um at
-release 1.3, 856.80 um before) and the 30 um port band, 1827.84 um after
-snapping to the row grid (1857.76 um before). The outlines at RTL freeze,
+netlist at three tracks per um, 258 um), the slice row (845.92 um at
+release 2.0, 826.88 um at releases 1.3 and 1.4, 856.80 um before) and the
+30 um port band, 1846.88 um after snapping to the row grid (1827.84 um at
+releases 1.3 and 1.4, 1857.76 um before). The top's die is then
+5,435,516 um2. The outlines at RTL freeze,
 which bound the die areas, are listed below.
 
 .. list-table:: Outlines at RTL freeze
@@ -2002,11 +2012,31 @@ unless the table names one.
        the tree built cold; slice clock pins 0.06 ns apart, against 0.23 ns
      - None
      - None
+   * - F5, the write data registers of each hit buffer in a strip above the
+       SRAM gap that its ``din0`` pins face (the gaps hold no cells)
+     - T6
+     - Worst half-cycle path into ``din0`` from -0.187 ns at sign-off after
+       F1 to F4 and the RTL changes (run cold-closure-1)
+     - None
+     - Placement only. The route from the hit writer region, up to
+       1.7 mm, moves from the half cycle to the full cycle from the
+       timing-hit pins, which have 6.5 ns inside the block
+   * - F6, the ECO at ss_n40C_1v60: a clock buffer halfway along a clock
+       net whose driver is at its largest size, slice clock pins trimmed
+       without overshoot, and the sizing rounds taken over the 50 worst
+       paths with no new slew or capacitance miss
+     - Slew, slice clock spread, the last setup misses
+     - The clock roots of ``clk`` and ``sc_clk`` within their slew limit;
+       setup after the ECO at ss_n40C_1v60 from -0.197 ns to -0.051 ns in
+       the flow (runs a10 and a11 of run cold-closure-1)
+     - A few cells
+     - None
    * - R1, merger ages on the write side (``spc_merge``)
      - T1, T2
      - Routed before the ECO: merger entries from -0.709 ns to +0.215 ns,
        selection registers from -0.552 ns to +0.584 ns
-     - 9-bit crossing copy and 36 age bits, on the free-running clock
+     - 9-bit crossing copy behind its own clock gate, and 36 age bits on
+       the free-running clock
      - See section 12.3
    * - R2, FIFO removals picked last, with ``count != 0`` and ``count > 1``
        registered beside ``count`` (``spc_merge``)
@@ -2031,15 +2061,19 @@ unless the table names one.
    * - R5, hit distance registered at beat 1 (``spc_hit_write``)
      - T5
      - ``covered`` from -0.382 ns to +0.448 ns
-     - 9 registers
+     - 9 registers, on the transfer clock
      - See section 12.3
 
 Together the RTL changes add 294 cells (3.8%) and 73 registers to the top's
-own logic, 45 of them on the free-running clock. T6 and T7 pass once F1 and
-F4 are in (+0.65 ns and +0.61 ns before the ECO), so they are left as they
-are. Capture registers beside the hit buffers, and read addresses launched
-beside the macros, were not taken: with no spare edge in the pipeline of
-section 4 either one costs a cycle, and the latency would become 17.
+own logic, 44 of them on the free-running clock and the rest behind the
+crossing, transfer and ``last`` clock gates. T7 passes once F1 and F4 are in.
+T6 passed before the ECO but not after it, and F5 takes it. Read addresses
+launched beside the macros were not taken: the selection takes about
+11.5 ns (section 4), so the launch needs an edge of its own and the latency
+would become 17. Capture registers beside the hit buffers keep the macro
+edge only by putting the 1.3 mm route into the nearest-hit stage (section
+8.2), which is the T3 path, so in this pipeline they too need an edge of
+their own and cost a cycle.
 
 The slice's own RTL was not changed. Six changes to the edge selection, the
 lane bounds, the drop counter and the queue's keep test gained 0.54 ns placed
