@@ -351,18 +351,19 @@ test-slice-budget-missing: $(FLAT_SPEFS)
 test-slice-budget-unread: $(FLAT_SPEFS)
 	$(call budget_fault,slice_budget_unread,^FAIL the slice SDC .* stops the budget reading: invalid command name "set_false_path")
 
-# A budget that the stub inputs meet at ss_100C_1v60 and pass at the
-# cold corner, so that the check must fail there and only there
+# An exchange input budget that every slice meets at ss_100C_1v60 and
+# passes at the cold corner, so that the check must fail there and only
+# there
 FLAT_COLD_CORNER := ss_n40C_1v60
 FLAT_COLD_RUN    = env $(flat_inputs) CORNER=$(FLAT_COLD_CORNER) MODE=func
-FLAT_COLD_BUDGET = ^FAIL u_slice[0-9] stub input max use [0-9.]+ ns over the budget of 2\.150 ns at $(FLAT_COLD_CORNER)
+FLAT_COLD_BUDGET = ^FAIL u_slice[0-9] (left|right) input max use [0-9.]+ ns over the budget of 2\.850 ns at $(FLAT_COLD_CORNER)
 
 test-slice-budget-cold: $(FLAT_SPEFS)
 	$(call plant,slice_budget_cold,$(SLICE_SDC_FUNC),tests/cases/fault_slice_budget_cold.sed,$(FAULTS)/slice_budget_cold.sdc)
 	@$(FLAT_RUN) SLICE_SDC=$(FAULTS)/slice_budget_cold.sdc CHECK_DIR=$(FAULTS)/slice_budget_cold_warm $(FLAT_TOOL) scripts/flat_timing.tcl \
 	     > $(FAULTS)/slice_budget_cold.warm.log 2>&1 || true
-	@! grep -E 'stub input max use .* over the budget' $(FAULTS)/slice_budget_cold.warm.log \
-	 || { echo "FAIL the planted stub budget is already passed at $(FIRST_CORNER) ($(FAULTS)/slice_budget_cold.warm.log)"; exit 1; }
+	@! grep -E '(left|right) input max use .* over the budget' $(FAULTS)/slice_budget_cold.warm.log \
+	 || { echo "FAIL the planted exchange budget is already passed at $(FIRST_CORNER) ($(FAULTS)/slice_budget_cold.warm.log)"; exit 1; }
 	$(call expect_failure,slice_budget_cold,$(FLAT_COLD_RUN) CHECK_DIR=$(FAULTS)/slice_budget_cold_input $(FLAT_TOOL) scripts/flat_timing.tcl,$(FLAT_COLD_RUN) SLICE_SDC=$(FAULTS)/slice_budget_cold.sdc CHECK_DIR=$(FAULTS)/slice_budget_cold $(FLAT_TOOL) scripts/flat_timing.tcl,$(FLAT_COLD_BUDGET))
 
 # Half-cycle paths timed with a high phase of 25%

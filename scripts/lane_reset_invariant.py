@@ -160,7 +160,11 @@ if unpaired:
 reset_released = ys.SigSpec(wire_of("rst_sync_n"))
 
 slice_idle = module.LogicNot(ys.IdString("$invariant$slice_idle"), ys.SigSpec(wire_of("original_stub_valid")))
+# The merger offers from its registered count flags, so the FIFO counts
+# as empty only with its count and both flags low
 merge_count = ys.SigSpec(wire_of("u_original_merge.count")).extract(4, 4)
+merge_count.append(ys.SigSpec(wire_of("u_original_merge.nonempty")).extract(1, 1))
+merge_count.append(ys.SigSpec(wire_of("u_original_merge.several")).extract(1, 1))
 fifo_empty = module.LogicNot(ys.IdString("$invariant$fifo_empty"), merge_count)
 if merge_clause:
     data_free = module.LogicAnd(ys.IdString("$invariant$data_free"), slice_idle, fifo_empty)

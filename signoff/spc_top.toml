@@ -282,5 +282,6 @@ sources.VGND = [
   ["met5", 0.8, 1758.6], ["met5", 2942.28, 1758.6],
   ["met5", 0.8, 1785.8], ["met5", 2942.28, 1785.8],
   ["met5", 0.8, 1813], ["met5", 2942.28, 1813],
+  ["met5", 0.8, 1840.2], ["met5", 2942.28, 1840.2],
 ]
 # End of the generated feed points

@@ -119,7 +119,7 @@ proc top_register_mean {} {
 # tree then runs later than its view gives.
 proc slice_offsets {top_mean} {
     lmap name $::slice_row {
-        expr {[get_property [get_pins $name/clk] arrival_max_rise] + $::slice_insertion - $top_mean}
+        expr {[get_property [get_pins $name/clk] arrival_max_rise] + $::slice_insertion + $::level_route_shift - $top_mean}
     }
 }
 
@@ -212,6 +212,57 @@ for {set round 1} {$round <= $level_balance_rounds} {incr round} {
 # slice pin has a driver of its own that the ECO can size. Slice pins
 # on shared leaves could only take a whole buffer there, which moved
 # them past each other.
+# A copy of the leaf that clocks the slice pin, beside the leaf on the
+# same input net, drives the pin alone. An added buffer would have put
+# a stage ahead of the slices and left them 0.3 ns late at ss_n40C_1v60
+# after routing.
+proc own_driver {slice} {
+    set block  [ord::get_db_block]
+    set pin    [[$block findInst $slice] findITerm clk]
+    set leaf   [[$pin getNet] getITerms]
+    set driver ""
+    foreach term $leaf {
+        if {[$term isOutputSignal]} { set driver $term }
+    }
+    set source [$driver getInst]
+    set index 0
+    while {[$block findInst level_delay_own$index] ne "NULL"} { incr index }
+    set copy [odb::dbInst_create $block [$source getMaster] level_delay_own$index]
+    set net  [odb::dbNet_create $block level_delay_own_net$index]
+    $net setSigType CLOCK
+    foreach term [$source getITerms] {
+        set mterm [$term getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        if {$term eq $driver} {
+            [$copy findITerm [$mterm getName]] connect $net
+        } elseif {[$term getNet] ne "NULL"} {
+            [$copy findITerm [$mterm getName]] connect [$term getNet]
+        }
+    }
+    $pin disconnect
+    $pin connect $net
+    $copy setLocation {*}[$source getLocation]
+    $copy setPlacementStatus PLACED
+    return [$copy getName]
+}
+
+# Drive sizes of a cell's own family that repair may use
+set barred_masters [barred_cells]
+proc family_sizes {master} {
+    if {![regexp {^(sky130_fd_sc_hd__[a-z]+)_[0-9]+$} $master -> family]} {
+        return $master
+    }
+    set sizes {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach cell [$lib getMasters] {
+            if {[regexp "^${family}_\[0-9\]+\$" [$cell getName]] && [lsearch -exact $::barred_masters [$cell getName]] < 0} {
+                lappend sizes [$cell getName]
+            }
+        }
+    }
+    return $sizes
+}
+
 proc offset_spread {offsets} {
     expr {[tcl::mathfunc::max {*}$offsets] - [tcl::mathfunc::min {*}$offsets]}
 }
@@ -220,18 +271,18 @@ estimate_parasitics -placement
 set top_mean [top_register_mean]
 foreach name $slice_row {
     set buffer [get_full_name [clock_pin_driver $name]]
+    set sizes  $level_buffers
     if {![string match level_delay* $buffer]} {
-        insert_buffer -buffer_cell [lindex $level_buffers end] -load_pins [get_pins $name/clk] \
-            -buffer_name level_delay -net_name level_delay_net
-        set buffer [get_full_name [clock_pin_driver $name]]
+        set buffer [own_driver $name]
         place_below_pin $buffer $name
         estimate_parasitics -placement
+        set sizes [family_sizes [get_property [get_lib_cells -of_objects [get_cells $buffer]] name]]
     }
     set kept  [get_property [get_lib_cells -of_objects [get_cells $buffer]] name]
     set trim_slew [get_property [get_pins $name/clk] slew_max_rise]
     set best  $kept
     set best_spread [offset_spread [slice_offsets $top_mean]]
-    foreach size $level_buffers {
+    foreach size $sizes {
         replace_cell $buffer $size
         estimate_parasitics -placement
         set slew [get_property [get_pins $name/clk] slew_max_rise]

@@ -265,6 +265,7 @@ proc route_details {report} {
 extract_corners route
 report_corners "Routed"
 set misses_before [limit_misses]
+set misses_start  $misses_before
 puts "ECO: $misses_before pins over a slew, capacitance or fanout limit"
 set misses $misses_before
 
@@ -526,7 +527,8 @@ proc slowest_stage {tried} {
             }
             set arrival [get_property $point arrival]
             if {$previous ne "" && [get_property $pin direction] eq "output" && ![get_property $pin is_port]
-                && [get_full_name [get_cells -of_objects $pin]] ni $tried} {
+                && [get_full_name [get_cells -of_objects $pin]] ni $tried
+                && ![[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] isDoNotTouch]} {
                 set cell [get_cells -of_objects $pin]
                 set stronger [stronger_size [get_property $cell ref_name]]
                 if {$stronger ne "" && $arrival - $previous > $slowest_delay} {
@@ -700,6 +702,7 @@ if {[worst_slack -max] < $eco_sizing_target} {
         set master [[[$block findInst $cell_name] getMaster] getName]
         set slack_before [worst_slack -max]
         set end_before [get_property $end_pin slack_max]
+        # The steps below hold to the count of the last round as well
         set misses_before [limit_misses]
         replace_cell $cell_name $stronger
         set slack_after [worst_slack -max]
@@ -1021,6 +1024,40 @@ proc delay_sram_pin {pin mean} {
     puts [format "ECO: %s behind %s %s, %+.3f ns from the register mean" [get_full_name $pin] [get_full_name $buffer] $best $best_offset]
 }
 
+# A late pin of a table gets a driver of its own, a copy of its leaf
+# beside it, at the size that brings it nearest the register mean. At
+# ss_100C_1v60 the offset table's port 1 stood 0.33 ns late on a leaf
+# shared with registers.
+proc speed_sram_pin {pin mean} {
+    set block  [ord::get_db_block]
+    set before [sram_offset $pin $mean]
+    set misses [limit_misses]
+    set inst   [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    set term   [$inst findITerm [get_property $pin lib_pin_name]]
+    set driver ""
+    foreach other [[$term getNet] getITerms] {
+        if {[$other isOutputSignal]} { set driver $other }
+    }
+    if {$driver eq "" || [llength [[$term getNet] getITerms]] > 2} {
+        set driver [[clone_clock_buffer $driver [list $term]] findITerm [[$driver getMTerm] getName]]
+    }
+    set cell   [$driver getInst]
+    set best   [[$cell getMaster] getName]
+    set best_offset [sram_offset $pin $mean]
+    foreach master [family_sizes [[$cell getMaster] getName] stronger] {
+        replace_cell [$cell getName] $master
+        set offset [sram_offset $pin $mean]
+        if {abs($offset) < abs($best_offset) - 0.001 && [limit_misses] <= $misses && [clock_edges_sharp [list $pin]]} {
+            set best $master
+            set best_offset $offset
+        }
+    }
+    replace_cell [$cell getName] $best
+    $cell setPlacementStatus PLACED
+    puts [format "ECO: %s driver %s at %s, %+.3f ns from the register mean, was %+.3f ns" \
+              [get_full_name $pin] [$cell getName] $best $best_offset $before]
+}
+
 set mean [register_mean]
 set late {}
 foreach name $sram_row {
@@ -1045,6 +1082,8 @@ if {[llength $late]} {
         if {![get_property [get_lib_cells -of_objects $driver] is_inverter]} {
             if {[sram_offset $pin $mean] < 0} {
                 delay_sram_pin $pin $mean
+            } else {
+                speed_sram_pin $pin $mean
             }
             continue
         }
@@ -1243,7 +1282,8 @@ foreach name $sram_row {
 }
 
 set leaves [dict create]
-foreach pin [port_registers] {
+set port_pins [port_registers]
+foreach pin $port_pins {
     if {abs([get_property $pin arrival_max_rise] - $mean) > $eco_sram_clock_target} {
         dict lappend leaves [get_full_name [clock_driver $pin]] $pin
     }
@@ -1254,7 +1294,28 @@ dict for {leaf_name pins} $leaves {
     if {![get_property $leaf_master is_buffer] && ![get_property $leaf_master is_inverter]} continue
     set spread_before [leaf_spread $pins $mean]
     set early [expr {[tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_max_rise}]] < $mean}]
-    if {!$early} continue
+    # A late leaf takes the stronger size that brings its registers
+    # nearest the mean. At ss_n40C_1v60 the leaf of the stub output
+    # registers left them 0.41 ns late.
+    if {!$early} {
+        set misses_before [limit_misses]
+        set best [get_property $leaf_master name]
+        set best_spread $spread_before
+        set master $best
+        while {[set master [stronger_size $master]] ne ""} {
+            replace_cell $leaf_name $master
+            set leaf_worst [leaf_spread $pins $mean]
+            if {$leaf_worst < $best_spread - 0.001 && [limit_misses] <= $misses_before} {
+                set best $master
+                set best_spread $leaf_worst
+            }
+        }
+        replace_cell $leaf_name $best
+        [$block findInst $leaf_name] setPlacementStatus PLACED
+        puts [format "ECO: late leaf %s of %d port registers at %s, worst %.3f ns from the register mean, was %.3f ns" \
+                  $leaf_name [llength $pins] $best $best_spread $spread_before]
+        continue
+    }
     set input [get_pins -of_objects $leaf -filter "direction == input"]
     set misses_before [limit_misses]
     set location [lmap value [[$block findInst $leaf_name] getLocation] { expr {$value / 1000.0} }]
@@ -1280,6 +1341,63 @@ dict for {leaf_name pins} $leaves {
     replace_cell $added $best
     puts [format "ECO: leaf %s of %d port registers behind %s at %s, worst %.3f ns from the register mean, was %.3f ns" \
               $leaf_name [llength $pins] $added $best $best_spread $spread_before]
+}
+
+# Buffers above late leaves
+# A leaf at its largest size cannot bring its registers in when the
+# branch above it is slow; at ss_n40C_1v60 a buf_2 two levels up left
+# the stub output registers 0.39 ns late. The buffers up to five levels
+# above each late leaf take the stronger size that brings the latest
+# port registers nearest the mean, keeping the earliest, the SRAM pins,
+# the slice clock pins and the limits as they are.
+proc latest_port {pins mean} {
+    set worst -1e9
+    foreach pin $pins {
+        set worst [expr {max($worst, [get_property $pin arrival_max_rise] - $mean)}]
+    }
+    return $worst
+}
+
+set ancestors {}
+foreach pin $port_pins {
+    if {[get_property $pin arrival_max_rise] - $mean <= $eco_sram_clock_target} continue
+    set cell [clock_driver $pin]
+    for {set level 0} {$level < 5} {incr level} {
+        set input [get_pins -of_objects $cell -filter "direction == input"]
+        if {[llength $input] != 1} break
+        set cell [clock_driver $input]
+        if {![llength $cell] || ![get_property [get_lib_cells -of_objects $cell] is_buffer]} break
+        if {[get_full_name $cell] ni $ancestors} {
+            lappend ancestors [get_full_name $cell]
+        }
+    }
+}
+foreach name $ancestors {
+    set late_before [latest_port $port_pins $mean]
+    set spread_before [leaf_spread $port_pins $mean]
+    set sram_before [sram_worst $mean]
+    set slices_before [lindex [slice_spread] 0]
+    set misses_before [limit_misses]
+    set best [get_property [get_cells $name] ref_name]
+    set best_late $late_before
+    set master $best
+    while {[set master [stronger_size $master]] ne ""} {
+        replace_cell $name $master
+        set late [latest_port $port_pins $mean]
+        if {$late < $best_late - 0.001 && [leaf_spread $port_pins $mean] <= max($spread_before, $eco_sram_clock_target)
+            && [sram_worst $mean] <= max($sram_before, $eco_sram_clock_target)
+            && [lindex [slice_spread] 0] <= max($slices_before, $slice_clock_skew - $eco_skew_margin)
+            && [limit_misses] <= $misses_before} {
+            set best $master
+            set best_late $late
+        }
+    }
+    replace_cell $name $best
+    [$block findInst $name] setPlacementStatus PLACED
+    if {$best_late < $late_before} {
+        puts [format "ECO: branch buffer %s at %s, latest port register %+.3f ns from the register mean, was %+.3f ns" \
+                  $name $best $best_late $late_before]
+    }
 }
 
 connect_supplies
@@ -1394,6 +1512,101 @@ extract_corners eco
 puts "ECO: $shift_reset_delays delay cells on [get_full_name $bypass], [llength $touched] nets routed again"
 
 # ================================================================
+# Cells beyond the tap rule
+# ================================================================
+# A row that starts at a macro's halo can begin farther from a tap than
+# the rule's 15 um, where its own row and the row that shares its N-well
+# have their first taps late. Repair left a buffer at such a row end
+# above the tables 16.56 um from its tap. Each such cell moves along its
+# row to half the tap distance from the tap, which leaves legalization
+# room, and its nets are routed again. Taps added at the row ends
+# instead changed the placement, and the routed top lost 2.3 ns of setup.
+proc tap_reach_misses {} {
+    set block  [ord::get_db_block]
+    set dbu    [$block getDbUnitsPerMicron]
+    set reach  [expr {round($::tap_distance * $dbu)}]
+    set taps   [dict create]
+    set rows   [dict create]
+    foreach row [$block getRows] {
+        dict set rows [[$row getBBox] yMin] [$row getOrient]
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $::tap_cell} {
+            lassign [$inst getLocation] x y
+            dict lappend taps $y $x
+        }
+    }
+    set row_height [expr {round($::row_height * $dbu)}]
+    set misses {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getName] eq $::tap_cell || [$master getType] ne "CORE"} continue
+        lassign [$inst getLocation] x y
+        if {![dict exists $rows $y]} continue
+        set partner [expr {[dict get $rows $y] eq "MX" ? $y - $row_height : $y + $row_height}]
+        set nearest ""
+        foreach line [list $y $partner] {
+            if {![dict exists $taps $line]} continue
+            foreach tap [dict get $taps $line] {
+                set distance [expr {abs($tap - $x)}]
+                if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+                    set nearest [list $distance $tap]
+                }
+            }
+        }
+        if {$nearest ne "" && [lindex $nearest 0] > $reach} {
+            lappend misses [list $inst [lindex $nearest 1]]
+        }
+    }
+    return $misses
+}
+
+set far_cells [tap_reach_misses]
+if {[llength $far_cells]} {
+    set before [cell_states]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    global_route -start_incremental
+    set reach [expr {round($tap_distance * [$block getDbUnitsPerMicron])}]
+    set site  [expr {round($site_width * [$block getDbUnitsPerMicron])}]
+    foreach miss $far_cells {
+        lassign $miss inst tap
+        lassign [$inst getLocation] x y
+        set target [expr {$x < $tap ? $tap - $reach / 2 : $tap + $reach / 2}]
+        set target [expr {$target - $target % $site}]
+        $inst setPlacementStatus PLACED
+        $inst setLocation $target $y
+        puts [format "ECO: %s moved from %.2f to %.2f um, within reach of the tap at %.2f um" \
+                  [$inst getName] [expr {$x / 1000.0}] [expr {$target / 1000.0}] [expr {$tap / 1000.0}]]
+    }
+    connect_supplies
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    check_placement
+    set touched [changed_nets $before]
+    foreach net $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    route_details $build/eco_drc.rpt
+    extract_corners eco
+    puts "ECO: [llength $far_cells] cells moved within reach of a tap, [llength $touched] nets routed again"
+    set left [tap_reach_misses]
+    if {[llength $left]} {
+        error "eco: [llength $left] cells still beyond the tap distance, such as [[lindex $left 0 0] getName]"
+    }
+}
+
+# ================================================================
 # Hold at the slice inputs
 # ================================================================
 # The slice budget views put the slice registers at the pin arrival
@@ -1449,7 +1662,7 @@ set_clock_uncertainty -hold 0.05 $slice_clock_pins
 # Reports
 # ================================================================
 report_corners "After ECO"
-puts "ECO: $misses pins over a limit, against $misses_before before"
+puts "ECO: $misses pins over a limit, against $misses_start before"
 
 check_antennas -report_file $build/eco_antennas.rpt
 unset_case_analysis [get_ports $case_ports]

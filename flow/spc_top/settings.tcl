@@ -247,6 +247,12 @@ set slice_clock_skew   0.15
 # Slice registers are kept within this much of the top register mean
 # at the slow corner, by clock buffers ahead of an early slice's pin
 set level_offset_target  0.10
+
+# The routed slices came out this much later against the top's register
+# mean at ss_n40C_1v60 than the clock tree stage's estimate (+0.27 to
+# +0.34 ns at sign-off against 0.00 to +0.03 ns), so the offsets above
+# count it in
+set level_route_shift    0.28
 set level_balance_rounds 6
 set level_buffers        {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 

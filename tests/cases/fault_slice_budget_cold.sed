@@ -1,4 +1,4 @@
 # ================================================================
-# fault_slice_budget_cold.sed  Stub input budget cut to 2.15 ns
+# fault_slice_budget_cold.sed  Exchange input budget cut to 2.85 ns
 # ================================================================
-s/^\(set_input_delay .* -max\) \+[0-9.]\+ \+\(\$stub_inputs\)$/\1 2.15 \2/
+s/^\(set_input_delay {\*}\$outside -max\) \+[0-9.]\+ \+\(\$exchange_inputs\)$/\1 2.85 \2/
