@@ -13,7 +13,7 @@ added R32 to R38, and a review of the release 1.3 power plan (section 11 of
 the specification) and its RTL added R39 to R47. A review of release 1.3 as
 an integrator reads it added R48 to R55, and a review of the release 2.0
 plan for ss_n40C_1v60 (section 12 of the specification, its RTL and flow)
-added R56 to R72, five of them for cases that the plan named. The findings, their fixes and the test or run that covers
+added R56 to R73, five of them for cases that the plan named. The findings, their fixes and the test or run that covers
 each are listed below.
 
 .. list-table:: Review findings
@@ -519,10 +519,11 @@ each are listed below.
        The level balance could only delay early slices.
      - Serious
      - The tree is built at ss_100C_1v60 and the slices are balanced at
-       ss_n40C_1v60, each slice pin behind a buffer of its own that the
-       clock tree stage trims slice by slice and the ECO can size (F4).
-       Slices within 0.03 ns of the top's register mean after the clock
-       tree.
+       ss_n40C_1v60, counting the 0.28 ns by which the routed slices came
+       out later than the clock tree stage's estimate there, and each slice
+       pin has a driver of its own, a copy of its leaf, that the clock tree
+       stage trims and the ECO can size (F4). The slices lie within
+       0.12 ns of the top's register mean at every corner.
      - Flat check and clock report at each corner, run release-2.0
    * - R59
      - The slice outline at 54% and 1:2 had to be derived again for the
@@ -627,10 +628,23 @@ each are listed below.
        reset clears.
      - ``make fourstate``, bench ``resets``
    * - R72
-     - At ss_n40C_1v60 the ECO left the bend table's port 1 clock pin
-       0.33 ns before the register mean at ss_100C_1v60, since it sized only
-       inverters ahead of early SRAM pins and the tables have none.
+     - The ECO judged the clock pins at the slowest corner, ss_n40C_1v60,
+       and sized only the inverters ahead of SRAM pins and buffers ahead of
+       early port register leaves. It left the bend table's port 1 clock
+       pin 0.33 ns early and the offset table's 0.33 ns late at
+       ss_100C_1v60, the tables having no inverters, and the stub output
+       registers 0.41 ns late at ss_n40C_1v60.
      - Minor
-     - An early table pin gets a clock buffer of the size that brings it
-       nearest the mean.
+     - An early table pin gets a clock buffer, a late one a driver of its
+       own, and a late port register leaf a stronger size, each chosen to
+       bring the pins nearest the mean.
      - Clock report at each corner, run release-2.0
+   * - R73
+     - Two repair buffers stood at a row end above the tables 16.56 um
+       from the nearest tap of their well, over the 15 um rule, where the
+       rows begin at a macro's halo.
+     - Minor
+     - The ECO moves such a cell along its row to half the tap distance
+       from the tap; taps added at the row ends instead changed the whole
+       placement, and the top lost 2.3 ns of setup (run cold-closure-1).
+     - Sign-off placement check, run release-2.0

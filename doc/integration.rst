@@ -74,7 +74,8 @@ target, size and SHA-256 sum. The views are listed below.
      - ``make sdc-top``
    * - Flat timing reports and slice port group summary
      - ``flat_timing/``
-     - ss_100C_1v60 and ff_n40C_1v95, ``func`` and ``shift``
+     - ss_100C_1v60, ss_n40C_1v60, ss_n40C_1v76 and ff_n40C_1v95,
+       ``func`` and ``shift``
      - ``make flat-timing-handoff``
    * - Clock arrival at the slice pins and registers
      - ``clock_report/<corner>.txt``
@@ -93,6 +94,12 @@ resistances.
      - RC rules
    * - ss_100C_1v60
      - Setup, with 5% OCV and 0.37 ns setup uncertainty
+     - maximum
+   * - ss_n40C_1v60
+     - Setup, as ss_100C_1v60
+     - maximum
+   * - ss_n40C_1v76
+     - Setup, as ss_100C_1v60
      - maximum
    * - tt_025C_1v80
      - Typical, the corner of the power and IR analysis
@@ -286,10 +293,13 @@ holds every pin to 0.5 ns of slew instead.
 ---------------
 
 The SRAM macros have typical views only. The SDC scales their delays and
-setup checks by 2.09 at ss_100C_1v60 and their delays by 0.61 early at
-ff_n40C_1v95, the ratios of the kit's ``dfxtp_1`` clock to output at those
-corners, and by 10% on the other side of each corner (specification, section
-8.3). The same factor would bring the macros' hold values from -0.056 ns to
+setup checks by 2.09 at ss_100C_1v60, 2.27 at ss_n40C_1v60 and 1.64 at
+ss_n40C_1v76, and their delays by 0.61 early at ff_n40C_1v95, the ratios of
+the kit's ``dfxtp_1`` clock to output at those corners, and by 10% on the
+other side of each corner (specification, section 8.3). It picks the factors
+by the corner's name from ``SIGNOFF_CORNER``, since three slow corners share
+one role, and a timer that sets no corner name gets the largest late and the
+smallest early factor. The same factor would bring the macros' hold values from -0.056 ns to
 -0.034 ns at ff_n40C_1v95. The SDC states that pessimism as 0.022 ns of added
 hold uncertainty at the twelve macro clock pins at ff_n40C_1v95 alone, because
 the sign-off command's constraint check rejects an early check derate below 1
@@ -315,27 +325,26 @@ that range. The clock source must keep the high phase within it.
 The hand-off's flat timing reads both final netlists, the top's parasitics and
 the slice parasitics for each instance, with the top's constraints of each
 mode (section 2.3). The excerpt ``runs/reports/handoff-flat-timing.txt`` gives
-its summary by slice port group and its worst paths. At the hand-off build of
-release 1.4 the flat setup slack at ss_100C_1v60 is +0.027 ns in ``func`` and
-+8.626 ns in ``shift``, and the flat hold slack at ff_n40C_1v95 is +0.089 ns
-in both modes (run top-eco-4). With sign-off's extraction the same layout
-gives +0.090 ns and +0.079 ns. The summary also lists the worst paths between
-the two edges of ``clk``, which are the tightest at ss_100C_1v60 (+0.090 ns
-into ``u_hit_buf0`` with sign-off's extraction).
+its summary by slice port group and its worst paths. With sign-off's
+extraction the release 2.0 layout gives flat setup slack of +0.950 ns at
+ss_100C_1v60, +0.224 ns at ss_n40C_1v60 and +1.628 ns at ss_n40C_1v76 in
+``func``, and flat hold slack of +0.064 ns at ff_n40C_1v95 (run
+release-2.0). The summary also lists the worst paths between the two edges
+of ``clk``, which are the tightest at ss_n40C_1v60 (+0.430 ns into
+``u_hit_buf3``).
 
 5.4 Operating conditions
 ------------------------
 
-The block is signed off at 80.16 MHz for setup at ss_100C_1v60 and hold at
-ff_n40C_1v95. Setup was also analysed at the kit's cold slow corners with
-sign-off's slow extraction (run cold-corner-1). At ss_n40C_1v76 both levels
-meet 80.16 MHz, with +0.705 ns at the top and +0.908 ns in the slice. At
-ss_n40C_1v60 they do not, since the kit's cells are slower cold than hot at
-1.60 V: the top meets a period of 14.275 ns (70.05 MHz) and the slice
-13.336 ns. The block therefore meets 80.16 MHz on the slow process at 1.60 V
-and 100 C and at 1.76 V and -40 C. A chip that runs it cold at 1.60 V must
-lower the clock to 70 MHz or raise the supply. Temperatures between the
-corners were not analysed, since the kit has no views there.
+The block is signed off at 80.16 MHz on the slow process at 1.60 V from
+-40 C to 100 C (ss_n40C_1v60 and ss_100C_1v60) and at 1.76 V and -40 C
+(ss_n40C_1v76) for setup, and at ff_n40C_1v95 for hold, with the high phase of
+``clk`` from 45% to 55%. At 1.60 V the kit's cells are slowest cold, so the
+cold corner sets the clock. The three slow corners take the maximum RC
+rules, which the kit gives at one temperature, so the cold figures carry the
+warm metal resistance. Temperatures between the corners were not analysed,
+since the kit has no views there. The slice's Liberty views, the parasitics
+and the flat timing runs of the hand-off cover every corner of section 2.1.
 
 5.3 Spare cells and metal-only changes
 --------------------------------------

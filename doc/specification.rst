@@ -545,36 +545,32 @@ the two clocks. The chain lengths are listed below.
      - Own ``clk`` registers
      - ``sc_clk`` registers
      - Length
-   * - 0, 2
+   * - 0, 4
      - 1,080
-     - 244
+     - 253
      - 0
-     - 1,324
-   * - 1, 3
+     - 1,333
+   * - 1, 3, 5
      - 1,081
-     - 245
+     - 254
      - 0
-     - 1,326
-   * - 4, 6
+     - 1,335
+   * - 2, 6
      - 1,080
-     - 245
+     - 254
      - 0
-     - 1,325
-   * - 5
-     - 1,081
-     - 244
-     - 0
-     - 1,325
+     - 1,334
    * - 7
      - 1,081
-     - 158
+     - 167
      - 87
-     - 1,326
+     - 1,335
 
-The mean is 1,325.1 registers and the longest chain is 0.07% above it. At
-release 1.3 chain 7 held the ``sc_clk`` registers alone and chains 5 and 6
-three slice chains each, so the longest chain was 1,621 registers, 22% above
-the mean.
+The mean is 1,334.2 registers and the longest chain is 0.06% above it. The
+registers that release 2.0 adds to the top (section 12.3) raised the mean
+from 1,325.1. At release 1.3 chain 7 held the ``sc_clk`` registers alone and
+chains 5 and 6 three slice chains each, so the longest chain was 1,621
+registers, 22% above the mean.
 
 While ``test_mode`` is high, in shift and in capture, neither port of any of
 the six SRAMs is selected (section 8.4).
@@ -654,15 +650,17 @@ routed timing view (section 7.3), so the tree clocks the slice pins ahead of
 the top's registers by about the slice's own insertion, 2.3 ns at
 ss_100C_1v60 and 0.8 ns at ff_n40C_1v95. A scripted stage after routing then
 balances the four slice clock pins by resizing and adding clock buffers on
-their branches. Before timing repair, a scripted step of the clock tree
+their branches. The tree is built at ss_100C_1v60, since built at ss_n40C_1v60 it came out
+two levels deeper. Before timing repair, a scripted step of the clock tree
 stage compares each slice's registers, at its pin's arrival plus the view's
-mean clock tree path, with the top's register mean at ss_100C_1v60. When a
-slice is more than 0.10 ns early, every slice pin gets a clock buffer of one
-size, the one of ``clkbuf_1`` to ``clkbuf_8`` that leaves the slices nearest
-the mean, so that the spread between the pins stays that of the tree. A
-buffer of one fixed size moved a slice by 0.35 ns at ss_100C_1v60, more than
-twice the target, and sizes chosen slice by slice spread the pins beyond
-their limit. The SRAM clock pins are ordinary sinks of the tree, so they are
+mean clock tree path, with the top's register mean at ss_n40C_1v60, the
+slowest corner. When a slice is more than 0.10 ns early, every slice pin gets
+a clock buffer of one size, the one of ``clkbuf_1`` to ``clkbuf_16`` that
+leaves the slices nearest the mean. Every slice pin then has a buffer of its
+own, just below the pin, and each is sized alone to the size that leaves the
+pins closest together, so that the ECO can size a slice's driver without
+moving the others. Slice pins on shared leaves could only take a whole
+buffer in the ECO, which moved them past each other at ss_n40C_1v60. The SRAM clock pins are ordinary sinks of the tree, so they are
 balanced with the top's registers as a whole. Each hit buffer clock pin has a
 clock inverter of its own, since the two pins of a macro lie about 1 mm apart
 on opposite edges. The tree builder treats each inverter as a gate and
@@ -683,7 +681,7 @@ listed below.
      - The slice's minimum input budgets (section 9.1). The flow keeps 0.04 ns
        for the difference between its extraction and sign-off's.
    * - Mean slice register arrival against mean top register arrival
-     - Within 0.10 ns at ss_100C_1v60 in the flow, within 0.3 ns at every
+     - Within 0.10 ns at ss_n40C_1v60 in the flow, within 0.3 ns at every
        corner in the clock report
      - Slice and top budgets count from their own register means, so an
        offset between the levels is taken from one side of every path between

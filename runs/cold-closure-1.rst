@@ -108,7 +108,32 @@ ss_100C_1v60. "Placed" is the placement stage's own figure with ideal clocks,
      - +0.289, +0.950, and +1.898 at ss_n40C_1v76; hold +0.064 at
        ff_n40C_1v95; every timing and electrical item passed
 
-Build 3 was stopped before it ran, since build 2 took its change. On build 13
+   * - 14
+     - A tap at every row end farther than 14 um from a tap (925 taps)
+     - -0.267
+     - -0.588, +0.116
+     - -2.346, -1.078
+     - -
+   * - 16
+     - Taps as before, and the ECO moves the cells beyond the tap
+       distance; slices balanced at ss_n40C_1v60 counting the 0.28 ns that
+       routing adds there, each slice pin on a copy of its leaf
+     - +0.020
+     - -0.199, +0.142
+     - +0.021, +0.476
+     - +0.186, +0.951, and +1.642 at ss_n40C_1v76; hold +0.064
+   * - 17 to 19
+     - ECO: a late table pin gets a driver of its own, late port register
+       leaves and up to five buffers above them stronger sizes, keeping the
+       slice clock pins
+     - +0.020
+     - -0.199, +0.142
+     - +0.021, +0.476
+     - +0.226, +0.951, and +1.628 at ss_n40C_1v76; hold +0.064; SIGNOFF
+       PASS of the whole top (29 passed)
+
+Build 3 was stopped before it ran, since build 2 took its change, and build
+15 only tried the ECO's tap step on build 13. On build 13
 the flat check passed at all four corners in both modes, with the flow's
 parasitics, and so did the clock report. Its sign-off timing output is
 excerpted below::
@@ -137,6 +162,29 @@ the outer hit buffers, whose registers sat up to 1.7 mm away. A buffer of
 its own ahead of each slice pin (build 12) and the write data strips (F5)
 took both.
 
+Sign-off's placement check then found two repair buffers at a row end above
+the tables 16.56 um from a tap, over 15 um. Taps at the far row ends (build
+14) changed the whole placement and cost 2.3 ns of setup, so the ECO moves
+such cells instead. With sign-off's parasitics the slices of build 13 came
+out 0.27 ns to 0.34 ns later than the top's registers at ss_n40C_1v60,
+against 0.3 ns, where the clock tree stage had estimated 0.00 ns to
+0.03 ns; build 16 balances them counting that difference and lands them
+within 0.12 ns at every corner. Its clock report still found the offset
+table's port 1 pin 0.33 ns late at ss_100C_1v60 and 14 stub output
+registers up to 0.41 ns late at ss_n40C_1v60, behind a ``buf_2`` two levels
+above their leaves, which builds 17 to 19 take. On build 19 the clock report
+met every target at all four corners with sign-off's parasitics (port
+registers within -0.223 ns and +0.198 ns of the mean at ss_n40C_1v60), and
+the whole sign-off of the top passed::
+
+    PASS  slack        80 of 80 items passed, 115 s
+    PASS  placement    4 of 4 items passed, 141 s
+    PASS  drc          3 of 3 items passed, 832 s
+    SIGNOFF PASS spc_top: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+Build 19 is the layout of release 2.0, which rebuilds it from a clean clone
+(run release-2.0).
+
 The clock report of build 12 found the bend table's port 1 clock pin
 0.328 ns before the register mean at ss_100C_1v60, over the 0.3 ns of
 section 6.4. The tables' pins have no inverter of their own, and the ECO sized
@@ -146,8 +194,8 @@ buffer.
 3 Not run
 =========
 
-No build before release 2.0 ran the sign-off command's layout, power or deck
-checks; release-2.0 records them. Its bench, coverage and mutant checks
+No build before build 19 ran the sign-off command's layout, power or deck
+checks, and release-2.0 records them for the clean build. Its bench, coverage and mutant checks
 passed on the RTL of build 10 and later (top: bench 16 of 16, coverage 3 of
 3, mutants 2 of 2). Sign-off's timing was run on builds 2 and 12 (slice) and
-5, 9, 10, 12 and 13 (top).
+5, 9, 10, 12, 13, 16, 18 and 19 (top), and the whole sign-off on build 19.

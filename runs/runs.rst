@@ -613,4 +613,25 @@ stage does not give.
      - 0
      - 200,159
 
+   * - ``cold-closure-1``
+     - ``b522069``
+     - ``spc_slice``
+     - Sign-off, build 2 of the record (timing at five corners)
+     - +1.020 (+0.584 at ss_n40C_1v60)
+     - 0
+     - +0.097
+     - -
+     - -
+     - -
+   * - ``cold-closure-1``
+     - ``b522069``
+     - ``spc_top``
+     - Sign-off, build 19 of the record, SIGNOFF PASS
+     - +0.951 (+0.226 at ss_n40C_1v60)
+     - 0
+     - +0.064
+     - 8 edges
+     - 0
+     - 216,260
+
 The records of these runs stand beside this table.
