@@ -634,4 +634,25 @@ stage does not give.
      - 0
      - 216,260
 
+   * - ``release-2.0``
+     - ``511ac24``
+     - ``spc_slice``
+     - Sign-off release run, SIGNOFF PASS, 243 s
+     - +1.058 (+0.486 at ss_n40C_1v60)
+     - 0
+     - +0.089
+     - 0 router violations
+     - 0
+     - 180,033
+   * - ``release-2.0``
+     - ``511ac24``
+     - ``spc_top``
+     - Sign-off release run, SIGNOFF PASS, 818 s
+     - +0.951 (+0.226 at ss_n40C_1v60)
+     - 0
+     - +0.064
+     - 8 edges
+     - 0
+     - 216,260
+
 The records of these runs stand beside this table.
