@@ -2062,6 +2062,20 @@ unless the table names one.
      - 9 registers, on the transfer clock
      - See section 12.3
 
+The power that the changes cost was measured on the release build as a
+whole, not change by change: the slice takes 17.48 mW at the workload
+against 16.39 mW, for the larger cells of F1 and the ``buf_4`` port buffers
+of F3, and the top's own cells 26.07 mW against 25.61 mW (section 11; run
+release-2.0).
+
+In the flow alone, which leaves ``scan_en`` free for hold repair, the setup
+of paths from ``scan_en`` is not timed against the functional period. Sign-off
+holds ``scan_en`` low in ``func`` and times those paths in ``shift`` at the
+shift period, and with the budget counted from the mean clock arrival, over
+6 ns at ss_n40C_1v60, the crossing bound into the ``sc_clk`` registers held
+the repair on paths that no mode times so. The SDC applies this only when no
+sign-off mode is named, and hold stays timed.
+
 Together the RTL changes add 294 cells (3.8%) and 73 registers to the top's
 own logic, 44 of them on the free-running clock and the rest behind the
 crossing, transfer and ``last`` clock gates. T7 passes once F1 and F4 are in.
