@@ -6,14 +6,16 @@ Stub-pair correlator integration notes
 ========
 
 The stub-pair correlator (``spc_top``) is a hard block in sky130hd, clocked at
-80.16 MHz, 2943.08 um wide and 1827.84 um tall, routed on met1 to met5. It
-holds four instances of one hardened slice (``spc_slice``, 413.08 um by
-826.88 um, routed on met1 to met4) in a row above six SRAM macros. Both
-levels are handed to chip integration as layout, abstract, timing,
-netlist, parasitic and constraint views, together with flat timing reports
-of the top with its slices. Every view is rebuilt by ``make handoff`` from
-the committed files. The ports and registers are specified in the document
-Stub-pair correlator interface.
+80.16 MHz, 2943.08 um wide and 1846.88 um tall, routed on met1 to met5. It
+holds four instances of one hardened slice (``spc_slice``, 423.20 um by
+845.92 um, routed on met1 to met4) in a row above six SRAM macros. The slice
+is handed to chip integration as layout, abstract, timing, netlist, parasitic
+and constraint views. The top is handed over as layout, with the slices and
+SRAMs merged in, and as netlist, parasitic and constraint views. It has no
+abstract or timing view. Flat timing reports and clock reports of the top
+with its slices come with the views. Every view is rebuilt by
+``make handoff`` from the committed files. The ports and registers are
+specified in the document Stub-pair correlator interface.
 
 2 Hand-off views
 ================
@@ -236,43 +238,55 @@ and an open output on their outer edge, so those groups carry no path there.
 each slice clock pin ahead of the top's registers by about the slice's own
 insertion. The slice's own insertion, from its clock pin to its registers, is
 carried by each slice Liberty view as the clock tree path of ``clk``. The
-figures of the hand-off build of release 1.1 are listed below, in ns. Those
-of release 1.2 are in ``runs/reports/handoff-clock.txt``.
-The view figures are those of the rising edge at zero input transition. The
-other figures come from ``clock_report/<corner>.txt``, timed flat with OCV and
-the hand-off parasitics.
+figures of the release 2.0 hand-off build are listed below, in ns. The view
+figures are those of the rising edge at zero input transition. The other
+figures come from ``clock_report/<corner>.txt``, timed flat with OCV and the
+hand-off parasitics, and ``runs/reports/handoff-clock.txt`` keeps those
+reports.
 
-.. list-table:: Clock insertion by corner
+.. list-table:: Clock insertion by corner (ns)
    :header-rows: 1
 
    * - Corner
      - View clock tree path, min to max
-     - Slice pin to slice registers, min, mean, max
      - ``clk`` pin to slice clock pins
+     - ``clk`` pin to slice registers, mean of each slice
      - ``clk`` pin to top registers, mean
    * - ss_100C_1v60
-     - 1.972 to 2.143
-     - 2.17, 2.25, 2.35
-     - 2.472 to 2.541
-     - 4.812
+     - 2.194 to 2.461
+     - 1.611 to 1.669
+     - 4.124 to 4.197
+     - 4.258
+   * - ss_n40C_1v60
+     - 2.516 to 2.916
+     - 1.787 to 1.841
+     - 4.728 to 4.803
+     - 4.804
+   * - ss_n40C_1v76
+     - 1.895 to 2.170
+     - 1.387 to 1.439
+     - 3.594 to 3.660
+     - 3.659
    * - tt_025C_1v80
-     - 1.051 to 1.142
-     - 1.14, 1.19, 1.24
-     - 1.319 to 1.361
-     - 2.585
+     - 1.180 to 1.322
+     - 0.903 to 0.946
+     - 2.263 to 2.312
+     - 2.326
    * - ff_n40C_1v95
-     - 0.688 to 0.745
-     - 0.74, 0.78, 0.80
-     - 0.869 to 0.896
-     - 1.705
+     - 0.774 to 0.873
+     - 0.616 to 0.643
+     - 1.508 to 1.540
+     - 1.555
 
 The flat figures carry the transition that the top's tree gives the slice
 pin and the 5% late derate of the SDC, which the view figures at zero
-transition leave out. The four slice clock pins lie within 69 ps of each
-other at ss_100C_1v60 and 27 ps at ff_n40C_1v95, inside the 150 ps that the
-slice's minimum input budgets allow (specification, section 6.4), and the
-mean of each slice's registers lies within 0.09 ns of the top's register
-mean at ss_100C_1v60 and 0.06 ns at ff_n40C_1v95.
+transition leave out. The four slice clock pins lie within 58 ps of each
+other at ss_100C_1v60, 54 ps at ss_n40C_1v60 and 28 ps at ff_n40C_1v95,
+inside the 150 ps that the slice's minimum input budgets allow
+(specification, section 6.4). The register mean of each slice lies at most
+0.134 ns ahead of the top's register mean at ss_100C_1v60, 0.076 ns at
+ss_n40C_1v60 and 0.047 ns at ff_n40C_1v95, inside the 0.3 ns of the same
+section.
 
 5 Top
 =====
@@ -343,8 +357,8 @@ The block is signed off at 80.16 MHz on the slow process at 1.60 V from
 cold corner sets the clock. The three slow corners take the maximum RC
 rules, which the kit gives at one temperature, so the cold figures carry the
 warm metal resistance. Temperatures between the corners were not analysed,
-since the kit has no views there. The slice's Liberty views, the parasitics
-and the flat timing runs of the hand-off cover every corner of section 2.1.
+since the kit has no views there. The slice's Liberty views and the
+parasitics of the hand-off cover every corner of section 2.1.
 
 5.3 Spare cells and metal-only changes
 --------------------------------------
@@ -374,9 +388,9 @@ rail.
 The top's power includes 8 mW for each SRAM macro, a figure that the
 specification sets for the analysis. At the workload of the sign-off
 analysis (tt_025C_1v80, the saturated window of the testbench run
-``workload``), a slice takes 16.39 mW and the top 163.12 mW, of
-which 25.61 mW is its own standard cells, 71.96 mW the SRAMs and the
-rest the four slices (run top-eco-4). Glitch power is not counted.
+``workload``), a slice takes 17.48 mW and the top 167.93 mW, of
+which 26.07 mW is its own standard cells, 69.92 mW the four slices and the
+rest the SRAMs (run release-2.0). Glitch power is not counted.
 
 7 Clocks and resets
 ===================
@@ -395,8 +409,9 @@ the top and never see the pin.
 
 ``test_mode`` must be held low in functional operation, because it makes
 each reset pin drive its domain's reset directly, around the synchronizers.
-In ``shift`` the ``rst_n`` pin reaches the slices through a delay cell on
-that bypass, which keeps the slices' minimum budget for it.
+In ``shift`` the ``rst_n`` pin reaches the slices through that bypass
+without a delay cell, and arrives within the slices' ``shift`` budget for it
+(specification, section 9.1).
 
 8 Scan
 ======
@@ -422,11 +437,11 @@ SDC times the crossing with the clocks in phase. The chains are listed below.
    * - 0 to 6
      - ``clk``
      - ``clk``
-     - 1,324 to 1,326
+     - 1,333 to 1,335
    * - 7
      - ``clk``
      - ``sc_clk``
-     - 1,326
+     - 1,335
 
 While ``test_mode`` is high, no port of any of the six SRAM macros is
 selected, so shift and capture neither read nor write them and draw no
@@ -452,10 +467,9 @@ The items below rest on an estimate or were not checked.
   to 35 ps later at ss_100C_1v60 and 11 ps to 16 ps later at ff_n40C_1v95
   (run slice-views-1), and flat hold at the top's ports read 17 ps less than
   sign-off's (run make-signoff-3, not measured again).
-* Sign-off times ss_100C_1v60 and ff_n40C_1v95 only. The tt_025C_1v80 views
-  and parasitics are not judged by any timing check. The cold corners of
-  section 5.4 use the slow extraction at 100 C, whose wires are slower than
-  cold ones, and no hold analysis was made there.
+* Both sign-off configurations time all five corners of section 2.1. The
+  hand-off's own flat timing leaves out tt_025C_1v80, so the hand-off
+  parasitics of that corner are read only by its clock report.
 * The drop along a slice's met4 straps between two met5 crossings was not
   analysed at either level, since the slice's analysis feeds the straps
   along their whole length.

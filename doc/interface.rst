@@ -107,11 +107,14 @@ are listed below. Formats are those of the specification, section 2.
      -
      - Scan chains
 
-``clk`` runs at 80.16 MHz (12.475 ns) in functional operation and
-``sc_clk`` at 10 MHz. The high phase of ``clk`` must lie between 45%
-and 55% of its period, since the hit buffers sample at its falling edge. In
-scan shift both clocks run at 20 MHz from the same tester edge, with the same
-bound on the high phase of ``clk``.
+``clk`` runs at 80.16 MHz (12.475 ns) in functional operation. The high
+phase of ``clk`` must lie between 45% and 55% of its period, since the hit
+buffers sample at its falling edge. ``sc_clk`` runs at 10 MHz (100 ns), with
+a high phase of 40% to 60% of its period. The block is timed at that
+frequency alone, and the reset rules of the specification, section 6.3, rest
+on it. ``sc_clk`` may stop and restart between register accesses, while
+``cfg_req`` and ``cfg_ack`` are low. In scan shift both clocks run at 20 MHz
+from the same tester edge, with the same bound on the high phase of ``clk``.
 
 2 Crossing timing
 =================
@@ -119,7 +122,12 @@ bound on the high phase of ``clk``.
 ``bx_valid`` is high in beat 0 of every crossing, and only then. Beat 0 of
 ``cluN_data`` carries the correlation layer and beat 1 the seed layer, in the
 cycles with ``bx_valid`` high and the cycle after. A cluster beat whose valid
-bit is low is taken as empty. Crossings may follow each other without gaps.
+bit is low is taken as empty. Cluster beats in any other cycle are ignored.
+Crossings may follow each other without gaps.
+
+``bx_id`` may take any value in each crossing. The merger's ages and the hit
+buffers' freshness (specification, sections 3.5 and 3.7) follow the numbers
+as received.
 
 3 Slice ports
 =============
@@ -319,11 +327,14 @@ resource is listed below.
    * - Slice queue overflow
      - The stubs of the highest seed indices are dropped and counted
    * - Stub older than the age limit at the merger
-     - Dropped and counted. The order of the remaining stubs is kept
+     - Dropped and counted
    * - Hit transfer 100 crossings early
      - Written. The word of 412 crossings before is overwritten
    * - Hit transfer after its stubs were tagged
-     - The stubs left with time valid low. The transfer is written
+     - The stubs left with time valid low if the last transfer counted at
+       their read was at most 100 crossings behind theirs. The transfer is
+       written. Timing hits must not lag further, or the stubs read the
+       previous lap's word as fresh
    * - Missing hit transfer
      - Counted. Stubs of that crossing read the previous lap's word
    * - Repeated hit transfer

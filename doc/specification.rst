@@ -283,6 +283,8 @@ The merger keeps one FIFO of 8 stubs per slice. It returns a credit for every
 stub that leaves a FIFO, by issue or by drop. In each cycle it looks at the
 first two entries of each FIFO. The age of an entry is the crossing number most
 recently received on ``bx_id`` minus the entry's crossing number, modulo 512.
+The age counts from the crossing number sampled at or before the edge that
+begins the selection cycle.
 
 #. An entry at the head of its FIFO whose age exceeds 10 is dropped and counted
    in the age drop counter. Such a FIFO offers no entry in that cycle.
@@ -343,10 +345,12 @@ for a new transfer of crossing ``c``.
      - Not written, repeat counter increased by one
 
 A hit buffer word of crossing ``c`` is fresh when a transfer has been accepted
-since reset, ``(last - c) mod 512 <= 411``, and, until the writes since reset
-have covered all 512 addresses, ``(c - first) mod 512 <= (last - first) mod
-512``. A word that is not fresh gives no hit. A word read in the same cycle as
-it is written gives no hit either, and the collision counter counts the stub.
+since reset, ``(last - c) mod 512 <= 411``, and, until the crossing numbers
+since the first accepted transfer, missing ones included, have gone once round
+all 512, ``(c - first) mod 512 <= (last - first) mod 512``. A word that is not
+fresh gives no hit. A read in the cycle of a write judges freshness with that
+transfer already counted. A word read in the same cycle as it is written gives
+no hit either, and the collision counter counts the stub.
 A crossing whose transfer is missing keeps the word of the previous lap, or
 the power-up contents in the first lap after reset.
 
@@ -611,8 +615,10 @@ Both synchronisers pass assertion and release on the second rising edge of
 their clock after the pin changes. A domain therefore enters reset just after
 the second edge after its reset pin falls, and until then its outputs
 (``stub_valid`` for ``clk``, ``cfg_ack`` and ``cfg_rdata`` for ``sc_clk``)
-keep working. In ``shift`` and whenever ``test_mode`` is high, each reset pin
-drives its domain's reset directly, so that shifting never resets the chains.
+keep working. A stub loaded at the edge that enters reset is not sent, since
+the reset clears ``stub_valid`` again within that cycle. In ``shift`` and
+whenever ``test_mode`` is high, each reset pin drives its domain's reset
+directly, so that shifting never resets the chains.
 
 The ``rst_n`` synchroniser is placed at the centre of the band, among the
 merger and tagger registers, and the ``rst_n`` pin lies at the middle of the
@@ -631,10 +637,16 @@ The register port accepts no request while ``sc_rst_n`` is low. A request that
 is high when ``sc_rst_n`` rises is accepted once the synchronised reset
 releases. During ``rst_n`` alone a request is accepted on the ``sc_clk`` side
 but not acknowledged until the ``clk`` side has left reset and carried it out.
-A request that the ``clk`` side was carrying out when ``rst_n`` fell is carried
-out again after the reset, from the same held address and data, so a write is
-applied once or twice with the same value and a read returns data from after
-the reset. During ``sc_rst_n`` alone an access that the ``clk`` side has begun
+A request that the ``clk`` side has begun but not finished when the domain
+enters reset is carried out again after the reset, from the same held address
+and data, so a write is applied once or twice with the same value and a read
+returns data from after the reset. An access that the ``clk`` side has
+finished before the domain enters reset is not carried out again once the
+``sc_clk`` side has sampled its completion. Its acknowledge can then arrive
+after the reset began, a read returns data from before the reset, the reset
+clears a register write and a table write is kept. An access whose completion
+the ``sc_clk`` side had not sampled is carried out again like an unfinished
+one. During ``sc_rst_n`` alone an access that the ``clk`` side has begun
 is completed and its acknowledge is discarded, and the minimum length of
 ``sc_rst_n`` covers that completion (at most 40 cycles of ``clk`` plus two
 cycles of ``sc_clk``), so the held registers are never reloaded under a running
