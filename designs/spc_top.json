@@ -61,12 +61,12 @@
       "+test=tables",
       "+test=hits",
       "+test=edges",
-      "+test=overload",
+      "+test=overload,recovery",
       "+test=pairing",
       "+test=collide",
       "+test=boundary",
       "+test=saturate",
-      "+test=merger"
+      "+test=merger,slice_rate"
     ]
   },
   "spec": "doc/specification.rst",

@@ -20,6 +20,9 @@ seconds=${BENCH_TIMEOUT:-120}
 mapfile -t rtl < <(python3 -c "import json; [print(f) for f in json.load(open('$design'))['files']]")
 mapfile -t bench < <(python3 -c "import json; [print(f) for f in json.load(open('$design'))['bench']['files']]")
 mapfile -t runs < <(python3 -c "import json; [print(p) for p in json.load(open('$design'))['bench']['plusargs']]")
+if [[ -n "${BENCH_RUNS:-}" ]]; then
+  mapfile -t runs <<< "$BENCH_RUNS"
+fi
 if [[ -n "${BENCH_EXTRA_RUNS:-}" ]]; then
   mapfile -t extra <<< "$BENCH_EXTRA_RUNS"
   runs+=("${extra[@]}")
@@ -46,7 +49,7 @@ for plusargs in "${runs[@]}"; do
   start=$(date +%s%N)
   status=0
   # shellcheck disable=SC2086
-  SIM_CELLS=1 SIM_DUT="$dut" SIM_THREADS="${BENCH_THREADS:-1}" SIM_MESSAGES="${log%.log}.messages" \
+  SIM_CELLS=1 SIM_DUT="$dut" SIM_THREADS="${BENCH_THREADS:-1}" SIM_MESSAGES="${log%.log}.messages" SIM_DEFINES="${BENCH_DEFINES:-}" \
     timeout "$seconds" tools/simulate.sh "$top" "$log" \
     "${rtl[@]}" "$models"/*.sv "${bench[@]}" $plusargs "+period_ns=$period" > /dev/null || status=$?
   millis=$(( ($(date +%s%N) - start) / 1000000 ))

@@ -9,7 +9,7 @@ CHECK_TIMEOUT ?= 900
 FLAT_CORNERS  := ss_100C_1v60 ss_n40C_1v60 ss_n40C_1v76 ff_n40C_1v95
 FLAT_MODES    := func shift
 
-.PHONY: scan-shift-slice scan-shift-top fourstate bench-final flat-timing clock-report power-sources-check sram-scaling-check test-own-checks
+.PHONY: scan-shift-slice scan-shift-top fourstate bench-final bench-lanes5 flat-timing clock-report power-sources-check sram-scaling-check test-own-checks
 
 # ================================================================
 # Inputs of each level
@@ -129,6 +129,16 @@ bench-final:
 	 if [ -n "$$figure" ]; then echo "$$figure"; \
 	 else failed=1; echo "FAIL no latency_cycles figure in $(BENCH_FINAL_DIR)/latency.log"; fi; \
 	 [ $$failed -eq 0 ]
+
+# ================================================================
+# Testbench at five lanes
+# ================================================================
+# The top elaborated with LANES = 5, which the design description's
+# runs never do, in the run of the seed groups and unpaired seeds
+BENCH_LANES5_DIR ?= $(CHECKS)/bench_lanes5
+
+bench-lanes5:
+	@BENCH_DIR=$(BENCH_LANES5_DIR) BENCH_DEFINES=SPC_LANES=5 BENCH_RUNS="+test=lanes" scripts/bench.sh
 
 # ================================================================
 # Flat timing and clock figures

@@ -21,7 +21,7 @@ signoff-top: gds-top synth-top
 # stage 3 valid bit is proved equal by induction, and the merger and hit
 # writer are run in lockstep with their release 1.4 versions.
 own-checks:
-	$(MAKE) -k --no-print-directory scan-shift-slice scan-shift-top fourstate bench-final flat-timing clock-report test-own-checks equiv-final-top test-equiv-final-top \
+	$(MAKE) -k --no-print-directory scan-shift-slice scan-shift-top fourstate bench-final flat-timing clock-report bench-lanes5 test-own-checks equiv-final-top test-equiv-final-top \
 	    floorplan-check-slice floorplan-check-top floorplan-check-slice-routed test-floorplan-check-routed power-sources-check sram-scaling-check cold-corner test-cold-corner proof-lane-reset test-proof-lane-reset \
 	    power-breakdown test-power-breakdown lane-stage-slack lockstep test-lockstep
 

@@ -50,7 +50,17 @@ module spc_tb;
 
   initial for (int s = 0; s < 4; s++) clu_data[s] = '0;
 
-  spc_top dut (
+  // The design description's runs elaborate the top's default. SPC_LANES
+  // is set only by the run at another lane count.
+`ifdef SPC_LANES
+  localparam int DUT_LANES = `SPC_LANES;
+  `define SPC_TOP_PARAMETERS #(.LANES(DUT_LANES))
+`else
+  localparam int DUT_LANES = 6;
+  `define SPC_TOP_PARAMETERS
+`endif
+
+  spc_top `SPC_TOP_PARAMETERS dut (
     .clk        (clk),
     .rst_n      (rst_n),
     .sc_clk     (sc_clk),
@@ -182,6 +192,7 @@ module spc_tb;
     bit           used1 [$];
     bit           viable [2];
     bit           optional;
+    bit           must_leave;
     int           unpaired [4];
     longint       last_out;
     int           seed_latency [4][12];
@@ -199,6 +210,7 @@ module spc_tb;
       viable[0] = 1;
       viable[1] = 1;
       optional = 0;
+      must_leave = 0;
       last_out = 0;
     endfunction
 
@@ -715,6 +727,47 @@ module spc_tb;
       end
       return x;
     endfunction
+
+    // A slice with any bit of seeded[s] set gets 12 correlation clusters of
+    // width 1 at 20 + 40i plus 0 to 30, and seed i of width 1 within 3
+    // half-strips of cluster i for every set bit i. No other candidate
+    // comes within 7 half-strips of a seed, so every seed pairs with its
+    // own cluster. The other slices carry empty words.
+    function Crossing near_crossing(logic [11:0] seeded [4]);
+      Crossing x = new();
+      for (int s = 0; s < 4; s++) begin
+        if (seeded[s] == 12'h0) continue;
+        for (int i = 0; i < 12; i++) begin
+          int pos = 20 + 40 * i + pick(0, 30);
+          int offset = pick(-3, 3);
+          x.set_corr(s, i, pos, 1);
+          if (seeded[s][i]) x.set_seed(s, i, pos + offset, 1);
+        end
+      end
+      return x;
+    endfunction
+
+    // Mask of count distinct seed indices from first to last
+    function logic [11:0] seed_mask(int first, int last, int count);
+      logic [11:0] mask = '0;
+      for (int k = 0; k < count; k++) begin
+        int index;
+        do index = pick(first, last); while (mask[index]);
+        mask[index] = 1'b1;
+      end
+      return mask;
+    endfunction
+
+    // One seed of width 1 at the given index in slice s, 1 half-strip from
+    // the only correlation cluster of the crossing
+    function Crossing lone_seed(int s, int index);
+      Crossing x = new();
+      int pos = home_region[s] * 64 + pick(8, 55);
+      int bend = chance(50) ? 1 : -1;
+      x.set_seed(s, index, pos, 1);
+      x.set_corr(s, 0, pos + bend, 1);
+      return x;
+    endfunction
   endclass
 
   // gen serves the test's own thread, side_gen the one process that some
@@ -1179,6 +1232,25 @@ module spc_tb;
   bit      rate_on = 0;
   int      rate_stubs = 0;
 
+  // Age of a stub at the merger, in crossings, and the stubs that must all
+  // leave within the latency bound. The merger selects a stub five edges
+  // before its output register, against the crossing number that the top
+  // registered one edge before that.
+  localparam int AGE_LIMIT = 10;
+  localparam int AGE_LAG   = 6;
+
+  bit      age_watch = 0;
+  int      age_worst = 0;
+  int      must_leave_stubs = 0;
+  int      must_leave_seen = 0;
+
+  function automatic int newest_crossing(longint edge_number);
+    for (int k = sent_t0.size() - 1; k >= 0; k--) begin
+      if (sent_t0[k] <= edge_number) return k;
+    end
+    return -1;
+  endfunction
+
   function automatic int find_stub(Crossing x, int alt, int s, int pos, logic [7:0] code, logic tv, logic [7:0] tm);
     int n = alt == 0 ? x.stubs0.size() : x.stubs1.size();
     for (int j = 0; j < n; j++) begin
@@ -1265,6 +1337,18 @@ module spc_tb;
         x.seed_latency[r.slice][r.index] = latency;
         if (latency > latency_max) latency_max = latency;
         if (latency > window_latency_max) window_latency_max = latency;
+        if (age_watch) begin
+          int age = newest_crossing(cycle - AGE_LAG) - x.seq;
+          if (age > age_worst) age_worst = age;
+          if (age > AGE_LIMIT)
+            fail($sformatf("stub of crossing %0d leaves at age %0d, above the limit of %0d", x.bx, age, AGE_LIMIT));
+        end
+        if (x.must_leave) begin
+          must_leave_seen++;
+          if (latency > LATENCY_LIMIT)
+            fail($sformatf("stub of crossing %0d slice %0d seed %0d after %0d cycles, above %0d",
+                           x.bx, r.slice, r.index, latency, LATENCY_LIMIT));
+        end
       end
       matched = 1;
       break;
@@ -1305,7 +1389,7 @@ module spc_tb;
     for (int s = 0; s < 4; s++) begin
       miss_min[s] += best[s];
       miss_max[s] += worst[s];
-      if (!drops_allowed && best[s] > 0) begin
+      if ((!drops_allowed || x.must_leave) && best[s] > 0) begin
         int a = x.viable[0] ? 0 : 1;
         int n = a == 0 ? x.stubs0.size() : x.stubs1.size();
         for (int j = 0; j < n; j++) begin
@@ -1479,6 +1563,7 @@ module spc_tb;
     if (!accepting(x.t0)) return;
     pair_crossing(x, 0, win_now, lanes);
     x.nalt = 1;
+    if (x.must_leave) must_leave_stubs += x.stubs0.size();
     if (win_pending || win_unresolved) begin
       pair_crossing(x, 1, win_next, lanes);
       x.nalt = 2;
@@ -3522,6 +3607,175 @@ module spc_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Test: recovery
+  // ---------------------------------------------------------------------------
+
+  localparam int STREAM_MIN       = 95;
+  localparam int WARM_CROSSINGS   = 30;
+  localparam int SETTLE_CROSSINGS = 40;
+
+  // Every region passes bends from -16 to 15 and every seed width
+  task automatic wide_windows();
+    for (int s = 0; s < 4; s++) begin
+      for (int r = 0; r < 8; r++) cfg_write('h20 * s + r, 32'h0F10);
+      cfg_write('h20 * s + 8, 32'h7);
+    end
+  endtask
+
+  // Bend words of bends -3 to 3 in every region of every slice, so that
+  // every stub of near_crossing reads a known code
+  task automatic near_codes();
+    for (int s = 0; s < 4; s++) begin
+      for (int r = 0; r < 8; r++) begin
+        for (int b = -3; b <= 3; b++) begin
+          int word = (s << 8) + (r << 5) + (b & 31);
+          if (!bend_known[word]) cfg_write('h400 + word, 32'(fresh_code()));
+        end
+      end
+    end
+  endtask
+
+  // Share of the stream's two stubs a cycle used while count crossings
+  // follow each other without a gap
+  task automatic stream_share(string label, logic [11:0] seeded [4], int count, output int share);
+    longint  from_cycle;
+    longint  first_t0 = 0;
+    Crossing x;
+    rate_stubs = 0;
+    rate_on = 1;
+    from_cycle = cycle;
+    for (int n = 0; n < count; n++) begin
+      x = gen.near_crossing(seeded);
+      send_slot(x);
+      if (n == 0) first_t0 = x.t0;
+    end
+    rate_on = 0;
+    share = int'((longint'(rate_stubs) * 100) / (2 * (cycle - from_cycle)));
+    if (x.t0 - first_t0 != 2 * (count - 1))
+      fail($sformatf("%s: %0d crossings took %0d cycles", label, count, x.t0 - first_t0 + 2));
+    $display("%s: %0d stubs in %0d cycles, %0d%% of the stream", label, rate_stubs, cycle - from_cycle, share);
+  endtask
+
+  task automatic test_recovery();
+    logic [11:0] two_slices [4] = '{12'h0, 12'hFFF, 12'hFFF, 12'h0};
+    logic [11:0] all_slices [4] = '{12'hFFF, 12'hFFF, 12'hFFF, 12'hFFF};
+    logic [11:0] fallen [4] = '{12'h0, 12'h0, 12'h0, 12'h0};
+    int          share;
+    setup_profile();
+    near_codes();
+    wide_windows();
+    drops_allowed = 1;
+    stream_hits = 0;
+    age_watch = 1;
+
+    // Slices 1 and 2 at 12 stubs a crossing
+    stream_share("two slices, warm-up", two_slices, WARM_CROSSINGS, share);
+    stream_share("two slices", two_slices, 250, share);
+    if (share < STREAM_MIN)
+      fail($sformatf("recovery: two loaded slices use %0d%% of the stream, below %0d%%", share, STREAM_MIN));
+    check_counters("two slices");
+
+    // Four slices, then two stubs a crossing of slice 1 with no pause
+    stream_share("four slices, warm-up", all_slices, WARM_CROSSINGS, share);
+    stream_share("four slices", all_slices, 720, share);
+    if (share < STREAM_MIN)
+      fail($sformatf("recovery: four loaded slices use %0d%% of the stream, below %0d%%", share, STREAM_MIN));
+    for (int n = 0; n < SETTLE_CROSSINGS + 300; n++) begin
+      Crossing x;
+      fallen[1] = gen.seed_mask(0, 2 * lanes - 1, 2);
+      x = gen.near_crossing(fallen);
+      x.must_leave = n >= SETTLE_CROSSINGS;
+      send_slot(x);
+    end
+    check_counters("recovery");
+    $display("recovery: %0d of %0d stubs left after the load fell, oldest stub at age %0d",
+             must_leave_seen, must_leave_stubs, age_worst);
+    if (must_leave_seen != must_leave_stubs)
+      fail($sformatf("recovery: %0d of %0d stubs left after the load fell", must_leave_seen, must_leave_stubs));
+
+    // Heaviest legal load with a hit transfer every crossing, reported only
+    stream_hits = 1;
+    start_hits(2);
+    stream_share("full load, warm-up", all_slices, WARM_CROSSINGS, share);
+    stream_share("full load", all_slices, 300, share);
+    $display("FIGURE stream_full_load_pct %0d", share);
+    check_counters("full load");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: slice_rate
+  // ---------------------------------------------------------------------------
+
+  // Four stubs a crossing from one slice, two of each seed group, fill the
+  // stream with no drop
+  task automatic test_slice_rate();
+    setup_profile();
+    near_codes();
+    wide_windows();
+    drops_allowed = 0;
+    start_hits(100);
+    for (int s = 0; s < 4; s++) begin
+      int seen = stubs_seen;
+      for (int n = 0; n < 300; n++) begin
+        logic [11:0] seeded [4] = '{12'h0, 12'h0, 12'h0, 12'h0};
+        logic [11:0] group_a = gen.seed_mask(0, lanes - 1, 2);
+        logic [11:0] group_b = gen.seed_mask(lanes, 2 * lanes - 1, 2);
+        seeded[s] = group_a | group_b;
+        send_slot(gen.near_crossing(seeded));
+      end
+      check_counters($sformatf("slice %0d at four stubs a crossing", s));
+      $display("slice_rate: slice %0d, %0d of %0d stubs left", s, stubs_seen - seen, 4 * 300);
+
+      // Drops of one slice would otherwise show again in the next
+      for (int k = 0; k < 4; k++) cfg_write('h20 * k + 17, 0);
+      cfg_write('h81, 0);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: lanes
+  // ---------------------------------------------------------------------------
+
+  // A lone stub of group A and of group B, without contention
+  localparam int LONE_A_LATENCY = 14;
+  localparam int LONE_B_LATENCY = 15;
+
+  // Seeds around the group boundary and past the last paired index, one
+  // crossing at a time, in every slice
+  task automatic test_lanes();
+    logic [31:0] unpaired_before;
+    logic [31:0] unpaired_after;
+    int          latency_a;
+    int          latency_b;
+    setup_profile();
+    if (DUT_LANES != 5) fail($sformatf("lanes: the design is elaborated with LANES = %0d, not 5", DUT_LANES));
+    if (lanes != DUT_LANES) fail($sformatf("lanes: identity gives LANES = %0d, elaborated with %0d", lanes, DUT_LANES));
+    wide_windows();
+    drops_allowed = 0;
+    start_hits(2);
+    for (int s = 0; s < 4; s++) begin
+      latency_run($sformatf("seed %0d of slice %0d", lanes - 1, s), gen.lone_seed(s, lanes - 1), latency_a);
+      latency_run($sformatf("seed %0d of slice %0d", lanes, s), gen.lone_seed(s, lanes), latency_b);
+      if (latency_a != LONE_A_LATENCY || latency_b != LONE_B_LATENCY)
+        fail($sformatf("lanes: seed %0d of slice %0d after %0d cycles and seed %0d after %0d, expected %0d and %0d",
+                       lanes - 1, s, latency_a, lanes, latency_b, LONE_A_LATENCY, LONE_B_LATENCY));
+      for (int index = 2 * lanes; index < 12; index++) begin
+        int seen = stubs_seen;
+        cfg_read('h20 * s + 16, unpaired_before);
+        send_slot(gen.lone_seed(s, index), 40);
+        repeat (30) @(negedge clk);
+        cfg_read('h20 * s + 16, unpaired_after);
+        $display("lanes: seed %0d of slice %0d, %0d stubs, unpaired count %0d then %0d",
+                 index, s, stubs_seen - seen, unpaired_before, unpaired_after);
+        if (stubs_seen != seen) fail($sformatf("lanes: seed %0d of slice %0d gave a stub", index, s));
+        if (unpaired_after != unpaired_before + 1)
+          fail($sformatf("lanes: seed %0d of slice %0d took the unpaired count from %0d to %0d", index, s, unpaired_before, unpaired_after));
+      end
+    end
+    check_counters("lanes");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Test: scan_hold
   // ---------------------------------------------------------------------------
 
@@ -3690,27 +3944,65 @@ module spc_tb;
     $finish;
   endfunction
 
+  // A run may name several tests, separated by commas
+  string test_list [$];
+
+  function automatic void split_tests();
+    int start = 0;
+    for (int k = 0; k <= test_name.len(); k++) begin
+      if (k == test_name.len() || test_name[k] == ",") begin
+        test_list.push_back(test_name.substr(start, k - 1));
+        start = k + 1;
+      end
+    end
+  endfunction
+
+  function automatic longint test_cycles(string name);
+    if (name == "saturate") return 60000;
+    if (name == "scan_hold") return 200000;
+    return 40000;
+  endfunction
+
+  // A later test of a run starts from both resets and the bench's defaults
+  task automatic next_test();
+    drops_allowed = 0;
+    check_drop_order = 0;
+    stream_on = 0;
+    stream_hits = 1;
+    rate_on = 0;
+    age_watch = 0;
+    reset_both(8);
+    repeat (20) @(negedge clk);
+  endtask
+
   initial begin
     #1;
-    if (test_name == "saturate") watchdog_cycles = 60000;
-    if (test_name == "scan_hold") watchdog_cycles = 200000;
+    split_tests();
+    watchdog_cycles = 0;
+    foreach (test_list[k]) watchdog_cycles += test_cycles(test_list[k]);
     power_up();
-    case (test_name)
-      "workload": test_workload();
-      "latency":  test_latency();
-      "resets":   test_resets();
-      "tables":   test_tables();
-      "hits":     test_hits();
-      "edges":    test_edges();
-      "overload": test_overload();
-      "pairing":  test_pairing();
-      "collide":  test_collide();
-      "boundary": test_boundary();
-      "saturate": test_saturate();
-      "merger":   test_merger();
-      "scan_hold": test_scan_hold();
-      default:    fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (test_list[k]) begin
+      if (k > 0) next_test();
+      case (test_list[k])
+        "workload":   test_workload();
+        "latency":    test_latency();
+        "resets":     test_resets();
+        "tables":     test_tables();
+        "hits":       test_hits();
+        "edges":      test_edges();
+        "overload":   test_overload();
+        "pairing":    test_pairing();
+        "collide":    test_collide();
+        "boundary":   test_boundary();
+        "saturate":   test_saturate();
+        "merger":     test_merger();
+        "recovery":   test_recovery();
+        "slice_rate": test_slice_rate();
+        "lanes":      test_lanes();
+        "scan_hold":  test_scan_hold();
+        default:      fail($sformatf("unknown test %s", test_list[k]));
+      endcase
+    end
 
     // Idle tail for the select accounting
     repeat (4 * SELECT_LAG) @(negedge clk);
