@@ -82,7 +82,7 @@ SYNTH_BOXES_spc_top   := spc_slice
 SYNTH_RESETS_spc_top  := rst_n sc_rst_n
 VIEWS_spc_top         := $(SLICE_VIEW_LEF) $(foreach corner,$(CORNERS),$(call SLICE_VIEW_LIB,$(corner))) \
                          $(SRAM_LIBS) $(SRAM_LEFS) $(call budget_views,abstract)
-SYNTH_PARAMS_spc_top  :=
+SYNTH_PARAMS_spc_top  := $(if $(LANES),LANES=$(LANES))
 
 # ================================================================
 # Synthesis
@@ -406,8 +406,8 @@ equiv-slice: $(B)/spc_slice/place.odb $(B)/spc_slice/synth.v
 	@EQUIV_RTL="$(RTL_spc_slice)" EQUIV_PARAMS="$(SYNTH_PARAMS_spc_slice)" $(call EQUIV_RUN,spc_slice)
 
 equiv-top: $(B)/spc_top/place.odb $(B)/spc_top/synth.v
-	@EQUIV_RTL="$(RTL_spc_top)" EQUIV_BLACKBOXES="$(SYNTH_BOXES_spc_top)" EQUIV_MACRO_LIBS="$(SYNTH_LIBS_spc_top)" \
-	 $(call EQUIV_RUN,spc_top)
+	@EQUIV_RTL="$(RTL_spc_top)" EQUIV_PARAMS="$(SYNTH_PARAMS_spc_top)" EQUIV_BLACKBOXES="$(SYNTH_BOXES_spc_top)" \
+	 EQUIV_MACRO_LIBS="$(SYNTH_LIBS_spc_top)" $(call EQUIV_RUN,spc_top)
 
 # The proof must fail on a placed netlist with one gate changed
 .PHONY: test-equiv
@@ -426,7 +426,7 @@ test-equiv: $(B)/spc_slice/place.odb $(B)/spc_slice/synth.v
 # see the SRAM selects held off in test mode (R31). The same netlist
 # must fail against a copy of the RTL whose offset SRAM wrapper lacks
 # that gating.
-FINAL_EQUIV = EQUIV_WORK=$(abspath $(B))/spc_top/$(1) EQUIV_RTL="$(2)" \
+FINAL_EQUIV = EQUIV_WORK=$(abspath $(B))/spc_top/$(1) EQUIV_RTL="$(2)" EQUIV_PARAMS="$(SYNTH_PARAMS_spc_top)" \
               EQUIV_BLACKBOXES="$(SYNTH_BOXES_spc_top)" EQUIV_MACRO_LIBS="$(SYNTH_LIBS_spc_top)"
 R31_FAULT = $(B)/spc_top/faults/r31/spc_sram_ofs.sv
 

@@ -43,7 +43,8 @@ is asynchronous to ``clk``.
 ``2 * LANES`` seeds per crossing, ``LANES`` in each of two seed groups. The
 legal range is 5 to 7, and the value is set from the first synthesis
 (section 10). Seeds with an index of ``2 * LANES`` or more are not paired and
-are counted.
+are counted. The top passes its ``LANES`` to the four slices, and the identity
+register reports it (interface, section 4).
 
 .. list-table:: Fixed sizes
    :header-rows: 1
@@ -276,18 +277,33 @@ The slice starts from reset with 8 credits. Each stub sent costs one credit,
 and each set bit of ``stub_credit`` returns one. Lane 1 of ``stub_valid`` is
 high only when lane 0 is high.
 
+A credit can be spent again four edges after the edge that sent its stub at
+the earliest, since both sides register the slice ports. The stub is in the
+merger FIFO at the next edge and leaves it at the one after, where the merger
+registers the credit. The slice registers the credit at the third edge and
+counts it in the send decision that the fourth edge loads. Eight credits thus
+let one slice send two stubs in every cycle, the stream's full rate.
+
 3.5 Merger
 ----------
 
-The merger keeps one FIFO of 8 stubs per slice. It returns a credit for every
-stub that leaves a FIFO, by issue or by drop. In each cycle it looks at the
+The merger keeps one FIFO of 8 stubs per slice. In each cycle it looks at the
 first two entries of each FIFO. The age of an entry is the crossing number most
-recently received on ``bx_id`` minus the entry's crossing number, modulo 512.
-The age counts from the crossing number sampled at or before the edge that
-begins the selection cycle.
+recently received on ``bx_id`` minus the entry's crossing number, modulo 512,
+and the age limit is 10. The age counts from the crossing number sampled at or
+before the edge that begins the selection cycle. An entry leaves its FIFO by
+issue or by drop, and each drop adds one to the age drop counter.
 
-#. An entry at the head of its FIFO whose age exceeds 10 is dropped and counted
-   in the age drop counter. Such a FIFO offers no entry in that cycle.
+#. At every edge that receives a crossing number one above the last, a FIFO
+   whose head that step takes over the age limit loses the head and the
+   entries of the same crossing directly behind it. Those not issued in the
+   cycle that ends at that edge are dropped. A slice sends its crossings in
+   order, so while the crossing numbers rise by one the FIFO heads are within
+   the age limit in every cycle, however long their stubs have waited.
+#. A head that is over the age limit all the same, after any other change of
+   the crossing number or when a stub arrives old into an empty FIFO, is
+   dropped at the next edge together with the entries of its crossing
+   directly behind it, and its FIFO offers no entry in that cycle.
 #. The oldest crossing among the offered entries gives lane 0, taking the
    lowest slice index and the FIFO head first.
 #. Lane 1 takes the next entry of the same crossing in that order.
@@ -303,6 +319,11 @@ begins the selection cycle.
 Stubs of one crossing may therefore leave in a different order than they were
 found, and stubs of two crossings may share a cycle. Lane 1 is used only when
 lane 0 is.
+
+The merger returns one credit for each entry that leaves a FIFO, at most two
+a cycle to each slice on ``stub_credit``, at the edge at which the entry
+leaves. Credits beyond two, from a drop of several entries at one edge, follow
+at two a cycle.
 
 3.6 Nearest hit
 ---------------
@@ -1543,7 +1564,8 @@ The budgets are listed below, with the figures of the record that set them
      - 0.297 ns
      - 0.1 ns
 
-In shift the period is 50 ns and ``scan_en`` and ``test_mode`` are held high.
+In shift the period is 50 ns and ``test_mode`` is held high, while
+``scan_en`` is timed against the scan input budgets.
 The exchange, crossing, stub and register groups keep their functional
 budgets, and the exchange outputs again take the rest of the cycle. The
 other groups follow the shift record, in which the top's shift budgets and the

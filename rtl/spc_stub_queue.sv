@@ -45,6 +45,7 @@ module spc_stub_queue #(
   logic [3:0]              head;
   logic [4:0]              count;
   logic [3:0]              credits;
+  logic [3:0]              usable;
   logic [LANES-1:0][2:0]   rank;
   logic [2:0]              arrivals;
   logic [4:0]              available;
@@ -62,8 +63,12 @@ module spc_stub_queue #(
     end
   end
 
+  // Returned credits count in the cycle after the port register takes
+  // them, so a credit is spent again four edges after its stub was sent
+  // and eight credits carry two stubs in every cycle.
+  assign usable     = credits + {3'd0, credit_return[0]} + {3'd0, credit_return[1]};
   assign available  = count + {2'd0, arrivals};
-  assign send_limit = (credits >= 4'd2) ? 2'd2 : credits[1:0];
+  assign send_limit = (usable >= 4'd2) ? 2'd2 : usable[1:0];
   assign send       = (available < {3'd0, send_limit}) ? available[1:0] : send_limit;
   assign remaining  = available - {3'd0, send};
   assign next_count = (remaining > 5'(DEPTH)) ? 5'(DEPTH) : remaining;
@@ -78,7 +83,7 @@ module spc_stub_queue #(
     end else begin
       head    <= head + {2'd0, send};
       count   <= next_count;
-      credits <= credits - {2'd0, send} + {3'd0, credit_return[0]} + {3'd0, credit_return[1]};
+      credits <= usable - {2'd0, send};
     end
   end
 

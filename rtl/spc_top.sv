@@ -109,7 +109,9 @@ module spc_top #(
 
   // The exchange is registered inside the slices on both sides, so the
   // neighbours are joined by wires to keep it to one cycle.
-  spc_slice u_slice0 (
+  spc_slice #(
+    .LANES (LANES)
+  ) u_slice0 (
     .clk         (clk),
     .rst_n       (rst_sync_n),
     .clu_valid   (clu0_valid),
@@ -134,7 +136,9 @@ module spc_top #(
     .scan_out    (slice_scan_out[3:0])
   );
 
-  spc_slice u_slice1 (
+  spc_slice #(
+    .LANES (LANES)
+  ) u_slice1 (
     .clk         (clk),
     .rst_n       (rst_sync_n),
     .clu_valid   (clu1_valid),
@@ -159,7 +163,9 @@ module spc_top #(
     .scan_out    (slice_scan_out[7:4])
   );
 
-  spc_slice u_slice2 (
+  spc_slice #(
+    .LANES (LANES)
+  ) u_slice2 (
     .clk         (clk),
     .rst_n       (rst_sync_n),
     .clu_valid   (clu2_valid),
@@ -184,7 +190,9 @@ module spc_top #(
     .scan_out    (slice_scan_out[11:8])
   );
 
-  spc_slice u_slice3 (
+  spc_slice #(
+    .LANES (LANES)
+  ) u_slice3 (
     .clk         (clk),
     .rst_n       (rst_sync_n),
     .clu_valid   (clu3_valid),

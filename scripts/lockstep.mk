@@ -1,5 +1,5 @@
 # ================================================================
-# lockstep.mk  Merger and hit writer against their release 1.4 units
+# lockstep.mk  Merger against its reference model, hit writer against release 1.4
 # ================================================================
 
 LOCKSTEP_DIR       ?= $(CHECKS)/lockstep
@@ -13,9 +13,10 @@ LOCKSTEP_HIT_RTL   ?= rtl/spc_hit_write.sv
 # ================================================================
 # Lockstep runs
 # ================================================================
-# Each bench ends with one PASS or FAIL line. A run fails on a FAIL
-# line, a missing PASS line, a time-out or a non-zero status, and sets
-# failed to 1 in the calling shell.
+# The merger runs against its reference model and the hit writer
+# against its release 1.4 unit. Each bench ends with one PASS or FAIL
+# line. A run fails on a FAIL line, a missing PASS line, a time-out or
+# a non-zero status, and sets failed to 1 in the calling shell.
 # $(1) bench, $(2) unit under test, $(3) reference, $(4) folder,
 # $(5) name in the verdict
 lockstep_run = log=$(4)/$(1).log; \
@@ -35,7 +36,7 @@ lockstep_run = log=$(4)/$(1).log; \
 lockstep:
 	@rm -rf $(LOCKSTEP_DIR) && mkdir -p $(LOCKSTEP_DIR)
 	@failed=0; \
-	 $(call lockstep_run,merge_lockstep,$(LOCKSTEP_MERGE_RTL),spc_merge_release.sv,$(LOCKSTEP_DIR),merge); \
+	 $(call lockstep_run,merge_lockstep,$(LOCKSTEP_MERGE_RTL),spc_merge_reference.sv,$(LOCKSTEP_DIR),merge); \
 	 $(call lockstep_run,hit_lockstep,$(LOCKSTEP_HIT_RTL),spc_hit_write_release.sv,$(LOCKSTEP_DIR),hit); \
 	 exit $$failed
 
@@ -44,7 +45,7 @@ lockstep:
 # ================================================================
 # Each fault goes into a copy of one unit, and the lockstep must fail
 # on that unit:
-#   age     merger age limit of 11 for a new stub landing at the head
+#   age     merger age limit of 11
 #   fresh   hit writer fresh window one crossing short
 LOCKSTEP_RUN           = $(MAKE) --no-print-directory lockstep
 LOCKSTEP_AGE_MESSAGE   = ^FAIL merge lockstep: [0-9]+ cycles, [1-9][0-9]* mismatches

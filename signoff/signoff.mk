@@ -18,8 +18,9 @@ signoff-top: gds-top synth-top
 # the top's final netlist is proved against its RTL with test_mode free,
 # the power of both levels is broken down by group and unit, setup is
 # analysed at the cold slow corners, and the reset mutant of a lane's
-# stage 3 valid bit is proved equal by induction, and the merger and hit
-# writer are run in lockstep with their release 1.4 versions.
+# stage 3 valid bit is proved equal by induction, the merger is run in
+# lockstep with its reference model and the hit writer with its release
+# 1.4 version, and the testbench runs with LANES = 5.
 own-checks:
 	$(MAKE) -k --no-print-directory scan-shift-slice scan-shift-top fourstate bench-final flat-timing clock-report bench-lanes5 test-own-checks equiv-final-top test-equiv-final-top \
 	    floorplan-check-slice floorplan-check-top floorplan-check-slice-routed test-floorplan-check-routed power-sources-check sram-scaling-check cold-corner test-cold-corner proof-lane-reset test-proof-lane-reset \

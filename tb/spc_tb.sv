@@ -3436,8 +3436,8 @@ module spc_tb;
     check_counters("full load 1500");
     full_load(1600);
     check_counters("full load 3100");
-    full_load(3600);
-    check_counters("full load 6700");
+    full_load(4600);
+    check_counters("full load 7700");
     for (int s = 0; s < 4; s++) begin
       if (counter_value['h20 * s + 17] !== 32'd65535) fail($sformatf("slice %0d queue drops not saturated", s));
     end

@@ -1,13 +1,15 @@
 // ----------------------------------------------------------------
-// spc_merge_release.sv  Release 1.4 merger, kept as the lockstep reference
+// spc_merge_reference.sv  Cycle model of the merger for lockstep runs
 // ----------------------------------------------------------------
 
-module spc_merge_release (
+module spc_merge_reference (
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  scan_en,
 
   input  logic [8:0]            crossing_now,
+  input  logic                  crossing_valid,
+  input  logic [8:0]            crossing_id,
   input  logic                  write_cycle,
   input  logic                  table_access,
 
@@ -171,87 +173,120 @@ module spc_merge_release (
   end
 
   // ----------------------------------------------------------------
+  // Removal at the edge
+  // ----------------------------------------------------------------
+
+  // The run is the head and the entries of its crossing directly behind
+  // it. It leaves when the head is over the limit, or when the edge steps
+  // the crossing number up by one and takes the head over the limit.
+  // Picked entries inside it count as issued.
+  logic [SLICES-1:0][DEPTH-1:0] picked;
+  logic [SLICES-1:0][DEPTH-1:0] removed;
+  logic [SLICES-1:0][3:0]       run_length;
+  logic [SLICES-1:0][3:0]       run_issued;
+  logic [SLICES-1:0][3:0]       dropped;
+
+  always_comb begin
+    for (int k = 0; k < SLICES; k++) begin
+      logic in_run;
+      picked[k]     = '0;
+      picked[k][0]  = pick0[2*k] || pick1[2*k];
+      picked[k][1]  = pick0[2*k+1] || pick1[2*k+1];
+      removed[k]    = '0;
+      run_length[k] = '0;
+      run_issued[k] = '0;
+      dropped[k]    = '0;
+      in_run        = expired[k] || (crossing_valid && crossing_id == crossing_now + 9'd1 &&
+                                     9'(crossing_id - entry[k][0][22:14]) > 9'(AGE_LIMIT));
+      for (int i = 0; i < DEPTH; i++) begin
+        logic present_entry;
+        present_entry  = 4'(i) < count[k];
+        in_run         = in_run && present_entry && entry[k][i][22:14] == entry[k][0][22:14];
+        removed[k][i]  = present_entry && (picked[k][i] || in_run || (i == 0 && expired[k]));
+        run_length[k] += 4'(in_run);
+        run_issued[k] += 4'(in_run && picked[k][i]);
+        dropped[k]    += 4'(removed[k][i] && !picked[k][i]);
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------
   // Slice FIFOs
   // ----------------------------------------------------------------
 
-  for (genvar k = 0; k < SLICES; k++) begin : g_fifo
-    logic        remove_head;
-    logic        remove_next;
-    logic        double;
-    logic [3:0]  kept;
-    logic [22:0] new0;
-    logic [22:0] new1;
+  // Kept entries close up in order, and new stubs land behind them
+  logic [SLICES-1:0][DEPTH-1:0][22:0] entry_next;
+  logic [SLICES-1:0][4:0]             count_next;
 
-    assign remove_head = pick0[2*k] || pick1[2*k] || expired[k];
-    assign remove_next = pick0[2*k+1] || pick1[2*k+1];
-    assign double      = remove_head && remove_next;
-    assign kept        = count[k] - 4'(remove_head) - 4'(remove_next);
-    assign new0        = stub_data[k][22:0];
-    assign new1        = stub_data[k][45:23];
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        count[k] <= 4'd0;
-      end else begin
-        count[k] <= kept + 4'(stub_valid[k][0]) + 4'(stub_valid[k][1]);
-      end
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        stub_credit[k] <= 2'b00;
-      end else begin
-        stub_credit[k] <= {remove_next, remove_head};
-      end
-    end
-
-    // Entries move up by the number removed, and new stubs land behind
-    // the kept ones. When the second entry leaves alone, the head stays
-    // and the rest move up by one.
-    for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-      logic        shift;
-      logic        load0;
-      logic        load1;
-      logic        gated_clk;
-      logic [22:0] value;
-      logic [22:0] step1;
-      logic [22:0] step2;
-
-      assign shift = 4'(i) < kept && (remove_head || (remove_next && i > 0));
-      assign load0 = stub_valid[k][0] && 4'(i) == kept;
-      assign load1 = stub_valid[k][1] && 4'(i) == kept + 4'd1;
-
-      // Shifts never reach past the last entry, so those sources are free
-      if (i + 1 < DEPTH) begin : g_step1
-        assign step1 = entry[k][i+1];
-      end else begin : g_step1_last
-        assign step1 = new0;
-      end
-
-      if (i + 2 < DEPTH) begin : g_step2
-        assign step2 = entry[k][i+2];
-      end else begin : g_step2_last
-        assign step2 = new0;
-      end
-
-      spc_clock_gate u_gate (
-        .clk         (clk),
-        .enable      (shift || load0 || load1),
-        .test_enable (scan_en),
-        .gated_clk   (gated_clk)
-      );
-
-      always_ff @(posedge gated_clk) begin
-        if (shift) begin
-          value <= double ? step2 : step1;
-        end else if (load0) begin
-          value <= new0;
-        end else begin
-          value <= new1;
+  always_comb begin
+    entry_next = entry;
+    for (int k = 0; k < SLICES; k++) begin
+      int kept;
+      kept = 0;
+      for (int i = 0; i < DEPTH; i++) begin
+        if (4'(i) < count[k] && !removed[k][i]) begin
+          entry_next[k][kept] = entry[k][i];
+          kept++;
         end
       end
+      for (int lane = 0; lane < 2; lane++) begin
+        if (stub_valid[k][lane] && kept < DEPTH) begin
+          entry_next[k][kept] = stub_data[k][23*lane+:23];
+        end
+        kept += int'(stub_valid[k][lane]);
+      end
+      count_next[k] = 5'(kept);
+    end
+  end
 
-      assign entry[k][i] = value;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else begin
+      for (int k = 0; k < SLICES; k++) begin
+        if (count_next[k] > 5'(DEPTH)) begin
+          $error("merger FIFO %0d overflows, a stub was sent without a credit", k);
+        end
+        count[k] <= 4'(count_next[k]);
+      end
+      entry <= entry_next;
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Credits
+  // ----------------------------------------------------------------
+
+  // Every removed entry is owed one credit, and at most two go back at
+  // each edge.
+  logic [SLICES-1:0][4:0] owed;
+  logic [SLICES-1:0][4:0] owed_total;
+  logic [SLICES-1:0][1:0] returned;
+
+  always_comb begin
+    for (int k = 0; k < SLICES; k++) begin
+      owed_total[k] = owed[k] + 5'($countones(removed[k]));
+      returned[k]   = owed_total[k] > 5'd2 ? 2'd2 : 2'(owed_total[k]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owed <= '0;
+    end else begin
+      for (int k = 0; k < SLICES; k++) begin
+        owed[k] <= owed_total[k] - 5'(returned[k]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stub_credit <= '0;
+    end else begin
+      for (int k = 0; k < SLICES; k++) begin
+        stub_credit[k] <= returned[k] == 2'd2 ? 2'b11 : returned[k] == 2'd1 ? 2'b01 : 2'b00;
+      end
     end
   end
 
@@ -259,11 +294,22 @@ module spc_merge_release (
   // Age drop counter
   // ----------------------------------------------------------------
 
-  logic [2:0]  drops;
+  // The drops of one edge are added at the next, and a clear discards
+  // what would have been added with it.
+  logic [5:0]  drops;
+  logic [5:0]  drops_late;
   logic [16:0] drop_sum;
 
-  assign drops    = 3'(expired[0]) + 3'(expired[1]) + 3'(expired[2]) + 3'(expired[3]);
-  assign drop_sum = {1'b0, drop_count} + {14'd0, drops};
+  assign drops    = 6'(dropped[0]) + 6'(dropped[1]) + 6'(dropped[2]) + 6'(dropped[3]);
+  assign drop_sum = {1'b0, drop_count} + {11'd0, drops_late};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drops_late <= '0;
+    end else begin
+      drops_late <= drops;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
