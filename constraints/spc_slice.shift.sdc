@@ -12,8 +12,8 @@ set_clock_uncertainty -hold  0.05 [get_clocks clk]
 # ================================================================
 # Mode
 # ================================================================
-# Shift holds the scan enable and the test mode high
-set_case_analysis 1 [get_ports scan_en]
+# Shift holds the test mode high. The scan enable is timed against
+# its budget below.
 set_case_analysis 1 [get_ports test_mode]
 
 # ================================================================
@@ -82,8 +82,9 @@ set_input_delay {*}$outside -max 27.4 [get_ports rst_n]
 set_input_delay {*}$outside -min 0.95 [get_ports rst_n]
 
 # Scan chains
-set_input_delay {*}$outside -max 22.7 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0.0  [get_ports {scan_in[*]}]
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -max 22.7 $scan_inputs
+set_input_delay {*}$outside -min 0.0  $scan_inputs
 
 set_output_delay {*}$outside -max 22.9 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.1  [get_ports {scan_out[*]}]

@@ -26,8 +26,9 @@ foreach {from to} {-rise_from -fall_to -fall_from -rise_to} {
 # ================================================================
 # Mode
 # ================================================================
-# Shift holds the scan enable and the test mode high
-set_case_analysis 1 [get_ports scan_en]
+# Shift holds the test mode high. The scan enable is timed as an
+# input of clk, so that its paths to the scan flip-flops and the clock
+# gates' test enables get setup and hold checks in this mode.
 set_case_analysis 1 [get_ports test_mode]
 
 # ================================================================
@@ -122,7 +123,7 @@ set shift_budget   [expr {0.4 * $shift_period}]
 
 set sc_clk_inputs  [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*] sc_rst_n}]
 set sc_clk_outputs [get_ports {cfg_ack cfg_rdata[*] scan_out[7]}]
-set clk_inputs     [delete_from_list [all_inputs -no_clocks] [concat $sc_clk_inputs [get_ports {scan_en test_mode}]]]
+set clk_inputs     [delete_from_list [all_inputs -no_clocks] [concat $sc_clk_inputs [get_ports test_mode]]]
 set clk_outputs    [delete_from_list [all_outputs] $sc_clk_outputs]
 
 set_input_delay  {*}$clk_outside    -max $shift_budget $clk_inputs
