@@ -295,15 +295,14 @@ before the edge that begins the selection cycle. An entry leaves its FIFO by
 issue or by drop, and each drop adds one to the age drop counter.
 
 #. At every edge that receives a crossing number one above the last, a FIFO
-   whose head that step takes over the age limit loses the head and the
-   entries of the same crossing directly behind it. Those not issued in the
-   cycle that ends at that edge are dropped. A slice sends its crossings in
-   order, so while the crossing numbers rise by one the FIFO heads are within
-   the age limit in every cycle, however long their stubs have waited.
-#. A head that is over the age limit all the same, after any other change of
-   the crossing number or when a stub arrives old into an empty FIFO, is
-   dropped at the next edge together with the entries of its crossing
-   directly behind it, and its FIFO offers no entry in that cycle.
+   whose head that step takes over the age limit loses the head, and the
+   entry behind it when that entry is of the same crossing. Those not issued
+   in the cycle that ends at that edge are dropped.
+#. A head that is over the age limit all the same leaves at the next edge,
+   with the entry behind it when that entry is of the same crossing, and its
+   FIFO offers no entry in that cycle. This takes the rest of a crossing that
+   held more than two entries of a FIFO when it aged, a crossing number that
+   changed otherwise, and a stub that arrives old into an empty FIFO.
 #. The oldest crossing among the offered entries gives lane 0, taking the
    lowest slice index and the FIFO head first.
 #. Lane 1 takes the next entry of the same crossing in that order.
@@ -320,10 +319,14 @@ Stubs of one crossing may therefore leave in a different order than they were
 found, and stubs of two crossings may share a cycle. Lane 1 is used only when
 lane 0 is.
 
-The merger returns one credit for each entry that leaves a FIFO, at most two
-a cycle to each slice on ``stub_credit``, at the edge at which the entry
-leaves. Credits beyond two, from a drop of several entries at one edge, follow
-at two a cycle.
+The merger returns one credit for each entry that leaves a FIFO, on
+``stub_credit`` at the edge at which the entry leaves. Entries of a FIFO leave
+at two a cycle at most, by issue or by drop, which matches the two that its
+slice can send, so a backlog that ages out of the limit is cleared as fast as
+it can build up, and the first two entries of an ageing crossing leave at the
+step itself, without a cycle in which the FIFO offers nothing. With two or
+with four slices at 12 matched seeds a crossing, every stub that leaves is
+within the limit and the stream carries two stubs in every cycle.
 
 3.6 Nearest hit
 ---------------

@@ -31,7 +31,7 @@ module spc_merge (
   localparam int AGES      = AGE_LIMIT + 1;
 
   // Entry: crossing [22:14], seed position [13:5], raw bend [4:0]
-  logic [SLICES-1:0][1:0][22:0]       entry;
+  logic [SLICES-1:0][DEPTH-1:0][22:0] entry;
   logic [SLICES-1:0][3:0]             count;
   logic [SLICES-1:0]                  nonempty;
   logic [SLICES-1:0]                  several;
@@ -49,7 +49,7 @@ module spc_merge (
   assign crossing_next = crossing_valid ? crossing_id : crossing;
 
   // The marker comes from the port late in the cycle, so the drops at a
-  // step of one crossing are prepared for that step from registers and
+  // step of one crossing are prepared from registers for that step and
   // taken when it comes.
   logic [8:0] crossing_step;
   logic       step;
@@ -212,164 +212,71 @@ module spc_merge (
   // Slice FIFOs
   // ----------------------------------------------------------------
 
-  // Age flag and low four bits of the age against a crossing. The
-  // reference comes from the port, so the age is formed from a 4-bit
-  // difference and an equality of the upper bits, without a 9-bit carry.
-  function automatic logic [4:0] ahead(input logic [8:0] reference, input logic [8:0] source);
-    logic [4:0] low;
-    logic [4:0] high_next;
-    logic       near;
-    low       = {1'b0, reference[3:0]} - {1'b0, source[3:0]};
-    high_next = source[8:4] + 5'd1;
-    near      = low[4] ? reference[8:4] == high_next : reference[8:4] == source[8:4];
-    return {!near || low[3:0] > 4'(AGE_LIMIT), low[3:0]};
-  endfunction
-
-  logic [SLICES-1:0]      drop_head;
-  logic [SLICES-1:0]      drop_next;
-  logic [SLICES-1:0][3:0] drop_run;
+  logic [SLICES-1:0] drop_head;
+  logic [SLICES-1:0] drop_next;
 
   for (genvar k = 0; k < SLICES; k++) begin : g_fifo
-    logic [DEPTH-1:0][22:0] slot;
-    logic [2:0]             first;
-    logic [3:0]             owed;
-    logic                   held;
-    logic [22:0]            hold;
-    logic [22:0]            new0;
-    logic [22:0]            new1;
+    logic                  pick_head;
+    logic                  pick_next;
+    logic                  purge;
+    logic                  same_next;
+    logic [4:0]            step_low;
+    logic                  step_near;
+    logic                  remove_head;
+    logic                  remove_next;
+    logic                  double;
+    logic                  single;
+    logic [2:0][5:0]       filled;
+    logic [2:0][DEPTH-1:0] stays;
+    logic [2:0][DEPTH-1:0] lands0;
+    logic [2:0][DEPTH-1:0] lands1;
+    logic [22:0]           new0;
+    logic [22:0]           new1;
+    logic [DEPTH-1:0]      shift;
+    logic [DEPTH-1:0]      load0;
+    logic [DEPTH-1:0]      load1;
 
-    assign new0 = stub_data[k][22:0];
-    assign new1 = stub_data[k][45:23];
+    // A head that is over the limit, or that a step of one crossing takes
+    // over it, leaves at the edge with the entry behind it when that one
+    // is of the same crossing, so that the entries of a crossing leave at
+    // two a cycle as they age and a FIFO head stays within the limit.
+    assign step_low    = {1'b0, crossing_step[3:0]} - {1'b0, entry[k][0][17:14]};
+    assign step_near   = step_low[4] ? crossing_step[8:4] == entry[k][0][22:18] + 5'd1 : crossing_step[8:4] == entry[k][0][22:18];
+    assign purge       = nonempty[k] && (head_old[k] || step && (!step_near || step_low[3:0] > 4'(AGE_LIMIT)));
+    assign same_next   = several[k] && entry[k][1][22:14] == entry[k][0][22:14];
+    assign pick_head   = pick0[2*k] || pick1[2*k];
+    assign pick_next   = pick0[2*k+1] || pick1[2*k+1];
+    assign remove_head = pick_head || purge;
+    assign remove_next = pick_next || purge && same_next;
+    assign double      = remove_head && remove_next;
+    assign single      = remove_head != remove_next;
+    assign new0        = stub_data[k][22:0];
+    assign new1        = stub_data[k][45:23];
 
-    // Position n stands in slot first + n. When the second entry leaves
-    // alone, the head moves to the hold register and the read pointer
-    // steps over the slot that it leaves, so no slot is rewritten in place.
-    assign entry[k][0] = held ? hold : slot[first];
-    assign entry[k][1] = slot[first + 3'd1];
-
-    // Head crossing group: the head and the entries of its crossing
-    // directly behind it. The entries are in crossing order, so while the
-    // crossing numbers rise by one the group is all that a step takes over
-    // the limit, and it leaves at that edge, which costs only the read
-    // pointer. A head that is over the limit already takes its group too.
-    // Each slot is compared with the slot before it, so that the group is
-    // found without reading the head first.
-    logic [DEPTH-1:0] same_as_before;
-    logic             same_as_held;
-    logic [DEPTH-1:0] group;
-    logic             in_group;
-    logic [3:0]       group_length;
-    logic [4:0]       head_ahead;
-    logic             purge;
-
-    assign same_as_held = slot[first + 3'd1][22:14] == hold[22:14];
-    assign head_ahead   = ahead(crossing_next, entry[k][0][22:14]);
-
+    // The removals are known last, so every count and entry decision is
+    // formed for zero, one and two removals and picked by them.
     always_comb begin
-      for (int s = 0; s < DEPTH; s++) begin
-        same_as_before[s] = slot[s][22:14] == slot[(s + DEPTH - 1) % DEPTH][22:14];
-      end
-      in_group     = 1'b1;
-      group_length = '0;
-      for (int n = 0; n < DEPTH; n++) begin
-        logic member;
-        member       = n == 0 || (n == 1 && held ? same_as_held : same_as_before[first + 3'(n)]);
-        in_group     = in_group && 4'(n) < count[k] && member;
-        group[n]     = in_group;
-        group_length = group_length + 4'(in_group);
+      for (int removed = 0; removed < 3; removed++) begin
+        logic [3:0] total;
+        total           = count[k] - 4'(removed) + 4'(stub_valid[k][0]) + 4'(stub_valid[k][1]);
+        filled[removed] = {total > 4'd1, total != 4'd0, total};
+        for (int i = 0; i < DEPTH; i++) begin
+          stays[removed][i]  = 4'(i) < count[k] - 4'(removed);
+          lands0[removed][i] = 4'(i) == count[k] - 4'(removed);
+          lands1[removed][i] = 4'(i) == count[k] - 4'(removed) + 4'd1;
+        end
       end
     end
 
-    assign purge = nonempty[k] && (head_old[k] || step && ahead(crossing_step, entry[k][0][22:14])[4]);
-
-    // Removals
-    logic       pick_head;
-    logic       pick_next;
-    logic       head_gone;
-    logic       next_gone;
-    logic       double;
-    logic       single;
-    logic       alone;
-    logic       long_group;
-    logic [3:0] double_length;
-
-    assign pick_head     = pick0[2*k] || pick1[2*k];
-    assign pick_next     = pick0[2*k+1] || pick1[2*k+1];
-    assign long_group    = group[2];
-    assign head_gone     = pick_head || purge;
-    assign next_gone     = pick_next || purge && group[1];
-    assign double        = head_gone && next_gone;
-    assign single        = head_gone && !next_gone;
-    assign alone         = !head_gone && next_gone;
-    assign double_length = purge && long_group ? group_length : 4'd2;
-
-    // Ages of the entries that can stand first or second after the edge:
-    // positions 0 to 3 and the two behind a group. Positions past the
-    // kept entries take the new stubs.
-    function automatic logic [8:0] position(input logic [3:0] n, input logic [8:0] stored);
-      return n < count[k] ? stored : n == count[k] ? new0[22:14] : new1[22:14];
-    endfunction
-
-    logic [8:0]      behind_group;
-    logic [8:0]      behind_next;
-    logic [8:0]      third;
-    logic [8:0]      fourth;
-    logic [4:0][4:0] position_ahead;
-
-    assign behind_group = position(group_length, slot[first + group_length[2:0]][22:14]);
-    assign behind_next  = position(group_length + 4'd1, slot[first + group_length[2:0] + 3'd1][22:14]);
-    assign third        = position(4'd2, slot[first + 3'd2][22:14]);
-    assign fourth       = position(4'd3, slot[first + 3'd3][22:14]);
-
-    always_comb begin
-      position_ahead[0] = count[k] != 4'd0 ? head_ahead : ahead(crossing_next, new0[22:14]);
-      position_ahead[1] = ahead(crossing_next, position(4'd1, entry[k][1][22:14]));
-      position_ahead[2] = ahead(crossing_next, third);
-      position_ahead[3] = ahead(crossing_next, purge && long_group ? behind_group : third);
-      position_ahead[4] = ahead(crossing_next, purge && long_group ? behind_next : fourth);
-    end
-
-    // The removals are known last, so the state after each kind of
-    // removal is formed first and picked by them.
-    logic [3:0] arrivals;
-    logic [5:0] flags_kept;
-    logic [5:0] flags_single;
-    logic [5:0] flags_double;
-    logic [5:0] credit_kept;
-    logic [5:0] credit_single;
-    logic [5:0] credit_double;
-
-    function automatic logic [5:0] flagged(input logic [3:0] total);
-      return {total > 4'd1, total != 4'd0, total};
-    endfunction
-
-    function automatic logic [5:0] returned(input logic [4:0] total);
-      logic [3:0] left;
-      left = total > 5'd2 ? 4'(total - 5'd2) : 4'd0;
-      return {total >= 5'd2, total != 5'd0, left};
-    endfunction
-
-    assign arrivals      = 4'(stub_valid[k][0]) + 4'(stub_valid[k][1]);
-    assign flags_kept    = flagged(count[k] + arrivals);
-    assign flags_single  = flagged(count[k] + arrivals - 4'd1);
-    assign flags_double  = flagged(count[k] + arrivals - double_length);
-    assign credit_kept   = returned({1'b0, owed});
-    assign credit_single = returned({1'b0, owed} + 5'd1);
-    assign credit_double = returned({1'b0, owed} + {1'b0, double_length});
-
+    // Two flags of the count are kept beside it, so that the offers start
+    // from registers.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         count[k]    <= 4'd0;
         nonempty[k] <= 1'b0;
         several[k]  <= 1'b0;
-        first       <= 3'd0;
-        owed        <= 4'd0;
-        held        <= 1'b0;
       end else begin
-        {several[k], nonempty[k], count[k]} <= double ? flags_double : (single || alone) ? flags_single : flags_kept;
-        first <= double ? first + double_length[2:0] : (single || alone) ? first + 3'd1 : first;
-        owed  <= double ? credit_double[3:0] : (single || alone) ? credit_single[3:0] : credit_kept[3:0];
-        held  <= alone || (held && !head_gone);
+        {several[k], nonempty[k], count[k]} <= double ? filled[2] : single ? filled[1] : filled[0];
       end
     end
 
@@ -377,24 +284,7 @@ module spc_merge (
       if (!rst_n) begin
         stub_credit[k] <= 2'b00;
       end else begin
-        stub_credit[k] <= double ? credit_double[5:4] : (single || alone) ? credit_single[5:4] : credit_kept[5:4];
-      end
-    end
-
-    // Ages of the first two entries after the next edge
-    always_ff @(posedge clk) begin
-      if (double) begin
-        {head_old[k], head_age[k]} <= position_ahead[3];
-        next_age[k]                <= position_ahead[4][3:0];
-      end else if (single) begin
-        {head_old[k], head_age[k]} <= position_ahead[1];
-        next_age[k]                <= position_ahead[2][3:0];
-      end else if (alone) begin
-        {head_old[k], head_age[k]} <= position_ahead[0];
-        next_age[k]                <= position_ahead[2][3:0];
-      end else begin
-        {head_old[k], head_age[k]} <= position_ahead[0];
-        next_age[k]                <= position_ahead[1][3:0];
+        stub_credit[k] <= {remove_next, remove_head};
       end
     end
 
@@ -403,56 +293,116 @@ module spc_merge (
       if (!rst_n) begin
         drop_head[k] <= 1'b0;
         drop_next[k] <= 1'b0;
-        drop_run[k]  <= 4'd0;
       end else begin
-        drop_head[k] <= head_gone && !pick_head;
-        drop_next[k] <= purge && group[1] && !pick_next;
-        drop_run[k]  <= purge && long_group ? group_length - 4'd2 : 4'd0;
+        drop_head[k] <= purge && !pick_head;
+        drop_next[k] <= purge && same_next && !pick_next;
       end
     end
 
-    // Head held while the second entry leaves alone
-    logic clk_hold;
-
-    spc_clock_gate u_gate_hold (
-      .clk         (clk),
-      .enable      (alone),
-      .test_enable (scan_en),
-      .gated_clk   (clk_hold)
-    );
-
-    always_ff @(posedge clk_hold) begin
-      hold <= entry[k][0];
-    end
-
-    // Slots. New stubs land behind the kept ones.
-    logic [2:0] tail;
-    logic [2:0] tail_next;
-
-    assign tail      = first + count[k][2:0];
-    assign tail_next = tail + 3'd1;
-
-    for (genvar s = 0; s < DEPTH; s++) begin : g_slot
+    // Entries move up by the number removed, and new stubs land behind
+    // the kept ones. When the second entry leaves alone, the head stays
+    // and the rest move up by one.
+    for (genvar i = 0; i < DEPTH; i++) begin : g_entry
       logic        gated_clk;
       logic [22:0] value;
-      logic        load0;
-      logic        load1;
+      logic [22:0] step1;
+      logic [22:0] step2;
 
-      assign load0 = stub_valid[k][0] && tail == 3'(s);
-      assign load1 = stub_valid[k][1] && tail_next == 3'(s);
+      logic stay;
+      logic land0;
+      logic land1;
+
+      assign stay     = double ? stays[2][i] : single ? stays[1][i] : stays[0][i];
+      assign land0    = double ? lands0[2][i] : single ? lands0[1][i] : lands0[0][i];
+      assign land1    = double ? lands1[2][i] : single ? lands1[1][i] : lands1[0][i];
+      assign shift[i] = stay && (remove_head || (remove_next && i > 0));
+      assign load0[i] = stub_valid[k][0] && land0;
+      assign load1[i] = stub_valid[k][1] && land1;
+
+      // Shifts never reach past the last entry, so those sources are free
+      if (i + 1 < DEPTH) begin : g_step1
+        assign step1 = entry[k][i+1];
+      end else begin : g_step1_last
+        assign step1 = new0;
+      end
+
+      if (i + 2 < DEPTH) begin : g_step2
+        assign step2 = entry[k][i+2];
+      end else begin : g_step2_last
+        assign step2 = new0;
+      end
 
       spc_clock_gate u_gate (
         .clk         (clk),
-        .enable      (load0 || load1),
+        .enable      (shift[i] || load0[i] || load1[i]),
         .test_enable (scan_en),
         .gated_clk   (gated_clk)
       );
 
       always_ff @(posedge gated_clk) begin
-        value <= load0 ? new0 : new1;
+        if (shift[i]) begin
+          value <= double ? step2 : step1;
+        end else if (load0[i]) begin
+          value <= new0;
+        end else begin
+          value <= new1;
+        end
       end
 
-      assign slot[s] = value;
+      assign entry[k][i] = value;
+    end
+
+    // Ages of the first two entries after the next edge, formed for every
+    // entry that can move there and picked as the entry itself is. The
+    // second new stub never lands at the head, since it comes only with
+    // the first.
+    logic [3:0][8:0] head_source;
+    logic [3:0][4:0] head_ahead;
+    logic [4:0][3:0] next_source;
+    logic [4:0][3:0] next_ahead;
+
+    assign head_source = {new0[22:14], entry[k][2][22:14], entry[k][1][22:14], entry[k][0][22:14]};
+    assign next_source = {new1[17:14], new0[17:14], entry[k][3][17:14], entry[k][2][17:14], entry[k][1][17:14]};
+
+    // The age limit is applied before the pick, and the flag travels with
+    // the four age bits, so that no compare follows the late selects. The
+    // crossing comes from the port, so the age is formed from a 4-bit
+    // difference and an equality of the upper bits, without a 9-bit carry.
+    always_comb begin
+      for (int m = 0; m < 4; m++) begin
+        logic [4:0] low;
+        logic [4:0] high_next;
+        logic       near;
+        low           = {1'b0, crossing_next[3:0]} - {1'b0, head_source[m][3:0]};
+        high_next     = head_source[m][8:4] + 5'd1;
+        near          = low[4] ? crossing_next[8:4] == high_next : crossing_next[8:4] == head_source[m][8:4];
+        head_ahead[m] = {!near || low[3:0] > 4'(AGE_LIMIT), low[3:0]};
+      end
+      for (int m = 0; m < 5; m++) begin
+        next_ahead[m] = crossing_next[3:0] - next_source[m];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (shift[0]) begin
+        {head_old[k], head_age[k]} <= double ? head_ahead[2] : head_ahead[1];
+      end else if (load0[0]) begin
+        {head_old[k], head_age[k]} <= head_ahead[3];
+      end else begin
+        {head_old[k], head_age[k]} <= head_ahead[0];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (shift[1]) begin
+        next_age[k] <= double ? next_ahead[2] : next_ahead[1];
+      end else if (load0[1]) begin
+        next_age[k] <= next_ahead[3];
+      end else if (load1[1]) begin
+        next_age[k] <= next_ahead[4];
+      end else begin
+        next_age[k] <= next_ahead[0];
+      end
     end
   end
 
@@ -460,17 +410,17 @@ module spc_merge (
   // Age drop counter
   // ----------------------------------------------------------------
 
-  logic [5:0]  drops;
+  logic [3:0]  drops;
   logic [16:0] drop_sum;
 
   always_comb begin
     drops = '0;
     for (int k = 0; k < SLICES; k++) begin
-      drops = drops + 6'(drop_head[k]) + 6'(drop_next[k]) + 6'(drop_run[k]);
+      drops = drops + 4'(drop_head[k]) + 4'(drop_next[k]);
     end
   end
 
-  assign drop_sum = {1'b0, drop_count} + {11'd0, drops};
+  assign drop_sum = {1'b0, drop_count} + {13'd0, drops};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -45,7 +45,7 @@ lockstep:
 # ================================================================
 # Each fault goes into a copy of one unit, and the lockstep must fail
 # on that unit:
-#   age     merger age limit of 11
+#   age     merger age limit of 11 for a new stub landing at the head
 #   fresh   hit writer fresh window one crossing short
 LOCKSTEP_RUN           = $(MAKE) --no-print-directory lockstep
 LOCKSTEP_AGE_MESSAGE   = ^FAIL merge lockstep: [0-9]+ cycles, [1-9][0-9]* mismatches

@@ -105,9 +105,8 @@ module merge_lockstep;
   int wraps      = 0;
   int drops      = 0;
   int expired    = 0;
-  int long_runs  = 0;
+  int pair_runs  = 0;
   int issued_run = 0;
-  int owed       = 0;
   int saturated  = 0;
   int resets     = 0;
 
@@ -158,9 +157,8 @@ module merge_lockstep;
         doubles    += 2'(expected_credit[slice][0]) + 2'(expected_credit[slice][1]) == 2'd2;
         drops      += u_reference.dropped[slice];
         expired    += u_reference.expired[slice];
-        long_runs  += u_reference.run_length[slice] >= 4'd3;
+        pair_runs  += u_reference.run_length[slice] == 4'd2;
         issued_run += u_reference.run_issued[slice] != 4'd0;
-        owed       += u_reference.owed[slice] != '0;
       end
 
       saturated += expected_drops == 16'hFFFF;
@@ -345,14 +343,13 @@ module merge_lockstep;
     if (wraps == 0)      missing = {missing, " wraps"};
     if (drops == 0)      missing = {missing, " drops"};
     if (expired == 0)    missing = {missing, " expired"};
-    if (long_runs == 0)  missing = {missing, " long_runs"};
+    if (pair_runs == 0)  missing = {missing, " pair_runs"};
     if (issued_run == 0) missing = {missing, " issued_run"};
-    if (owed == 0)       missing = {missing, " owed"};
     if (saturated == 0)  missing = {missing, " saturated"};
     if (resets == 0)     missing = {missing, " resets"};
 
-    $display("Coverage age10 %0d age11 %0d full %0d double %0d wraps %0d drops %0d expired %0d long_runs %0d issued_run %0d owed %0d saturated %0d resets %0d",
-             age10, age11, full, doubles, wraps, drops, expired, long_runs, issued_run, owed, saturated, resets);
+    $display("Coverage age10 %0d age11 %0d full %0d double %0d wraps %0d drops %0d expired %0d pair_runs %0d issued_run %0d saturated %0d resets %0d",
+             age10, age11, full, doubles, wraps, drops, expired, pair_runs, issued_run, saturated, resets);
     if (mismatches == 0 && missing == "") begin
       $display("PASS merge lockstep: %0d cycles, 0 mismatches", cycles);
     end else begin

@@ -176,10 +176,10 @@ module spc_merge_reference (
   // Removal at the edge
   // ----------------------------------------------------------------
 
-  // The run is the head and the entries of its crossing directly behind
-  // it. It leaves when the head is over the limit, or when the edge steps
-  // the crossing number up by one and takes the head over the limit.
-  // Picked entries inside it count as issued.
+  // The run is the head and the entry behind it when that one is of the
+  // same crossing. It leaves when the head is over the limit, or when the
+  // edge steps the crossing number up by one and takes the head over the
+  // limit. Picked entries inside it count as issued.
   logic [SLICES-1:0][DEPTH-1:0] picked;
   logic [SLICES-1:0][DEPTH-1:0] removed;
   logic [SLICES-1:0][3:0]       run_length;
@@ -201,7 +201,7 @@ module spc_merge_reference (
       for (int i = 0; i < DEPTH; i++) begin
         logic present_entry;
         present_entry  = 4'(i) < count[k];
-        in_run         = in_run && present_entry && entry[k][i][22:14] == entry[k][0][22:14];
+        in_run         = in_run && present_entry && i < 2 && entry[k][i][22:14] == entry[k][0][22:14];
         removed[k][i]  = present_entry && (picked[k][i] || in_run || (i == 0 && expired[k]));
         run_length[k] += 4'(in_run);
         run_issued[k] += 4'(in_run && picked[k][i]);
