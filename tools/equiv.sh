@@ -36,6 +36,9 @@ options=""
 for setting in ${EQUIV_PARAMS:-}; do
     options="$options -G $setting"
 done
+for setting in ${EQUIV_DEFINES:-}; do
+    options="$options -D $setting"
+done
 for module in ${EQUIV_BLACKBOXES:-}; do
     options="$options --blackbox $module"
 done

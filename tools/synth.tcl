@@ -57,6 +57,11 @@ set options [list -top $top]
 foreach setting $::env(SYNTH_PARAMS) {
     lappend options -parameter $setting
 }
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach setting $::env(SYNTH_DEFINES) {
+        lappend options -define $setting
+    }
+}
 foreach module $::env(SYNTH_BLACKBOXES) {
     lappend options -blackbox $module
 }
