@@ -207,6 +207,11 @@ modes     = ["func"]
 input_ns  = [0.0, 7.7]
 
 [[timing.port]]
+name      = "scan_en"
+modes     = ["shift"]
+input_ns  = [0.0, 22.7]
+
+[[timing.port]]
 name      = "scan_in*"
 modes     = ["shift"]
 input_ns  = [0.0, 22.7]
