@@ -72,7 +72,8 @@ SYNTH_LEFS_spc_slice  :=
 SYNTH_BOXES_spc_slice :=
 SYNTH_RESETS_spc_slice := rst_n
 VIEWS_spc_slice       :=
-SYNTH_PARAMS_spc_slice = $(if $(LANES),LANES=$(LANES))
+SYNTH_PARAMS_spc_slice  :=
+SYNTH_DEFINES_spc_slice := $(if $(LANES),SPC_LANES=$(LANES))
 
 # Top, against the slice abstract and the run-time SRAM views
 RTL_spc_top           := $(call rtl_files,spc_top)
@@ -82,19 +83,20 @@ SYNTH_BOXES_spc_top   := spc_slice
 SYNTH_RESETS_spc_top  := rst_n sc_rst_n
 VIEWS_spc_top         := $(SLICE_VIEW_LEF) $(foreach corner,$(CORNERS),$(call SLICE_VIEW_LIB,$(corner))) \
                          $(SRAM_LIBS) $(SRAM_LEFS) $(call budget_views,abstract)
-SYNTH_PARAMS_spc_top  := $(if $(LANES),LANES=$(LANES))
+SYNTH_PARAMS_spc_top  :=
+SYNTH_DEFINES_spc_top := $(if $(LANES),SPC_LANES=$(LANES))
 
 # ================================================================
 # Synthesis
 # ================================================================
 define synth_rule
 $(B)/$(1)/synth.hash: $$(RTL_$(1)) constraints/$(1).sdc tools/synth.tcl $$(SYNTH_LIBS_$(1)) $$(SYNTH_LEFS_$(1)) FORCE
-	$$(call write_hash,$$@,$$(RTL_$(1)) constraints/$(1).sdc tools/synth.tcl $$(SYNTH_LIBS_$(1)) $$(SYNTH_LEFS_$(1)),$$(TOOL_VERSIONS) $(THREADS) $$(SYNTH_PARAMS_$(1)) $$(SYNTH_RESETS_$(1)))
+	$$(call write_hash,$$@,$$(RTL_$(1)) constraints/$(1).sdc tools/synth.tcl $$(SYNTH_LIBS_$(1)) $$(SYNTH_LEFS_$(1)),$$(TOOL_VERSIONS) $(THREADS) $$(SYNTH_PARAMS_$(1)) $$(SYNTH_DEFINES_$(1)) $$(SYNTH_RESETS_$(1)))
 
 $(B)/$(1)/synth.v: $(B)/$(1)/synth.hash
 	@echo "== $(1) synth"
 	@SYNTH_TOP=$(1) SYNTH_DIR=$(B)/$(1)/synth SYNTH_OUT=$$@ SYNTH_SDC=constraints/$(1).sdc \
-	 SYNTH_FILES="$$(RTL_$(1))" SYNTH_PARAMS="$$(SYNTH_PARAMS_$(1))" SYNTH_BLACKBOXES="$$(SYNTH_BOXES_$(1))" SYNTH_RESETS="$$(SYNTH_RESETS_$(1))" \
+	 SYNTH_FILES="$$(RTL_$(1))" SYNTH_PARAMS="$$(SYNTH_PARAMS_$(1))" SYNTH_DEFINES="$$(SYNTH_DEFINES_$(1))" SYNTH_BLACKBOXES="$$(SYNTH_BOXES_$(1))" SYNTH_RESETS="$$(SYNTH_RESETS_$(1))" \
 	 SYNTH_MACRO_LIBS="$$(SYNTH_LIBS_$(1))" SYNTH_MACRO_LEFS="$$(SYNTH_LEFS_$(1))" \
 	 $$(call SYNTH_RUN,$(B)/$(1)/synth.log) || { tail -40 $(B)/$(1)/synth.log; exit 1; }
 	@cat $(B)/$(1)/synth/counts.txt
@@ -403,10 +405,10 @@ $(eval $(call floorplan_test_rule,spc_top,top))
 # ================================================================
 .PHONY: equiv-slice equiv-top
 equiv-slice: $(B)/spc_slice/place.odb $(B)/spc_slice/synth.v
-	@EQUIV_RTL="$(RTL_spc_slice)" EQUIV_PARAMS="$(SYNTH_PARAMS_spc_slice)" $(call EQUIV_RUN,spc_slice)
+	@EQUIV_RTL="$(RTL_spc_slice)" EQUIV_DEFINES="$(SYNTH_DEFINES_spc_slice)" $(call EQUIV_RUN,spc_slice)
 
 equiv-top: $(B)/spc_top/place.odb $(B)/spc_top/synth.v
-	@EQUIV_RTL="$(RTL_spc_top)" EQUIV_PARAMS="$(SYNTH_PARAMS_spc_top)" EQUIV_BLACKBOXES="$(SYNTH_BOXES_spc_top)" \
+	@EQUIV_RTL="$(RTL_spc_top)" EQUIV_DEFINES="$(SYNTH_DEFINES_spc_top)" EQUIV_BLACKBOXES="$(SYNTH_BOXES_spc_top)" \
 	 EQUIV_MACRO_LIBS="$(SYNTH_LIBS_spc_top)" $(call EQUIV_RUN,spc_top)
 
 # The proof must fail on a placed netlist with one gate changed
@@ -415,7 +417,7 @@ test-equiv: $(B)/spc_slice/place.odb $(B)/spc_slice/synth.v
 	@mkdir -p $(B)/spc_slice/faults
 	@sed '0,/sky130_fd_sc_hd__nand2_1 /s//sky130_fd_sc_hd__nor2_1 /' $(B)/spc_slice/place.v > $(B)/spc_slice/faults/gate_changed.v
 	@if EQUIV_NETLIST=$(B)/spc_slice/faults/gate_changed.v EQUIV_WORK=$(abspath $(B))/spc_slice/faults/equiv EQUIV_RTL="$(RTL_spc_slice)" \
-	    EQUIV_PARAMS="$(SYNTH_PARAMS_spc_slice)" $(call EQUIV_RUN,spc_slice) > $(B)/spc_slice/faults/gate_changed.log 2>&1; then \
+	    EQUIV_DEFINES="$(SYNTH_DEFINES_spc_slice)" $(call EQUIV_RUN,spc_slice) > $(B)/spc_slice/faults/gate_changed.log 2>&1; then \
 	    echo "FAIL the proof passed a changed gate"; exit 1; \
 	 fi
 	@tail -2 $(B)/spc_slice/faults/gate_changed.log
@@ -426,7 +428,7 @@ test-equiv: $(B)/spc_slice/place.odb $(B)/spc_slice/synth.v
 # see the SRAM selects held off in test mode (R31). The same netlist
 # must fail against a copy of the RTL whose offset SRAM wrapper lacks
 # that gating.
-FINAL_EQUIV = EQUIV_WORK=$(abspath $(B))/spc_top/$(1) EQUIV_RTL="$(2)" EQUIV_PARAMS="$(SYNTH_PARAMS_spc_top)" \
+FINAL_EQUIV = EQUIV_WORK=$(abspath $(B))/spc_top/$(1) EQUIV_RTL="$(2)" EQUIV_DEFINES="$(SYNTH_DEFINES_spc_top)" \
               EQUIV_BLACKBOXES="$(SYNTH_BOXES_spc_top)" EQUIV_MACRO_LIBS="$(SYNTH_LIBS_spc_top)"
 R31_FAULT = $(B)/spc_top/faults/r31/spc_sram_ofs.sv
 

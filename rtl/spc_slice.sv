@@ -1,8 +1,14 @@
 // ----------------------------------------------------------------
 // spc_slice.sv  Stub-pair correlator slice
 // ----------------------------------------------------------------
+
+// The lane count of every slice, one value for the whole design
+`ifndef SPC_LANES
+`define SPC_LANES 6
+`endif
+
 module spc_slice #(
-  parameter int LANES = 6
+  parameter int LANES = `SPC_LANES
 ) (
   input  logic         clk,
   input  logic         rst_n,

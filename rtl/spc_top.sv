@@ -2,9 +2,12 @@
 // spc_top.sv  Stub-pair correlator top level
 // ----------------------------------------------------------------
 
-module spc_top #(
-  parameter int LANES = 6
-) (
+// The lane count of every slice, one value for the whole design
+`ifndef SPC_LANES
+`define SPC_LANES 6
+`endif
+
+module spc_top (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         sc_clk,
@@ -39,6 +42,8 @@ module spc_top #(
   input  logic [7:0]   scan_in,
   output logic [7:0]   scan_out
 );
+
+  localparam int LANES = `SPC_LANES;
 
   // ----------------------------------------------------------------
   // Resets
@@ -109,9 +114,7 @@ module spc_top #(
 
   // The exchange is registered inside the slices on both sides, so the
   // neighbours are joined by wires to keep it to one cycle.
-  spc_slice #(
-    .LANES (LANES)
-  ) u_slice0 (
+  spc_slice u_slice0 (
     .clk         (clk),
     .rst_n       (rst_sync_n),
     .clu_valid   (clu0_valid),
@@ -136,9 +139,7 @@ module spc_top #(
     .scan_out    (slice_scan_out[3:0])
   );
 
-  spc_slice #(
-    .LANES (LANES)
-  ) u_slice1 (
+  spc_slice u_slice1 (
     .clk         (clk),
     .rst_n       (rst_sync_n),
     .clu_valid   (clu1_valid),
@@ -163,9 +164,7 @@ module spc_top #(
     .scan_out    (slice_scan_out[7:4])
   );
 
-  spc_slice #(
-    .LANES (LANES)
-  ) u_slice2 (
+  spc_slice u_slice2 (
     .clk         (clk),
     .rst_n       (rst_sync_n),
     .clu_valid   (clu2_valid),
@@ -190,9 +189,7 @@ module spc_top #(
     .scan_out    (slice_scan_out[11:8])
   );
 
-  spc_slice #(
-    .LANES (LANES)
-  ) u_slice3 (
+  spc_slice u_slice3 (
     .clk         (clk),
     .rst_n       (rst_sync_n),
     .clu_valid   (clu3_valid),

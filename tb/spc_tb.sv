@@ -50,17 +50,15 @@ module spc_tb;
 
   initial for (int s = 0; s < 4; s++) clu_data[s] = '0;
 
-  // The design description's runs elaborate the top's default. SPC_LANES
-  // is set only by the run at another lane count.
+  // The design description's runs build the default lane count. SPC_LANES
+  // is set only by the run at another lane count, for the whole design.
 `ifdef SPC_LANES
   localparam int DUT_LANES = `SPC_LANES;
-  `define SPC_TOP_PARAMETERS #(.LANES(DUT_LANES))
 `else
   localparam int DUT_LANES = 6;
-  `define SPC_TOP_PARAMETERS
 `endif
 
-  spc_top `SPC_TOP_PARAMETERS dut (
+  spc_top dut (
     .clk        (clk),
     .rst_n      (rst_n),
     .sc_clk     (sc_clk),
