@@ -66,7 +66,7 @@
       "+test=collide",
       "+test=boundary",
       "+test=saturate",
-      "+test=merger,slice_rate"
+      "+test=merger,slice_rate,bx_numbers"
     ]
   },
   "spec": "doc/specification.rst",

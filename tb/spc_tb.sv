@@ -191,6 +191,7 @@ module spc_tb;
     bit           viable [2];
     bit           optional;
     bit           must_leave;
+    bit           keep_all;
     int           unpaired [4];
     longint       last_out;
     int           seed_latency [4][12];
@@ -209,6 +210,7 @@ module spc_tb;
       viable[1] = 1;
       optional = 0;
       must_leave = 0;
+      keep_all = 0;
       last_out = 0;
     endfunction
 
@@ -1222,6 +1224,7 @@ module spc_tb;
 
   Crossing outstanding [$];
   longint  sent_t0 [$];
+  int      sent_bx [$];
   int      crossings_sent = 0;
   int      stubs_seen = 0;
   longint  last_stub_cycle = 0;
@@ -1230,10 +1233,10 @@ module spc_tb;
   bit      rate_on = 0;
   int      rate_stubs = 0;
 
-  // Age of a stub at the merger, in crossings, and the stubs that must all
-  // leave within the latency bound. The merger selects a stub five edges
-  // before its output register, against the crossing number that the top
-  // registered one edge before that.
+  // Age of a stub at the merger, by crossing number, and the stubs that
+  // must all leave within the latency bound. The merger selects a stub five
+  // edges before its output register, against the crossing number that the
+  // top registered one edge before that.
   localparam int AGE_LIMIT = 10;
   localparam int AGE_LAG   = 6;
 
@@ -1336,7 +1339,8 @@ module spc_tb;
         if (latency > latency_max) latency_max = latency;
         if (latency > window_latency_max) window_latency_max = latency;
         if (age_watch) begin
-          int age = newest_crossing(cycle - AGE_LAG) - x.seq;
+          int newest = newest_crossing(cycle - AGE_LAG);
+          int age = newest < 0 ? 0 : (sent_bx[newest] - x.bx) & 511;
           if (age > age_worst) age_worst = age;
           if (age > AGE_LIMIT)
             fail($sformatf("stub of crossing %0d leaves at age %0d, above the limit of %0d", x.bx, age, AGE_LIMIT));
@@ -1387,7 +1391,7 @@ module spc_tb;
     for (int s = 0; s < 4; s++) begin
       miss_min[s] += best[s];
       miss_max[s] += worst[s];
-      if ((!drops_allowed || x.must_leave) && best[s] > 0) begin
+      if ((!drops_allowed || x.must_leave || x.keep_all) && best[s] > 0) begin
         int a = x.viable[0] ? 0 : 1;
         int n = a == 0 ? x.stubs0.size() : x.stubs1.size();
         for (int j = 0; j < n; j++) begin
@@ -1413,13 +1417,21 @@ module spc_tb;
     end
   endfunction
 
-  // A crossing is closed once crossing N + 11 has reached the merger, which
-  // then drops what is left of it, or once the stub port has been idle.
+  // A crossing is closed once a later crossing number has taken it over the
+  // age limit at the merger, which then drops what is left of it, or once
+  // the stub port has been idle.
+  function automatic bit aged_out(Crossing x);
+    for (int k = x.seq + 1; k < sent_t0.size(); k++) begin
+      if (((sent_bx[k] - x.bx) & 511) > AGE_LIMIT && cycle >= sent_t0[k] + RETIRE_MARGIN) return 1;
+    end
+    return 0;
+  endfunction
+
   function automatic void retire();
     while (outstanding.size() > 0) begin
       Crossing x = outstanding[0];
       bit done = 0;
-      if (x.seq + 11 < sent_t0.size() && cycle >= sent_t0[x.seq + 11] + RETIRE_MARGIN) done = 1;
+      if (aged_out(x)) done = 1;
       if (cycle >= x.t0 + 60 && cycle >= last_stub_cycle + 30) done = 1;
       if (!done) break;
       finish_crossing(x);
@@ -1558,6 +1570,7 @@ module spc_tb;
     x.bx = bx_next;
     crossings_sent++;
     sent_t0.push_back(x.t0);
+    sent_bx.push_back(x.bx);
     if (!accepting(x.t0)) return;
     pair_crossing(x, 0, win_now, lanes);
     x.nalt = 1;
@@ -3605,6 +3618,105 @@ module spc_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Test: bx_numbers
+  // ---------------------------------------------------------------------------
+
+  task automatic send_numbered(Crossing x, int number);
+    bx_next = number & 511;
+    send_slot(x);
+  endtask
+
+  function automatic Crossing empty_crossing();
+    Crossing x = new();
+    return x;
+  endfunction
+
+  // Twelve stubs in every slice, which take the stream twelve crossings,
+  // so some still wait in the merger FIFOs at age 10
+  function automatic Crossing backlog_crossing();
+    int count [4] = '{12, 12, 12, 12};
+    return gen.load_crossing(count);
+  endfunction
+
+  function automatic Crossing kept_crossing(int count, int turn);
+    Crossing x = gen.exact_crossing(count, turn);
+    x.keep_all = 1;
+    return x;
+  endfunction
+
+  // Stubs of x that the merger selected after from_edge
+  function automatic int selected_after(Crossing x, longint from_edge);
+    int late = 0;
+    for (int s = 0; s < 4; s++) begin
+      for (int i = 0; i < 12; i++) begin
+        int latency = x.seed_latency[s][i];
+        if (latency > 0 && x.t0 + latency - 1 >= from_edge + AGE_LAG) late++;
+      end
+    end
+    return late;
+  endfunction
+
+  // A backlog of one crossing waits at age 10 while the crossing number
+  // repeats, falls back, steps and jumps. Every stub of a crossing within
+  // the age limit must leave, and the age drop counter must match the
+  // stubs missing once a step or a jump takes the backlog over the limit.
+  task automatic test_bx_numbers();
+    Crossing backlog;
+    Crossing repeated;
+    Crossing fallen;
+    int      base;
+    int      age_before;
+    setup_profile();
+    drops_allowed = 0;
+    age_watch = 1;
+    start_hits(2);
+
+    // Repeated and falling numbers at age 10
+    base = bx_next;
+    backlog = backlog_crossing();
+    send_numbered(backlog, base);
+    for (int age = 1; age <= 10; age++) send_numbered(empty_crossing(), base + age);
+    repeated = empty_crossing();
+    send_numbered(repeated, base + 10);
+    fallen = empty_crossing();
+    send_numbered(fallen, base + 7);
+    for (int age = 8; age <= 10; age++) send_numbered(empty_crossing(), base + age);
+    for (int n = 0; n < 8; n++) send_numbered(kept_crossing(2, n), base + 10);
+    check_counters("repeated and falling numbers");
+    $display("bx_numbers: %0d stubs of crossing %0d selected after the repeated number, %0d after the fall to age 7",
+             selected_after(backlog, repeated.t0), backlog.bx, selected_after(backlog, fallen.t0));
+    if (selected_after(backlog, fallen.t0) < 8)
+      fail($sformatf("bx_numbers: crossing %0d left before its number fell back", backlog.bx));
+
+    // Jumps to age 10, repeats, then a step of one past the limit
+    drops_allowed = 1;
+    base = (base + 30) & 511;
+    send_numbered(backlog_crossing(), base);
+    send_numbered(empty_crossing(), base + 3);
+    send_numbered(empty_crossing(), base + 7);
+    send_numbered(empty_crossing(), base + 9);
+    send_numbered(empty_crossing(), base + 10);
+    for (int n = 0; n < 3; n++) send_numbered(kept_crossing(2, n), base + 10);
+    send_numbered(kept_crossing(4, 0), base + 11);
+    send_numbered(empty_crossing(), base + 12);
+    check_counters("jumps and a step");
+    if (last_age == 0) fail("bx_numbers: no age drop after the step past the limit");
+    age_before = last_age;
+
+    // Jumps to age 10, then a jump past the limit
+    base = (base + 30) & 511;
+    send_numbered(backlog_crossing(), base);
+    send_numbered(empty_crossing(), base + 5);
+    send_numbered(empty_crossing(), base + 10);
+    for (int n = 0; n < 2; n++) send_numbered(kept_crossing(2, n), base + 10);
+    send_numbered(kept_crossing(3, 1), base + 14);
+    send_numbered(empty_crossing(), base + 15);
+    check_counters("a jump past the limit");
+    if (last_age == age_before) fail("bx_numbers: no age drop after the jump past the limit");
+    $display("bx_numbers: oldest stub left at age %0d", age_worst);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Test: recovery
   // ---------------------------------------------------------------------------
 
@@ -3996,6 +4108,7 @@ module spc_tb;
         "merger":     test_merger();
         "recovery":   test_recovery();
         "slice_rate": test_slice_rate();
+        "bx_numbers": test_bx_numbers();
         "lanes":      test_lanes();
         "scan_hold":  test_scan_hold();
         default:      fail($sformatf("unknown test %s", test_list[k]));
