@@ -28,7 +28,7 @@ PROOF_LANE_LINES := "      stage3_valid <= 1'b0;" \
                     "  assign stub_valid = stage3_valid;" \
                     "module spc_pair_lane ("
 PROOF_SLICE_LINES := "module spc_slice \#(" \
-                     "  parameter int LANES = 6" \
+                     "  parameter int LANES = \`SPC_LANES" \
                      "    spc_pair_lane u_lane ("
 
 # $(1) folder, $(2) further sed expression on the lane copy

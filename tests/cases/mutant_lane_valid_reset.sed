@@ -21,6 +21,6 @@ s/^module spc_pair_lane (/module spc_pair_lane #(\n  parameter bit MUTANT = 1'b0
     end\
   end\
 
-/^module spc_slice #(/,/^) (/s/^  parameter int LANES = 6$/  parameter int LANES = 6,\n  parameter int MUTANT_LANE = -1/
+/^module spc_slice #(/,/^) (/s/^  parameter int LANES = `SPC_LANES$/  parameter int LANES = `SPC_LANES,\n  parameter int MUTANT_LANE = -1/
 s/^    spc_pair_lane u_lane (/    spc_pair_lane #(\n      .MUTANT (j == MUTANT_LANE)\n    ) u_lane (/
 s/^  spc_slice u_slice1 (/  spc_slice #(\n    .MUTANT_LANE (3)\n  ) u_slice1 (/
