@@ -995,16 +995,21 @@ proc clock_edges_sharp {pins} {
 # An early pin of a table, whose clock comes from a tree leaf with no
 # inverter of its own, gets a clock buffer just ahead of it, of the size
 # that brings it nearest the register mean. At ss_n40C_1v60 the leaf of
-# the bend table's port 1 left it 0.41 ns early.
-proc delay_sram_pin {pin mean} {
+# the bend table's port 1 left it 0.41 ns early. An early hit buffer pin
+# that no size of its inverter or leaf brings within the target gets the
+# buffer ahead of its inverter instead (load).
+proc delay_sram_pin {pin mean {load ""}} {
+    if {$load eq ""} {
+        set load $pin
+    }
     set before [sram_offset $pin $mean]
     set misses [limit_misses]
-    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
-    set box  [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $load]]]
+    set box  [[$inst findITerm [get_property $load lib_pin_name]] getBBox]
     set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
-    insert_buffer -buffer_cell [lindex $::eco_port_delay_buffers 0] -load_pins $pin -location $location \
+    insert_buffer -buffer_cell [lindex $::eco_port_delay_buffers 0] -load_pins $load -location $location \
         -buffer_name eco_sram_delay -net_name eco_sram_delay_net
-    set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]]
     set best ""
     set best_offset $before
     foreach master $::eco_port_delay_buffers {
@@ -1105,9 +1110,14 @@ if {[llength $late]} {
         # A leaf buffer that drives the inverter alone is sized likewise
         set input [get_pins -of_objects $driver -filter "direction == input"]
         set leaf_net [get_nets -of_objects $input]
-        if {[llength [get_pins -of_objects $leaf_net -filter "direction == input"]] != 1} continue
         set leaf [get_cells -of_objects [get_pins -of_objects $leaf_net -filter "direction == output"]]
-        if {![get_property [get_lib_cells -of_objects $leaf] is_buffer]} continue
+        if {[llength [get_pins -of_objects $leaf_net -filter "direction == input"]] != 1
+            || ![get_property [get_lib_cells -of_objects $leaf] is_buffer]} {
+            if {$best_offset < -$eco_sram_clock_target} {
+                delay_sram_pin $pin $mean $input
+            }
+            continue
+        }
         set best [get_property $leaf ref_name]
         set leaf_input [get_pins -of_objects $leaf -filter "direction == input"]
         foreach master $eco_clock_leaf_buffers {
@@ -1121,6 +1131,9 @@ if {[llength $late]} {
         replace_cell [get_full_name $leaf] $best
         [$block findInst [get_full_name $leaf]] setPlacementStatus PLACED
         puts [format "ECO: %s leaf %s at %s, %+.3f ns from the register mean" [get_full_name $pin] [get_full_name $leaf] $best $best_offset]
+        if {$best_offset < -$eco_sram_clock_target} {
+            delay_sram_pin $pin $mean $input
+        }
     }
     connect_supplies
     foreach inst [$block getInsts] {
