@@ -12,8 +12,7 @@ set_clock_uncertainty -hold  0.05 [get_clocks clk]
 # ================================================================
 # Mode
 # ================================================================
-# Shift holds the test mode high. The scan enable is timed against
-# its budget below.
+# Shift holds the test mode high, and the scan enable is timed
 set_case_analysis 1 [get_ports test_mode]
 
 # ================================================================
@@ -78,13 +77,15 @@ set_output_delay {*}$outside -max  2.7  $config_outputs
 set_output_delay {*}$outside -min -0.05 $config_outputs
 
 # Reset, straight from the top pin in shift
-set_input_delay {*}$outside -max 27.4 [get_ports rst_n]
+set_input_delay {*}$outside -max 28.1 [get_ports rst_n]
 set_input_delay {*}$outside -min 0.95 [get_ports rst_n]
 
-# Scan chains
-set scan_inputs [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -max 22.7 $scan_inputs
-set_input_delay {*}$outside -min 0.0  $scan_inputs
+# Scan chains. The top's scan enable tree, with its 1,300 loads, is
+# the latest of the slice's shift inputs.
+set_input_delay {*}$outside -max 33.0 [get_ports scan_en]
+set_input_delay {*}$outside -min 0.0  [get_ports scan_en]
+set_input_delay {*}$outside -max 22.7 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0.0  [get_ports {scan_in[*]}]
 
 set_output_delay {*}$outside -max 22.9 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.1  [get_ports {scan_out[*]}]

@@ -43,8 +43,9 @@ is asynchronous to ``clk``.
 ``2 * LANES`` seeds per crossing, ``LANES`` in each of two seed groups. The
 legal range is 5 to 7, and the value is set from the first synthesis
 (section 10). Seeds with an index of ``2 * LANES`` or more are not paired and
-are counted. The top passes its ``LANES`` to the four slices, and the identity
-register reports it (interface, section 4).
+are counted. One value sizes all four slices: it is set at build time as
+``SPC_LANES`` (6 when not set), which every level's RTL takes, and the
+identity register reports it (interface, section 4).
 
 .. list-table:: Fixed sizes
    :header-rows: 1
@@ -1567,12 +1568,16 @@ The budgets are listed below, with the figures of the record that set them
      - 0.297 ns
      - 0.1 ns
 
-In shift the period is 50 ns and ``test_mode`` is held high, while
-``scan_en`` is timed against the scan input budgets.
-The exchange, crossing, stub and register groups keep their functional
+In shift the period is 50 ns and ``test_mode`` is held high. The
+exchange, crossing, stub and register groups keep their functional
 budgets, and the exchange outputs again take the rest of the cycle. The
-other groups follow the shift record, in which the top's shift budgets and the
-reset pin, which bypasses the synchronizers, set the share.
+other groups follow the shift record, in which the top's shift budgets and
+the reset pin, which bypasses the synchronizers, set the share. The
+``rst_n`` and ``scan_en`` rows take the largest share at any of the three
+slow corners, both at ss_n40C_1v60 in the release 2.1 layout (run
+stub-flow-1). ``scan_en`` reaches the slice pins last, through the top's
+tree of about 1,300 loads, and its record minimum is that of the whole scan
+group.
 
 .. list-table:: Slice port budgets, ``shift``, where they differ from ``func``
    :header-rows: 1
@@ -1593,10 +1598,15 @@ reset pin, which bypasses the synchronizers, set the share.
      - 0.076 ns
      - -0.05 ns
    * - ``rst_n``
-     - 27.031 ns
-     - 27.4 ns
-     - 1.159 ns
+     - 27.798 ns
+     - 28.1 ns
+     - 1.525 ns
      - 0.95 ns
+   * - ``scan_en``
+     - 32.640 ns
+     - 33.0 ns
+     - 0.252 ns
+     - 0.0 ns
    * - ``scan_in``
      - 22.389 ns
      - 22.7 ns

@@ -193,7 +193,7 @@ input_ns  = [0.35, 5.5]
 [[timing.port]]
 name      = "rst_n"
 modes     = ["shift"]
-input_ns  = [0.95, 27.4]
+input_ns  = [0.95, 28.1]
 
 # Scan ports
 [[timing.port]]
@@ -209,7 +209,7 @@ input_ns  = [0.0, 7.7]
 [[timing.port]]
 name      = "scan_en"
 modes     = ["shift"]
-input_ns  = [0.0, 22.7]
+input_ns  = [0.0, 33.0]
 
 [[timing.port]]
 name      = "scan_in*"
