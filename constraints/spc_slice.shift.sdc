@@ -82,7 +82,7 @@ set_input_delay {*}$outside -min 0.95 [get_ports rst_n]
 
 # Scan chains. The top's scan enable tree, with its 1,300 loads, is
 # the latest of the slice's shift inputs.
-set_input_delay {*}$outside -max 33.0 [get_ports scan_en]
+set_input_delay {*}$outside -max 33.4 [get_ports scan_en]
 set_input_delay {*}$outside -min 0.0  [get_ports scan_en]
 set_input_delay {*}$outside -max 22.7 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0.0  [get_ports {scan_in[*]}]

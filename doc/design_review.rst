@@ -612,7 +612,8 @@ each are listed below.
        10 and 11, full FIFOs, double removals, resets mid-stream, every
        crossing's freshness and full coverage of the 512 addresses.
      - None
-     - Equal cycle for cycle to the release 1.4 units at their ports.
+     - The hit writer equal cycle for cycle to its release 1.4 unit at its
+       ports, and the merger to a plain cycle model of specification 3.5.
      - ``make lockstep`` (planted faults fail it), bench ``latency``
    * - R70
      - The nearest-hit compares without distances, ties included.

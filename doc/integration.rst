@@ -163,6 +163,9 @@ its clock, the one nearest the mean arrival of the level's registers at both
 corners. The files therefore hold only for the final netlists that they were
 written from, and only with propagated clocks. In ``func`` the top's file
 holds ``scan_en`` and ``test_mode`` low by case analysis, as sign-off does.
+In ``shift`` it holds ``test_mode`` high and times ``scan_en`` as an input
+of ``clk``, with 40% of the shift period for its latest arrival and 0 ns for
+its earliest, like the other shift inputs.
 The SRAM timing derates name the SRAM libraries by their library names.
 The project's SDC scales the SRAMs per corner (section 5.1), and a hand-off
 file, written from one session that holds both corners, carries the slow
@@ -237,56 +240,43 @@ and an open output on their outer edge, so those groups carry no path there.
 ``clk`` enters the top at the middle of the bottom edge. The top's tree clocks
 each slice clock pin ahead of the top's registers by about the slice's own
 insertion. The slice's own insertion, from its clock pin to its registers, is
-carried by each slice Liberty view as the clock tree path of ``clk``. The
-figures of the release 2.0 hand-off build are listed below, in ns. The view
-figures are those of the rising edge at zero input transition. The other
-figures come from ``clock_report/<corner>.txt``, timed flat with OCV and the
-hand-off parasitics, and ``runs/reports/handoff-clock.txt`` keeps those
-reports.
+carried by each slice Liberty view as the clock tree path of ``clk``, and
+``runs/reports/handoff-liberty.txt`` keeps the opening lines of those views.
+The figures of the release 2.1 layout are listed below, in ns, from the
+clock report of the project's checks, timed flat with OCV and sign-off's
+parasitics (run release-2.1). The hand-off's own clock report, on the
+flow's extraction, is not kept for this release (section 9).
 
 .. list-table:: Clock insertion by corner (ns)
    :header-rows: 1
 
    * - Corner
-     - View clock tree path, min to max
      - ``clk`` pin to slice clock pins
      - ``clk`` pin to slice registers, mean of each slice
      - ``clk`` pin to top registers, mean
    * - ss_100C_1v60
-     - 2.194 to 2.461
-     - 1.611 to 1.669
-     - 4.124 to 4.197
-     - 4.258
+     - 1.740 to 1.870
+     - 4.303 to 4.433
+     - 4.553
    * - ss_n40C_1v60
-     - 2.516 to 2.916
-     - 1.787 to 1.841
-     - 4.728 to 4.803
-     - 4.804
+     - 2.056 to 2.184
+     - 5.076 to 5.203
+     - 5.258
    * - ss_n40C_1v76
-     - 1.895 to 2.170
-     - 1.387 to 1.439
-     - 3.594 to 3.660
-     - 3.659
-   * - tt_025C_1v80
-     - 1.180 to 1.322
-     - 0.903 to 0.946
-     - 2.263 to 2.312
-     - 2.326
+     - 1.564 to 1.675
+     - 3.825 to 3.936
+     - 3.985
    * - ff_n40C_1v95
-     - 0.774 to 0.873
-     - 0.616 to 0.643
-     - 1.508 to 1.540
-     - 1.555
+     - 0.661 to 0.711
+     - 1.574 to 1.623
+     - 1.655
 
-The flat figures carry the transition that the top's tree gives the slice
-pin and the 5% late derate of the SDC, which the view figures at zero
-transition leave out. The four slice clock pins lie within 58 ps of each
-other at ss_100C_1v60, 54 ps at ss_n40C_1v60 and 28 ps at ff_n40C_1v95,
-inside the 150 ps that the slice's minimum input budgets allow
-(specification, section 6.4). The register mean of each slice lies at most
-0.134 ns ahead of the top's register mean at ss_100C_1v60, 0.076 ns at
-ss_n40C_1v60 and 0.047 ns at ff_n40C_1v95, inside the 0.3 ns of the same
-section.
+The four slice clock pins lie within 130 ps of each other at ss_100C_1v60,
+127 ps at ss_n40C_1v60 and 49 ps at ff_n40C_1v95, inside the 150 ps that
+the slice's minimum input budgets allow (specification, section 6.4). The
+register mean of each slice lies at most 0.250 ns ahead of the top's
+register mean at ss_100C_1v60, 0.182 ns at ss_n40C_1v60 and 0.081 ns at
+ff_n40C_1v95, inside the 0.3 ns of the same section.
 
 5 Top
 =====
@@ -340,12 +330,14 @@ The hand-off's flat timing reads both final netlists, the top's parasitics and
 the slice parasitics for each instance, with the top's constraints of each
 mode (section 2.3). The excerpt ``runs/reports/handoff-flat-timing.txt`` gives
 its summary by slice port group and its worst paths. With sign-off's
-extraction the release 2.0 layout gives flat setup slack of +0.950 ns at
-ss_100C_1v60, +0.224 ns at ss_n40C_1v60 and +1.628 ns at ss_n40C_1v76 in
-``func``, and flat hold slack of +0.064 ns at ff_n40C_1v95 (run
-release-2.0). The summary also lists the worst paths between the two edges
-of ``clk``, which are the tightest at ss_n40C_1v60 (+0.430 ns into
-``u_hit_buf3``).
+extraction the release 2.1 layout gives flat setup slack of +0.792 ns at
+ss_100C_1v60, +0.123 ns at ss_n40C_1v60 and +1.681 ns at ss_n40C_1v76 in
+``func``, and flat hold slack of +0.056 ns at ff_n40C_1v95 (run
+release-2.1). With the hand-off's own parasitics the worst setup at
+ss_n40C_1v60 is -0.001 ns, from ``bx_valid`` to ``u_merge.head_old[2]``
+(section 9). The worst paths between the two edges of ``clk`` are the
+tightest at ss_n40C_1v60 (+0.505 ns from ``u_time_ofs`` read data to
+``u_cfg.result``).
 
 5.4 Operating conditions
 ------------------------
@@ -388,9 +380,9 @@ rail.
 The top's power includes 8 mW for each SRAM macro, a figure that the
 specification sets for the analysis. At the workload of the sign-off
 analysis (tt_025C_1v80, the saturated window of the testbench run
-``workload``), a slice takes 17.48 mW and the top 167.93 mW, of
-which 26.07 mW is its own standard cells, 69.92 mW the four slices and the
-rest the SRAMs (run release-2.0). Glitch power is not counted.
+``workload``), a slice takes 17.61 mW and the top 169.32 mW, of
+which 26.94 mW is its own standard cells, 70.43 mW the four slices and the
+rest the SRAMs (run release-2.1). Glitch power is not counted.
 
 7 Clocks and resets
 ===================
@@ -437,11 +429,11 @@ SDC times the crossing with the clocks in phase. The chains are listed below.
    * - 0 to 6
      - ``clk``
      - ``clk``
-     - 1,333 to 1,335
+     - 1,334 to 1,336
    * - 7
      - ``clk``
      - ``sc_clk``
-     - 1,335
+     - 1,336
 
 While ``test_mode`` is high, no port of any of the six SRAM macros is
 selected, so shift and capture neither read nor write them and draw no
@@ -456,6 +448,15 @@ register at random. A table write through the register port while
 
 The items below rest on an estimate or were not checked.
 
+* The hand-off's flat timing and clock report run on the flow's own
+  extraction, and on the release 2.1 layout they find two misses that
+  sign-off's parasitics do not: setup -0.001 ns at ss_n40C_1v60 in
+  ``func``, from ``bx_valid`` to ``u_merge.head_old[2]`` (+0.123 ns flat
+  and +0.142 ns at the top on sign-off's parasitics), and ``u_hit_buf1``'s
+  ``clk0`` pin 0.320 ns after the top register mean at ss_100C_1v60,
+  against 0.3 ns (0.290 ns on sign-off's). ``make handoff`` therefore ends
+  in error, after every view has been written (``make -k handoff``). A
+  timer that reads the hand-off SPEF sees the first of them.
 * The SRAMs have typical views only, scaled per corner by factors derived
   from the kit's standard cells (section 5.1). Slack on paths through the
   SRAMs and the top's power are estimates, and no SPICE run confirms the

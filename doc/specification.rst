@@ -576,26 +576,26 @@ the two clocks. The chain lengths are listed below.
      - Length
    * - 0, 4
      - 1,080
-     - 253
-     - 0
-     - 1,333
-   * - 1, 3, 5
-     - 1,081
-     - 254
-     - 0
-     - 1,335
-   * - 2, 6
-     - 1,080
      - 254
      - 0
      - 1,334
+   * - 1, 3, 5
+     - 1,081
+     - 255
+     - 0
+     - 1,336
+   * - 2, 6
+     - 1,080
+     - 255
+     - 0
+     - 1,335
    * - 7
      - 1,081
-     - 167
+     - 168
      - 87
-     - 1,335
+     - 1,336
 
-The mean is 1,334.2 registers and the longest chain is 0.06% above it. The
+The mean is 1,335.2 registers and the longest chain is 0.06% above it. The
 registers that release 2.0 adds to the top (section 12.3) raised the mean
 from 1,325.1. At release 1.3 chain 7 held the ``sc_clk`` registers alone and
 chains 5 and 6 three slice chains each, so the longest chain was 1,621
@@ -1575,7 +1575,8 @@ other groups follow the shift record, in which the top's shift budgets and
 the reset pin, which bypasses the synchronizers, set the share. The
 ``rst_n`` and ``scan_en`` rows take the largest share at any of the three
 slow corners, both at ss_n40C_1v60 in the release 2.1 layout (run
-stub-flow-1). ``scan_en`` reaches the slice pins last, through the top's
+stub-flow-1), and for ``scan_en`` the larger of sign-off's extraction
+(32.640 ns) and the hand-off's (33.078 ns). ``scan_en`` reaches the slice pins last, through the top's
 tree of about 1,300 loads, and its record minimum is that of the whole scan
 group.
 
@@ -1603,8 +1604,8 @@ group.
      - 1.525 ns
      - 0.95 ns
    * - ``scan_en``
-     - 32.640 ns
-     - 33.0 ns
+     - 33.078 ns
+     - 33.4 ns
      - 0.252 ns
      - 0.0 ns
    * - ``scan_in``

@@ -655,4 +655,46 @@ stage does not give.
      - 0
      - 216,260
 
+   * - ``stub-flow-1``
+     - ``a378de1``
+     - ``spc_top``
+     - Global route, circular merger FIFOs, failed on congestion
+     - -0.098 placed at ss_n40C_1v60
+     - -
+     - -
+     - 1,773 edges
+     - -
+     - -
+   * - ``stub-flow-1``
+     - ``6f2f395``
+     - ``spc_top``
+     - Final, shift merger FIFOs with drops at the step
+     - -0.002 at ss_n40C_1v60 (flow)
+     - -0.002
+     - +0.057
+     - 12 edges
+     - 0 router violations
+     - -
+
+   * - ``release-2.1``
+     - ``67fa019``
+     - ``spc_slice``
+     - Sign-off, SIGNOFF PASS
+     - +0.872 (+0.351 at ss_n40C_1v60)
+     - 0
+     - +0.090
+     - 0 router violations
+     - 0
+     - 178,640
+   * - ``release-2.1``
+     - ``67fa019``
+     - ``spc_top``
+     - Sign-off, SIGNOFF PASS
+     - +0.761 (+0.142 at ss_n40C_1v60)
+     - 0
+     - +0.056
+     - 12 edges
+     - 0
+     - 226,510
+
 The records of these runs stand beside this table.

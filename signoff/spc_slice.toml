@@ -209,7 +209,7 @@ input_ns  = [0.0, 7.7]
 [[timing.port]]
 name      = "scan_en"
 modes     = ["shift"]
-input_ns  = [0.0, 33.0]
+input_ns  = [0.0, 33.4]
 
 [[timing.port]]
 name      = "scan_in*"
