@@ -111,9 +111,45 @@ takes 7.38 mW of it. The clock report meets every target of specification
 register means -0.250 ns to -0.032 ns from the top's, port registers and SRAM
 pins within 0.3 ns.
 
-4 Not run
+4 Clean clone
+=============
+
+Release 2.1 is commit ``7c6c283``. ``make signoff THREADS=4`` was run in a
+fresh clone of that commit with an empty build folder and no other folder
+beside the clone (run make-signoff-11), and CI in another fresh clone with
+an empty ``HOME``. On the clean build the sign-off command's release run
+was made at each level, with the locked limits beside the clone so that its
+lock check could compare them.
+
+.. list-table:: Runs of the release commit
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Time
+   * - ``make signoff THREADS=4``, fresh clone, empty build folder
+     - SIGNOFF PASS spc_slice: 28 passed; SIGNOFF PASS spc_top: 30 passed;
+       every own check passed, PASS make signoff. The lock check was not
+       applicable, since no lock reference stood beside the clone.
+     - 2,565 s
+   * - ``bash .ci/run``, fresh clone, empty ``HOME``
+     - 9 passed, 0 failed
+     - 751 s, beside the run above
+   * - ``signoff run signoff/spc_slice.toml --release`` on that build, the
+       locked limits beside the clone
+     - SIGNOFF PASS spc_slice: 29 passed; not applicable: frozen, macros,
+       rebuilt, levels, faults
+     - 328 s
+   * - ``signoff run signoff/spc_top.toml --release`` on that build
+     - SIGNOFF PASS spc_top: 31 passed; not applicable: frozen, rebuilt,
+       faults
+     - 990 s
+
+The sign-off figures of the clean build equal those recorded in
+runs/signoff.csv from the working build, figure for figure.
+
+5 Not run
 =========
 
 Temperatures between the corners, other RC rules at the cold corners and
-SPICE characterization of the SRAMs were not analysed. The sign-off
-command's release runs (``--release``) were not made for this release.
+SPICE characterization of the SRAMs were not analysed.
