@@ -262,6 +262,18 @@ read_verilog $slice_netlist
 read_verilog $top_netlist
 link_design -hier $top
 
+# The SDC's port budgets count from the register nearest the mean clock
+# arrival, which the SDC finds when it is read. The parasitics are read
+# before it, so that the register is found on the extracted clock wires,
+# and again after it, which times the loads that it sets.
+proc read_parasitics {} {
+    read_spef $::top_spef
+    foreach slice $::slices {
+        read_spef -path $slice $::slice_spef
+    }
+}
+read_parasitics
+
 # ================================================================
 # Constraints
 # ================================================================
@@ -329,10 +341,7 @@ if {[info exists ::clock_tree_built]} {
 # ================================================================
 # Parasitics
 # ================================================================
-read_spef $top_spef
-foreach slice $slices {
-    read_spef -path $slice $slice_spef
-}
+read_parasitics
 
 with_output_to_variable text {report_parasitic_annotation -report_unannotated}
 set annotation [open $out/$session.annotation.txt w]

@@ -246,6 +246,19 @@ proc clone_clock_buffer {driver loads} {
     return $clone
 }
 
+# The SDC's port budgets count from the register nearest the mean clock
+# arrival at every corner, which the SDC finds when it is read. Each
+# extraction is therefore followed by the SDC, so that the register is
+# found on the extracted clock wires, and by the parasitics again, which
+# time the output loads that the SDC sets.
+proc extract_and_budget {name} {
+    extract_corners $name
+    read_built_sdc
+    foreach corner $::repair_corners {
+        read_spef -corner $corner $::build/${name}_$corner.spef
+    }
+}
+
 proc route_details {report} {
     set_thread_count $::route_threads
     set guards [guard_hidden_contacts]
@@ -262,7 +275,7 @@ proc route_details {report} {
 # touched nets again. Cells already placed are locked, so that only
 # new and resized cells move in legalization. Buffers keep a slew
 # margin, because their new wires are estimated until they are routed.
-extract_corners route
+extract_and_budget route
 report_corners "Routed"
 set misses_before [limit_misses]
 set misses_start  $misses_before
@@ -325,7 +338,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         route_details $build/eco_drc.rpt
     }
 
-    extract_corners eco
+    extract_and_budget eco
     report_corners "ECO round $round"
     set misses [limit_misses]
     puts "ECO: round $round leaves $misses pins over a limit"
@@ -480,7 +493,7 @@ for {set round 1} {$round <= $eco_repeater_rounds} {incr round} {
         route_details $build/eco_drc.rpt
     }
 
-    extract_corners eco
+    extract_and_budget eco
     report_corners "Repeater round $round"
     set slow [slow_pins $eco_slew_target]
     set misses [limit_misses]
@@ -759,7 +772,7 @@ if {[worst_slack -max] < $eco_sizing_target} {
         route_details $build/eco_drc.rpt
     }
 
-    extract_corners eco
+    extract_and_budget eco
     report_corners "Setup sizing"
 } else {
     unset_case_analysis [get_ports $scan_enable_port]
@@ -930,7 +943,7 @@ for {set round 1} {$round <= $eco_balance_rounds} {incr round} {
         route_details $build/eco_drc.rpt
     }
 
-    extract_corners eco
+    extract_and_budget eco
     lassign [slice_spread] spread earliest
     puts [format "ECO: balance round %d routes %d nets again, slice clock pins %.3f ns apart" $round [llength $touched] $spread]
     if {![llength $touched]} break
@@ -958,9 +971,38 @@ proc inversions {pin} {
     }
 }
 
-# The mean of the registers of clk alone, as the clock report takes it.
-# With the sc_clk registers in, it lay 0.08 ns early.
+# The late arrival of the rising edge at a clock pin at one corner, as
+# the clock report takes it, one corner a session. A pin behind an odd
+# number of inverters rises with the falling edge of clk.
+proc corner_arrival {pin corner inverted} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
+    set head [expr {$inverted ? "(clk v) r " : "(clk ^) r "}]
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        error "eco: unread arrival of [get_full_name $pin] at $corner: $text"
+    }
+    return $late
+}
+
+# The mean of the registers of clk alone at each repair corner, as the
+# clock report takes it. With the sc_clk registers in, it lay 0.08 ns
+# early.
 proc register_mean {} {
+    set means {}
+    foreach corner $::repair_corners {
+        set times {}
+        foreach pin [all_registers -clock_pins -rise_clock [get_clocks clk] -edge_triggered] {
+            if {[get_property [get_cells -of_objects $pin] is_memory]} continue
+            lappend times [corner_arrival $pin $corner 0]
+        }
+        dict set means $corner [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+    return $means
+}
+
+# The mean of the largest arrivals over the corners, against which the
+# port registers' leaves are balanced below
+proc register_mean_max {} {
     set times {}
     foreach pin [all_registers -clock_pins -rise_clock [get_clocks clk] -edge_triggered] {
         if {[get_property [get_cells -of_objects $pin] is_memory]} continue
@@ -972,12 +1014,23 @@ proc register_mean {} {
     expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
 
+# The offset of an SRAM clock pin from the register mean at the corner
+# where it lies farthest, with its sign, since the clock report holds
+# the pin to its target at each corner
 proc sram_offset {pin mean} {
-    set arrival [get_property $pin arrival_max_rise]
-    if {[inversions $pin] % 2} {
-        set arrival [expr {$arrival - [get_property [get_clocks clk] period] / 2}]
+    set inverted [expr {[inversions $pin] % 2}]
+    set worst 0.0
+    foreach corner $::repair_corners {
+        set arrival [corner_arrival $pin $corner $inverted]
+        if {$inverted} {
+            set arrival [expr {$arrival - [get_property [get_clocks clk] period] / 2}]
+        }
+        set offset [expr {$arrival - [dict get $mean $corner]}]
+        if {abs($offset) > abs($worst)} {
+            set worst $offset
+        }
     }
-    expr {$arrival - $mean}
+    return $worst
 }
 
 # The clock pins that a size drives keep the tree's slew target at
@@ -1151,7 +1204,7 @@ if {[llength $late]} {
     }
     global_route -end_incremental
     route_details $build/eco_drc.rpt
-    extract_corners eco
+    extract_and_budget eco
     puts "ECO: [llength $late] SRAM clock pins beyond [format %.2f $eco_sram_clock_target] ns, [llength $touched] nets routed again"
 }
 
@@ -1200,6 +1253,7 @@ proc leaf_spread {pins mean} {
 }
 
 set mean [register_mean]
+set port_mean [register_mean_max]
 set before [cell_states]
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -1297,7 +1351,7 @@ foreach name $sram_row {
 set leaves [dict create]
 set port_pins [port_registers]
 foreach pin $port_pins {
-    if {abs([get_property $pin arrival_max_rise] - $mean) > $eco_sram_clock_target} {
+    if {abs([get_property $pin arrival_max_rise] - $port_mean) > $eco_sram_clock_target} {
         dict lappend leaves [get_full_name [clock_driver $pin]] $pin
     }
 }
@@ -1305,8 +1359,8 @@ dict for {leaf_name pins} $leaves {
     set leaf [get_cells $leaf_name]
     set leaf_master [get_lib_cells -of_objects $leaf]
     if {![get_property $leaf_master is_buffer] && ![get_property $leaf_master is_inverter]} continue
-    set spread_before [leaf_spread $pins $mean]
-    set early [expr {[tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_max_rise}]] < $mean}]
+    set spread_before [leaf_spread $pins $port_mean]
+    set early [expr {[tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_max_rise}]] < $port_mean}]
     # A late leaf takes the stronger size that brings its registers
     # nearest the mean. At ss_n40C_1v60 the leaf of the stub output
     # registers left them 0.41 ns late.
@@ -1317,7 +1371,7 @@ dict for {leaf_name pins} $leaves {
         set master $best
         while {[set master [stronger_size $master]] ne ""} {
             replace_cell $leaf_name $master
-            set leaf_worst [leaf_spread $pins $mean]
+            set leaf_worst [leaf_spread $pins $port_mean]
             if {$leaf_worst < $best_spread - 0.001 && [limit_misses] <= $misses_before} {
                 set best $master
                 set best_spread $leaf_worst
@@ -1339,7 +1393,7 @@ dict for {leaf_name pins} $leaves {
     set best_spread $spread_before
     foreach master $eco_port_delay_buffers {
         replace_cell $added $master
-        set leaf_worst [leaf_spread $pins $mean]
+        set leaf_worst [leaf_spread $pins $port_mean]
         if {$leaf_worst < $best_spread - 0.001 && [limit_misses] <= $misses_before} {
             set best $master
             set best_spread $leaf_worst
@@ -1373,9 +1427,9 @@ proc latest_port {pins mean} {
 
 set ancestors {}
 foreach pin $port_pins {
-    if {[get_property $pin arrival_max_rise] - $mean <= $eco_sram_clock_target} continue
+    if {[get_property $pin arrival_max_rise] - $port_mean <= $eco_sram_clock_target} continue
     set cell [clock_driver $pin]
-    for {set level 0} {$level < 5} {incr level} {
+    for {set up 0} {$up < 5} {incr up} {
         set input [get_pins -of_objects $cell -filter "direction == input"]
         if {[llength $input] != 1} break
         set cell [clock_driver $input]
@@ -1386,8 +1440,8 @@ foreach pin $port_pins {
     }
 }
 foreach name $ancestors {
-    set late_before [latest_port $port_pins $mean]
-    set spread_before [leaf_spread $port_pins $mean]
+    set late_before [latest_port $port_pins $port_mean]
+    set spread_before [leaf_spread $port_pins $port_mean]
     set sram_before [sram_worst $mean]
     set slices_before [lindex [slice_spread] 0]
     set misses_before [limit_misses]
@@ -1396,8 +1450,8 @@ foreach name $ancestors {
     set master $best
     while {[set master [stronger_size $master]] ne ""} {
         replace_cell $name $master
-        set late [latest_port $port_pins $mean]
-        if {$late < $best_late - 0.001 && [leaf_spread $port_pins $mean] <= max($spread_before, $eco_sram_clock_target)
+        set late [latest_port $port_pins $port_mean]
+        if {$late < $best_late - 0.001 && [leaf_spread $port_pins $port_mean] <= max($spread_before, $eco_sram_clock_target)
             && [sram_worst $mean] <= max($sram_before, $eco_sram_clock_target)
             && [lindex [slice_spread] 0] <= max($slices_before, $slice_clock_skew - $eco_skew_margin)
             && [limit_misses] <= $misses_before} {
@@ -1429,7 +1483,7 @@ foreach net $touched {
 }
 global_route -end_incremental
 route_details $build/eco_drc.rpt
-extract_corners eco
+extract_and_budget eco
 puts "ECO: clock pins beyond the targets, [llength $touched] nets routed again"
 set misses [limit_misses]
 
@@ -1521,7 +1575,7 @@ if {[check_antennas] > 0} {
     detailed_placement
     route_details $build/eco_drc.rpt
 }
-extract_corners eco
+extract_and_budget eco
 puts "ECO: $shift_reset_delays delay cells on [get_full_name $bypass], [llength $touched] nets routed again"
 
 # ================================================================
@@ -1611,7 +1665,7 @@ if {[llength $far_cells]} {
     }
     global_route -end_incremental
     route_details $build/eco_drc.rpt
-    extract_corners eco
+    extract_and_budget eco
     puts "ECO: [llength $far_cells] cells moved within reach of a tap, [llength $touched] nets routed again"
     set left [tap_reach_misses]
     if {[llength $left]} {
@@ -1664,7 +1718,7 @@ if {[worst_slack -min] < 0} {
         detailed_placement
         route_details $build/eco_drc.rpt
     }
-    extract_corners eco
+    extract_and_budget eco
     puts [format "ECO: hold with %.2f ns more margin at the slices, %d nets routed again" \
               $slice_hold_margin [llength $touched]]
 }
