@@ -242,10 +242,11 @@ each slice clock pin ahead of the top's registers by about the slice's own
 insertion. The slice's own insertion, from its clock pin to its registers, is
 carried by each slice Liberty view as the clock tree path of ``clk``, and
 ``runs/reports/handoff-liberty.txt`` keeps the opening lines of those views.
-The figures of the release 2.1 layout are listed below, in ns, from the
+The figures of the release 2.2 layout are listed below, in ns, from the
 clock report of the project's checks, timed flat with OCV and sign-off's
-parasitics (run release-2.1). The hand-off's own clock report, on the
-flow's extraction, is not kept for this release (section 9).
+parasitics (run release-2.2). The hand-off's own clock report, on the
+flow's extraction, meets the same targets, and
+``runs/reports/handoff-clock.txt`` keeps it.
 
 .. list-table:: Clock insertion by corner (ns)
    :header-rows: 1
@@ -255,27 +256,27 @@ flow's extraction, is not kept for this release (section 9).
      - ``clk`` pin to slice registers, mean of each slice
      - ``clk`` pin to top registers, mean
    * - ss_100C_1v60
-     - 1.740 to 1.870
-     - 4.303 to 4.433
-     - 4.553
+     - 1.740 to 1.862
+     - 4.303 to 4.425
+     - 4.554
    * - ss_n40C_1v60
-     - 2.056 to 2.184
-     - 5.076 to 5.203
-     - 5.258
+     - 2.056 to 2.171
+     - 5.075 to 5.191
+     - 5.259
    * - ss_n40C_1v76
-     - 1.564 to 1.675
-     - 3.825 to 3.936
-     - 3.985
+     - 1.563 to 1.666
+     - 3.825 to 3.928
+     - 3.986
    * - ff_n40C_1v95
-     - 0.661 to 0.711
-     - 1.574 to 1.623
+     - 0.661 to 0.709
+     - 1.574 to 1.621
      - 1.655
 
-The four slice clock pins lie within 130 ps of each other at ss_100C_1v60,
-127 ps at ss_n40C_1v60 and 49 ps at ff_n40C_1v95, inside the 150 ps that
+The four slice clock pins lie within 122 ps of each other at ss_100C_1v60,
+115 ps at ss_n40C_1v60 and 47 ps at ff_n40C_1v95, inside the 150 ps that
 the slice's minimum input budgets allow (specification, section 6.4). The
-register mean of each slice lies at most 0.250 ns ahead of the top's
-register mean at ss_100C_1v60, 0.182 ns at ss_n40C_1v60 and 0.081 ns at
+register mean of each slice lies at most 0.251 ns ahead of the top's
+register mean at ss_100C_1v60, 0.184 ns at ss_n40C_1v60 and 0.081 ns at
 ff_n40C_1v95, inside the 0.3 ns of the same section.
 
 5 Top
@@ -329,15 +330,17 @@ that range. The clock source must keep the high phase within it.
 The hand-off's flat timing reads both final netlists, the top's parasitics and
 the slice parasitics for each instance, with the top's constraints of each
 mode (section 2.3). The excerpt ``runs/reports/handoff-flat-timing.txt`` gives
-its summary by slice port group and its worst paths. With sign-off's
-extraction the release 2.1 layout gives flat setup slack of +0.792 ns at
-ss_100C_1v60, +0.123 ns at ss_n40C_1v60 and +1.681 ns at ss_n40C_1v76 in
-``func``, and flat hold slack of +0.056 ns at ff_n40C_1v95 (run
-release-2.1). With the hand-off's own parasitics the worst setup at
-ss_n40C_1v60 is -0.001 ns, from ``bx_valid`` to ``u_merge.head_old[2]``
-(section 9). The worst paths between the two edges of ``clk`` are the
-tightest at ss_n40C_1v60 (+0.505 ns from ``u_time_ofs`` read data to
-``u_cfg.result``).
+its summary by slice port group and its worst paths. It reads the
+parasitics before the top's SDC and again after it, since the SDC finds the
+register that stands for the mean clock arrival when it is read. With the
+hand-off's own parasitics the release 2.2 layout gives flat setup slack of
++0.628 ns at ss_100C_1v60, +0.043 ns at ss_n40C_1v60 (``bx_valid`` to
+``u_merge.head_old[2]``) and +1.663 ns at ss_n40C_1v76 in ``func``, and
+flat hold slack of +0.057 ns at ff_n40C_1v95. With sign-off's extraction
+the same checks give +0.750 ns, +0.118 ns, +1.689 ns and +0.056 ns (run
+release-2.2). The worst paths between the two edges of ``clk`` are the
+tightest at ss_n40C_1v60 (+0.509 ns from ``u_time_ofs`` read data to
+``u_cfg.result`` on sign-off's parasitics).
 
 5.4 Operating conditions
 ------------------------
@@ -382,7 +385,7 @@ specification sets for the analysis. At the workload of the sign-off
 analysis (tt_025C_1v80, the saturated window of the testbench run
 ``workload``), a slice takes 17.61 mW and the top 169.32 mW, of
 which 26.94 mW is its own standard cells, 70.43 mW the four slices and the
-rest the SRAMs (run release-2.1). Glitch power is not counted.
+rest the SRAMs (run release-2.2). Glitch power is not counted.
 
 7 Clocks and resets
 ===================
@@ -448,15 +451,6 @@ register at random. A table write through the register port while
 
 The items below rest on an estimate or were not checked.
 
-* The hand-off's flat timing and clock report run on the flow's own
-  extraction, and on the release 2.1 layout they find two misses that
-  sign-off's parasitics do not: setup -0.001 ns at ss_n40C_1v60 in
-  ``func``, from ``bx_valid`` to ``u_merge.head_old[2]`` (+0.123 ns flat
-  and +0.142 ns at the top on sign-off's parasitics), and ``u_hit_buf1``'s
-  ``clk0`` pin 0.320 ns after the top register mean at ss_100C_1v60,
-  against 0.3 ns (0.290 ns on sign-off's). ``make handoff`` therefore ends
-  in error, after every view has been written (``make -k handoff``). A
-  timer that reads the hand-off SPEF sees the first of them.
 * The SRAMs have typical views only, scaled per corner by factors derived
   from the kit's standard cells (section 5.1). Slack on paths through the
   SRAMs and the top's power are estimates, and no SPICE run confirms the

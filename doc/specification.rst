@@ -1446,7 +1446,10 @@ placed contexts, with one SDC file for each mode. Every budget counts from the
 mean clock arrival at the slice registers. The top's port budgets count in the
 same way from the mean clock arrival at the top's own registers, with the
 slices timed by their views, and the flat timing check uses that reference for
-the top's ports. Every slice port other than the cluster port is registered
+the top's ports. The SDC finds the register that stands for the mean when it
+is read, so the top's ECO and final stage and the flat check read the SDC
+after the extracted parasitics, and the parasitics again after the SDC, which
+time its output loads. Every slice port other than the cluster port is registered
 inside the slice and again on the far side, in the top or in the neighbouring
 slice.
 

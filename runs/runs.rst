@@ -696,5 +696,35 @@ stage does not give.
      - 12 edges
      - 0
      - 226,510
+   * - ``release-2.2``
+     - ``5e27067``
+     - ``spc_top``
+     - ECO on the release 2.1 routed database, the flow's extraction
+     - +0.186 (+0.029 at ss_n40C_1v60; hand-off flat +0.043 there)
+     - 0
+     - +0.057
+     - 12 edges (release 2.1 global route)
+     - 0 router violations
+     - -
+   * - ``release-2.2``
+     - ``5e27067``
+     - ``spc_slice``
+     - Sign-off, SIGNOFF PASS
+     - +0.872 (+0.351 at ss_n40C_1v60)
+     - 0
+     - +0.090
+     - 0 router violations
+     - 0
+     - 178,638
+   * - ``release-2.2``
+     - ``5e27067``
+     - ``spc_top``
+     - Sign-off, SIGNOFF PASS
+     - +0.750 (+0.118 at ss_n40C_1v60)
+     - 0
+     - +0.056
+     - 12 edges
+     - 0
+     - 226,443
 
 The records of these runs stand beside this table.

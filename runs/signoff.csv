@@ -22,7 +22,7 @@ spc_top,bench_saturated_from_ns,35441
 spc_top,bench_saturated_to_ns,60990
 spc_top,bench_stream_full_load_pct,100
 spc_top,bench_stub_rate_pct,99
-spc_top,cell_area_um2,226510
+spc_top,cell_area_um2,226443
 spc_top,core_area_um2,5.43552e+06
 spc_top,die_area_um2,5.43552e+06
 spc_top,excepted_endpoints,410
@@ -30,8 +30,8 @@ spc_top,exceptions,11
 spc_top,hold_slack_ns,0.05566
 spc_top,max_delays_ns,12
 spc_top,period_ns,12.475
-spc_top,power_mw,169.319
-spc_top,setup_slack_ns,0.142027
+spc_top,power_mw,169.316
+spc_top,setup_slack_ns,0.117655
 spc_top,synth_cells,8310
 spc_top,timed_endpoints,13456
-spc_top,wire_length_um,2.13679e+06
+spc_top,wire_length_um,2.13671e+06
