@@ -195,8 +195,45 @@ pins within 0.3 ns. The top's static IR drop is 1.207% and the slice's
 7 Clean clone
 =============
 
-The clean-clone runs of the release commit are recorded below once they
-have been made.
+Release 2.2 is commit ``bbe5e0e``. ``make signoff THREADS=4`` was run in a
+fresh clone of that commit with an empty build folder and no other folder
+beside the clone, then ``make handoff THREADS=4`` on that build, and CI in
+another fresh clone with an empty ``HOME``. On the clean build the sign-off
+command's release run was made at each level, each into a folder of its own,
+with the locked limits beside the clone so that its lock check could compare
+them.
+
+.. list-table:: Runs of the release commit
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Time
+   * - ``make signoff THREADS=4``, fresh clone, empty build folder
+     - SIGNOFF PASS spc_slice: 28 passed; SIGNOFF PASS spc_top: 30 passed;
+       every own check passed, PASS make signoff. The lock check was not
+       applicable, since no lock reference stood beside the clone.
+     - 2,205 s
+   * - ``make handoff THREADS=4`` on that build
+     - every view written, the flat timing and clock report passed
+     - 59 s
+   * - ``bash .ci/run``, fresh clone, empty ``HOME``
+     - 9 passed, 0 failed
+     - 696 s, beside the run above
+   * - ``signoff run signoff/spc_slice.toml --release`` on that build, the
+       locked limits beside the clone
+     - SIGNOFF PASS spc_slice: 29 passed; not applicable: frozen, macros,
+       rebuilt, levels, faults
+     - 241 s
+   * - ``signoff run signoff/spc_top.toml --release`` on that build
+     - SIGNOFF PASS spc_top: 31 passed; not applicable: frozen, rebuilt,
+       faults
+     - 798 s
+
+The clean build's final DEF, GDS, netlist and parasitics of both levels equal
+those of the working build byte for byte, and the sign-off figures of the
+clean build and of its release runs equal those recorded in
+runs/signoff.csv, figure for figure, but for the simulation times.
 
 8 Not run
 =========
