@@ -92,10 +92,14 @@ set_timing_derate -late  $sram_late  -cell_check $srams
 # The macros' hold values are -0.056 ns, and the early factor would
 # bring them to -0.034 ns. Sign-off's constraint check takes an early
 # check derate below 1 for one that helps, so the same 0.022 ns is
-# added to the hold uncertainty at the macro clock pins instead.
+# added to the hold uncertainty at the macro clock pins instead. The
+# pins carry the clock's setup uncertainty in a statement of their own,
+# so that no timer is left to choose a setup value at a pin that has a
+# hold value of its own.
 if {$sram_corner in {ff_n40C_1v95 flow}} {
     set sram_hold_margin 0.022
     set sram_clock_pins  [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"] -filter "direction == input && name =~ clk*"]
+    set_clock_uncertainty -setup 0.37 $sram_clock_pins
     set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin}] $sram_clock_pins
 }
 

@@ -308,7 +308,9 @@ smallest early factor. The same factor would bring the macros' hold values from 
 -0.034 ns at ff_n40C_1v95. The SDC states that pessimism as 0.022 ns of added
 hold uncertainty at the twelve macro clock pins at ff_n40C_1v95 alone, because
 the sign-off command's constraint check rejects an early check derate below 1
-as one that helps. A timer that reads the SDC therefore gets the derived hold
+as one that helps. The same pins carry the clock's 0.37 ns setup uncertainty
+in a statement of their own, so that no timer is left to choose a setup value
+at a pin that has a hold value of its own. A timer that reads the SDC therefore gets the derived hold
 margin on every macro hold check. These factors rest on standard cells, not
 on a characterization of the macros, so every slack on a path that starts or
 ends at a macro is an estimate. A chip that has corner views of the macros

@@ -1215,6 +1215,9 @@ below 1 for one that helps and fails the SDC (``derate/func: ... -early
 of the check value. The SDC therefore states the same pessimism in another
 form: at ff_n40C_1v95 it raises the hold uncertainty at the twelve macro clock
 pins from 0.05 ns to 0.072 ns, and at the other corners it leaves them alone.
+The same pins carry the clock's 0.37 ns setup uncertainty in a statement of
+their own, so that no timer is left to choose a setup value at a pin that has
+a hold value of its own.
 At the hit buffers the uncertainty between the two edges of ``clk`` (section
 6.1), 0.674 ns for hold, takes precedence over the pin's and covers it. The
 flat check reads the same SDC. The timer warns of a

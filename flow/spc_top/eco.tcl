@@ -1683,9 +1683,12 @@ if {[llength $far_cells]} {
 # steps move port registers. The slice clock pins take that much more
 # hold uncertainty, and every other clock pin the repair's own margin,
 # for one more repair, whose margin just under zero keeps it from
-# padding endpoints that already meet.
+# padding endpoints that already meet. The slice clock pins carry the
+# SDC's setup uncertainty in a statement of their own beside their hold
+# value, as the SDC's macro clock pins do.
 set slice_clock_pins [get_pins [lmap name $slice_row {string cat $name/clk}]]
 set_clock_uncertainty -hold [expr {0.05 + $eco_hold_margin}] [all_clocks]
+set_clock_uncertainty -setup 0.37 $slice_clock_pins
 set_clock_uncertainty -hold [expr {0.05 + $slice_hold_margin}] $slice_clock_pins
 if {[worst_slack -min] < 0} {
     set before [cell_states]
@@ -1723,6 +1726,7 @@ if {[worst_slack -min] < 0} {
               $slice_hold_margin [llength $touched]]
 }
 set_clock_uncertainty -hold 0.05 [all_clocks]
+set_clock_uncertainty -setup 0.37 $slice_clock_pins
 set_clock_uncertainty -hold 0.05 $slice_clock_pins
 
 # ================================================================
