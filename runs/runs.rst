@@ -726,5 +726,25 @@ stage does not give.
      - 12 edges
      - 0
      - 226,443
+   * - ``release-2.3``
+     - ``b901142``
+     - ``spc_slice``
+     - Sign-off, SIGNOFF PASS, layout of release 2.2
+     - +0.872 (+0.351 at ss_n40C_1v60)
+     - 0
+     - +0.090
+     - 0 router violations
+     - 0
+     - 178,638
+   * - ``release-2.3``
+     - ``b901142``
+     - ``spc_top``
+     - Sign-off, SIGNOFF PASS, layout of release 2.2
+     - +0.750 (+0.118 at ss_n40C_1v60)
+     - 0
+     - +0.056
+     - 12 edges
+     - 0
+     - 226,443
 
 The records of these runs stand beside this table.
