@@ -96,7 +96,48 @@ flow. Each now holds 24 statements on the twelve SRAM clock pins,
 5 Clean clone
 =============
 
-CLEAN
+Release 2.3 is commit ``0e9d3a2``. ``make signoff THREADS=4`` was run in a
+fresh clone of that commit with an empty build folder and no other folder
+beside the clone, then ``make handoff THREADS=4`` on that build, and CI in
+another fresh clone with an empty ``HOME``, beside the first. On the clean
+build the sign-off command's release run was made at each level, each into
+a folder of its own, with the locked limits beside the clone so that its
+lock check could compare them.
+
+.. list-table:: Runs of the release commit
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Time
+   * - ``make signoff THREADS=4``, fresh clone, empty build folder
+     - SIGNOFF PASS spc_slice: 28 passed; SIGNOFF PASS spc_top: 30 passed;
+       every own check passed, PASS make signoff. The lock check was not
+       applicable, since no lock reference stood beside the clone.
+     - 3,364 s, with CI beside it
+   * - ``make handoff THREADS=4`` on that build
+     - every view written, the flat timing and clock report passed
+     - 100 s
+   * - ``bash .ci/run``, fresh clone, empty ``HOME``
+     - 9 passed, 0 failed
+     - 942 s
+   * - ``signoff run signoff/spc_slice.toml --release`` on that build, the
+       locked limits beside the clone
+     - SIGNOFF PASS spc_slice: 29 passed; not applicable: frozen, macros,
+       rebuilt, levels, faults
+     - last check at 501 s
+   * - ``signoff run signoff/spc_top.toml --release`` on that build
+     - SIGNOFF PASS spc_top: 31 passed; not applicable: frozen, rebuilt,
+       faults
+     - last check at 1,438 s
+
+The clean build's final DEF, GDS and netlist of both levels and the top's
+parasitics at ss_100C_1v60, ss_n40C_1v60 and ff_n40C_1v95 equal those of the
+working build byte for byte, and its hand-off folder differs from the working
+build's only in the run logs' times and the manifest's sums of those logs.
+The sign-off figures of the clean build's ``make signoff`` equal those of
+the working build's runs, and the release runs' record check found every
+figure equal to runs/signoff.csv.
 
 6 Not run
 =========
